@@ -1,0 +1,9 @@
+# FABRIC STREAM
+set fabric_outputs [get_ports -filter "direction == output" fab_*]
+set core_edge [at_mean_arrival clk_core]
+
+set_output_delay {*}$core_edge -max 4.35 $fabric_outputs
+set_output_delay {*}$core_edge -min 0.0 $fabric_outputs
+
+set_input_delay {*}$core_edge -max 4.35 [get_ports fab_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports fab_ready]

@@ -1,0 +1,39 @@
+include = "signoff/fcrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fcrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fcrx_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mac_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_mac_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the reset ports straight to the flops, and the tester holds them still while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
