@@ -1,0 +1,90 @@
+  // MAC DRIVERS
+  int  mac_queue [2][$];
+  bit  mac_busy [2];
+  bit  port_open [2] = '{1'b0, 1'b0};         // the bench expects the port to take frames
+  int  offered [2];
+  int  cut_frames [2];
+
+  task automatic drive_idle(int port);
+    bit [63:0] junk = next_random();
+
+    mac_valid[port] <= 1'b0;
+    mac_data[port] <= junk;
+    mac_keep[port] <= junk[7:0];
+    mac_sof[port] <= SOF_NONE;
+    mac_eof[port] <= EOF_NONE;
+    mac_crc_ok[port] <= junk[8];
+  endtask
+
+  // Drive one frame, one word per MAC edge, starting at the current edge.
+  task automatic mac_send(int port, int id);
+    int  count = (frames[id].cut > 0) ? frames[id].cut : frames[id].words;
+    bit  whole = frames[id].cut == 0;
+
+    frames[id].sent = 1'b1;
+    frames[id].port_serial = port_serial[port]++;
+    if (port_open[port] && !frames[id].optional) begin
+      frames[id].admitted_surely = 1'b1;
+      offered[port]++;
+    end else begin
+      frames[id].optional = 1'b1;
+      optional_sent[port]++;
+    end
+    if (!whole) cut_frames[port]++;
+
+    for (int index = 0; index < count; index++) begin
+      bit last = whole && index == frames[id].words - 1;
+
+      mac_valid[port] <= 1'b1;
+      mac_data[port] <= frame_word(id, index);
+      mac_keep[port] <= word_keep(id, index);
+      mac_sof[port] <= (index == 0) ? frames[id].sof_code : SOF_NONE;
+      mac_eof[port] <= last ? frames[id].eof_code : EOF_NONE;
+      mac_crc_ok[port] <= last ? frames[id].crc_ok : next_random() % 2 == 0;
+      @(posedge clk_mac);
+
+      // This edge samples the word. The first core edge after the last header word starts the latency count.
+      if (index == 2) begin
+        frames[id].header_time = $realtime;
+        frames[id].header_cycle = core_cycle + 1;
+      end
+      if (index == frames[id].pause_at && frames[id].pause_cycles > 0 && index < count - 1) begin
+        repeat (frames[id].pause_cycles) begin
+          drive_idle(port);
+          @(posedge clk_mac);
+        end
+      end
+    end
+
+    repeat (frames[id].gap) begin
+      drive_idle(port);
+      @(posedge clk_mac);
+    end
+  endtask
+
+  task automatic mac_port_process(int port);
+    @(posedge clk_mac);
+    forever begin
+      if (mac_queue[port].size() == 0) begin
+        mac_busy[port] = 1'b0;
+        drive_idle(port);
+        @(posedge clk_mac);
+      end else begin
+        int id = mac_queue[port].pop_front();
+
+        mac_busy[port] = 1'b1;
+        mac_send(port, id);
+        mac_busy[port] = mac_queue[port].size() != 0;
+      end
+    end
+  endtask
+
+  task automatic wait_ports_idle();
+    while (mac_queue[0].size() != 0 || mac_queue[1].size() != 0 || mac_busy[0] || mac_busy[1]) begin
+      @(posedge clk_mac);
+    end
+  endtask
+
+  task automatic wait_port_idle(int port);
+    while (mac_queue[port].size() != 0 || mac_busy[port]) @(posedge clk_mac);
+  endtask
