@@ -1,0 +1,1020 @@
+// Reorder buffer manager: frame rings, descriptor lists and in-order commit.
+module fcrx_rob
+  import fcrx_pkg::*;
+#(
+  parameter int QUEUES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+
+  // FRAME WRITERS
+  input  logic [1:0]             beat_valid,
+  input  fcrx_beat_t [1:0]       beat,
+  output logic [1:0]             ring_space,
+  output logic [1:0][8:0]        ring_slot,
+  output logic [1:0]             ring_park_held,
+
+  // LINKS FROM THE LOOKUP
+  input  logic                   link_valid,
+  input  fcrx_link_t             link,
+  output logic                   link_ready,
+  output logic                   retire_valid,
+  output logic [39:0]            retire_key,
+  output logic [10:0]            retire_entry,
+  input  logic                   retire_ready,
+  output logic                   marker_valid,
+  output logic [1:0]             marker_slot,
+  output logic                   marker_internal,
+  output logic [QUEUES-1:0][9:0] queue_load,
+
+  // FABRIC STREAM
+  output logic                   fab_valid,
+  input  logic                   fab_ready,
+  output logic [127:0]           fab_data,
+  output logic [15:0]            fab_keep,
+  output logic                   fab_first,
+  output logic                   fab_last,
+  output logic [3:0]             fab_queue,
+  output logic                   fab_marker,
+  output logic [2:0]             fab_error,
+
+  // FRAME STORE BANKS
+  output logic [3:0]             bank_enable,
+  output logic [3:0]             bank_write,
+  output logic [3:0][8:0]        bank_address,
+  output logic [3:0][63:0]       bank_write_data,
+  output logic [3:0][63:0]       bank_write_mask,
+  input  logic [3:0][63:0]       bank_read_data,
+
+  // DESCRIPTOR RAM
+  output logic                   desc_enable,
+  output logic                   desc_write,
+  output logic [8:0]             desc_address,
+  output logic [31:0]            desc_write_data,
+  output logic [31:0]            desc_write_mask,
+  input  logic [31:0]            desc_read_data,
+
+  // STATISTICS
+  output logic                   tx_frame_valid,
+  output logic [3:0]             tx_frame_queue,
+  output logic [EVENTS-1:0]      events
+);
+
+  localparam int SCHED_LISTS = QUEUES + 1;
+  localparam int LISTS = QUEUES + 1 + MSLOTS;
+  localparam int LIST_BITS = $clog2(LISTS);
+  localparam int EXCEPTION_INDEX = QUEUES;
+  localparam int PARK_INDEX = QUEUES + 1;
+  localparam int WRITE_DEPTH = 4;
+  localparam int DONE_DEPTH = 8;
+  localparam int RETIRE_DEPTH = 4;
+  localparam int LINK_DEPTH = 2;
+
+  typedef logic [LIST_BITS-1:0] list_index_t;
+
+  typedef struct packed {
+    logic         write;
+    logic         finish;                        // the frame ends with this entry
+    logic         aborted;
+    logic         crc_ok;
+    logic [1:0]   bank;
+    logic [7:0]   row;                           // slot within the ring
+    logic [63:0]  data;
+    logic [11:0]  length;
+    logic [7:0]   first;                         // first slot of the frame within the ring
+  } write_entry_t;
+
+  typedef struct packed {
+    logic         aborted;
+    logic         crc_bad;
+    logic [11:0]  length;
+  } finish_t;
+
+  typedef struct packed {
+    logic         filled;
+    logic         single;                        // head and tail are the same item
+    logic [8:0]   head;
+    logic [8:0]   tail;
+    logic         head_loaded;
+    logic         head_known;                    // completion seen while the head was being read
+    logic         head_complete;
+    logic         head_aborted;
+    logic [11:0]  head_length;
+    logic [2:0]   head_reason;
+    logic [8:0]   head_next;
+    logic [3:0]   head_markers;
+    logic         tail_complete;
+    logic         tail_aborted;
+    logic [11:0]  tail_length;
+    logic [2:0]   tail_reason;
+    logic [3:0]   tail_markers;
+    logic [3:0]   mask;                          // markers ahead of the head
+    logic [9:0]   count;
+    logic [1:0]   holds;                         // park list holds frames of each port
+  } list_t;
+
+  function automatic list_index_t list_index(input logic [4:0] list);
+    if (list >= LIST_PARK0) begin
+      return list_index_t'(PARK_INDEX) + list_index_t'(list[1:0]);
+    end else if (list == LIST_EXCEPTION) begin
+      return list_index_t'(EXCEPTION_INDEX);
+    end
+    return list_index_t'(list);
+  endfunction
+
+  function automatic logic [31:0] descriptor(input logic complete, input logic aborted, input logic [11:0] length,
+                                             input logic [2:0] reason, input logic [8:0] next, input logic [3:0] markers);
+    fcrx_desc_t word;
+    word.spare = {2'b00, aborted, complete};
+    word.length = length;
+    word.reason = reason;
+    word.next = next;
+    word.markers = markers;
+    return word;
+  endfunction
+
+  // WRITER STATE
+  logic [1:0][8:0]     alloc;                    // ring position of the next free slot, with a wrap bit
+  logic [1:0][8:0]     retire;                   // ring position of the oldest slot in use
+  logic [1:0]          in_frame;
+  logic [1:0]          dropping;                 // aborted on ring overflow, rest of the frame discarded
+  logic [1:0][8:0]     first_position;
+  logic [1:0][7:0]     current_slot;
+  logic [1:0][9:0]     word_count;
+  logic [1:0][3:0]     unlinked;                 // admitted frames not yet linked
+
+  write_entry_t [1:0][WRITE_DEPTH-1:0] write_queue;
+  logic [1:0][1:0]     write_head;
+  logic [1:0][2:0]     write_count;
+
+  logic [1:0]          write_push;
+  write_entry_t [1:0]  write_new;
+  logic [1:0]          abort_ring;
+  logic [1:0]          ring_full;
+  logic [1:0][8:0]     alloc_next;
+  logic [1:0]          in_frame_next;
+  logic [1:0]          dropping_next;
+  logic [1:0][8:0]     first_next;
+  logic [1:0][7:0]     current_next;
+  logic [1:0][9:0]     count_next;
+
+  // FRAME WRITE INTAKE
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      ring_full[p] = alloc[p][8] != retire[p][8] && alloc[p][7:0] == retire[p][7:0];
+      write_push[p] = 1'b0;
+      write_new[p] = '0;
+      abort_ring[p] = 1'b0;
+      alloc_next[p] = alloc[p];
+      in_frame_next[p] = in_frame[p];
+      dropping_next[p] = dropping[p];
+      first_next[p] = first_position[p];
+      current_next[p] = current_slot[p];
+      count_next[p] = word_count[p];
+      write_new[p].crc_ok = beat[p].crc_ok;
+      write_new[p].data = beat[p].data;
+      write_new[p].length = 12'({word_count[p], 3'b000}) + (beat[p].keep[3] ? 12'd8 : 12'd4);
+
+      if (beat_valid[p] && beat[p].first && !beat[p].abort) begin
+        write_push[p] = 1'b1;
+        write_new[p].write = 1'b1;
+        write_new[p].finish = beat[p].last;
+        write_new[p].bank = alloc[p][1:0];
+        write_new[p].row = alloc[p][7:0];
+        write_new[p].first = alloc[p][7:0];
+        write_new[p].length = beat[p].keep[3] ? 12'd8 : 12'd4;
+        alloc_next[p] = alloc[p] + 9'd1;
+        first_next[p] = alloc[p];
+        current_next[p] = alloc[p][7:0];
+        count_next[p] = 10'd1;
+        in_frame_next[p] = !beat[p].last;
+        dropping_next[p] = 1'b0;
+      end else if (beat_valid[p] && in_frame[p] && dropping[p]) begin
+        in_frame_next[p] = !beat[p].last;
+        dropping_next[p] = !beat[p].last;
+      end else if (beat_valid[p] && in_frame[p]) begin
+        write_push[p] = 1'b1;
+        write_new[p].first = first_position[p][7:0];
+        in_frame_next[p] = !beat[p].last;
+        if (beat[p].abort) begin
+          write_new[p].finish = 1'b1;
+          write_new[p].aborted = 1'b1;
+        end else if (word_count[p][1:0] == 2'd0 && ring_full[p]) begin
+          // Give back every slot but the first, which the descriptor keeps until it leaves its list.
+          abort_ring[p] = 1'b1;
+          write_new[p].finish = 1'b1;
+          write_new[p].aborted = 1'b1;
+          alloc_next[p] = first_position[p] + 9'd1;
+          dropping_next[p] = !beat[p].last;
+        end else begin
+          write_new[p].write = 1'b1;
+          write_new[p].finish = beat[p].last;
+          write_new[p].row = current_slot[p];
+          if (word_count[p][1:0] == 2'd0) begin
+            write_new[p].row = alloc[p][7:0];
+            current_next[p] = alloc[p][7:0];
+            alloc_next[p] = alloc[p] + 9'd1;
+          end
+          write_new[p].bank = word_count[p][1:0] + write_new[p].row[1:0];
+          count_next[p] = word_count[p] + 10'd1;
+        end
+      end
+    end
+  end
+
+  // BANK ARBITRATION
+  // Port 0 wins a bank collision, and port 1 keeps its word in its write queue.
+  write_entry_t [1:0] write_top;
+  logic [1:0]         write_want;
+  logic [1:0]         write_grant;
+  logic [1:0]         write_pop;
+  logic [3:0]         bank_free;
+  logic [3:0]         read_enable;
+  logic [3:0][8:0]    read_address;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      write_top[p] = write_queue[p][write_head[p]];
+      write_want[p] = write_count[p] != 3'd0 && write_top[p].write;
+    end
+    write_grant[0] = write_want[0];
+    write_grant[1] = write_want[1] && !(write_want[0] && write_top[0].bank == write_top[1].bank);
+    bank_free = 4'hF;
+    for (int p = 0; p < 2; p++) begin
+      write_pop[p] = write_count[p] != 3'd0 && (!write_top[p].write || write_grant[p]);
+      if (write_grant[p]) begin
+        bank_free[write_top[p].bank] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= '0;
+      bank_write <= '0;
+      bank_address <= '0;
+      bank_write_data <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_enable[b] <= !bank_free[b] || read_enable[b];
+        bank_write[b] <= !bank_free[b];
+        if (write_grant[0] && write_top[0].bank == 2'(b)) begin
+          bank_address[b] <= {1'b0, write_top[0].row};
+          bank_write_data[b] <= write_top[0].data;
+        end else if (write_grant[1] && write_top[1].bank == 2'(b)) begin
+          bank_address[b] <= {1'b1, write_top[1].row};
+          bank_write_data[b] <= write_top[1].data;
+        end else if (read_enable[b]) begin
+          bank_address[b] <= read_address[b];
+        end
+      end
+    end
+  end
+
+  assign bank_write_mask = '1;
+
+  // WRITER REGISTERS
+  logic [1:0] admitted;
+  logic [1:0] linked_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc <= '0;
+      in_frame <= '0;
+      dropping <= '0;
+      first_position <= '0;
+      current_slot <= '0;
+      word_count <= '0;
+      unlinked <= '0;
+      write_queue <= '0;
+      write_head <= '0;
+      write_count <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        alloc[p] <= alloc_next[p];
+        in_frame[p] <= in_frame_next[p];
+        dropping[p] <= dropping_next[p];
+        first_position[p] <= first_next[p];
+        current_slot[p] <= current_next[p];
+        word_count[p] <= count_next[p];
+        unlinked[p] <= unlinked[p] + 4'(admitted[p]) - 4'(linked_frame[p]);
+        if (write_push[p]) begin
+          write_queue[p][2'(write_head[p] + write_count[p][1:0])] <= write_new[p];
+        end
+        if (write_pop[p]) begin
+          write_head[p] <= write_head[p] + 2'd1;
+        end
+        write_count[p] <= write_count[p] + 3'(write_push[p]) - 3'(write_pop[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      admitted[p] = beat_valid[p] && beat[p].first && !beat[p].abort;
+    end
+  end
+
+  // RING SPACE AND RETIREMENT
+  // A slot is marked released once the reader no longer needs it, and the retire pointer
+  // then steps over released slots in ring order.
+  logic [2:0]          release_valid;
+  logic [2:0][8:0]     release_slot;
+  logic [SLOTS-1:0]    released;
+  logic [1:0]          retire_step;
+  logic [1:0][8:0]     retire_slot;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      retire_slot[p] = {1'(p), retire[p][7:0]};
+      retire_step[p] = released[retire_slot[p]] && retire[p] != alloc[p];
+      ring_slot[p] = {1'(p), alloc[p][7:0]};
+      ring_space[p] = !ring_full[p] && unlinked[p] < 4'd7;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= '0;
+      retire <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (retire_step[p]) begin
+          released[retire_slot[p]] <= 1'b0;
+          retire[p] <= retire[p] + 9'd1;
+        end
+      end
+      for (int r = 0; r < 3; r++) begin
+        if (release_valid[r]) begin
+          released[release_slot[r]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // COMPLETIONS
+  // A frame that ends before its link waits in its port's done queue, and the link takes it
+  // from there. A frame linked first is the port's open frame, and its end becomes a pending
+  // completion for its list.
+  logic [1:0]          emit;
+  finish_t [1:0]       emit_finish;
+  finish_t [1:0][DONE_DEPTH-1:0] done_queue;
+  logic [1:0][2:0]     done_head;
+  logic [1:0][3:0]     done_count;
+  logic [1:0]          done_push;
+  logic [1:0]          done_pop;
+
+  logic [1:0]          open_linked;
+  logic [1:0][8:0]     open_slot;
+  list_index_t [1:0]   open_list;
+  logic [1:0]          open_alloc;
+  logic [1:0][39:0]    open_key;
+  logic [1:0][10:0]    open_entry;
+
+  logic [1:0]          pend_valid;
+  logic [1:0][8:0]     pend_slot;
+  list_index_t [1:0]   pend_list;
+  finish_t [1:0]       pend_finish;
+  logic [1:0]          pend_alloc;
+  logic [1:0][39:0]    pend_key;
+  logic [1:0][10:0]    pend_entry;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      emit[p] = write_pop[p] && write_top[p].finish;
+      emit_finish[p].aborted = write_top[p].aborted;
+      emit_finish[p].crc_bad = !write_top[p].crc_ok;
+      emit_finish[p].length = write_top[p].length;
+    end
+  end
+
+  // LINK QUEUE
+  fcrx_link_t [LINK_DEPTH-1:0] link_queue;
+  logic [1:0]          link_count;
+  // The link's queue tag, complete and crc_ok fields are not read here. The tag follows from
+  // the list, and the frame's end is taken from the frame writer.
+  /* verilator lint_off UNUSEDSIGNAL */
+  fcrx_link_t          current;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                current_valid;
+  logic                link_go;
+  list_index_t         target;
+  list_index_t         source;
+  logic                current_port;
+  logic                have_done;
+  finish_t             done_finish;
+  logic                link_bad;
+
+  always_comb begin
+    current = link_count != 2'd0 ? link_queue[0] : link;
+    current_valid = link_count != 2'd0 || link_valid;
+    target = list_index(current.list);
+    source = list_index(current.source);
+    current_port = current.port;
+    have_done = done_count[current_port] != 4'd0 || (emit[current_port] && !open_linked[current_port]);
+    done_finish = done_count[current_port] != 4'd0 ? done_queue[current_port][done_head[current_port]]
+                                                   : emit_finish[current_port];
+    link_bad = have_done && current.alloc && (done_finish.crc_bad || done_finish.aborted);
+  end
+
+  // LIST STATE
+  list_t [LISTS-1:0]   lists;
+  list_t [LISTS-1:0]   lists_next;
+  logic [LISTS-1:0]    touch;
+
+  logic [MSLOTS-1:0][39:0] marker_key;
+  logic [MSLOTS-1:0]   marker_quiet;
+  logic [1:0]          held_valid;
+  logic [1:0][8:0]     held_slot;
+  logic [1:0][127:0]   held_words;
+
+  logic [RETIRE_DEPTH-1:0][50:0] retire_queue;
+  logic [2:0]          retire_count;
+  logic                retire_push;
+  logic [50:0]         retire_new;
+
+  // SCHEDULER INTERFACE
+  logic [SCHED_LISTS-1:0]       frame_request;
+  logic [SCHED_LISTS-1:0]       marker_request;
+  logic [SCHED_LISTS-1:0]       head_deep;
+  logic [SCHED_LISTS-1:0][8:0]  head_slot;
+  logic [SCHED_LISTS-1:0][11:0] head_length;
+  logic [SCHED_LISTS-1:0][2:0]  head_reason;
+  logic [SCHED_LISTS-1:0]       head_aborted;
+  logic [SCHED_LISTS-1:0][3:0]  head_mask;
+  logic                         pop_valid;
+  logic [SCHED_LISTS-1:0]       pop_list;
+  logic                         pop_marker;
+  list_index_t                  pop_index;
+  logic                         read_blocked;
+
+  // DESCRIPTOR PORT
+  logic                completion_go;
+  logic                completion_port;
+  logic                completion_write;
+  logic                pop_read;
+  logic                link_write_early;
+  logic                desc_enable_next;
+  logic                desc_write_next;
+  logic [8:0]          desc_address_next;
+  logic [31:0]         desc_data_next;
+  logic [31:0]         desc_mask_next;
+  logic [2:0]          track_valid;
+  list_index_t [2:0]   track_list;
+
+  always_comb begin
+    completion_go = pend_valid != 2'b00;
+    completion_port = !pend_valid[0];
+    completion_write = completion_go
+                       && !(lists[pend_list[completion_port]].filled
+                            && lists[pend_list[completion_port]].tail == pend_slot[completion_port]);
+    read_blocked = completion_write;
+
+    pop_index = '0;
+    for (int i = 0; i < SCHED_LISTS; i++) begin
+      if (pop_list[i]) begin
+        pop_index = list_index_t'(i);
+      end
+    end
+    pop_read = pop_valid && !pop_marker && head_deep[pop_index];
+
+    // Appends to a park list also write the old tail, because a splice can put its head mid-list.
+    link_write_early = 1'b0;
+    if (current.op == LINK_FRAME) begin
+      link_write_early = lists[target].filled && (!lists[target].single || int'(target) >= PARK_INDEX);
+    end else if (current.op == LINK_SPLICE) begin
+      link_write_early = lists[target].filled && lists[source].filled;
+    end
+    // The next frame of a port waits for the end of the port's open frame, which owns the open state.
+    link_go = current_valid && !completion_go && !(link_write_early && pop_read)
+              && !(current.op == LINK_FRAME && open_linked[current_port] && !emit[current_port])
+              && !(link_bad && retire_count >= 3'(RETIRE_DEPTH - 1));
+  end
+
+  always_comb begin
+    lists_next = lists;
+    touch = '0;
+    desc_enable_next = 1'b0;
+    desc_write_next = 1'b0;
+    desc_address_next = '0;
+    desc_data_next = '0;
+    desc_mask_next = '0;
+    retire_push = 1'b0;
+    retire_new = '0;
+
+    // Descriptor read returns
+    if (track_valid[2]) begin
+      automatic list_index_t r = track_list[2];
+      automatic fcrx_desc_t word = desc_read_data;
+      touch[r] = 1'b1;
+      lists_next[r].head_loaded = 1'b1;
+      lists_next[r].head_next = word.next;
+      lists_next[r].head_markers = word.markers;
+      if (!lists[r].head_known) begin
+        lists_next[r].head_complete = word.spare[0];
+        lists_next[r].head_aborted = word.spare[1];
+        lists_next[r].head_length = word.length;
+        lists_next[r].head_reason = word.reason;
+      end
+    end
+
+    // Pop at the head
+    if (pop_valid) begin
+      touch[pop_index] = 1'b1;
+      if (pop_marker) begin
+        for (int m = MSLOTS - 1; m >= 0; m--) begin
+          if (lists[pop_index].mask[m]) begin
+            lists_next[pop_index].mask = lists[pop_index].mask & ~(4'd1 << m);
+          end
+        end
+      end else begin
+        lists_next[pop_index].count = lists[pop_index].count - 10'd1;
+        if (lists[pop_index].single) begin
+          lists_next[pop_index].filled = 1'b0;
+          lists_next[pop_index].single = 1'b0;
+          lists_next[pop_index].mask = lists[pop_index].tail_markers;
+        end else if (lists[pop_index].head_next == lists[pop_index].tail) begin
+          lists_next[pop_index].single = 1'b1;
+          lists_next[pop_index].head = lists[pop_index].tail;
+          lists_next[pop_index].mask = lists[pop_index].head_markers;
+        end else begin
+          lists_next[pop_index].head = lists[pop_index].head_next;
+          lists_next[pop_index].head_loaded = 1'b0;
+          lists_next[pop_index].head_known = 1'b0;
+          lists_next[pop_index].head_complete = 1'b0;
+          lists_next[pop_index].mask = lists[pop_index].head_markers;
+          desc_enable_next = 1'b1;
+          desc_address_next = lists[pop_index].head_next;
+        end
+      end
+    end
+
+    // Completion of a linked frame
+    if (completion_go) begin
+      automatic list_index_t l = pend_list[completion_port];
+      automatic finish_t f = pend_finish[completion_port];
+      touch[l] = 1'b1;
+      if (lists_next[l].filled && lists_next[l].tail == pend_slot[completion_port]) begin
+        lists_next[l].tail_complete = 1'b1;
+        lists_next[l].tail_aborted = f.aborted;
+        lists_next[l].tail_length = f.length;
+        if (f.crc_bad) begin
+          lists_next[l].tail_reason = REASON_CRC;
+        end
+      end else begin
+        desc_enable_next = 1'b1;
+        desc_write_next = 1'b1;
+        desc_address_next = pend_slot[completion_port];
+        desc_data_next = descriptor(1'b1, f.aborted, f.length, REASON_CRC, '0, '0);
+        desc_mask_next = descriptor(1'b1, 1'b1, '1, f.crc_bad ? 3'b111 : 3'b000, '0, '0);
+        if (!lists_next[l].single && lists_next[l].head == pend_slot[completion_port]) begin
+          lists_next[l].head_known = 1'b1;
+          lists_next[l].head_complete = 1'b1;
+          lists_next[l].head_aborted = f.aborted;
+          lists_next[l].head_length = f.length;
+          if (f.crc_bad) begin
+            lists_next[l].head_reason = REASON_CRC;
+          end
+        end
+      end
+      if (pend_alloc[completion_port] && (f.crc_bad || f.aborted)) begin
+        retire_push = 1'b1;
+        retire_new = {pend_key[completion_port], pend_entry[completion_port]};
+      end
+    end
+
+    // Link in lookup order
+    if (link_go) begin
+      case (current.op)
+        LINK_FRAME: begin
+          automatic logic [2:0] reason = have_done && done_finish.crc_bad ? REASON_CRC : current.reason;
+          touch[target] = 1'b1;
+          if (lists_next[target].filled && (!lists_next[target].single || int'(target) >= PARK_INDEX)) begin
+            desc_enable_next = 1'b1;
+            desc_write_next = 1'b1;
+            desc_address_next = lists_next[target].tail;
+            desc_data_next = descriptor(lists_next[target].tail_complete, lists_next[target].tail_aborted,
+                                        lists_next[target].tail_length, lists_next[target].tail_reason,
+                                        current.slot, lists_next[target].tail_markers);
+            desc_mask_next = '1;
+          end
+          if (!lists_next[target].filled) begin
+            lists_next[target].filled = 1'b1;
+            lists_next[target].single = 1'b1;
+            lists_next[target].head = current.slot;
+          end else if (lists_next[target].single) begin
+            lists_next[target].single = 1'b0;
+            lists_next[target].head_loaded = 1'b1;
+            lists_next[target].head_known = 1'b0;
+            lists_next[target].head_complete = lists_next[target].tail_complete;
+            lists_next[target].head_aborted = lists_next[target].tail_aborted;
+            lists_next[target].head_length = lists_next[target].tail_length;
+            lists_next[target].head_reason = lists_next[target].tail_reason;
+            lists_next[target].head_markers = lists_next[target].tail_markers;
+            lists_next[target].head_next = current.slot;
+          end
+          lists_next[target].tail = current.slot;
+          lists_next[target].tail_complete = have_done;
+          lists_next[target].tail_aborted = have_done && done_finish.aborted;
+          lists_next[target].tail_length = done_finish.length;
+          lists_next[target].tail_reason = reason;
+          lists_next[target].tail_markers = '0;
+          lists_next[target].count = lists_next[target].count + 10'd1;
+          if (int'(target) >= PARK_INDEX) begin
+            lists_next[target].holds[current_port] = 1'b1;
+          end
+          if (link_bad) begin
+            retire_push = 1'b1;
+            retire_new = {current.key, current.entry};
+          end
+        end
+
+        LINK_MARKER: begin
+          touch[target] = 1'b1;
+          if (lists_next[target].filled) begin
+            lists_next[target].tail_markers[current.mslot] = 1'b1;
+          end else begin
+            lists_next[target].mask[current.mslot] = 1'b1;
+          end
+        end
+
+        LINK_SPLICE: begin
+          automatic list_t parked = lists[source];
+          touch[target] = 1'b1;
+          touch[source] = 1'b1;
+          if (parked.filled) begin
+            if (!lists_next[target].filled) begin
+              parked.mask = parked.mask | lists_next[target].mask;
+              parked.count = parked.count + lists_next[target].count;
+              parked.holds = '0;
+              lists_next[target] = parked;
+            end else begin
+                desc_enable_next = 1'b1;
+              desc_write_next = 1'b1;
+              desc_address_next = lists_next[target].tail;
+              desc_data_next = descriptor(lists_next[target].tail_complete, lists_next[target].tail_aborted,
+                                          lists_next[target].tail_length, lists_next[target].tail_reason,
+                                          parked.head, lists_next[target].tail_markers);
+              desc_mask_next = '1;
+              if (lists_next[target].single) begin
+                lists_next[target].single = 1'b0;
+                lists_next[target].head_loaded = 1'b1;
+                lists_next[target].head_known = 1'b0;
+                lists_next[target].head_complete = lists_next[target].tail_complete;
+                lists_next[target].head_aborted = lists_next[target].tail_aborted;
+                lists_next[target].head_length = lists_next[target].tail_length;
+                lists_next[target].head_reason = lists_next[target].tail_reason;
+                lists_next[target].head_markers = lists_next[target].tail_markers;
+                lists_next[target].head_next = parked.head;
+              end
+              lists_next[target].tail = parked.tail;
+              lists_next[target].tail_complete = parked.tail_complete;
+              lists_next[target].tail_aborted = parked.tail_aborted;
+              lists_next[target].tail_length = parked.tail_length;
+              lists_next[target].tail_reason = parked.tail_reason;
+              lists_next[target].tail_markers = parked.tail_markers;
+              lists_next[target].count = lists_next[target].count + parked.count;
+            end
+          end
+          lists_next[source] = '0;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // List state sits behind one clock gate per list, since most lists are idle in most cycles.
+  for (genvar i = 0; i < LISTS; i++) begin : g_list
+    logic  list_clk;
+    list_t list_state;
+
+    fcrx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (touch[i]),
+      .test_enable (test_mode),
+      .gated_clk   (list_clk)
+    );
+
+    always_ff @(posedge list_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        list_state <= '0;
+      end else begin
+        list_state <= lists_next[i];
+      end
+    end
+
+    assign lists[i] = list_state;
+  end
+
+  // SCHEDULER REQUESTS
+  // Requests are registered from the next list state, so the round robin starts from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_request <= '0;
+      marker_request <= '0;
+      head_deep <= '0;
+    end else begin
+      for (int i = 0; i < SCHED_LISTS; i++) begin
+        frame_request[i] <= lists_next[i].filled
+                            && (lists_next[i].single ? lists_next[i].tail_complete
+                                                     : lists_next[i].head_loaded && lists_next[i].head_complete);
+        marker_request[i] <= lists_next[i].mask != 4'd0;
+        head_deep[i] <= lists_next[i].filled && !lists_next[i].single
+                        && lists_next[i].head_next != lists_next[i].tail;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SCHED_LISTS; i++) begin
+      head_slot[i] = lists[i].head;
+      head_mask[i] = lists[i].mask;
+      head_length[i] = lists[i].single ? lists[i].tail_length : lists[i].head_length;
+      head_reason[i] = lists[i].single ? lists[i].tail_reason : lists[i].head_reason;
+      head_aborted[i] = lists[i].single ? lists[i].tail_aborted : lists[i].head_aborted;
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_load[q] = lists[q].count;
+    end
+    for (int p = 0; p < 2; p++) begin
+      ring_park_held[p] = 1'b0;
+      for (int s = 0; s < MSLOTS; s++) begin
+        ring_park_held[p] = ring_park_held[p] || lists[PARK_INDEX + s].holds[p];
+      end
+    end
+  end
+
+  // DESCRIPTOR PORT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_enable <= 1'b0;
+      desc_write <= 1'b0;
+      desc_address <= '0;
+      desc_write_data <= '0;
+      desc_write_mask <= '0;
+      track_valid <= '0;
+      track_list <= '0;
+    end else begin
+      desc_enable <= desc_enable_next;
+      desc_write <= desc_write_next;
+      desc_address <= desc_address_next;
+      desc_write_data <= desc_data_next;
+      desc_write_mask <= desc_mask_next;
+      track_valid <= {track_valid[1:0], pop_read};
+      track_list <= {track_list[1:0], pop_index};
+    end
+  end
+
+  // LINK QUEUE AND PER-PORT FRAME STATE
+  logic [1:0] link_stored;
+  logic       link_taken;
+
+  always_comb begin
+    link_taken = link_go && link_count == 2'd0;
+    linked_frame = '0;
+    if (link_go && current.op == LINK_FRAME) begin
+      linked_frame[current_port] = 1'b1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      done_pop[p] = linked_frame[p] && done_count[p] != 4'd0;
+      done_push[p] = emit[p] && !open_linked[p] && !(linked_frame[p] && done_count[p] == 4'd0);
+    end
+    link_stored = 2'(link_valid && !link_taken);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_queue <= '0;
+      link_count <= '0;
+      link_ready <= 1'b0;
+    end else begin
+      if (link_go && link_count != 2'd0) begin
+        link_queue[0] <= link_queue[1];
+      end
+      if (link_valid && !link_taken) begin
+        link_queue[link_count - 2'(link_go)] <= link;
+      end
+      link_count <= link_count + link_stored - 2'(link_go && link_count != 2'd0);
+      link_ready <= link_count + link_stored - 2'(link_go && link_count != 2'd0) == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_queue <= '0;
+      done_head <= '0;
+      done_count <= '0;
+      open_linked <= '0;
+      open_slot <= '0;
+      open_list <= '0;
+      open_alloc <= '0;
+      open_key <= '0;
+      open_entry <= '0;
+      pend_valid <= '0;
+      pend_slot <= '0;
+      pend_list <= '0;
+      pend_finish <= '0;
+      pend_alloc <= '0;
+      pend_key <= '0;
+      pend_entry <= '0;
+      held_valid <= '0;
+      held_slot <= '0;
+      held_words <= '0;
+      marker_key <= '0;
+      marker_quiet <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        automatic list_index_t open_renamed = open_list[p];
+        if (link_go && current.op == LINK_SPLICE && open_list[p] == source) begin
+          open_renamed = target;
+        end
+        open_list[p] <= open_renamed;
+        if (link_go && current.op == LINK_SPLICE && pend_list[p] == source) begin
+          pend_list[p] <= target;
+        end
+
+        if (done_push[p]) begin
+          done_queue[p][3'(done_head[p] + done_count[p][2:0])] <= emit_finish[p];
+        end
+        if (done_pop[p]) begin
+          done_head[p] <= done_head[p] + 3'd1;
+        end
+        done_count[p] <= done_count[p] + 4'(done_push[p]) - 4'(done_pop[p]);
+
+        if (completion_go && completion_port == 1'(p)) begin
+          pend_valid[p] <= 1'b0;
+        end
+        if (emit[p] && open_linked[p]) begin
+          pend_valid[p] <= 1'b1;
+          pend_slot[p] <= open_slot[p];
+          pend_list[p] <= open_renamed;
+          pend_finish[p] <= emit_finish[p];
+          pend_alloc[p] <= open_alloc[p];
+          pend_key[p] <= open_key[p];
+          pend_entry[p] <= open_entry[p];
+          open_linked[p] <= 1'b0;
+        end
+
+        if (linked_frame[p]) begin
+          held_valid[p] <= 1'b1;
+          held_slot[p] <= current.slot;
+          held_words[p] <= current.head_words;
+          if (!have_done) begin
+            open_linked[p] <= 1'b1;
+            open_slot[p] <= current.slot;
+            open_list[p] <= target;
+            open_alloc[p] <= current.alloc;
+            open_key[p] <= current.key;
+            open_entry[p] <= current.entry;
+          end
+        end
+      end
+
+      if (link_go && current.op == LINK_MARKER) begin
+        marker_key[current.mslot] <= current.key;
+        marker_quiet[current.mslot] <= current.internal;
+      end
+    end
+  end
+
+  // RETIRE REQUESTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_queue <= '0;
+      retire_count <= '0;
+    end else begin
+      automatic logic retire_pop = retire_valid && retire_ready;
+      if (retire_pop) begin
+        for (int e = 0; e < RETIRE_DEPTH - 1; e++) begin
+          retire_queue[e] <= retire_queue[e + 1];
+        end
+      end
+      if (retire_push) begin
+        retire_queue[2'(retire_count - 3'(retire_pop))] <= retire_new;
+      end
+      retire_count <= retire_count + 3'(retire_push) - 3'(retire_pop);
+    end
+  end
+
+  assign retire_valid = retire_count != 3'd0;
+  assign retire_key = retire_queue[0][50:11];
+  assign retire_entry = retire_queue[0][10:0];
+
+  // OUTPUT SCHEDULER
+  logic [EVENTS-1:0] sched_events;
+  logic [EVENTS-1:0] rob_events;
+
+  fcrx_sched #(
+    .QUEUES (QUEUES)
+  ) u_sched (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .frame_request   (frame_request),
+    .marker_request  (marker_request),
+    .head_deep       (head_deep),
+    .read_blocked    (read_blocked),
+    .head_slot       (head_slot),
+    .head_length     (head_length),
+    .head_reason     (head_reason),
+    .head_aborted    (head_aborted),
+    .head_mask       (head_mask),
+    .pop_valid       (pop_valid),
+    .pop_list        (pop_list),
+    .pop_marker      (pop_marker),
+    .held_valid      (held_valid),
+    .held_slot       (held_slot),
+    .held_words      (held_words),
+    .marker_key      (marker_key),
+    .marker_quiet    (marker_quiet),
+    .bank_free       (bank_free),
+    .read_enable     (read_enable),
+    .read_address    (read_address),
+    .bank_read_data  (bank_read_data),
+    .release_valid   (release_valid),
+    .release_slot    (release_slot),
+    .fab_valid       (fab_valid),
+    .fab_ready       (fab_ready),
+    .fab_data        (fab_data),
+    .fab_keep        (fab_keep),
+    .fab_first       (fab_first),
+    .fab_last        (fab_last),
+    .fab_queue       (fab_queue),
+    .fab_marker      (fab_marker),
+    .fab_error       (fab_error),
+    .marker_valid    (marker_valid),
+    .marker_slot     (marker_slot),
+    .marker_internal (marker_internal),
+    .tx_frame_valid  (tx_frame_valid),
+    .tx_frame_queue  (tx_frame_queue),
+    .events          (sched_events)
+  );
+
+  // EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rob_events <= '0;
+    end else begin
+      rob_events <= '0;
+      rob_events[EV_ABORT_RING0] <= abort_ring[0];
+      rob_events[EV_ABORT_RING1] <= abort_ring[1];
+      rob_events[EV_CRC_ERROR0] <= emit[0] && !emit_finish[0].aborted && emit_finish[0].crc_bad;
+      rob_events[EV_CRC_ERROR1] <= emit[1] && !emit_finish[1].aborted && emit_finish[1].crc_bad;
+    end
+  end
+
+  assign events = rob_events | sched_events;
+
+  // ASSERTIONS
+  for (genvar p = 0; p < 2; p++) begin : g_port_checks
+    write_queue_room : assert property (
+      @(posedge clk)
+      !(write_push[p] && write_count[p] == 3'(WRITE_DEPTH) && !write_pop[p])
+    );
+
+    done_queue_room : assert property (
+      @(posedge clk)
+      !(done_push[p] && done_count[p] == 4'(DONE_DEPTH))
+    );
+
+    one_pending_completion : assert property (
+      @(posedge clk)
+      !(emit[p] && open_linked[p] && pend_valid[p] && !(completion_go && completion_port == 1'(p)))
+    );
+
+    admitted_with_space : assert property (
+      @(posedge clk)
+      !(admitted[p] && ring_full[p])
+    );
+  end
+
+  for (genvar i = 0; i < LISTS; i++) begin : g_list_checks
+    gated_list_unchanged : assert property (
+      @(posedge clk)
+      touch[i] || lists_next[i] == lists[i]
+    );
+
+    list_inside_ring : assert property (
+      @(posedge clk)
+      !lists[i].filled || !lists[i].single || lists[i].head == lists[i].tail
+    );
+  end
+
+  link_queue_room : assert property (
+    @(posedge clk)
+    !(link_valid && !link_taken && link_count == 2'(LINK_DEPTH))
+  );
+
+  retire_queue_room : assert property (
+    @(posedge clk)
+    !(retire_push && retire_count == 3'(RETIRE_DEPTH))
+  );
+
+  frame_in_own_ring : assert property (
+    @(posedge clk)
+    !(link_go && current.op == LINK_FRAME && current.slot[8] != current.port)
+  );
+
+endmodule
