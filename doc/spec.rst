@@ -1,0 +1,925 @@
+Fanlight-FCRX specification
+===========================
+
+Fanlight-FCRX receives frames from two 8GFC MACs, classifies each frame by
+its Fibre Channel header, finds the processor core that owns the frame's
+exchange and passes the frame to the on-chip fabric on one 128-bit stream.
+Every frame is tagged for one of ``QUEUES`` core queues (8 in this design) or
+for the exception queue. The block is one flat level, ``fcrx``, in IHP SG13G2
+at 115 MHz, with nine SRAM macros and about 31,000 standard-cell instances
+(estimate).
+
+The block keeps three rules at all times:
+
+* frames of one exchange leave in the order in which they arrived, also while
+  the exchange moves from one core to another;
+* no frame is lost or sent twice, and every frame that the block drops is
+  counted;
+* frames with a CRC error, or with an R_CTL and TYPE pair outside the steered
+  list, go to the exception queue.
+
+Ports, registers, data formats, error codes, counters and the outcome of
+requests that meet on one resource are given in the interface document. This
+document covers how the block is built and why its sizes are what they are.
+
+Data flow
+---------
+
+Each MAC port writes its words into a CDC FIFO in the MAC clock domain. On the
+core side, the port's parser takes one word per cycle and splits the frame.
+Data words go to the port's frame writer, which stores them in the port's
+ring of the frame store. The header fields go through a four-entry header
+queue to the exchange lookup.
+
+The lookup hashes S_ID and OX_ID to a set of the owner table, compares the
+four ways, and issues one link request per frame in lookup order. The reorder
+buffer appends each frame to a list: a core queue, the exception queue or one
+of four park lists. The scheduler takes complete heads of the core and
+exception lists in round robin, reads each frame back out of the frame store
+and sends it to the fabric.
+
+Firmware reaches the owner table only through the lookup, so every change to
+an entry passes the same loop as the headers do.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 50 12
+
+   * - Unit (module)
+     - Contents
+     - Clocks
+   * - ``fcrx_rx_port`` (two), with ``fcrx_cdc_fifo`` and ``fcrx_hdr_parser``
+     - 8-entry CDC FIFO, open-frame tracking and idle time-out, header
+       parser and classifier, admission at SOF, 4-entry header queue
+     - mac, core
+   * - ``fcrx_xlookup``, with ``fcrx_migrate``
+     - lookup arbiter, hash, owner-table loop with pair forwarding,
+       allocation by queue load, four migration slots and their splices
+     - core
+   * - ``fcrx_rob``, with ``fcrx_sched``
+     - rings, frame writers, bank arbitration, descriptor RAM, lists,
+       link queue, scheduler, frame-store reader with an 8-word staging
+       window, output register and skid buffer
+     - core
+   * - ``fcrx_regs``
+     - register handshake, register map, statistics counters
+     - reg, core
+   * - wrappers
+     - ``fcrx_sram_512x64``, ``fcrx_sram_512x32``, ``fcrx_clock_gate``,
+       ``fcrx_sync``, ``fcrx_reset_sync``
+     -
+
+Receive ports
+-------------
+
+CDC FIFO
+~~~~~~~~
+
+A MAC beat is written into its FIFO entry at the same ``clk_mac`` edge that
+samples it. There is no input register in front of the FIFO, because an
+extra MAC stage would push the steering latency past 9 cycles in some
+phases of the two clocks. The pointers are Gray-coded and cross through
+two-flop synchronizers.
+
+The core side pops the FIFO in every cycle in which it is not empty. This
+bounds the occupancy:
+
+* A word written at MAC edge *w* is sampled by the first synchronizer stage
+  at the first core edge after *w*, or one edge later if that stage goes
+  metastable. The second stage takes one more edge and the pop one more.
+  The word has therefore left the FIFO at most 4 core cycles (34.8 ns) after
+  *w*.
+* At most 4 MAC edges (9.41 ns apart) fall in 34.8 ns, so the FIFO never
+  holds more than 4 words.
+* The depth must be a power of two for the Gray pointers, and 4 entries
+  would leave no margin at all, so the FIFO has 8 entries.
+
+The MAC side has no full flag, since a full flag would take 7 to 8 MAC
+cycles to come back across the crossing. An assertion checks the occupancy
+bound in every simulation. The pop never waits for a bank of the frame
+store, because the frame writers hold a word that loses a bank collision
+(see `Frame store and reorder buffer`_).
+
+Parser and admission
+~~~~~~~~~~~~~~~~~~~~
+
+The parser extracts R_CTL, D_ID, S_ID, TYPE, F_CTL, SEQ_ID, OX_ID and RX_ID
+from the first three words and checks the R_CTL and TYPE pair against the
+steered list. A frame is admitted when its SOF word is popped, and only if
+the port's ring has a free slot and its header queue a free entry. Both are
+reserved at that moment. Otherwise the whole frame is dropped and counted,
+so a lookup backlog never stalls the valid-only MAC port.
+
+The header record carries the frame's first two words (one fabric beat)
+with it. The first beat of a frame that finds its queue empty can then be
+sent without a frame-store read.
+
+Header queue depth
+~~~~~~~~~~~~~~~~~~
+
+The depth of 4 comes from the overload case, in which both ports send
+header-only frames with no gap. Each port then offers a header every 3 MAC
+cycles (3.25 core cycles), and the two ports share the lookup's 0.5 slots
+per cycle, so a port gets a turn about every 4 cycles. For the lookup never
+to idle, a port must hold a complete header at each of its turns.
+
+* An entry freed at a turn is filled again after the next SOF (up to 3.25
+  cycles), the two remaining header words (2.2 cycles), a possible
+  synchronizer miss (1 cycle) and the parser register (1 cycle), so after
+  about 7.5 cycles.
+* Turns come 4 cycles apart on average, but two turns can be only 3 cycles
+  apart, because a lookup may take either slot of a pair. Two turns can
+  therefore pass in 7 cycles while a freed entry is still filling.
+* With 4 entries, three turns (at least 10 cycles) pass before an entry is
+  needed again, which covers the 7.5 cycles.
+
+At line rate a port offers one header every 7.6 core cycles, and a header
+waits at most for one lookup of the other port and one operation (4
+cycles). No more than two entries are then in use and nothing is dropped.
+Under overload the queue bounds a port's waiting headers to 4, and the
+excess is dropped at SOF.
+
+Memories
+--------
+
+All nine macros are single-port kit SRAMs behind the wrappers. Every read is
+registered at the edge after the read, with no logic in front of the flop,
+and these flops are placed along the macro's pin edge. The BIST ports are
+tied off and ``A_DLY`` is tied high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 42
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - owner table
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - one macro per way, 512 sets x 4 ways = 2,048 exchanges
+   * - frame store
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - banks 0 to 3, 512 slots of 32 bytes, one slot is one address across
+       the four banks (16 KB)
+   * - descriptors and links
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1
+     - one descriptor per slot, used by the frame that starts there
+
+.. list-table:: Owner-table entry (one 64-bit word per way, bit 63 unused)
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Field
+     - Bits
+     - Use
+   * - tag
+     - 62:23
+     - exchange key, S_ID in the upper 24 bits and OX_ID in the lower 16
+   * - valid
+     - 22
+     - entry in use
+   * - state
+     - 21:20
+     - 0 active, 1 migrating, 2 installing, 3 retiring
+   * - owner
+     - 19:16
+     - current queue (15 for the exception queue while installing)
+   * - target
+     - 15:12
+     - queue after the splice (15 while retiring)
+   * - mslot
+     - 11:10
+     - migration slot while the state is not active
+   * - pending
+     - 9:0
+     - frames parked since the migration started
+
+.. list-table:: Descriptor word
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Field
+     - Bits
+     - Use
+   * - spare
+     - 31:28
+     - written as zero
+   * - length
+     - 27:16
+     - frame length in bytes
+   * - reason
+     - 15:13
+     - reason code of the frame (interface document, Error codes)
+   * - next
+     - 12:4
+     - first slot of the next frame in the list
+   * - markers
+     - 3:0
+     - migration slots whose drain markers follow this frame
+
+Completion writes use the bit masks, so they leave ``next`` and
+``markers`` untouched.
+
+The kit's SRAM views are characterized at 1.08 V and 125 C, 1.20 V and 25 C,
+and 1.32 V and -55 C. The last one stands for our fast corner at -40 C.
+Timing figures that rest on these views are estimates until the routed
+design has been extracted.
+
+Lookup pipeline and owner-table loop
+------------------------------------
+
+A header must see every earlier update of its own entry. The single-port
+macros cannot read and write at one edge, so lookups issue in pairs. A pair
+reads at edges *t* and *t* + 1 and writes at *t* + 2 and *t* + 3, and the
+next pair reads at *t* + 4. This gives one lookup every two cycles under
+load. A lookup that finds the pipeline idle issues at once in the first slot
+of a pair.
+
+.. list-table:: One lookup
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Step
+   * - *t*
+     - the four ways of the set are read (address from the hash)
+   * - *t* + 1
+     - the four entries are registered
+   * - *t* + 1 to *t* + 2
+     - tag compare, hit select, free-way choice, migration check, new entry
+       and link request, all in one cycle
+   * - *t* + 2
+     - the SRAM writes the new entry, the link request is registered
+
+The second lookup of a pair read its set before the first one wrote. When
+both address the same set, the first lookup's written entry replaces the
+second one's registered copy of that way, and compare, free-way choice,
+migration check and pending count all use it. Two FCP_CMNDs of one set can
+therefore never take the same free way, and two parked frames of one
+exchange raise the pending count by two. The next pair reads after both
+writes and needs no forwarding.
+
+The set is an XOR fold of the 40-bit key ``{S_ID, OX_ID}``::
+
+   set = key[8:0] ^ key[17:9] ^ key[26:18] ^ key[35:27] ^ {5'b0, key[39:36]}
+
+An FCP_CMND that misses takes the lowest-numbered invalid way and the
+least-loaded core queue. The queue loads are the frame counts of the core
+lists, reduced by a registered comparator tree, and ties go to the lower
+queue number. The chosen queue may be up to three cycles old, which only
+affects balance.
+
+The arbiter serves three requesters in round robin: port 0's header queue,
+port 1's header queue and the operations. Among the operations, splices come
+first, then automatic retires, then firmware commands.
+
+Ordering and migration
+----------------------
+
+Arrival order is lookup order, which for one port is the MAC's order. Every
+looked-up item (frame, marker or splice) is linked into its list in lookup
+order, whether or not the frame has finished arriving, and a frame's EOF
+completes its descriptor later. The scheduler sends a list's head only when
+it is complete and tags it from its final status. Frames of one exchange on
+both ports, and firmware operations on that exchange, are thus kept in one
+order without any comparison between the ports.
+
+A frame whose lookup hits is linked into its exchange's list, the owner's
+queue or the slot's park list, even when it will be sent to the exception
+queue (unknown R_CTL or TYPE, CRC error). Only misses and FCP_CMNDs that find
+a full set are linked into the exception list. A frame that allocated an
+entry and does not reach a core queue (CRC error, abort or exception)
+releases the entry with an automatic retire.
+
+.. list-table:: Lists
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - List
+     - Number
+     - Contents
+   * - core queue *q*
+     - *q* (0 to ``QUEUES`` - 1)
+     - frames of exchanges owned by core *q*
+   * - exception queue
+     - 15
+     - misses, full sets, and frames spliced in by a retire
+   * - park list *s*
+     - 16 + *s*
+     - frames of the exchange that holds migration slot *s*
+
+Migration
+~~~~~~~~~
+
+A migration command takes a free migration slot, sets the entry to
+migrating with the target owner, and sets the slot's bit in the marker mask
+of the old owner's tail descriptor. If the old owner's list is empty, the bit
+is set in that list's own head mask. Frames of the exchange looked up from
+then on are linked to the slot's park list, and the loop counts them in the
+entry's pending count.
+
+The scheduler sends one marker beat for each set bit after the frame that
+carries it, lowest slot first, and marks the slot's marker as sent when the
+fabric accepts the beat. Firmware acknowledges the drain by writing the slot
+number. The acknowledge is accepted only for a migration slot whose marker
+has left. The splice then takes a lookup slot, sets the entry active with the
+new owner, and links the whole park list behind the new owner's tail with
+one descriptor write. The migration slot is free again.
+
+Install and retire
+~~~~~~~~~~~~~~~~~~
+
+Install and retire are migrations with the exception queue at one end. They
+use the same slots and park lists, with an internal marker that produces no
+fabric beat.
+
+* Install of a key with no entry creates the entry as installing, with the
+  exception queue as owner and the new core as target. It takes a slot and
+  sets an internal marker bit on the exception list's tail, behind any
+  earlier frames of that key that missed. When the marker reaches the head,
+  the scheduler reports it to the migration unit, which splices the park
+  list into the new owner's queue and sets the entry active.
+* Retire sets the entry to retiring with the exception queue as target,
+  takes a slot and sets an internal marker on the owner's tail. Frames
+  already queued go to the owner. Frames looked up afterwards park. When the
+  marker reaches the head, the park list is spliced into the exception list
+  (its frames carry reason 5) and the entry is made invalid in the same
+  lookup slot.
+
+Migrate, install and retire commands on an entry that is not active are
+refused. A second migration of a moving exchange would take a second slot
+while the entry can name only one, and its park lists would lose their
+order. An automatic retire waits until its entry is active again and until a
+slot is free.
+
+Frame store and reorder buffer
+------------------------------
+
+Each port owns a ring of 256 slots (port 0 slots 0 to 255, port 1 slots 256
+to 511). A frame starts at the first word of a slot and its descriptor is the
+descriptor of that slot. Word *k* (0 to 3) of slot *s* is stored in bank
+(*k* + *s*) mod 4 at address *s*. Rotating the bank by slot spreads
+header-only frames over all four banks, where a fixed mapping would load
+banks 0 to 2 only.
+
+The two frame writers have priority over the reader at the banks. When both
+writers need one bank in the same cycle, port 0 writes first and port 1
+holds its word for one cycle, after which the two writers are one bank apart.
+A writer has idle cycles to catch up, because the core pops a FIFO at most
+in 12 of about 13 cycles. The reader fetches from the banks that the writers
+leave free into an 8-word staging window.
+
+The ring's retire pointer advances over slots that the reader has released.
+A frame that fills its ring after admission is aborted. It keeps only its
+first slot, which holds its descriptor, until it leaves its list without a
+beat. A frame that is parked holds its ring's retire pointer until it is
+spliced and read out. While the retire pointer of a ring stands on a parked
+frame, drops at SOF on that port are counted in a counter of their own. The
+time a ring covers in this state is given in the interface document (Drain
+acknowledge deadline). Releasing slots out of order would need a chain
+pointer per slot, for which the descriptor RAM has neither the width nor the
+bandwidth.
+
+Each list keeps its head, its tail, the tail's descriptor and a head marker
+mask in flops. Appending a frame writes the old tail's descriptor with its
+``next`` pointer. Completing a frame that is no longer the tail writes its
+descriptor with the masks. Popping reads the next descriptor, except when the
+head is also the tail. A header-only frame costs two descriptor accesses and
+a longer frame at most three. Pops have priority at the descriptor RAM, and
+link requests wait in a two-entry queue, so that one busy list can still be
+popped every two cycles.
+
+Budgets at line rate
+--------------------
+
+Line rate is 64 bits per MAC cycle on each port with four idle MAC cycles
+between frames. A header-only frame (3 words) then takes 7 MAC cycles and a
+full-size frame (267 words) takes 271. One MAC cycle is 115 / 106.25 = 1.082
+core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 44 12
+
+   * - Resource
+     - Capacity per core cycle
+     - Demand at line rate
+     - Load
+   * - lookup slots
+     - 0.5
+     - 2 ports x 1/7 x 106.25/115 = 0.264 (header-only frames)
+     - 53%
+   * - frame-store banks
+     - 4 accesses
+     - 2 ports x 267/271 x 106.25/115 x 2 (write and read) = 3.64
+       (full-size frames)
+     - 91%
+   * - output beats
+     - 1
+     - 2 ports x 134/271 x 106.25/115 = 0.914 (full-size frames, 134
+       beats each)
+     - 91%
+   * - descriptor RAM
+     - 1 access
+     - 0.264 x 2 = 0.53 (header-only frames), 2 x 1/8 x 106.25/115 x 3 =
+       0.69 (4-word frames)
+     - 69%
+   * - CDC FIFO drain
+     - 1 word
+     - 106.25/115 = 0.924 per port
+     - 92%
+
+Under overload (header-only frames on both ports with no gap) the ports offer
+2 x 1/3 x 106.25/115 = 0.616 headers per cycle. The excess over 0.5 is dropped
+at SOF and counted, and the fabric sees one frame every two cycles. The
+lookup, the output (two beats per frame) and the descriptor RAM (two accesses
+per frame) are then fully used, and the banks carry 3 of their 4 accesses
+per cycle. The overload run prints ``FIGURE frame_interval_cycles``, which
+must be 2.0 or less.
+
+Steering latency
+----------------
+
+Steering latency is counted on a header-only frame with the block otherwise
+idle and ``fab_ready`` high. The count starts at the first core edge after
+the MAC edge that samples the frame's last header beat, and ends at the core
+edge at which the fabric accepts the frame's first beat. Each step below
+takes one cycle, and no other stage is allowed on this path. The header
+queue is bypassed when it is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - first synchronizer stage samples the write pointer
+   * - 1
+     - second synchronizer stage
+   * - 2
+     - parser register (the last header word is popped)
+   * - 3
+     - owner-table read
+   * - 4
+     - read register
+   * - 5
+     - compare and write-back, link request registered
+   * - 6
+     - linking into the empty core queue
+   * - 7
+     - output register
+   * - 8
+     - the fabric accepts the first beat
+
+The count is 8 cycles, and 9 when the first synchronizer stage misses the
+edge. The latency run sweeps the MAC phase over a whole core period in 64
+steps or more and prints ``FIGURE steer_latency_cycles`` for each frame. The
+largest value must be 9 or less.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 115 MHz
+     - 8.695 ns
+     - everything not listed below
+   * - ``clk_mac``
+     - 106.25 MHz
+     - 9.411 ns
+     - write side of both CDC FIFOs, open-frame tracking, idle time-out
+   * - ``clk_reg``
+     - 50 MHz
+     - 20.0 ns
+     - register handshake and its capture registers
+
+The three clocks are mutually asynchronous. They meet only at the two CDC
+FIFOs, the register handshake and the carried resets. Setup uncertainty is 3%
+of each period (0.261, 0.283 and 0.600 ns, and 1.200 ns in shift mode) and
+hold uncertainty 50 ps.
+
+Resets
+------
+
+Each clock has its own active-low reset (``rst_core_n``, ``rst_mac_n``,
+``rst_reg_n``). Each reset is asserted asynchronously and released through a
+two-flop synchronizer in its own domain. Each reset is also carried into the
+domains that share a FIFO or a handshake with it. Both pointers of a CDC FIFO
+are held at zero until both of its sides are out of reset, and both halves of
+the register handshake return to idle. No port accepts a transfer while the
+logic behind it is in reset.
+
+What each reset does alone:
+
+* ``rst_mac_n`` clears the MAC side of both ports and, carried into the core
+  domain, the read side of both FIFOs. A frame that is open on a port is
+  aborted and counted. Headers already in the header queues, the owner
+  table, the lists, the frame store and the counters are kept. Beats are
+  discarded until the first SOF after the release.
+* ``rst_core_n`` clears every core register: header queues, the lookup,
+  migration slots, lists, rings, the output stage, the register map and all
+  counters. Frames held in the block are lost. Carried into the MAC domain
+  it holds both FIFOs empty, so beats are discarded. After the release the
+  block clears the valid bits of all 512 sets of the owner table, one set
+  per cycle, and ``sweep_busy`` stays high until the sweep ends. The ports
+  start again at the first SOF after that. Register reads and writes are
+  answered during the sweep and firmware commands wait for its end.
+* ``rst_reg_n`` clears the register side of the handshake. Carried into the
+  core, it drops a register access that has not started there. A command
+  already running in the lookup finishes, and its result stays in
+  ``CMD_RESULT``. Frame traffic is not affected.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A carried reset is sampled in the other domain through a two-flop
+synchronizer, so a reset must stay low for three periods of the slowest clock
+that it reaches. Then at least two edges of each such clock see it low, even
+if the first goes metastable. Every clock that a reset reaches must run
+while it is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Reset
+     - Clocks it reaches
+     - Three periods of the slowest
+     - Minimum length
+   * - ``rst_mac_n``
+     - ``clk_mac``, ``clk_core``
+     - 3 x 9.411 ns = 28.2 ns
+     - 30 ns
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_mac``, ``clk_reg``
+     - 3 x 20.0 ns = 60.0 ns
+     - 60 ns
+   * - ``rst_reg_n``
+     - ``clk_reg``, ``clk_core``
+     - 3 x 20.0 ns = 60.0 ns
+     - 60 ns
+
+This length also covers the pipelines that a reset clears. All flops that
+hold state have an asynchronous reset, so no clock edge is needed to clear
+them, and the abort of an open frame needs one core cycle after the carried
+reset has been seen. Data flops without a reset (FIFO entries, header
+words, staging) are never read before a valid bit that is reset. The release
+takes two more edges of the domain's own clock, and a core reset is followed
+by the 512-cycle sweep (4.5 us).
+
+Modes
+-----
+
+The block has two modes. In ``func`` the three clocks run as above. In
+``shift`` all three clock ports are driven by the tester's 25 MHz shift clock
+(40 ns), ``test_mode`` is held at 1 and ``scan_en`` at 1. Timing is signed off
+in both modes at ``slow_1p08V_125C`` (setup and hold, 5% OCV) and
+``fast_1p32V_m40C`` (hold). ``typ_1p20V_25C`` is used for power.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``). The flops are swapped after
+the floorplan and stitched by placement into eight chains. Each chain stays
+inside one clock domain and the chains of one domain are balanced. The core
+domain holds most of the flops, so chains 0 to 5 are on ``clk_core``, chain 6
+on ``clk_mac`` and chain 7 on ``clk_reg``. Chain *i* runs from ``scan_in[i]``
+to ``scan_out[i]``. The chain lengths are to be measured after stitching.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``fcrx_clock_gate``, with the
+test enable on ``test_mode``. They gate the statistics counters, the list
+state, the CDC FIFO entries and the header registers. In test mode the gates
+are open and the reset synchronizers pass the reset ports straight through.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area at the floorplan (after scan
+replacement, before clock-tree and repair buffers) plus the macro area,
+divided by the core area less the keep-out. We size the outline from an
+estimated 0.62 mm2 of cells at 53%:
+
+* macros: 8 x 784.48 x 191.34 um + 416.64 x 191.34 um = 1,200,819 +
+  79,720 = 1,280,539 um2
+* cells and macros: 620,000 + 1,280,539 = 1,900,539 um2
+* core less keep-out: 1,900,539 / 0.53 = 3,585,923 um2
+* core: 3,585,923 + 250 x 250 = 3,648,423 um2
+* at 1.6:1, width sqrt(3,648,423 x 1.6) = 2,416.1 um and height 1,510.1 um
+
+Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 5,034
+sites by 400 rows, 2,416.32 x 1,512.00 um, and the utilization is
+1,900,539 / (3,653,476 - 62,500) = 52.9%. The keep-out is subtracted whole,
+although the die margin takes 15 um of it on two sides. The die adds a 15 um margin on
+every side, 2,446.32 x 1,542.00 um. The outline is recomputed from the first
+synthesis count and frozen at RTL freeze.
+
+The keep-out is the 250 x 250 um square at the northeast die corner (x from
+2,196.32 um, y from 1,292.00 um). It holds no cells, pins, routing or power
+straps.
+
+Macro array
+~~~~~~~~~~~
+
+The eight 512x64 strips lie horizontally in two columns of four, with an
+80 um channel between the columns. Their pins are on one long edge, and the
+macros block Metal1 to Metal4, so every row faces a channel with its pin edge.
+The 512x32 descriptor RAM is placed east of bank 1 in the first row.
+
+.. list-table:: Macro placement (die coordinates of the lower-left corner, um)
+   :header-rows: 1
+   :widths: 24 30 12 12 10 12
+
+   * - Macro
+     - Instance
+     - x
+     - y
+     - Orient
+     - Pins
+   * - frame store bank 0
+     - ``g_frame[0].u_bank.u_macro``
+     - 295.32
+     - 234.24
+     - MX
+     - north
+   * - frame store bank 1
+     - ``g_frame[1].u_bank.u_macro``
+     - 1,159.80
+     - 234.24
+     - R180
+     - north
+   * - descriptor RAM
+     - ``u_desc.u_macro``
+     - 1,964.28
+     - 234.24
+     - MX
+     - north
+   * - frame store bank 2
+     - ``g_frame[2].u_bank.u_macro``
+     - 295.32
+     - 627.36
+     - R0
+     - south
+   * - frame store bank 3
+     - ``g_frame[3].u_bank.u_macro``
+     - 1,159.80
+     - 627.36
+     - MY
+     - south
+   * - owner way 0
+     - ``g_owner[0].u_way.u_macro``
+     - 295.32
+     - 839.04
+     - MX
+     - north
+   * - owner way 1
+     - ``g_owner[1].u_way.u_macro``
+     - 1,159.80
+     - 839.04
+     - R180
+     - north
+   * - owner way 2
+     - ``g_owner[2].u_way.u_macro``
+     - 295.32
+     - 1,213.26
+     - R0
+     - south
+   * - owner way 3
+     - ``g_owner[3].u_way.u_macro``
+     - 1,159.80
+     - 1,213.26
+     - MY
+     - south
+
+The macro rows start on row boundaries. From the south, the core holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - south band
+     - 219.24
+     - register port, statistics counters, reset synchronizers, clock entry
+   * - banks 0 and 1, descriptor RAM
+     - 191.34
+     -
+   * - frame-store channel
+     - 201.78
+     - bank write and read registers, write multiplexers, ROB lists,
+       scheduler and output stage at the east end
+   * - banks 2 and 3
+     - 191.34
+     -
+   * - gap
+     - 20.34
+     - routing only
+   * - ways 0 and 1
+     - 191.34
+     -
+   * - owner-table channel
+     - 182.88
+     - read registers, compare and write-back logic, hash
+   * - ways 2 and 3
+     - 191.34
+     -
+   * - north band
+     - 122.40
+     - lookup arbiter, header queues, migration control
+
+The west column and the west region (280.32 um wide) hold the port logic. The
+east region is 487.04 um wide east of the columns. The east strips are
+mirrored left to right (R180 and MY), so the high data bits, which hold an
+entry's tag and state, sit next to the centre channel in both columns, where
+the compare logic is. The descriptor RAM stays unrotated (MX), so its
+vertical Metal4 supply pins cross the Metal5 straps and its pin edge faces
+the frame-store channel's east end. Rotated, its 416 um pin edge would
+overhang the 200 um channel and its supply pins would run parallel to the
+straps.
+
+Every macro has a 10 um halo without cells. The 20 um gap between banks 2
+and 3 and ways 0 and 1 therefore has no rows and is left to routing.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+Signals may cross a macro only on Metal5, and only east to west. Each
+channel is sized for the wires that run along it:
+
+* The frame-store channel carries, at its busiest cross-section, the two
+  writers' words and addresses going east (about 2 x 80 wires) and the four
+  banks' read data going to the staging window (4 x 64 wires), about 420
+  wires with control. Metal3 and Metal5 give 2 x 201.78 / 0.42 = 960
+  tracks, and about 600 are left after cells, straps and vias.
+* The owner-table channel carries the four ways' read data to the compare
+  logic in the centre and the write data back (about 2 x 256 wires across
+  the centre). The same layers give 2 x 182.88 / 0.42 = 870 tracks.
+* The 80 um column channel carries the vertical wiring between the two
+  channels (link requests and the queue loads) on Metal2 and Metal4, 2 x 80
+  / 0.48 = 333 tracks.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Edge
+     - Layer
+     - Pins, in order from south to north or west to east
+   * - west
+     - Metal3
+     - ``mac0_*`` from y = 400 um, then ``clk_mac`` and ``rst_mac_n``, then
+       ``mac1_*``, each port in the order of the port list, 4.2 um apart
+       (10 tracks), 20 um between the groups
+   * - east
+     - Metal3
+     - ``fab_*`` in the order of the port list from y = 440 um, 4.2 um apart,
+       between the descriptor RAM and the keep-out
+   * - south
+     - Metal2
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out`` from x = 300 um,
+       ``clk_core`` and ``rst_core_n`` at x = 1,120 um below the column
+       channel, then ``clk_reg``, ``rst_reg_n`` and ``reg_*`` from x = 1,300
+       um, 4.8 um apart (10 tracks)
+   * - north
+     -
+     - none
+
+Clock trees
+-----------
+
+The core tree is rooted at ``clk_core`` on the south edge. The nine SRAM clock
+pins are taken from an earlier level of the tree, about 0.6 ns ahead of the
+mean of the register clock pins at the slow corner.
+
+* The read path has the SRAM's clock-to-data time (6.48 ns at the slow
+  corner, 6.80 ns with 5% OCV), the uncertainty (0.261 ns) and the capture
+  flop's setup and wire (about 0.4 ns) in 8.695 ns, about 1.2 ns of slack.
+  The early SRAM clock adds 0.6 ns to it.
+* The SRAM inputs need up to 1.05 ns of hold at the slow corner. A register
+  on the same clock as the SRAM launches after about 0.35 ns, so every SRAM
+  input would need a hold buffer. With the SRAM clock 0.6 ns early, most
+  inputs meet hold without delay cells. This keeps the hold buffers well
+  under 8% of the cell area, and keeps the design free of the delay cells
+  that the late kit update bans.
+* The owner-table loop loses the same 0.6 ns at the SRAM inputs. Its logic
+  is about 4.5 ns against about 7.4 ns available.
+
+The MAC tree is rooted at ``clk_mac`` on the west edge and stays in the west
+region. The register tree is rooted at ``clk_reg`` and stays in the south
+band.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - Layer
+     - Direction
+     - Width, pitch
+     - Use
+   * - Metal1
+     - horizontal
+     - cell rails
+     - standard-cell rails, on every row
+   * - Metal5
+     - horizontal
+     - 2.0 um, pair every 37.8 um
+     - straps over the whole core, crossing the vertical Metal4 ``VDD!``,
+       ``VDDARRAY!`` and ``VSS!`` pins of every SRAM five times per macro
+   * - TopMetal1
+     - vertical
+     - 6.0 um, pair every 80 um
+     - straps, connected to the Metal1 rails through via stacks and to the
+       Metal5 straps; every strap is a supply pin over its whole length
+
+``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. Signals use Metal1 to
+Metal5 only and TopMetal2 is left to the chip. No strap enters the keep-out.
+
+IR budget
+~~~~~~~~~
+
+The static drop on each rail must stay within 3% of 1.20 V, or 36 mV. Power
+is about 110 mW at the typical corner (estimate, to be measured from the
+workload's activity):
+
+* SRAMs about 56 mW, from the datasheets' 91.4 and 47.6 uW/MHz at the line-rate
+  access counts (3.64 bank, 1.32 owner-table and 0.69 descriptor accesses per
+  cycle)
+* cells and clock trees about 54 mW
+
+This is about 92 mA on each rail. The block is fed along its TopMetal1 pins,
+so the drop is in the lower layers. Even if the chip fed the straps only at
+their ends, a 6 um TopMetal1 strap 1,512 um long (5.3 ohm) carrying 1/30 of
+the current would drop 3.1 mA x 5.3 ohm / 8 = 2.0 mV. A Metal1 rail between
+two straps and the via stacks add well under 1 mV. A frame-store bank (about
+8 mA) is fed from TopMetal1 through five Metal5 straps and about 20 via
+crossings each, under 1 mV. The estimate is therefore below 5 mV of the 36 mV,
+and the grid is sized by current density and routing room rather than by
+IR drop.
+
+Size parameter
+--------------
+
+``QUEUES`` sets the number of core queues (planned 8, accepted 4 to 12). It
+sizes the core lists, their frame counts and the comparator tree that picks
+the least-loaded queue, the ``QUEUE_FRAMES`` counters and the scheduler's
+round robin. It does not change the memories or the throughput. Each queue
+costs an estimated 350 instances (about 100 flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``QUEUES``
+     - Lists
+     - Instances
+     - Source
+   * - 4
+     - 9
+     - about 29,600
+     - estimate
+   * - 8
+     - 13
+     - about 31,000
+     - estimate
+   * - 12
+     - 17
+     - about 32,400
+     - estimate
+   * - 8
+     - 13
+     - not measured yet
+     - first synthesis
+
+Protocol models
+---------------
+
+The migration protocol and the lookup pipeline are model-checked in Murphi
+at the smallest size at which requests collide: two migration slots that
+share one old owner, two core queues, one set with two ways and two keys.
+The message model treats any message that a state does not expect as an
+error. The pipeline model follows the lookup pair cycle by cycle with the
+owner table, the lists and the forwarding described above. Both check
+ownership, data, order and deadlock. Their findings, and what they leave
+out, are recorded here once they have run.
