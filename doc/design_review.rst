@@ -1,0 +1,192 @@
+Fanlight-FCRX design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets, and reported only faults that they
+could show with a failing case. A second pass over the plan, after the
+decisions on formats and behaviour, found three more cases (S1 to S3).
+Every fix below is in the specification and the interface document.
+
+Bench runs are selected with ``+test=NAME``. The Murphi models under
+``model/`` run with ``make model``, outside CI. None of the runs below has
+passed yet, because the RTL is still being written, so every one is marked
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With a MAC input register ahead of the FIFO, the write pointer moves
+       one MAC cycle late, and some clock phases give 10 cycles of steering
+       latency. A synchronizer miss also gives 10.
+     - serious
+     - A beat is written into the FIFO at the edge that samples it, and
+       the count starts there. No other stage is on the path (8 cycles, 9
+       with a miss).
+     - ``latency``, MAC phase swept over a core period in 64 steps or more,
+       largest ``steer_latency_cycles`` at most 9. Planned
+   * - R2
+     - A single marker flag per descriptor cannot carry two migrations away
+       from one queue with no frame between them, so one slot is never
+       acknowledged and its park list holds a ring. An empty queue has no
+       tail to carry the flag.
+     - serious
+     - A 4-bit slot mask in each descriptor and in each list's head state,
+       and one marker beat per set bit with the slot number in it.
+     - Message model with two slots on one old owner (and the single-flag
+       variant, which must fail). ``migrate`` with an empty queue, two
+       markers behind one tail, frame, marker, frame, marker, four
+       back-to-back and a fifth refused. Planned
+   * - R3
+     - Header-only frames with no gap offer 0.616 headers per cycle
+       against 0.5 lookups. Without a bound, about 500 headers wait before
+       the ring fills, and a stall would overrun the valid-only FIFO
+       without being counted.
+     - serious
+     - A 4-entry header queue per port. A frame is admitted at SOF only
+       with a free ring slot and header entry, and is dropped whole and
+       counted otherwise.
+     - ``overload`` for 50,000 cycles or more: delivered plus counted equals
+       offered, FIFO occupancy assertion, rings empty at the end,
+       ``frame_interval_cycles`` 2.0. Planned
+   * - R4
+     - ``rst_mac_n`` alone zeroes the write pointer while the read pointer
+       stays, so the core reads stale entries and sends a frame twice. A
+       core reset and its sweep let the MAC side lap the FIFO.
+     - serious
+     - Resets carried both ways, both pointers held at zero until both
+       sides are out of reset, the MAC side discards until an SOF after the
+       core is ready, open frames aborted and counted, minimum reset lengths
+       derived.
+     - ``reset``: MAC reset at each of the 16 pointer values and mid-frame,
+       core reset during a 267-word frame, register reset mid-handshake,
+       each at its minimum length and all together, from a random start
+       state. Planned
+   * - R5
+     - Pair forwarding fed only the tag compare. Two FCP_CMNDs of one set
+       with one free way both took that way and the first exchange was
+       lost. Two parked frames raised the pending count by one.
+     - serious
+     - The first lookup's written entry replaces the second one's registered
+       copy of that way for compare, free-way choice, migration check and
+       count.
+     - Pipeline model. ``errors`` with an equal-set pair and one free way
+       (first kept, second set full), ``migrate`` with two parked frames in
+       one pair (count +2). Planned
+   * - R6
+     - Header-only frames used banks 0 to 2 only, each then fully loaded.
+       With one busy list, links at fixed cycles left a pop only every
+       fourth cycle.
+     - moderate
+     - Bank rotated by slot, (*k* + *s*) mod 4. Pops have priority at the
+       descriptor RAM and links wait in a two-entry queue.
+     - ``overload_one``, every exchange on one core,
+       ``frame_interval_cycles`` 2.0. Planned
+   * - R7
+     - A header-only frame of exchange X with an unlisted TYPE, put on the
+       exception list, left about 270 cycles before an earlier 267-word
+       frame of X.
+     - moderate
+     - A frame that hits is linked into its exchange's list or park list and
+       only tagged for the exception queue. The exception list takes misses
+       and full sets.
+     - ``errors`` with that case, and a CRC-bad header-only frame of a
+       migrating exchange under load. Planned
+   * - R8
+     - A drain acknowledge before the marker had left spliced the parked
+       frames while older frames still waited for the old owner.
+     - moderate
+     - Marker-sent state per slot. An acknowledge of a free slot, or before
+       its marker has left, is refused with ``reg_error`` and counted.
+     - ``migrate`` with ``fab_ready`` held low and an early acknowledge:
+       ``reg_error``, order kept. Planned
+   * - R9
+     - One parked frame holds its port's whole ring. With full-size frames
+       of other exchanges at line rate, the ring fills in about 9.7 us and
+       every later SOF on that port is dropped.
+     - moderate
+     - Deadline stated (9.7 us of full-size and 17 us of header-only
+       frames) and such drops counted in ``EV_PARK_DROP``. Releasing out of
+       order was rejected, because it needs a chain pointer per slot, which
+       the descriptor RAM has neither the width nor the bandwidth for.
+     - ``migrate`` with the acknowledge delayed from 2 to 20 us under
+       full-size line-rate traffic: no drop within the deadline, counted
+       drops beyond it, order kept. Planned
+   * - R10
+     - A 7-word FCP_CMND took the last free slot, allocated a way and was
+       aborted at word 4. Later frames of its key went to a core that never
+       saw the command.
+     - moderate
+     - Every allocating frame that does not reach a core queue (abort, CRC
+       error, exception) gives its entry back with an automatic retire.
+     - ``errors`` with that abort: a later frame of the key misses and
+       ``EV_ABORT_RING`` reads 1. Planned
+   * - R11
+     - The descriptor RAM turned to R270 to face the channel has its Metal4
+       supply pins running east to west, parallel to the Metal5 straps, and
+       its 416 um pin edge overhangs the 200 um channel mouth.
+     - moderate
+     - The RAM stays unrotated (MX) east of bank 1 in the first row, with its
+       pins along the frame-store channel's south side.
+     - CI floorplan check (orientation, pin edge facing its channel),
+       ``check_power_grid`` on the floorplan database for VDD and VSS.
+       Planned
+   * - R12
+     - "Mirrored in x" named the wrong orientation and would turn the east
+       strips' pins away from their channels.
+     - minor
+     - Orientations given by DEF name: MX and R0 in the west column, R180
+       and MY in the east.
+     - CI floorplan check. Planned
+   * - R13
+     - The kit's fast SRAM view is characterized at -55 C, not -40 C. A full
+       flag of the 8-entry FIFO would take 7 to 8 MAC cycles to come back.
+     - minor
+     - The fast view stands for the fast corner, as the specification says.
+       No full flag, because the core pops every cycle and the occupancy
+       stays at 4 or less.
+     - FIFO occupancy assertion in every run. No run for the corner note.
+       Planned
+   * - S1
+     - An install while earlier frames of the key wait in the exception
+       queue sent the next frames straight to the new owner, ahead of them.
+       A retire let later frames reach the exception queue while earlier
+       ones still waited for the owner.
+     - serious
+     - Install and retire are migrations to and from the exception queue,
+       with a slot, a park list and an internal marker that sends no beat.
+       The splice follows when the marker reaches the head.
+     - Message model. ``migrate`` with an install behind queued misses of the
+       key and a retire behind queued frames. Planned
+   * - S2
+     - A frame that loses its EOF before the link falls silent stays open
+       at its list's head, so its queue stops and its ring fills.
+     - serious
+     - An open frame with no valid beat for 16 MAC cycles is aborted and
+       counted in ``EV_ABORT_OPEN``, and leaves its list without a beat.
+     - ``errors`` with the EOF removed and the port silent: abort counted,
+       the queue moves on, the next frame intact. Planned
+   * - S3
+     - A second migration of a moving exchange took a second slot while the
+       entry can name only one, so the first slot's park list was spliced
+       out of order or never.
+     - serious
+     - Migrate, install and retire of an entry that is not active are
+       refused with ``reg_error``. An automatic retire waits until the entry
+       is active and a slot is free.
+     - Message model. ``migrate`` with a second migrate, install and retire
+       on a migrating entry, each refused. Planned
+
+The reviewers also recomputed and found sound the line-rate loads (0.264,
+3.64, 0.914, 0.53 and 0.69, 0.924), the uncertainties, the paired read and
+write schedule, the 512-cycle sweep, the outline (a 2,416 x 1,510 um core for
+0.62 mm2 of cells), the macro rows and columns against the keep-out, the pins
+per edge, the port budgets, the SRAM read path, the owner-table loop, the
+hold area with the early SRAM clock and the static IR drop.
