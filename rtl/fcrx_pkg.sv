@@ -9,6 +9,12 @@ package fcrx_pkg;
   localparam int MSLOTS = 4;                   // migration slots
   localparam int MAX_QUEUES = 12;
 
+  // RECEIVE PORTS
+  localparam int FIFO_ENTRIES = 8;
+  localparam int HDR_ENTRIES = 4;
+  localparam int MIN_FRAME_WORDS = 3;          // the 24-byte header
+  localparam int MAX_FRAME_WORDS = 267;
+
   // LIST NUMBERS
   // Core queue q is list q, the exception queue is list 15 and park list s is list 16 + s.
   localparam logic [4:0] LIST_EXCEPTION = 5'd15;
@@ -76,6 +82,16 @@ package fcrx_pkg;
   localparam int EV_MIGRATE = 22;
   localparam int EV_SPLICE = 23;
   localparam int EVENTS = 24;
+
+  // MAC WORD IN THE CDC FIFO
+  typedef struct packed {
+    logic         idle_abort;                  // written by the idle time-out, not by the MAC
+    logic         crc_ok;
+    logic [2:0]   eof;
+    logic [2:0]   sof;
+    logic [7:0]   keep;
+    logic [63:0]  data;
+  } fcrx_mac_word_t;
 
   // HEADER RECORD
   // Written by the port's parser at the last header beat, read by the lookup.

@@ -1,0 +1,113 @@
+// Eight-entry Gray-pointer FIFO from the MAC clock into the core clock.
+module fcrx_cdc_fifo #(
+  parameter int WIDTH = 8
+) (
+  // WRITE SIDE
+  input  logic             clk_write,
+  input  logic             rst_write_n,
+  input  logic             test_mode,
+  input  logic             write,
+  input  logic [WIDTH-1:0] write_data,
+
+  // READ SIDE
+  input  logic             clk_read,
+  input  logic             rst_read_n,
+  input  logic             read,
+  output logic             empty,
+  output logic [WIDTH-1:0] read_data
+);
+
+  localparam int DEPTH = 8;
+  localparam int MAX_OCCUPANCY = 4;
+
+  // WRITE POINTER
+  logic [3:0] write_bin;
+  logic [3:0] write_bin_next;
+  logic [3:0] write_gray;
+
+  assign write_bin_next = write_bin + 4'd1;
+
+  always_ff @(posedge clk_write or negedge rst_write_n) begin
+    if (!rst_write_n) begin
+      write_bin <= '0;
+      write_gray <= '0;
+    end else if (write) begin
+      write_bin <= write_bin_next;
+      write_gray <= write_bin_next ^ (write_bin_next >> 1);
+    end
+  end
+
+  // ENTRIES
+  // Each entry has its own clock gate, so the MAC inputs reach the flops with
+  // only the write decode in front of them.
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    fcrx_clock_gate u_gate (
+      .clk         (clk_write),
+      .enable      (write && write_bin[2:0] == 3'(index)),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_write_n) begin
+      if (!rst_write_n) begin
+        value <= '0;
+      end else begin
+        value <= write_data;
+      end
+    end
+
+    assign entry[index] = value;
+  end
+
+  // READ POINTER
+  logic [3:0] write_gray_sync;
+  logic [3:0] read_bin;
+  logic [3:0] read_gray;
+
+  fcrx_sync #(
+    .WIDTH (4)
+  ) u_write_sync (
+    .clk      (clk_read),
+    .rst_n    (rst_read_n),
+    .async_in (write_gray),
+    .sync_out (write_gray_sync)
+  );
+
+  assign read_gray = read_bin ^ (read_bin >> 1);
+  assign empty = read_gray == write_gray_sync;
+  assign read_data = entry[read_bin[2:0]];
+
+  always_ff @(posedge clk_read or negedge rst_read_n) begin
+    if (!rst_read_n) begin
+      read_bin <= '0;
+    end else if (read) begin
+      read_bin <= read_bin + 4'd1;
+    end
+  end
+
+  // OCCUPANCY CHECK
+  // The reader pops in every cycle in which it sees a word, so no more than
+  // four words are ever visible to it. Three more can sit in the synchronizer,
+  // which keeps the writer off unread entries without a full flag.
+  logic [3:0] write_bin_sync;
+  logic [3:0] occupancy;
+
+  assign write_bin_sync[3] = write_gray_sync[3];
+  assign write_bin_sync[2] = write_bin_sync[3] ^ write_gray_sync[2];
+  assign write_bin_sync[1] = write_bin_sync[2] ^ write_gray_sync[1];
+  assign write_bin_sync[0] = write_bin_sync[1] ^ write_gray_sync[0];
+
+  assign occupancy = write_bin_sync - read_bin;
+
+  assert property (@(posedge clk_read) occupancy <= 4'(MAX_OCCUPANCY))
+    else $error("fcrx_cdc_fifo: %0d words waiting", occupancy);
+
+  assert property (@(posedge clk_read) !(read && empty))
+    else $error("fcrx_cdc_fifo: read while empty");
+
+endmodule
