@@ -14,13 +14,20 @@ module fcrx_cdc_fifo #(
   input  logic             rst_read_n,
   input  logic             read,
   output logic             empty,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  output logic             writer_up
 );
 
   localparam int DEPTH = 8;
   localparam int MAX_OCCUPANCY = 4;
 
   // WRITE POINTER
+  // A write-side reset clears the pointer and the entries at once. The reader
+  // holds its own pointer at zero while writer_up is low, and words written
+  // after the release wait until it rises. The two synchronizers can resolve
+  // a cycle apart, so one cleared word may still be read, inside a frame that
+  // the parser aborts for the reset.
+  logic       write_alive;
   logic [3:0] write_bin;
   logic [3:0] write_bin_next;
   logic [3:0] write_gray;
@@ -29,11 +36,15 @@ module fcrx_cdc_fifo #(
 
   always_ff @(posedge clk_write or negedge rst_write_n) begin
     if (!rst_write_n) begin
+      write_alive <= 1'b0;
       write_bin <= '0;
       write_gray <= '0;
-    end else if (write) begin
-      write_bin <= write_bin_next;
-      write_gray <= write_bin_next ^ (write_bin_next >> 1);
+    end else begin
+      write_alive <= 1'b1;
+      if (write) begin
+        write_bin <= write_bin_next;
+        write_gray <= write_bin_next ^ (write_bin_next >> 1);
+      end
     end
   end
 
@@ -69,6 +80,13 @@ module fcrx_cdc_fifo #(
   logic [3:0] read_bin;
   logic [3:0] read_gray;
 
+  fcrx_sync u_alive_sync (
+    .clk      (clk_read),
+    .rst_n    (rst_read_n),
+    .async_in (write_alive),
+    .sync_out (writer_up)
+  );
+
   fcrx_sync #(
     .WIDTH (4)
   ) u_write_sync (
@@ -79,11 +97,13 @@ module fcrx_cdc_fifo #(
   );
 
   assign read_gray = read_bin ^ (read_bin >> 1);
-  assign empty = read_gray == write_gray_sync;
+  assign empty = !writer_up || read_gray == write_gray_sync;
   assign read_data = entry[read_bin[2:0]];
 
   always_ff @(posedge clk_read or negedge rst_read_n) begin
     if (!rst_read_n) begin
+      read_bin <= '0;
+    end else if (!writer_up) begin
       read_bin <= '0;
     end else if (read) begin
       read_bin <= read_bin + 4'd1;
@@ -104,7 +124,7 @@ module fcrx_cdc_fifo #(
 
   assign occupancy = write_bin_sync - read_bin;
 
-  assert property (@(posedge clk_read) occupancy <= 4'(MAX_OCCUPANCY))
+  assert property (@(posedge clk_read) !writer_up || occupancy <= 4'(MAX_OCCUPANCY))
     else $error("fcrx_cdc_fifo: %0d words waiting", occupancy);
 
   assert property (@(posedge clk_read) !(read && empty))

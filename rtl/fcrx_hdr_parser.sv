@@ -31,11 +31,12 @@ module fcrx_hdr_parser
   typedef enum logic [1:0] {
     FRAME_IDLE,
     FRAME_OPEN,
-    FRAME_DROP
+    FRAME_DROP,
+    FRAME_CUT                                  // one-word frame, abort beat next
   } frame_state_t;
 
   frame_state_t state;
-  logic [8:0]   word_count;                    // words taken of the open frame
+  logic [1:0]   header_count;                  // header words taken, stops at 3
   logic [1:0]   write_entry;                   // header entry of the open frame
   logic [1:0]   read_entry;
   logic [HDR_ENTRIES-1:0] entry_valid;
@@ -53,14 +54,13 @@ module fcrx_hdr_parser
 
   // FRAME CONTROL
   // An SOF inside an admitted frame stays in the FIFO for one cycle while the
-  // abort beat goes out. Words read while the writer is down are dropped.
+  // abort beat goes out, and so does the word after a one-word frame.
+  logic sof_in_frame;
   logic hold;
-  logic take_word;
   logic admit_try;
   logic admit;
   logic refuse;
   logic in_frame;
-  logic too_long;
   logic too_short;
   logic abort;
   logic normal;
@@ -70,34 +70,33 @@ module fcrx_hdr_parser
   logic header_abort;
   logic push;
 
-  assign hold = writer_up && word_valid && word_sof && state == FRAME_OPEN;
+  assign sof_in_frame = word_valid && word_sof && state == FRAME_OPEN;
+  assign hold = sof_in_frame || state == FRAME_CUT;
   assign word_read = word_valid && !hold;
-  assign take_word = word_read && writer_up;
 
-  assign admit_try = take_word && word_sof && state != FRAME_OPEN;
+  assign admit_try = word_read && word_sof && (state == FRAME_IDLE || state == FRAME_DROP);
   assign admit = admit_try && ring_space && hdr_free;
   assign refuse = admit_try && !(ring_space && hdr_free);
 
-  assign in_frame = take_word && !word_mark && state == FRAME_OPEN;
-  assign too_long = in_frame && word_count == 9'(MAX_FRAME_WORDS);
-  assign too_short = in_frame && word_eof && word_count < 9'(MIN_FRAME_WORDS - 1);
-  assign normal = in_frame && !too_long && !too_short;
+  assign in_frame = word_read && !word_mark && state == FRAME_OPEN;
+  assign too_short = in_frame && word_eof && header_count == 2'd1;
+  assign normal = in_frame && !too_short;
   assign normal_end = normal && word_eof;
 
   always_comb begin
     abort = 1'b0;
-    if (state == FRAME_OPEN) begin
-      abort = !writer_up || hold || (take_word && word_mark) || too_long || too_short;
-    end else if (admit && word_eof) begin
+    if (state == FRAME_CUT) begin
       abort = 1'b1;
+    end else if (state == FRAME_OPEN) begin
+      abort = !writer_up || sof_in_frame || (word_read && word_mark) || too_short;
     end
   end
 
   // A frame cut before its third word still gets a record, so that its ring
-  // slot is linked and released in order.
-  assign header_word1 = normal && word_count == 9'd1;
-  assign header_word2 = normal && word_count == 9'd2;
-  assign header_abort = abort && (state != FRAME_OPEN || word_count < 9'(MIN_FRAME_WORDS));
+  // slot is linked and released in order. The record never allocates.
+  assign header_word1 = normal && header_count == 2'd1;
+  assign header_word2 = normal && header_count == 2'd2;
+  assign header_abort = abort && header_count != 2'd3;
   assign push = header_word2 || header_abort;
 
   // FRAME STATE
@@ -107,26 +106,20 @@ module fcrx_hdr_parser
     end else begin
       case (state)
         FRAME_OPEN: begin
-          if (abort) begin
-            state <= too_long && !word_eof ? FRAME_DROP : FRAME_IDLE;
-          end else if (normal_end) begin
+          if (abort || normal_end) begin
             state <= FRAME_IDLE;
           end
         end
-        FRAME_DROP: begin
-          if (admit) begin
-            state <= word_eof ? FRAME_IDLE : FRAME_OPEN;
-          end else if (refuse) begin
-            state <= word_eof ? FRAME_IDLE : FRAME_DROP;
-          end else if (!writer_up || (take_word && (word_eof || word_mark))) begin
-            state <= FRAME_IDLE;
-          end
+        FRAME_CUT: begin
+          state <= FRAME_IDLE;
         end
         default: begin
           if (admit) begin
-            state <= word_eof ? FRAME_IDLE : FRAME_OPEN;
-          end else if (refuse && !word_eof) begin
-            state <= FRAME_DROP;
+            state <= word_eof ? FRAME_CUT : FRAME_OPEN;
+          end else if (refuse) begin
+            state <= word_eof ? FRAME_IDLE : FRAME_DROP;
+          end else if (!writer_up || (word_read && (word_eof || word_mark))) begin
+            state <= FRAME_IDLE;
           end
         end
       endcase
@@ -135,17 +128,17 @@ module fcrx_hdr_parser
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_count <= '0;
+      header_count <= '0;
     end else if (admit) begin
-      word_count <= 9'd1;
-    end else if (normal) begin
-      word_count <= word_count + 9'd1;
+      header_count <= 2'd1;
+    end else if (normal && header_count != 2'd3) begin
+      header_count <= header_count + 2'd1;
     end
   end
 
   // FRAME WRITER BEAT
-  // Loaded in every cycle, so the data path has no enable. An abort beat
-  // carries no bytes.
+  // Loaded in every cycle, so the data path has no enable. Only the EOF word
+  // can be partial, and an abort beat carries no bytes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -156,12 +149,13 @@ module fcrx_hdr_parser
       beat.last <= normal_end || abort;
       beat.abort <= abort;
       beat.crc_ok <= word.crc_ok && !abort;
-      beat.keep <= abort ? '0 : word.keep;
+      beat.keep <= abort ? 8'h00 : word_eof ? word.keep : 8'hFF;
       beat.data <= word.data;
     end
   end
 
   // EVENTS
+  // CRC errors are counted by the frame writer, which knows the ring aborts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       events <= '0;
@@ -171,7 +165,6 @@ module fcrx_hdr_parser
       events[EV_DROP_SOF0 + PORT] <= refuse && !ring_park_held;
       events[EV_PARK_DROP0 + PORT] <= refuse && ring_park_held;
       events[EV_ABORT_OPEN0 + PORT] <= abort;
-      events[EV_CRC_ERROR0 + PORT] <= normal_end && !word.crc_ok;
     end
   end
 

@@ -10,10 +10,7 @@ package fcrx_pkg;
   localparam int MAX_QUEUES = 12;
 
   // RECEIVE PORTS
-  localparam int FIFO_ENTRIES = 8;
-  localparam int HDR_ENTRIES = 4;
-  localparam int MIN_FRAME_WORDS = 3;          // the 24-byte header
-  localparam int MAX_FRAME_WORDS = 267;
+  localparam int HDR_ENTRIES = 4;              // header queue of each port
 
   // LIST NUMBERS
   // Core queue q is list q, the exception queue is list 15 and park list s is list 16 + s.

@@ -125,6 +125,8 @@ module fcrx_regs
         HOST_DONE: begin
           if (!reg_req) begin
             reg_ack <= 1'b0;
+            reg_rdata <= '0;
+            reg_error <= 1'b0;
             host_state <= HOST_IDLE;
           end
         end

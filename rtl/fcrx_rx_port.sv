@@ -37,11 +37,12 @@ module fcrx_rx_port
   localparam logic [3:0] IDLE_LIMIT = 4'd15;
 
   // RESETS OF THE WRITE SIDE
-  // The FIFO pointers and entries follow the core reset only, so a MAC reset
-  // never moves the write pointer and the reader sees no pointer jump. The
-  // write control also follows the MAC reset.
+  // The core reset is carried into the MAC clock. Either reset clears the
+  // write side, but the copy of core_ready follows the core reset only, so a
+  // frame can start at the first MAC edge after a MAC reset.
   logic fifo_write_rst_n;
   logic writer_rst_n;
+  logic ready_sync;
 
   fcrx_reset_sync u_core_reset_sync (
     .clk       (clk_mac),
@@ -52,26 +53,12 @@ module fcrx_rx_port
 
   assign writer_rst_n = rst_mac_n & fifo_write_rst_n;
 
-  // CORE READY IN THE MAC CLOCK
-  // Words are taken one MAC cycle after ready_sync rises, so the core sees the
-  // writer up no later than the first word.
-  logic ready_sync;
-  logic accept_ready;
-
   fcrx_sync u_ready_sync (
     .clk      (clk_mac),
-    .rst_n    (writer_rst_n),
+    .rst_n    (fifo_write_rst_n),
     .async_in (core_ready),
     .sync_out (ready_sync)
   );
-
-  always_ff @(posedge clk_mac or negedge writer_rst_n) begin
-    if (!writer_rst_n) begin
-      accept_ready <= 1'b0;
-    end else begin
-      accept_ready <= ready_sync;
-    end
-  end
 
   // WRITE DECISION
   logic           sof_seen;
@@ -85,7 +72,7 @@ module fcrx_rx_port
 
   assign sof_seen = |mac_sof;
   assign eof_seen = |mac_eof;
-  assign take = mac_valid && (sof_seen ? accept_ready : frame_open);
+  assign take = mac_valid && (sof_seen ? ready_sync : frame_open);
   assign idle_timeout = frame_open && !mac_valid && idle_count == IDLE_LIMIT;
   assign fifo_write = take || idle_timeout;
 
@@ -120,13 +107,14 @@ module fcrx_rx_port
   // CLOCK CROSSING
   logic           fifo_empty;
   logic           fifo_read;
+  logic           writer_up;
   fcrx_mac_word_t read_word;
 
   fcrx_cdc_fifo #(
     .WIDTH ($bits(fcrx_mac_word_t))
   ) u_fifo (
     .clk_write   (clk_mac),
-    .rst_write_n (fifo_write_rst_n),
+    .rst_write_n (writer_rst_n),
     .test_mode   (test_mode),
     .write       (fifo_write),
     .write_data  (write_word),
@@ -134,17 +122,8 @@ module fcrx_rx_port
     .rst_read_n  (rst_core_n),
     .read        (fifo_read),
     .empty       (fifo_empty),
-    .read_data   (read_word)
-  );
-
-  // WRITER STATE IN THE CORE CLOCK
-  logic writer_up;
-
-  fcrx_sync u_writer_sync (
-    .clk      (clk_core),
-    .rst_n    (rst_core_n),
-    .async_in (ready_sync),
-    .sync_out (writer_up)
+    .read_data   (read_word),
+    .writer_up   (writer_up)
   );
 
   // HEADER PARSER
