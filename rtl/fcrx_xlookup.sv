@@ -165,6 +165,8 @@ module fcrx_xlookup
   logic         fw_issue;
   logic         fw_ack;
   logic         fw_reject;
+  logic [39:0]  request_key;
+  logic [8:0]   request_set;
   logic [2:0]   fw_op;
   logic [39:0]  fw_key;
   logic [8:0]   fw_set;
@@ -177,6 +179,8 @@ module fcrx_xlookup
   fcrx_fw_rsp_t lookup_fw_rsp;
 
   assign fw_ready = !fw_busy && !sweep_busy;
+  assign request_key = {fw_req.s_id, fw_req.ox_id};
+  assign request_set = set_of(request_key);
   assign ack_refused = fw_ack && !ack_accept;
   assign fw_target_ok = 32'(fw_req.owner) < QUEUES;
 
@@ -197,8 +201,8 @@ module fcrx_xlookup
       if (fw_valid && fw_ready) begin
         fw_busy <= 1'b1;
         fw_op <= fw_req.op;
-        fw_key <= {fw_req.s_id, fw_req.ox_id};
-        fw_set <= set_of({fw_req.s_id, fw_req.ox_id});
+        fw_key <= request_key;
+        fw_set <= request_set;
         fw_target <= fw_req.owner;
         unique case (fw_req.op)
           FW_INSTALL, FW_MIGRATE: begin
