@@ -97,8 +97,10 @@ bounds the occupancy:
 The MAC side has no full flag, since a full flag would take 7 to 8 MAC
 cycles to come back across the crossing. An assertion checks the occupancy
 bound in every simulation. The pop never waits for a bank of the frame
-store, because the frame writers hold a word that loses a bank collision
-(see `Frame store and reorder buffer`_).
+store, because each frame writer queues up to four words (see `Frame store
+and reorder buffer`_). The one exception is an SOF inside an open frame,
+which stays in the FIFO for one cycle while the abort of the open frame goes
+out.
 
 Parser and admission
 ~~~~~~~~~~~~~~~~~~~~
@@ -106,9 +108,17 @@ Parser and admission
 The parser extracts R_CTL, D_ID, S_ID, TYPE, F_CTL, SEQ_ID, OX_ID and RX_ID
 from the first three words and checks the R_CTL and TYPE pair against the
 steered list. A frame is admitted when its SOF word is popped, and only if
-the port's ring has a free slot and its header queue a free entry. Both are
-reserved at that moment. Otherwise the whole frame is dropped and counted,
-so a lookup backlog never stalls the valid-only MAC port.
+the port's ring has a free slot, its header queue has a free entry and fewer
+than seven of the port's admitted frames still wait for their link. The slot
+and the entry are reserved at that moment. Otherwise the whole frame is
+dropped and counted, so a lookup backlog never stalls the valid-only MAC
+port.
+
+A frame that is cut before its third word still gets a header record,
+marked as outside the steered list, so that its ring slot is linked and
+released in order. Such a record never allocates an entry. The lookup reads
+the header entries directly, so a header can issue in the cycle after its
+last word is popped.
 
 The header record carries the frame's first two words (one fabric beat)
 with it. The first beat of a frame that finds its queue empty can then be
@@ -125,8 +135,8 @@ to idle, a port must hold a complete header at each of its turns.
 
 * An entry freed at a turn is filled again after the next SOF (up to 3.25
   cycles), the two remaining header words (2.2 cycles), a possible
-  synchronizer miss (1 cycle) and the parser register (1 cycle), so after
-  about 7.5 cycles.
+  synchronizer miss (1 cycle) and the header entry register (1 cycle), so
+  after about 7.5 cycles.
 * Turns come 4 cycles apart on average, but two turns can be only 3 cycles
   apart, because a lookup may take either slot of a pair. Two turns can
   therefore pass in 7 cycles while a freed entry is still filling.
@@ -206,8 +216,14 @@ tied off and ``A_DLY`` is tied high.
      - Bits
      - Use
    * - spare
-     - 31:28
+     - 31:30
      - written as zero
+   * - aborted
+     - 29
+     - the frame was aborted and leaves without a beat
+   * - complete
+     - 28
+     - the frame has ended
    * - length
      - 27:16
      - frame length in bytes
@@ -233,11 +249,11 @@ Lookup pipeline and owner-table loop
 ------------------------------------
 
 A header must see every earlier update of its own entry. The single-port
-macros cannot read and write at one edge, so lookups issue in pairs. A pair
-reads at edges *t* and *t* + 1 and writes at *t* + 2 and *t* + 3, and the
-next pair reads at *t* + 4. This gives one lookup every two cycles under
-load. A lookup that finds the pipeline idle issues at once in the first slot
-of a pair.
+macros cannot read and write at one edge, so a read never issues in a cycle
+that carries a write. Lookups therefore issue in pairs. A pair reads at edges
+*t* and *t* + 1 and writes at *t* + 2 and *t* + 3, and the next pair reads at
+*t* + 4. This gives one lookup every two cycles under load. A lookup that
+finds the pipeline idle issues at once.
 
 .. list-table:: One lookup
    :header-rows: 1
@@ -269,13 +285,17 @@ The set is an XOR fold of the 40-bit key ``{S_ID, OX_ID}``::
 
 An FCP_CMND that misses takes the lowest-numbered invalid way and the
 least-loaded core queue. The queue loads are the frame counts of the core
-lists, reduced by a registered comparator tree, and ties go to the lower
-queue number. The chosen queue may be up to three cycles old, which only
-affects balance.
+lists, reduced by a comparator tree with two register stages. Ties go to the
+lowest rank, and the ranks rotate with every allocation, so that an idle
+block spreads new exchanges over the queues. The chosen queue may be up to
+three cycles old, which only affects balance. An FCP_CMND whose CRC error is
+already known at its lookup (a header-only frame) does not allocate.
 
-The arbiter serves three requesters in round robin: port 0's header queue,
-port 1's header queue and the operations. Among the operations, splices come
-first, then automatic retires, then firmware commands.
+Operations (splices, firmware commands and automatic retires, in that order
+of priority) go ahead of headers, but only one operation is in the pipeline
+at a time, so that a migration slot is never claimed twice. The two header
+queues take turns. A new migration, install or retire takes the
+lowest-numbered free migration slot.
 
 Ordering and migration
 ----------------------
@@ -292,8 +312,8 @@ A frame whose lookup hits is linked into its exchange's list, the owner's
 queue or the slot's park list, even when it will be sent to the exception
 queue (unknown R_CTL or TYPE, CRC error). Only misses and FCP_CMNDs that find
 a full set are linked into the exception list. A frame that allocated an
-entry and does not reach a core queue (CRC error, abort or exception)
-releases the entry with an automatic retire.
+entry and then fails (CRC error or abort) releases the entry with an
+automatic retire.
 
 .. list-table:: Lists
    :header-rows: 1
@@ -368,30 +388,29 @@ banks 0 to 2 only.
 
 The two frame writers have priority over the reader at the banks. When both
 writers need one bank in the same cycle, port 0 writes first and port 1
-holds its word for one cycle, after which the two writers are one bank apart.
-A writer has idle cycles to catch up, because the core pops a FIFO at most
-in 12 of about 13 cycles. The reader fetches from the banks that the writers
-leave free into an 8-word staging window.
+keeps its word in its four-word write queue, after which the two writers are
+one bank apart. A writer has idle cycles to catch up, because a port
+delivers a word in at most 12 of about 13 core cycles. The reader fetches
+from the banks that the writers leave free into an 8-word staging window.
 
 The ring's retire pointer advances over slots that the reader has released.
 A frame that fills its ring after admission is aborted. It keeps only its
 first slot, which holds its descriptor, until it leaves its list without a
 beat. A frame that is parked holds its ring's retire pointer until it is
-spliced and read out. While the retire pointer of a ring stands on a parked
-frame, drops at SOF on that port are counted in a counter of their own. The
-time a ring covers in this state is given in the interface document (Drain
-acknowledge deadline). Releasing slots out of order would need a chain
-pointer per slot, for which the descriptor RAM has neither the width nor the
-bandwidth.
+spliced and read out. While a park list holds a frame of a port, drops at
+SOF on that port are counted in a counter of their own. The time a ring
+covers in this state is given in the interface document (Drain acknowledge
+deadline). Releasing slots out of order would need a chain pointer per slot,
+for which the descriptor RAM has neither the width nor the bandwidth.
 
 Each list keeps its head, its tail, the tail's descriptor and a head marker
 mask in flops. Appending a frame writes the old tail's descriptor with its
 ``next`` pointer. Completing a frame that is no longer the tail writes its
 descriptor with the masks. Popping reads the next descriptor, except when the
 head is also the tail. A header-only frame costs two descriptor accesses and
-a longer frame at most three. Pops have priority at the descriptor RAM, and
-link requests wait in a two-entry queue, so that one busy list can still be
-popped every two cycles.
+a longer frame at most three. At the descriptor RAM completions go first,
+then pops, and link requests wait in a two-entry queue, so that one busy
+list can still be popped every two cycles.
 
 Budgets at line rate
 --------------------
@@ -448,8 +467,7 @@ Steering latency is counted on a header-only frame with the block otherwise
 idle and ``fab_ready`` high. The count starts at the first core edge after
 the MAC edge that samples the frame's last header beat, and ends at the core
 edge at which the fabric accepts the frame's first beat. Each step below
-takes one cycle, and no other stage is allowed on this path. The header
-queue is bypassed when it is empty.
+takes one cycle, and no other stage is allowed on this path.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +480,7 @@ queue is bypassed when it is empty.
    * - 1
      - second synchronizer stage
    * - 2
-     - parser register (the last header word is popped)
+     - header entry register (the last header word is popped)
    * - 3
      - owner-table read
    * - 4
@@ -571,13 +589,14 @@ while it is held.
      - 3 x 20.0 ns = 60.0 ns
      - 60 ns
 
-This length also covers the pipelines that a reset clears. All flops that
-hold state have an asynchronous reset, so no clock edge is needed to clear
-them, and the abort of an open frame needs one core cycle after the carried
-reset has been seen. Data flops without a reset (FIFO entries, header
-words, staging) are never read before a valid bit that is reset. The release
-takes two more edges of the domain's own clock, and a core reset is followed
-by the 512-cycle sweep (4.5 us).
+This length also covers the pipelines that a reset clears. Every flop has
+an asynchronous reset, so no clock edge is needed to clear it, and the abort
+of an open frame needs one core cycle after the carried reset has been seen.
+The SRAMs have no reset. Only the owner table keeps state in them, and the
+sweep clears it. The frame store and the descriptor RAM are read only where a
+list points, and the lists are reset. The release takes two more edges of the
+domain's own clock, and a core reset is followed by the 512-cycle sweep
+(4.5 us).
 
 Modes
 -----
@@ -600,7 +619,8 @@ to ``scan_out[i]``. The chain lengths are to be measured after stitching.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``fcrx_clock_gate``, with the
 test enable on ``test_mode``. They gate the statistics counters, the list
-state, the CDC FIFO entries and the header registers. In test mode the gates
+state, the CDC FIFO entries, the header registers and the lookup's stage
+records. In test mode the gates
 are open and the reset synchronizers pass the reset ports straight through.
 
 Floorplan
@@ -623,10 +643,10 @@ estimated 0.62 mm2 of cells at 53%:
 
 Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 5,034
 sites by 400 rows, 2,416.32 x 1,512.00 um, and the utilization is
-1,900,539 / (3,653,476 - 62,500) = 52.9%. The keep-out is subtracted whole,
-although the die margin takes 15 um of it on two sides. The die adds a 15 um margin on
-every side, 2,446.32 x 1,542.00 um. The outline is recomputed from the first
-synthesis count and frozen at RTL freeze.
+1,900,539 / (3,653,476 - 62,500) = 52.9%. The die adds a 15 um margin on
+every side, 2,446.32 x 1,542.00 um. The keep-out is subtracted whole,
+although the margin takes 15 um of it on two sides. The outline is
+recomputed from the first synthesis count and frozen at RTL freeze.
 
 The keep-out is the 250 x 250 um square at the northeast die corner (x from
 2,196.32 um, y from 1,292.00 um). It holds no cells, pins, routing or power
@@ -759,7 +779,7 @@ and 3 and ways 0 and 1 therefore has no rows and is left to routing.
 Channel widths
 ~~~~~~~~~~~~~~
 
-Signals may cross a macro only on Metal5, and only east to west. Each
+Signals may cross a macro only on Metal5, which runs east and west. Each
 channel is sized for the wires that run along it:
 
 * The frame-store channel carries, at its busiest cross-section, the two
@@ -769,7 +789,8 @@ channel is sized for the wires that run along it:
   tracks, and about 600 are left after cells, straps and vias.
 * The owner-table channel carries the four ways' read data to the compare
   logic in the centre and the write data back (about 2 x 256 wires across
-  the centre). The same layers give 2 x 182.88 / 0.42 = 870 tracks.
+  the centre). The same layers give 2 x 182.88 / 0.42 = 870 tracks, about
+  540 after cells, straps and vias.
 * The 80 um column channel carries the vertical wiring between the two
   channels (link requests and the queue loads) on Metal2 and Metal4, 2 x 80
   / 0.48 = 333 tracks.
