@@ -253,8 +253,8 @@ Frames that break the rules are handled as follows.
    * - beat without SOF while no frame is open
      - discarded, not counted
    * - more than 267 words
-     - not checked, the frame is stored and sent if its ring has room,
-       and aborted on ring overflow otherwise
+     - the frame is aborted at its 268th word, and beats are discarded
+       until the next SOF
 
 An aborted frame produces no fabric beat. It is counted in
 ``EV_ABORT_OPEN``, or in ``EV_ABORT_RING`` when its ring filled, and
@@ -263,10 +263,11 @@ again in ``EV_TX_ABORTED`` when it leaves its list.
 Admission
 ~~~~~~~~~
 
-A frame is admitted at its SOF only if its port's ring has a free slot and
-its header queue a free entry. Otherwise the whole frame is dropped and
-counted in ``EV_DROP_SOF``, or in ``EV_PARK_DROP`` while the ring is held by
-a parked frame. At line rate no frame is dropped at SOF unless a parked
+A frame is admitted at its SOF only if its port's ring has a free slot, its
+header queue has a free entry and fewer than seven of the port's frames wait
+for their link. Otherwise the whole frame is dropped and counted in
+``EV_DROP_SOF``, or in ``EV_PARK_DROP`` while a park list holds a frame of
+that port. At line rate no frame is dropped at SOF unless a parked
 frame holds the ring past its deadline (`Drain acknowledge deadline`_).
 
 Frame header
@@ -341,6 +342,11 @@ Steering
      - exception queue
      - 15
      - 4
+   * - FCP_CMND, CRC error known at the lookup (header-only)
+     - none
+     - exception queue
+     - 15
+     - 1
    * - steered, not FCP_CMND
      - none
      - exception queue
@@ -357,8 +363,11 @@ Steering
      - 15
      - 2
 
-A frame keeps its place in the list it was linked to, so a frame tagged for
-the exception queue never overtakes earlier frames of its exchange. A CRC
+An FCP_CMND that created an entry and then ends with a CRC error, or is
+aborted, gives the entry back with an automatic retire, so later frames of
+its key miss. A frame keeps its place in the list it was linked to, so a
+frame tagged for the exception queue never overtakes earlier frames of its
+exchange. A CRC
 error changes only the tag (15 and reason 1). Parked frames take the tag of
 the list that they are spliced into, and frames spliced into the exception
 queue by a retire carry reason 5 unless a CRC error or an unknown type
@@ -387,8 +396,9 @@ Beat *i* of a frame carries words 2\ *i* and 2\ *i* + 1. The earlier word is
 in ``fab_data[127:64]`` with ``fab_keep[15:8]``, and byte 0 of the frame is
 ``fab_data[127:120]``. The first beat therefore carries header words 0 and
 1. Every beat but the last has ``fab_keep`` 16'hFFFF. The last beat has
-16'hF000, 16'hFF00, 16'hFFF0 or 16'hFFFF (4, 8, 12 or 16 bytes), and the
-data bits of bytes that are not kept are zero. A header-only frame takes 2
+16'hF000, 16'hFF00, 16'hFFF0 or 16'hFFFF (4, 8, 12 or 16 bytes). A last beat
+with one word has zero in ``fab_data[63:0]``, and the four bytes after a
+4-byte word carry whatever the MAC delivered there. A header-only frame takes 2
 beats and a 267-word frame 134.
 
 Drain marker
@@ -558,7 +568,7 @@ a drain acknowledge of slot *s* would be accepted.
    * - Bits
      - Field
    * - 0
-     - hit, the key has an entry
+     - hit, the key had an entry when the command looked it up
    * - 1
      - refused
    * - 3:2
@@ -575,8 +585,9 @@ a drain acknowledge of slot *s* would be accepted.
      - pending count
 
 ``CMD_RESULT`` shows the entry as it stands after the command. A refused
-command shows the entry as it was found, with hit 0 and the other fields 0
-when the key has no entry.
+command shows the entry as it was found, with the other fields 0 when the
+key has no entry. An install or migrate whose ``CMD_ARG`` is not a core queue
+is refused without a lookup, and ``CMD_RESULT`` then reads 2.
 
 Commands
 ~~~~~~~~
@@ -661,22 +672,24 @@ counts at most one event per core cycle, from one source.
      - admitted frames that ended with ``macN_crc_ok`` low
    * - 10, 11
      - ``EV_PARK_DROP0``, ``1``
-     - frames dropped at SOF while a parked frame holds the ring
+     - frames dropped at SOF while a park list holds a frame of the port
    * - 12
      - ``EV_UNKNOWN``
      - lookups of frames outside the steered list
    * - 13
      - ``EV_MISS``
-     - lookups without an entry that are not FCP_CMND
+     - frame lookups without an entry that do not allocate, other than a
+       full set (also frames outside the steered list, and FCP_CMNDs with
+       a CRC error known at the lookup)
    * - 14
      - ``EV_SET_FULL``
      - FCP_CMNDs that found their set full
    * - 15
      - ``EV_ALLOCATE``
-     - entries created, by an FCP_CMND or an install
+     - entries created by an FCP_CMND (installs are not counted)
    * - 16
      - ``EV_RETIRE``
-     - entries removed by a retire, from firmware or automatic
+     - retires accepted, from firmware or automatic
    * - 17
      - ``EV_TX_FRAME``
      - frames sent, to any queue
@@ -707,8 +720,9 @@ each port:
   apart from frames whose SOF came while the port was discarding after a
   reset;
 * ``EV_RX_FRAME0`` + ``EV_RX_FRAME1`` = ``EV_TX_FRAME`` + ``EV_TX_ABORTED``;
-* the ``EV_ABORT_RING`` and ``EV_ABORT_OPEN`` counts of both ports add up to
-  ``EV_TX_ABORTED``;
+* every frame counted in ``EV_TX_ABORTED`` was counted at its abort in
+  ``EV_ABORT_RING`` or ``EV_ABORT_OPEN``, and in both when a frame cut by
+  ring overflow is then also cut at the MAC side;
 * the ``QUEUE_FRAMES`` registers add up to ``EV_TX_FRAME``, and
   ``QUEUE_FRAMES`` 15 equals ``EV_TX_EXCEPTION``.
 
@@ -751,10 +765,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - MAC beats are discarded. A frame open on either port is aborted and
        counted in ``EV_ABORT_OPEN``. The fabric and the register port carry
        on
-     - beats sampled at the first two ``clk_mac`` edges after the release
-       are discarded. A frame is received only if its SOF is sampled at the
-       third edge or later. A frame whose SOF was discarded is not counted,
-       and its later beats are discarded
+     - beats sampled at the first five ``clk_mac`` edges after the release
+       are discarded (the reset synchronizer, the core-ready synchronizer
+       and one register). A frame is received only if its SOF is sampled at
+       the sixth edge or later. A frame whose SOF was discarded is not
+       counted, and its later beats are discarded
    * - ``rst_core_n``
      - ``fab_valid`` is low, MAC beats are discarded, frames held in the
        block are lost and counters are cleared. A register access waits
@@ -766,12 +781,13 @@ No port accepts a transfer while the logic behind it is in reset.
        crossed to ``clk_mac``
    * - ``rst_reg_n``
      - ``reg_ack``, ``reg_rdata`` and ``reg_error`` are low. An access that
-       has not started in the core is dropped, and a running command
-       finishes with its result in ``CMD_RESULT``
-     - ``reg_req`` is ignored at the first two ``clk_reg`` edges after the
-       release. A request raised in the first cycle stays high, as the
-       handshake requires, and is answered normally once the core half of
-       the handshake is idle
+       the core has not seen is dropped. One that the core has started is
+       finished there (a command with its result in ``CMD_RESULT``) and its
+       answer is dropped
+     - a request raised in the first cycle stays high, as the handshake
+       requires. It starts once the register side has seen the core out of
+       reset and idle, a few ``clk_reg`` cycles after the release, and is
+       answered normally
 
 An access whose answer has not reached the register side when
 ``rst_core_n`` falls is carried out again after the core reset. A read then
