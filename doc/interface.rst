@@ -267,8 +267,8 @@ A frame is admitted at its SOF only if its port's ring has a free slot, its
 header queue has a free entry and fewer than seven of the port's frames wait
 for their link. Otherwise the whole frame is dropped and counted in
 ``EV_DROP_SOF``, or in ``EV_PARK_DROP`` while a park list holds a frame of
-that port. At line rate no frame is dropped at SOF unless a parked
-frame holds the ring past its deadline (`Drain acknowledge deadline`_).
+that port. At line rate no frame is dropped at SOF unless a parked frame
+holds the ring past its deadline (`Drain acknowledge deadline`_).
 
 Frame header
 ------------
@@ -367,11 +367,10 @@ An FCP_CMND that created an entry and then ends with a CRC error, or is
 aborted, gives the entry back with an automatic retire, so later frames of
 its key miss. A frame keeps its place in the list it was linked to, so a
 frame tagged for the exception queue never overtakes earlier frames of its
-exchange. A CRC
-error changes only the tag (15 and reason 1). Parked frames take the tag of
-the list that they are spliced into, and frames spliced into the exception
-queue by a retire carry reason 5 unless a CRC error or an unknown type
-gives them 1 or 2.
+exchange. A CRC error changes only the tag (15 and reason 1). Parked frames
+take the tag of the list that they are spliced into, and frames spliced into
+the exception queue by a retire carry reason 5 unless a CRC error or an
+unknown type gives them 1 or 2.
 
 Fabric stream
 -------------
@@ -398,8 +397,8 @@ in ``fab_data[127:64]`` with ``fab_keep[15:8]``, and byte 0 of the frame is
 1. Every beat but the last has ``fab_keep`` 16'hFFFF. The last beat has
 16'hF000, 16'hFF00, 16'hFFF0 or 16'hFFFF (4, 8, 12 or 16 bytes). A last beat
 with one word has zero in ``fab_data[63:0]``, and the four bytes after a
-4-byte word carry whatever the MAC delivered there. A header-only frame takes 2
-beats and a 267-word frame 134.
+4-byte word carry whatever the MAC delivered there. A header-only frame takes
+2 beats and a 267-word frame 134.
 
 Drain marker
 ~~~~~~~~~~~~
@@ -479,22 +478,24 @@ The register port uses a four-phase handshake on ``clk_reg``.
    and holds them until it sees ``reg_req`` low.
 #. The host drops ``reg_req`` at the earliest in the cycle after it sees
    ``reg_ack``.
-#. The block drops ``reg_ack``, and ``reg_rdata`` and ``reg_error`` return
-   to zero. The host may raise the next request in the cycle after it sees
+#. The block drops ``reg_ack``. ``reg_rdata`` and ``reg_error`` keep their
+   values until the next acknowledge, and have no meaning while ``reg_ack``
+   is low. The host may raise the next request in the cycle after it sees
    ``reg_ack`` low.
 
 Every access crosses into the core domain and back. When the core is out
-of reset, a register read or write is answered within 16
-``clk_reg`` cycles. A command (``CMD_OP`` or ``DRAIN_ACK``) is answered when
-its operation has finished in the core, within 64 cycles once the
-owner-table sweep has ended. The outcome and ``reg_error`` are then known
-at the acknowledge.
+of reset, a register read or write is answered within 16 ``clk_reg``
+cycles. A command (``CMD_OP`` or ``DRAIN_ACK``) is answered when its
+operation has finished in the core, within 64 cycles once the owner-table
+sweep has ended. The outcome and ``reg_error`` are then known at the
+acknowledge.
 
 Register map
 ~~~~~~~~~~~~
 
-``reg_addr`` is a word address. Every register is cleared by ``rst_core_n``
-and keeps its value through ``rst_mac_n`` and ``rst_reg_n``. Bits not listed
+``reg_addr`` is a word address. Every register that holds state, counters
+included, is cleared by ``rst_core_n`` and keeps its value through
+``rst_mac_n`` and ``rst_reg_n``. Bits not listed
 read as zero and ignore writes.
 
 .. list-table::
@@ -774,9 +775,10 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``fab_valid`` is low, MAC beats are discarded, frames held in the
        block are lost and counters are cleared. A register access waits
        without ``reg_ack``
-     - a register access is answered once the core is out of reset (two
-       core edges), during the sweep with ``STATUS`` bit 0 set. A command
-       waits for the end of the sweep (512 cycles). MAC beats are discarded
+     - a register access waits until the register side has seen the core
+       out of reset (a few ``clk_reg`` cycles) and is then answered, during
+       the sweep with ``STATUS`` bit 0 set. A command waits for the end of
+       the sweep (512 cycles). MAC beats are discarded
        until the first SOF sampled after ``sweep_busy`` has fallen and
        crossed to ``clk_mac``
    * - ``rst_reg_n``
@@ -843,8 +845,8 @@ Statistics read against its increment
    the next read. No increment is lost.
 
 Both frame writers on one bank
-   Port 0 writes first and port 1 writes one cycle later. Nothing is lost,
-   and the ports see no difference.
+   Port 0 writes first, and port 1's word waits in its write queue for a
+   later cycle. Nothing is lost, and the ports see no difference.
 
 Frames of one exchange on both ports
    They are ordered by lookup, and which port's header is looked up first
