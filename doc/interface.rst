@@ -253,8 +253,10 @@ Frames that break the rules are handled as follows.
    * - beat without SOF while no frame is open
      - discarded, not counted
    * - more than 267 words
-     - the frame is aborted at its 268th word, and beats are discarded
-       until the next SOF
+     - not checked. Up to 511 words (the 12-bit byte length) the frame is
+       stored and sent if its ring has room, and aborted on ring overflow
+       otherwise. Beyond 511 words the length wraps and the frame is sent
+       short, so the MAC must never deliver one
 
 An aborted frame produces no fabric beat. It is counted in
 ``EV_ABORT_OPEN``, or in ``EV_ABORT_RING`` when its ring filled, and
@@ -478,10 +480,9 @@ The register port uses a four-phase handshake on ``clk_reg``.
    and holds them until it sees ``reg_req`` low.
 #. The host drops ``reg_req`` at the earliest in the cycle after it sees
    ``reg_ack``.
-#. The block drops ``reg_ack``. ``reg_rdata`` and ``reg_error`` keep their
-   values until the next acknowledge, and have no meaning while ``reg_ack``
-   is low. The host may raise the next request in the cycle after it sees
-   ``reg_ack`` low.
+#. The block drops ``reg_ack``, and ``reg_rdata`` and ``reg_error`` return
+   to zero with it. The host may raise the next request in the cycle after
+   it sees ``reg_ack`` low.
 
 Every access crosses into the core domain and back. When the core is out
 of reset, a register read or write is answered within 16 ``clk_reg``
@@ -766,11 +767,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - MAC beats are discarded. A frame open on either port is aborted and
        counted in ``EV_ABORT_OPEN``. The fabric and the register port carry
        on
-     - beats sampled at the first five ``clk_mac`` edges after the release
-       are discarded (the reset synchronizer, the core-ready synchronizer
-       and one register). A frame is received only if its SOF is sampled at
-       the sixth edge or later. A frame whose SOF was discarded is not
-       counted, and its later beats are discarded
+     - beats sampled at the first two ``clk_mac`` edges after the release
+       are discarded, while the reset synchronizer releases. A frame is
+       received only if its SOF is sampled at the third edge or later. A
+       frame whose SOF was discarded is not counted, and its later beats
+       are discarded
    * - ``rst_core_n``
      - ``fab_valid`` is low, MAC beats are discarded, frames held in the
        block are lost and counters are cleared. A register access waits
