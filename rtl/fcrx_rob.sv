@@ -104,6 +104,15 @@ module fcrx_rob
     logic [2:0]   head_reason;
     logic [8:0]   head_next;
     logic [3:0]   head_markers;
+    logic         second_valid;                  // descriptor of head_next read ahead
+    logic         second_pending;
+    logic         second_known;
+    logic         second_complete;
+    logic         second_aborted;
+    logic [11:0]  second_length;
+    logic [2:0]   second_reason;
+    logic [8:0]   second_next;
+    logic [3:0]   second_markers;
     logic         tail_complete;
     logic         tail_aborted;
     logic [11:0]  tail_length;
@@ -145,6 +154,7 @@ module fcrx_rob
   logic [1:0][3:0]     unlinked;                 // admitted frames not yet linked
 
   write_entry_t [1:0][WRITE_DEPTH-1:0] write_queue;
+  logic [1:0][WRITE_DEPTH-1:0] write_done;      // written ahead of an older word
   logic [1:0][1:0]     write_head;
   logic [1:0][2:0]     write_count;
 
@@ -224,28 +234,44 @@ module fcrx_rob
   end
 
   // BANK ARBITRATION
-  // Port 0 wins a bank collision, and port 1 keeps its word in its write queue.
+  // Port 0 wins a bank collision. With the slot rotation the two writers do not stay a bank
+  // apart, so a writer whose oldest word is blocked writes its second word instead and
+  // marks it done. Its frame still ends only when the last word leaves the queue in order.
   write_entry_t [1:0] write_top;
-  logic [1:0]         write_want;
-  logic [1:0]         write_grant;
+  write_entry_t [1:0] write_second;
+  logic [1:0]         write_first_need;
+  logic [1:0]         write_second_need;
+  logic [1:0]         write_first_go;
+  logic [1:0]         write_second_go;
   logic [1:0]         write_pop;
+  logic [1:0]         write_pop_second;
+  logic [1:0][1:0]    write_bank;
+  logic [1:0][7:0]    write_row;
+  logic [1:0][63:0]   write_data;
   logic [3:0]         bank_free;
   logic [3:0]         read_enable;
   logic [3:0][8:0]    read_address;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      write_top[p] = write_queue[p][write_head[p]];
-      write_want[p] = write_count[p] != 3'd0 && write_top[p].write;
-    end
-    write_grant[0] = write_want[0];
-    write_grant[1] = write_want[1] && !(write_want[0] && write_top[0].bank == write_top[1].bank);
     bank_free = 4'hF;
     for (int p = 0; p < 2; p++) begin
-      write_pop[p] = write_count[p] != 3'd0 && (!write_top[p].write || write_grant[p]);
-      if (write_grant[p]) begin
-        bank_free[write_top[p].bank] = 1'b0;
+      write_top[p] = write_queue[p][write_head[p]];
+      write_second[p] = write_queue[p][2'(write_head[p] + 2'd1)];
+      write_first_need[p] = write_count[p] != 3'd0 && write_top[p].write && !write_done[p][write_head[p]];
+      write_second_need[p] = write_count[p] >= 3'd2 && write_second[p].write
+                             && !write_done[p][2'(write_head[p] + 2'd1)];
+      write_first_go[p] = write_first_need[p] && bank_free[write_top[p].bank];
+      write_second_go[p] = write_first_need[p] && !write_first_go[p] && write_second_need[p]
+                           && bank_free[write_second[p].bank];
+      write_bank[p] = write_second_go[p] ? write_second[p].bank : write_top[p].bank;
+      write_row[p] = write_second_go[p] ? write_second[p].row : write_top[p].row;
+      write_data[p] = write_second_go[p] ? write_second[p].data : write_top[p].data;
+      if (write_first_go[p] || write_second_go[p]) begin
+        bank_free[write_bank[p]] = 1'b0;
       end
+      write_pop[p] = write_count[p] != 3'd0 && (!write_first_need[p] || write_first_go[p]);
+      write_pop_second[p] = write_pop[p] && write_count[p] >= 3'd2 && !write_top[p].finish
+                            && write_done[p][2'(write_head[p] + 2'd1)] && !write_second[p].finish;
     end
   end
 
@@ -259,12 +285,12 @@ module fcrx_rob
       for (int b = 0; b < 4; b++) begin
         bank_enable[b] <= !bank_free[b] || read_enable[b];
         bank_write[b] <= !bank_free[b];
-        if (write_grant[0] && write_top[0].bank == 2'(b)) begin
-          bank_address[b] <= {1'b0, write_top[0].row};
-          bank_write_data[b] <= write_top[0].data;
-        end else if (write_grant[1] && write_top[1].bank == 2'(b)) begin
-          bank_address[b] <= {1'b1, write_top[1].row};
-          bank_write_data[b] <= write_top[1].data;
+        if ((write_first_go[0] || write_second_go[0]) && write_bank[0] == 2'(b)) begin
+          bank_address[b] <= {1'b0, write_row[0]};
+          bank_write_data[b] <= write_data[0];
+        end else if ((write_first_go[1] || write_second_go[1]) && write_bank[1] == 2'(b)) begin
+          bank_address[b] <= {1'b1, write_row[1]};
+          bank_write_data[b] <= write_data[1];
         end else if (read_enable[b]) begin
           bank_address[b] <= read_address[b];
         end
@@ -288,6 +314,7 @@ module fcrx_rob
       word_count <= '0;
       unlinked <= '0;
       write_queue <= '0;
+      write_done <= '0;
       write_head <= '0;
       write_count <= '0;
     end else begin
@@ -299,13 +326,20 @@ module fcrx_rob
         current_slot[p] <= current_next[p];
         word_count[p] <= count_next[p];
         unlinked[p] <= unlinked[p] + 4'(admitted[p]) - 4'(linked_frame[p]);
+        if (write_second_go[p]) begin
+          write_done[p][2'(write_head[p] + 2'd1)] <= 1'b1;
+        end
+        if (write_pop[p]) begin
+          write_done[p][write_head[p]] <= 1'b0;
+        end
+        if (write_pop_second[p]) begin
+          write_done[p][2'(write_head[p] + 2'd1)] <= 1'b0;
+        end
         if (write_push[p]) begin
           write_queue[p][2'(write_head[p] + write_count[p][1:0])] <= write_new[p];
         end
-        if (write_pop[p]) begin
-          write_head[p] <= write_head[p] + 2'd1;
-        end
-        write_count[p] <= write_count[p] + 3'(write_push[p]) - 3'(write_pop[p]);
+        write_head[p] <= write_head[p] + 2'(write_pop[p]) + 2'(write_pop_second[p]);
+        write_count[p] <= write_count[p] + 3'(write_push[p]) - 3'(write_pop[p]) - 3'(write_pop_second[p]);
       end
     end
   end
@@ -462,6 +496,13 @@ module fcrx_rob
   logic [31:0]         desc_mask_next;
   logic [2:0]          track_valid;
   list_index_t [2:0]   track_list;
+  logic [2:0][8:0]     track_slot;
+  logic                track_issue;
+  logic [8:0]          track_issue_slot;
+  list_index_t         track_issue_list;
+  logic [SCHED_LISTS-1:0] prefetch_want;
+  logic                prefetch_go;
+  list_index_t         prefetch_index;
 
   always_comb begin
     completion_go = pend_valid != 2'b00;
@@ -490,6 +531,18 @@ module fcrx_rob
     link_go = current_valid && !completion_go && !(link_write_early && pop_read)
               && !(current.op == LINK_FRAME && open_linked[current_port] && !emit[current_port])
               && !(link_bad && retire_count >= 3'(RETIRE_DEPTH - 1));
+
+    // Read-ahead of the second descriptor takes the descriptor port only when it is idle.
+    prefetch_index = '0;
+    for (int i = SCHED_LISTS - 1; i >= 0; i--) begin
+      prefetch_want[i] = lists[i].filled && !lists[i].single && lists[i].head_loaded
+                         && lists[i].head_next != lists[i].tail
+                         && !lists[i].second_valid && !lists[i].second_pending;
+      if (prefetch_want[i]) begin
+        prefetch_index = list_index_t'(i);
+      end
+    end
+    prefetch_go = prefetch_want != '0 && !completion_write && !pop_read && !(link_go && link_write_early);
   end
 
   always_comb begin
@@ -504,19 +557,48 @@ module fcrx_rob
     retire_new = '0;
 
     // Descriptor read returns
+    track_issue = 1'b0;
+    track_issue_slot = '0;
+    track_issue_list = '0;
     if (track_valid[2]) begin
       automatic list_index_t r = track_list[2];
       automatic fcrx_desc_t word = desc_read_data;
       touch[r] = 1'b1;
-      lists_next[r].head_loaded = 1'b1;
-      lists_next[r].head_next = word.next;
-      lists_next[r].head_markers = word.markers;
-      if (!lists[r].head_known) begin
-        lists_next[r].head_complete = word.spare[0];
-        lists_next[r].head_aborted = word.spare[1];
-        lists_next[r].head_length = word.length;
-        lists_next[r].head_reason = word.reason;
+      if (!lists[r].head_loaded && lists[r].head == track_slot[2]) begin
+        lists_next[r].head_loaded = 1'b1;
+        lists_next[r].head_next = word.next;
+        lists_next[r].head_markers = word.markers;
+        if (!lists[r].head_known) begin
+          lists_next[r].head_complete = word.spare[0];
+          lists_next[r].head_aborted = word.spare[1];
+          lists_next[r].head_length = word.length;
+          lists_next[r].head_reason = word.reason;
+        end
+      end else if (lists[r].second_pending && lists[r].head_next == track_slot[2]) begin
+        lists_next[r].second_valid = 1'b1;
+        lists_next[r].second_pending = 1'b0;
+        lists_next[r].second_next = word.next;
+        lists_next[r].second_markers = word.markers;
+        if (!lists[r].second_known) begin
+          lists_next[r].second_complete = word.spare[0];
+          lists_next[r].second_aborted = word.spare[1];
+          lists_next[r].second_length = word.length;
+          lists_next[r].second_reason = word.reason;
+        end
       end
+    end
+
+    // Read-ahead
+    if (prefetch_go) begin
+      touch[prefetch_index] = 1'b1;
+      lists_next[prefetch_index].second_pending = 1'b1;
+      lists_next[prefetch_index].second_known = 1'b0;
+      lists_next[prefetch_index].second_complete = 1'b0;
+      desc_enable_next = 1'b1;
+      desc_address_next = lists[prefetch_index].head_next;
+      track_issue = 1'b1;
+      track_issue_slot = lists[prefetch_index].head_next;
+      track_issue_list = prefetch_index;
     end
 
     // Pop at the head
@@ -538,14 +620,37 @@ module fcrx_rob
           lists_next[pop_index].single = 1'b1;
           lists_next[pop_index].head = lists[pop_index].tail;
           lists_next[pop_index].mask = lists[pop_index].head_markers;
+        end else if (lists_next[pop_index].second_valid) begin
+          lists_next[pop_index].head = lists[pop_index].head_next;
+          lists_next[pop_index].head_loaded = 1'b1;
+          lists_next[pop_index].head_known = 1'b0;
+          lists_next[pop_index].head_complete = lists_next[pop_index].second_complete;
+          lists_next[pop_index].head_aborted = lists_next[pop_index].second_aborted;
+          lists_next[pop_index].head_length = lists_next[pop_index].second_length;
+          lists_next[pop_index].head_reason = lists_next[pop_index].second_reason;
+          lists_next[pop_index].head_next = lists_next[pop_index].second_next;
+          lists_next[pop_index].head_markers = lists_next[pop_index].second_markers;
+          lists_next[pop_index].second_valid = 1'b0;
+          lists_next[pop_index].mask = lists[pop_index].head_markers;
         end else begin
+          // A read-ahead still in flight becomes the read of the new head.
           lists_next[pop_index].head = lists[pop_index].head_next;
           lists_next[pop_index].head_loaded = 1'b0;
-          lists_next[pop_index].head_known = 1'b0;
-          lists_next[pop_index].head_complete = 1'b0;
+          lists_next[pop_index].head_known = lists_next[pop_index].second_known;
+          lists_next[pop_index].head_complete = lists_next[pop_index].second_complete;
+          lists_next[pop_index].head_aborted = lists_next[pop_index].second_aborted;
+          lists_next[pop_index].head_length = lists_next[pop_index].second_length;
+          lists_next[pop_index].head_reason = lists_next[pop_index].second_reason;
+          lists_next[pop_index].second_pending = 1'b0;
+          lists_next[pop_index].second_known = 1'b0;
           lists_next[pop_index].mask = lists[pop_index].head_markers;
-          desc_enable_next = 1'b1;
-          desc_address_next = lists[pop_index].head_next;
+          if (pop_read) begin
+            desc_enable_next = 1'b1;
+            desc_address_next = lists[pop_index].head_next;
+            track_issue = 1'b1;
+            track_issue_slot = lists[pop_index].head_next;
+            track_issue_list = pop_index;
+          end
         end
       end
     end
@@ -568,6 +673,16 @@ module fcrx_rob
         desc_address_next = pend_slot[completion_port];
         desc_data_next = descriptor(1'b1, f.aborted, f.length, REASON_CRC, '0, '0);
         desc_mask_next = descriptor(1'b1, 1'b1, '1, f.crc_bad ? 3'b111 : 3'b000, '0, '0);
+        if (!lists_next[l].single && lists_next[l].head_next == pend_slot[completion_port]
+            && (lists_next[l].second_valid || lists_next[l].second_pending)) begin
+          lists_next[l].second_known = 1'b1;
+          lists_next[l].second_complete = 1'b1;
+          lists_next[l].second_aborted = f.aborted;
+          lists_next[l].second_length = f.length;
+          if (f.crc_bad) begin
+            lists_next[l].second_reason = REASON_CRC;
+          end
+        end
         if (!lists_next[l].single && lists_next[l].head == pend_slot[completion_port]) begin
           lists_next[l].head_known = 1'b1;
           lists_next[l].head_complete = 1'b1;
@@ -723,7 +838,8 @@ module fcrx_rob
                                                      : lists_next[i].head_loaded && lists_next[i].head_complete);
         marker_request[i] <= lists_next[i].mask != 4'd0;
         head_deep[i] <= lists_next[i].filled && !lists_next[i].single
-                        && lists_next[i].head_next != lists_next[i].tail;
+                        && lists_next[i].head_next != lists_next[i].tail
+                        && !lists_next[i].second_valid && !lists_next[i].second_pending;
       end
     end
   end
@@ -757,14 +873,16 @@ module fcrx_rob
       desc_write_mask <= '0;
       track_valid <= '0;
       track_list <= '0;
+      track_slot <= '0;
     end else begin
       desc_enable <= desc_enable_next;
       desc_write <= desc_write_next;
       desc_address <= desc_address_next;
       desc_write_data <= desc_data_next;
       desc_write_mask <= desc_mask_next;
-      track_valid <= {track_valid[1:0], pop_read};
-      track_list <= {track_list[1:0], pop_index};
+      track_valid <= {track_valid[1:0], track_issue};
+      track_list <= {track_list[1:0], track_issue_list};
+      track_slot <= {track_slot[1:0], track_issue_slot};
     end
   end
 
@@ -972,6 +1090,11 @@ module fcrx_rob
     write_queue_room : assert property (
       @(posedge clk)
       !(write_push[p] && write_count[p] == 3'(WRITE_DEPTH) && !write_pop[p])
+    );
+
+    write_done_in_order : assert property (
+      @(posedge clk)
+      !(write_pop[p] && write_top[p].finish && write_pop_second[p])
     );
 
     done_queue_room : assert property (

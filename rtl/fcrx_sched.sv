@@ -362,6 +362,29 @@ module fcrx_sched
     end
   end
 
+  // READ DATA ARRIVING
+  // A word can leave in the cycle its read data arrives, which keeps each staging word busy
+  // for four cycles and lets eight words carry two words a cycle.
+  logic [STAGE-1:0]       arriving;
+  logic [STAGE-1:0][63:0] arriving_data;
+  logic [STAGE-1:0]       word_ready;
+  logic [STAGE-1:0][63:0] word_data;
+
+  always_comb begin
+    arriving = '0;
+    arriving_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (track_valid[2][b]) begin
+        arriving[track_position[2][b]] = 1'b1;
+        arriving_data[track_position[2][b]] = bank_read_data[b];
+      end
+    end
+    for (int w = 0; w < STAGE; w++) begin
+      word_ready[w] = stage_ready[w] || arriving[w];
+      word_data[w] = stage_ready[w] ? stage_data[w] : arriving_data[w];
+    end
+  end
+
   // OUTPUT BEAT FORMING
   logic [2:0]   head_position;
   logic [2:0]   pair_position;
@@ -375,8 +398,8 @@ module fcrx_sched
   assign pair_position = head_position + 3'd1;
 
   always_comb begin
-    stage_beat = stage_used != '0 && stage_ready[head_position]
-                 && (stage_tag[head_position].last || stage_ready[pair_position]);
+    stage_beat = stage_used != '0 && word_ready[head_position]
+                 && (stage_tag[head_position].last || word_ready[pair_position]);
     bypass = insert_valid && stage_used == '0 && push_open;
     push_valid = push_open && (stage_beat || bypass);
     consume = 2'd0;
@@ -395,10 +418,10 @@ module fcrx_sched
       push_beat.error = insert_tag[0].error;
     end else if (stage_beat) begin
       consume = stage_tag[head_position].last ? 2'd1 : 2'd2;
-      push_beat.data[127:64] = stage_data[head_position];
+      push_beat.data[127:64] = word_data[head_position];
       push_beat.keep[15:8] = stage_tag[head_position].half ? 8'hF0 : 8'hFF;
       if (!stage_tag[head_position].last) begin
-        push_beat.data[63:0] = stage_data[pair_position];
+        push_beat.data[63:0] = word_data[pair_position];
         push_beat.keep[7:0] = stage_tag[pair_position].half ? 8'hF0 : 8'hFF;
       end
       push_beat.first = stage_tag[head_position].first;
@@ -421,13 +444,6 @@ module fcrx_sched
       alloc_seq <= '0;
       read_seq <= '0;
     end else begin
-      if (push_valid && !bypass) begin
-        stage_ready[head_position] <= 1'b0;
-        if (consume == 2'd2) begin
-          stage_ready[pair_position] <= 1'b0;
-        end
-      end
-
       if (insert_valid && !bypass) begin
         for (int w = 0; w < 2; w++) begin
           if (w < int'(insert_count)) begin
@@ -453,6 +469,13 @@ module fcrx_sched
         if (track_valid[2][b]) begin
           stage_data[track_position[2][b]] <= bank_read_data[b];
           stage_ready[track_position[2][b]] <= 1'b1;
+        end
+      end
+
+      if (push_valid && !bypass) begin
+        stage_ready[head_position] <= 1'b0;
+        if (consume == 2'd2) begin
+          stage_ready[pair_position] <= 1'b0;
         end
       end
 
