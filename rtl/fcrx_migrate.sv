@@ -1,4 +1,4 @@
-// Migration slots, drain marker tracking and splice requests of the owner table.
+// Migration slots with their drain markers and splice requests.
 module fcrx_migrate
   import fcrx_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Exchange lookup: lookup slot arbitration, the owner-table loop and placement of new exchanges.
+// Exchange lookup with its slot arbitration, owner-table loop and placement of new exchanges.
 module fcrx_xlookup
   import fcrx_pkg::*;
 #(
@@ -80,8 +80,8 @@ module fcrx_xlookup
   endfunction
 
   // TABLE SWEEP
-  // The owner table has no reset, so every valid bit is cleared after a core reset
-  // before the first lookup.
+  // The macros keep their contents through a core reset. Every valid bit is
+  // cleared, one set per cycle, before the first lookup.
   logic [8:0] sweep_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,9 +97,9 @@ module fcrx_xlookup
   end
 
   // LEAST-LOADED QUEUE
-  // Two registered halves of a comparator tree over sixteen leaves. Ties go to the
-  // lowest rank, and the ranks rotate with every allocation so that an idle block
-  // spreads new exchanges over the queues.
+  // The comparator tree is registered after its second and fourth levels. Ties go
+  // to the lowest rank, and the ranks rotate with every allocation so that an idle
+  // block spreads new exchanges over the queues.
   localparam int LEAVES = 16;
 
   typedef struct packed {
@@ -159,8 +159,8 @@ module fcrx_xlookup
   end
 
   // FIRMWARE REQUEST
-  // One operation at a time. Install and migrate name a target that must be a core
-  // queue, and anything else is refused without a lookup.
+  // Firmware has one operation open at a time. An install or migrate to a queue
+  // that does not exist, and an unknown code, are refused without a lookup.
   logic         fw_busy;
   logic         fw_issue;
   logic         fw_ack;
@@ -621,7 +621,7 @@ module fcrx_xlookup
         FW_INSTALL: begin
           lookup_fw_done = 1'b1;
           accept = !hit && !set_full && free_valid;
-          result_way = hit ? hit_index : free_index;
+          result_way = accept ? free_index : hit_index;
           write_way = free_pick & {WAYS{!hit && free_valid}};
           new_entry = '0;
           new_entry.tag = s2.key;
@@ -682,7 +682,8 @@ module fcrx_xlookup
           accept = 1'b1;
         end
 
-        OP_SPLICE: begin
+        // OP_SPLICE, the only code left
+        default: begin
           lookup_fw_done = s2.firmware;
           accept = 1'b1;
           write_way = hit_way;
@@ -702,10 +703,6 @@ module fcrx_xlookup
           link_next.mslot = s2.mslot;
           splice_finish = 1'b1;
           event_splice = 1'b1;
-        end
-
-        default: begin
-          lookup_fw_done = s2.firmware;
         end
       endcase
     end
