@@ -10,7 +10,7 @@ Every fix below is in the specification and the interface document.
 
 Bench runs are selected with ``+test=NAME``. The Murphi models under
 ``model/`` run with ``make model``, outside CI. None of the runs below has
-passed yet, because the RTL is still being written, so every one is marked
+passed yet, because the RTL is still being written, and each is marked
 planned.
 
 .. list-table::
@@ -58,7 +58,7 @@ planned.
        ``frame_interval_cycles`` 2.0. Planned
    * - R4
      - ``rst_mac_n`` alone zeroes the write pointer while the read pointer
-       stays, so the core reads stale entries and sends a frame twice. A
+       stays. The core then reads stale entries and sends a frame twice. A
        core reset and its sweep let the MAC side lap the FIFO.
      - serious
      - Resets carried both ways, both pointers held at zero until both
@@ -110,7 +110,7 @@ planned.
    * - R9
      - One parked frame holds its port's whole ring. With full-size frames
        of other exchanges at line rate, the ring fills in about 9.7 us and
-       every later SOF on that port is dropped.
+       all later SOFs on that port are dropped.
      - moderate
      - Deadline stated (9.7 us of full-size and 17 us of header-only
        frames) and such drops counted in ``EV_PARK_DROP``. Releasing out of
@@ -152,7 +152,7 @@ planned.
      - The fast view stands for the fast corner, as the specification says.
        No full flag, because the core pops every cycle and the occupancy
        stays at 4 or less.
-     - FIFO occupancy assertion in every run. No run for the corner note.
+     - FIFO occupancy assertion in all runs. No run for the corner note.
        Planned
    * - S1
      - An install while earlier frames of the key wait in the exception
@@ -167,7 +167,7 @@ planned.
        key and a retire behind queued frames. Planned
    * - S2
      - A frame that loses its EOF before the link falls silent stays open
-       at its list's head, so its queue stops and its ring fills.
+       at its list's head. Its queue stops and its ring fills.
      - serious
      - An open frame with no valid beat for 16 MAC cycles is aborted and
        counted in ``EV_ABORT_OPEN``, and leaves its list without a beat.

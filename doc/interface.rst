@@ -207,12 +207,12 @@ those of the constraints.
      - shift clock (40 ns)
      - 10 ns input and output delay
 
-Inputs are driven by an ``sg13g2_buf_2`` and every output carries 20 fF.
+Inputs are driven by an ``sg13g2_buf_2`` and each output carries 20 fF.
 
 MAC receive ports
 -----------------
 
-The MAC ports have no ready signal. A beat is taken at every ``clk_mac``
+The MAC ports have no ready signal. A beat is taken at each ``clk_mac``
 edge at which ``macN_valid`` is high, and the block must accept or drop it
 there.
 
@@ -222,8 +222,8 @@ there.
 * A frame is its 24-byte header and its payload, 3 to 267 words. The MAC
   has removed the delimiters and the CRC.
 * Only the EOF word may be partial, with ``macN_keep`` 8'hF0 (4 bytes) or
-  8'hFF. The block reads ``macN_keep`` on the EOF word only and counts every
-  other word as 8 bytes.
+  8'hFF. The block reads ``macN_keep`` on the EOF word only and counts the
+  other words as 8 bytes.
 * ``macN_crc_ok`` is read on the EOF beat. A frame that ends with it low is
   sent to the exception queue with reason 1.
 * At line rate the MAC leaves at least four idle cycles between frames. The
@@ -249,14 +249,14 @@ Frames that break the rules are handled as follows.
    * - idle time-out inside a frame
      - the frame is aborted, beats are discarded until the next SOF
    * - EOF before the third word (also SOF and EOF on one beat)
-     - the frame is aborted and never allocates an entry
+     - the frame is aborted and does not allocate an entry
    * - beat without SOF while no frame is open
      - discarded, not counted
    * - more than 267 words
      - not checked. Up to 511 words (the 12-bit byte length) the frame is
        stored and sent if its ring has room, and aborted on ring overflow
        otherwise. Beyond 511 words the length wraps and the frame is sent
-       short, so the MAC must never deliver one
+       short, so the MAC must not deliver one
 
 An aborted frame produces no fabric beat. It is counted in
 ``EV_ABORT_OPEN``, or in ``EV_ABORT_RING`` when its ring filled, and
@@ -366,10 +366,10 @@ Steering
      - 2
 
 An FCP_CMND that created an entry and then ends with a CRC error, or is
-aborted, gives the entry back with an automatic retire, so later frames of
-its key miss. A frame keeps its place in the list it was linked to, so a
-frame tagged for the exception queue never overtakes earlier frames of its
-exchange. A CRC error changes only the tag (15 and reason 1). Parked frames
+aborted, gives the entry back with an automatic retire, and later frames of
+its key miss. A frame keeps its place in the list it was linked to. A frame
+tagged for the exception queue therefore never overtakes earlier frames of
+its exchange. A CRC error changes only the tag (15 and reason 1). Parked frames
 take the tag of the list that they are spliced into, and frames spliced into
 the exception queue by a retire carry reason 5 unless a CRC error or an
 unknown type gives them 1 or 2.
@@ -380,14 +380,14 @@ Fabric stream
 ``fab_valid`` and ``fab_ready`` form a valid/ready handshake on
 ``clk_core``. A beat moves at an edge at which both are high.
 
-* Once ``fab_valid`` is high it stays high, and every other output holds
-  its value, until the beat moves.
+* Once ``fab_valid`` is high it stays high, and the other outputs hold
+  their values, until the beat moves.
 * ``fab_valid`` does not depend on ``fab_ready`` in the same cycle, and
   ``fab_ready`` may be low for any number of cycles.
 * A frame is sent whole. No beat of another frame or marker comes between
   its ``fab_first`` and ``fab_last`` beats, but ``fab_valid`` may be low
   between them.
-* ``fab_queue`` and ``fab_error`` are the same on every beat of a frame,
+* ``fab_queue`` and ``fab_error`` are the same on all beats of a frame,
   because a frame is only sent once it is complete.
 
 Beat format
@@ -414,7 +414,7 @@ A drain marker is a frame of one beat.
    * - Output
      - Value
    * - ``fab_marker``
-     - 1 (0 on every data beat)
+     - 1 (0 on data beats)
    * - ``fab_first``, ``fab_last``
      - 1
    * - ``fab_queue``
@@ -448,7 +448,7 @@ Error codes
      - Frame
    * - 0
      - ``REASON_NONE``
-     - sent to a core queue, and every marker
+     - sent to a core queue, and markers
    * - 1
      - ``REASON_CRC``
      - ended with ``macN_crc_ok`` low
@@ -466,7 +466,7 @@ Error codes
      - parked when its entry was retired
 
 When several apply, the lowest code except 0 is given, with 5 ahead of 3
-and 4. Every frame with ``fab_queue`` 15 has a code other than 0, and every
+and 4. A frame with ``fab_queue`` 15 always has a code other than 0, and a
 frame sent to a core queue has 0.
 
 Register port
@@ -718,35 +718,36 @@ A frame is counted as sent when its last beat moves, in ``EV_TX_FRAME`` and
 in ``QUEUE_FRAMES`` of its queue. Once the block is empty, with *p* for
 each port:
 
-* offered frames = ``EV_RX_FRAMEp`` + ``EV_DROP_SOFp`` + ``EV_PARK_DROPp``,
-  apart from frames whose SOF came while the port was discarding after a
-  reset;
-* ``EV_RX_FRAME0`` + ``EV_RX_FRAME1`` = ``EV_TX_FRAME`` + ``EV_TX_ABORTED``;
-* every frame counted in ``EV_TX_ABORTED`` was counted at its abort in
+* Offered frames equal ``EV_RX_FRAMEp`` + ``EV_DROP_SOFp`` +
+  ``EV_PARK_DROPp``, apart from frames whose SOF came while the port was
+  discarding after a reset.
+* ``EV_RX_FRAME0`` + ``EV_RX_FRAME1`` equals ``EV_TX_FRAME`` +
+  ``EV_TX_ABORTED``.
+* Every frame counted in ``EV_TX_ABORTED`` was counted at its abort in
   ``EV_ABORT_RING`` or ``EV_ABORT_OPEN``, and in both when a frame cut by
-  ring overflow is then also cut at the MAC side;
-* the ``QUEUE_FRAMES`` registers add up to ``EV_TX_FRAME``, and
+  ring overflow is then also cut at the MAC side.
+* The ``QUEUE_FRAMES`` registers add up to ``EV_TX_FRAME``, and
   ``QUEUE_FRAMES`` 15 equals ``EV_TX_EXCEPTION``.
 
 Drain acknowledge deadline
 --------------------------
 
 A parked frame holds its ring's retire pointer until it has been spliced
-and read out. Each ring has 256 slots of 32 bytes, so the port loses its
+and read out. Each ring has 256 slots of 32 bytes, and the port loses its
 first frame when 256 slots have been written since the SOF of the first
 frame parked on that port. At line rate this gives:
 
-* full-size frames (267 words in 67 slots, one frame every 271 MAC cycles):
-  256 x 271 / 67 = 1,035 MAC cycles, 9.7 us;
-* header-only frames (one slot every 7 MAC cycles): 256 x 7 = 1,792 MAC
-  cycles, 16.9 us, about 17 us.
+* Full-size frames take 67 slots each, one frame every 271 MAC cycles, so
+  256 slots last 256 x 271 / 67 = 1,035 MAC cycles or 9.7 us.
+* Header-only frames take one slot every 7 MAC cycles, so 256 slots last
+  256 x 7 = 1,792 MAC cycles or 16.9 us, about 17 us.
 
 The parked frame's first slot is released when the reader has read it.
 After an accepted acknowledge this takes the splice and the frames queued
 ahead on the new owner's queue. With that queue empty and ``fab_ready``
 high, it is under 0.2 us. An acknowledge written within 9.5 us of the first
 parked SOF (16.7 us for header-only frames) therefore loses nothing. A
-later one loses frames on that port: the frame that finds the ring full
+later one loses frames on that port. The frame that finds the ring full
 after admission is aborted (``EV_ABORT_RING``), and the following SOFs are
 dropped into ``EV_PARK_DROP``. The order of the delivered frames is kept in
 both cases.
@@ -807,7 +808,7 @@ the testbench must accept either.
 Install and header lookup on one entry in one lookup pair
    The lookup pair orders them. If the install comes first, the header sees
    the new entry through the pair forwarding and its frame parks. It joins
-   the new owner's queue after every frame of that key that missed
+   the new owner's queue after all frames of that key that missed
    earlier. If the header comes first, it misses and joins the exception
    queue (reason 3), or, as an FCP_CMND, creates the entry, after which the
    install is refused with hit 1. The order is free.
@@ -859,7 +860,7 @@ Access in the first cycle after a reset ends
 Second command on a moving entry
    Migrate, install or retire of an entry that is migrating, installing or
    retiring is refused. An automatic retire waits until the entry is active
-   and a slot is free, so a firmware command issued meanwhile may go first.
+   and a slot is free. A firmware command issued meanwhile may go first.
 
 Scan
 ----

@@ -11,12 +11,12 @@ at 115 MHz, with nine SRAM macros and about 31,000 standard-cell instances
 
 The block keeps three rules at all times:
 
-* frames of one exchange leave in the order in which they arrived, also while
-  the exchange moves from one core to another;
-* no frame is lost or sent twice, and every frame that the block drops is
-  counted;
-* frames with a CRC error, or with an R_CTL and TYPE pair outside the steered
-  list, go to the exception queue.
+* Frames of one exchange leave in the order in which they arrived, also
+  while the exchange moves from one core to another.
+* No frame is lost or sent twice, and each frame that the block drops is
+  counted.
+* Frames with a CRC error, or with an R_CTL and TYPE pair outside the
+  steered list, go to the exception queue.
 
 Ports, registers, data formats, error codes, counters and the outcome of
 requests that meet on one resource are given in the interface document. This
@@ -38,8 +38,8 @@ of four park lists. The scheduler takes complete heads of the core and
 exception lists in round robin, reads each frame back out of the frame store
 and sends it to the fabric.
 
-Firmware reaches the owner table only through the lookup, so every change to
-an entry passes the same loop as the headers do.
+Firmware reaches the owner table only through the lookup. Each change to an
+entry thus passes the same loop as the headers do.
 
 .. list-table:: Units
    :header-rows: 1
@@ -89,14 +89,14 @@ bounds the occupancy:
   metastable. The second stage takes one more edge and the pop one more.
   The word has therefore left the FIFO at most 4 core cycles (34.8 ns) after
   *w*.
-* At most 4 MAC edges (9.41 ns apart) fall in 34.8 ns, so the FIFO never
-  holds more than 4 words.
+* At most 4 MAC edges (9.41 ns apart) fall in 34.8 ns, and the FIFO holds
+  no more than 4 words.
 * The depth must be a power of two for the Gray pointers, and 4 entries
-  would leave no margin at all, so the FIFO has 8 entries.
+  would leave no margin at all. The FIFO therefore has 8 entries.
 
 The MAC side has no full flag, since a full flag would take 7 to 8 MAC
 cycles to come back across the crossing. An assertion checks the occupancy
-bound in every simulation. The pop never waits for a bank of the frame
+bound in all simulations. The pop does not wait for a bank of the frame
 store, because each frame writer queues up to four words (see `Frame store
 and reorder buffer`_). The one exception is an SOF inside an open frame,
 which stays in the FIFO for one cycle while the abort of the open frame goes
@@ -111,13 +111,13 @@ steered list. A frame is admitted when its SOF word is popped, and only if
 the port's ring has a free slot, its header queue has a free entry and fewer
 than seven of the port's admitted frames still wait for their link. The slot
 and the entry are reserved at that moment. Otherwise the whole frame is
-dropped and counted, so a lookup backlog never stalls the valid-only MAC
+dropped and counted. A lookup backlog thus never stalls the valid-only MAC
 port.
 
 A frame that is cut before its third word still gets a header record,
 marked as outside the steered list, so that its ring slot is linked and
-released in order. Such a record never allocates an entry. The lookup reads
-the header entries directly, so a header can issue in the cycle after its
+released in order. Such a record does not allocate an entry. The lookup reads
+the header entries directly, and a header can issue in the cycle after its
 last word is popped.
 
 The header record carries the frame's first two words (one fabric beat)
@@ -130,8 +130,8 @@ Header queue depth
 The depth of 4 comes from the overload case, in which both ports send
 header-only frames with no gap. Each port then offers a header every 3 MAC
 cycles (3.25 core cycles), and the two ports share the lookup's 0.5 slots
-per cycle, so a port gets a turn about every 4 cycles. For the lookup never
-to idle, a port must hold a complete header at each of its turns.
+per cycle. Each port then gets a turn about every 4 cycles. To keep the
+lookup busy, a port must hold a complete header at each of its turns.
 
 * An entry freed at a turn is filled again after the next SOF (up to 3.25
   cycles), the two remaining header words (2.2 cycles), a possible
@@ -237,8 +237,8 @@ tied off and ``A_DLY`` is tied high.
      - 3:0
      - migration slots whose drain markers follow this frame
 
-Completion writes use the bit masks, so they leave ``next`` and
-``markers`` untouched.
+Completion writes use the bit masks and leave ``next`` and ``markers``
+untouched.
 
 The kit's SRAM views are characterized at 1.08 V and 125 C, 1.20 V and 25 C,
 and 1.32 V and -55 C. The last one stands for our fast corner at -40 C.
@@ -249,7 +249,7 @@ Lookup pipeline and owner-table loop
 ------------------------------------
 
 A header must see every earlier update of its own entry. The single-port
-macros cannot read and write at one edge, so a read never issues in a cycle
+macros cannot read and write at one edge, and a read cannot issue in a cycle
 that carries a write. Lookups therefore issue in pairs. A pair reads at edges
 *t* and *t* + 1 and writes at *t* + 2 and *t* + 3, and the next pair reads at
 *t* + 4. This gives one lookup every two cycles under load. A lookup that
@@ -275,7 +275,7 @@ The second lookup of a pair read its set before the first one wrote. When
 both address the same set, the first lookup's written entry replaces the
 second one's registered copy of that way, and compare, free-way choice,
 migration check and pending count all use it. Two FCP_CMNDs of one set can
-therefore never take the same free way, and two parked frames of one
+therefore not take the same free way, and two parked frames of one
 exchange raise the pending count by two. The next pair reads after both
 writes and needs no forwarding.
 
@@ -546,10 +546,10 @@ What each reset does alone:
   aborted and counted. Headers already in the header queues, the owner
   table, the lists, the frame store and the counters are kept. Beats are
   discarded until the first SOF after the release.
-* ``rst_core_n`` clears every core register: header queues, the lookup,
+* ``rst_core_n`` clears all core registers: header queues, the lookup,
   migration slots, lists, rings, the output stage, the register map and all
   counters. Frames held in the block are lost. Carried into the MAC domain
-  it holds both FIFOs empty, so beats are discarded. After the release the
+  it holds both FIFOs empty and the beats are discarded. After the release the
   block clears the valid bits of all 512 sets of the owner table, one set
   per cycle, and ``sweep_busy`` stays high until the sweep ends. The ports
   start again at the first SOF after that. Register reads and writes are
@@ -563,10 +563,10 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 A carried reset is sampled in the other domain through a two-flop
-synchronizer, so a reset must stay low for three periods of the slowest clock
-that it reaches. Then at least two edges of each such clock see it low, even
-if the first goes metastable. Every clock that a reset reaches must run
-while it is held.
+synchronizer. A reset must therefore stay low for three periods of the
+slowest clock that it reaches. Then at least two edges of each such clock see
+it low, even if the first goes metastable. Every clock that a reset reaches
+must run while it is held.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +590,7 @@ while it is held.
      - 60 ns
 
 This length also covers the pipelines that a reset clears. Every flop has
-an asynchronous reset, so no clock edge is needed to clear it, and the abort
+an asynchronous reset and needs no clock edge to clear, and the abort
 of an open frame needs one core cycle after the carried reset has been seen.
 The SRAMs have no reset. Only the owner table keeps state in them, and the
 sweep clears it. The frame store and the descriptor RAM are read only where a
@@ -613,8 +613,8 @@ Scan and clock gating
 Every flop is a scan flop (``sg13g2_sdfrbp_1``). The flops are swapped after
 the floorplan and stitched by placement into eight chains. Each chain stays
 inside one clock domain and the chains of one domain are balanced. The core
-domain holds most of the flops, so chains 0 to 5 are on ``clk_core``, chain 6
-on ``clk_mac`` and chain 7 on ``clk_reg``. Chain *i* runs from ``scan_in[i]``
+domain holds most of the flops and has chains 0 to 5. Chain 6 is on
+``clk_mac`` and chain 7 on ``clk_reg``. Chain *i* runs from ``scan_in[i]``
 to ``scan_out[i]``. The chain lengths are to be measured after stitching.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``fcrx_clock_gate``, with the
@@ -644,7 +644,7 @@ estimated 0.62 mm2 of cells at 53%:
 Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 5,034
 sites by 400 rows, 2,416.32 x 1,512.00 um, and the utilization is
 1,900,539 / (3,653,476 - 62,500) = 52.9%. The die adds a 15 um margin on
-every side, 2,446.32 x 1,542.00 um. The keep-out is subtracted whole,
+all four sides, 2,446.32 x 1,542.00 um. The keep-out is subtracted whole,
 although the margin takes 15 um of it on two sides. The outline is
 recomputed from the first synthesis count and frozen at RTL freeze.
 
@@ -657,7 +657,8 @@ Macro array
 
 The eight 512x64 strips lie horizontally in two columns of four, with an
 80 um channel between the columns. Their pins are on one long edge, and the
-macros block Metal1 to Metal4, so every row faces a channel with its pin edge.
+macros block Metal1 to Metal4, and each row faces a channel with its pin
+edge.
 The 512x32 descriptor RAM is placed east of bank 1 in the first row.
 
 .. list-table:: Macro placement (die coordinates of the lower-left corner, um)
@@ -765,11 +766,11 @@ The macro rows start on row boundaries. From the south, the core holds:
 
 The west column and the west region (280.32 um wide) hold the port logic. The
 east region is 487.04 um wide east of the columns. The east strips are
-mirrored left to right (R180 and MY), so the high data bits, which hold an
-entry's tag and state, sit next to the centre channel in both columns, where
-the compare logic is. The descriptor RAM stays unrotated (MX), so its
-vertical Metal4 supply pins cross the Metal5 straps and its pin edge faces
-the frame-store channel's east end. Rotated, its 416 um pin edge would
+mirrored left to right (R180 and MY). The high data bits, which hold an
+entry's tag and state, then sit next to the centre channel in both columns,
+where the compare logic is. The descriptor RAM stays unrotated (MX). Its
+vertical Metal4 supply pins then cross the Metal5 straps, and its pin edge
+faces the frame-store channel's east end. Rotated, its 416 um pin edge would
 overhang the 200 um channel and its supply pins would run parallel to the
 straps.
 
@@ -836,8 +837,8 @@ mean of the register clock pins at the slow corner.
   flop's setup and wire (about 0.4 ns) in 8.695 ns, about 1.2 ns of slack.
   The early SRAM clock adds 0.6 ns to it.
 * The SRAM inputs need up to 1.05 ns of hold at the slow corner. A register
-  on the same clock as the SRAM launches after about 0.35 ns, so every SRAM
-  input would need a hold buffer. With the SRAM clock 0.6 ns early, most
+  on the same clock as the SRAM launches after about 0.35 ns, and all SRAM
+  inputs would need hold buffers. With the SRAM clock 0.6 ns early, most
   inputs meet hold without delay cells. This keeps the hold buffers well
   under 8% of the cell area, and keeps the design free of the delay cells
   that the late kit update bans.
@@ -862,17 +863,17 @@ Power grid
    * - Metal1
      - horizontal
      - cell rails
-     - standard-cell rails, on every row
+     - standard-cell rails, on all rows
    * - Metal5
      - horizontal
      - 2.0 um, pair every 37.8 um
      - straps over the whole core, crossing the vertical Metal4 ``VDD!``,
-       ``VDDARRAY!`` and ``VSS!`` pins of every SRAM five times per macro
+       ``VDDARRAY!`` and ``VSS!`` pins of each SRAM five times
    * - TopMetal1
      - vertical
      - 6.0 um, pair every 80 um
      - straps, connected to the Metal1 rails through via stacks and to the
-       Metal5 straps; every strap is a supply pin over its whole length
+       Metal5 straps. Every strap is a supply pin over its whole length
 
 ``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. Signals use Metal1 to
 Metal5 only and TopMetal2 is left to the chip. No strap enters the keep-out.
