@@ -496,8 +496,8 @@ takes one cycle, and no other stage is allowed on this path.
 
 The count is 8 cycles, and 9 when the first synchronizer stage misses the
 edge. The latency run sweeps the MAC phase over a whole core period in 64
-steps or more and prints ``FIGURE steer_latency_cycles`` for each frame. The
-largest value must be 9 or less.
+steps or more and prints the largest count as ``FIGURE
+steer_latency_cycles``, which must be 9 or less.
 
 Clocks
 ------
@@ -840,8 +840,8 @@ mean of the register clock pins at the slow corner.
   on the same clock as the SRAM launches after about 0.35 ns, and all SRAM
   inputs would need hold buffers. With the SRAM clock 0.6 ns early, most
   inputs meet hold without delay cells. This keeps the hold buffers well
-  under 8% of the cell area, and keeps the design free of the delay cells
-  that the late kit update bans.
+  under 8% of the cell area, and leaves little hold fixing to the delay
+  cells that the late kit update bans.
 * The owner-table loop loses the same 0.6 ns at the SRAM inputs. Its logic
   is about 4.5 ns against about 7.4 ns available.
 
@@ -881,9 +881,10 @@ Metal5 only and TopMetal2 is left to the chip. No strap enters the keep-out.
 IR budget
 ~~~~~~~~~
 
-The static drop on each rail must stay within 3% of 1.20 V, or 36 mV. Power
-is about 110 mW at the typical corner (estimate, to be measured from the
-workload's activity):
+The static drop on each rail must stay within 3% of 1.20 V, or 36 mV, from
+the TopMetal1 pins to the cells. The chip's own drop above the pins is not
+part of this budget. Power is about 110 mW at the typical corner (estimate,
+to be measured from the workload's activity):
 
 * SRAMs about 56 mW, from the datasheets' 91.4 and 47.6 uW/MHz at the line-rate
   access counts (3.64 bank, 1.32 owner-table and 0.69 descriptor accesses per
@@ -904,10 +905,11 @@ Size parameter
 --------------
 
 ``QUEUES`` sets the number of core queues (planned 8, accepted 4 to 12). It
-sizes the core lists, their frame counts and the comparator tree that picks
-the least-loaded queue, the ``QUEUE_FRAMES`` counters and the scheduler's
-round robin. It does not change the memories or the throughput. Each queue
-costs an estimated 350 instances (about 100 flops).
+sizes the core lists and their frame counts, the ``QUEUE_FRAMES`` counters
+and the scheduler's round robin. The comparator tree that picks the
+least-loaded queue has 16 leaves for any ``QUEUES``. The parameter does not
+change the memories or the throughput. Each queue costs an estimated 350
+instances (about 100 flops).
 
 .. list-table::
    :header-rows: 1
