@@ -631,35 +631,42 @@ Outline
 
 Utilization is the standard-cell area at the floorplan (after scan
 replacement, before clock-tree and repair buffers) plus the macro area,
-divided by the core area less the keep-out. We size the outline from an
-estimated 0.62 mm2 of cells at 53%:
+divided by the core area less the part of the keep-out that lies in the
+core. We size the outline from an estimated 0.62 mm2 of cells at 53%:
 
 * macros: 8 x 784.48 x 191.34 um + 416.64 x 191.34 um = 1,200,819 +
   79,720 = 1,280,539 um2
 * cells and macros: 620,000 + 1,280,539 = 1,900,539 um2
 * core less keep-out: 1,900,539 / 0.53 = 3,585,923 um2
-* core: 3,585,923 + 250 x 250 = 3,648,423 um2
-* at 1.6:1, width sqrt(3,648,423 x 1.6) = 2,416.1 um and height 1,510.1 um
+* keep-out in the core: (250 - 10.08) x (250 - 11.34) = 57,259 um2
+* core: 3,585,923 + 57,259 = 3,643,182 um2
+* at 1.6:1, width sqrt(3,643,182 x 1.6) = 2,414.4 um and height 1,509.0 um
 
-Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 5,034
-sites by 400 rows, 2,416.32 x 1,512.00 um, and the utilization is
-1,900,539 / (3,653,476 - 62,500) = 52.9%. The die adds a 15 um margin on
-all four sides, 2,446.32 x 1,542.00 um. The keep-out is subtracted whole,
-although the margin takes 15 um of it on two sides. The outline is
-recomputed from the first synthesis count and frozen at RTL freeze.
+Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 5,030
+sites by 400 rows, 2,414.40 x 1,512.00 um, and the utilization is
+1,900,539 / (3,650,573 - 57,259) = 52.9%. The die adds 10.08 um (21 sites)
+east and west and 11.34 um (3 rows) north and south, 2,434.56 x 1,534.68 um.
+Subtracting the whole keep-out instead gives a core of 2,416 x 1,510 um, a
+0.1% difference. The outline is recomputed from the first synthesis count
+and frozen at RTL freeze.
 
 The keep-out is the 250 x 250 um square at the northeast die corner (x from
-2,196.32 um, y from 1,292.00 um). It holds no cells, pins, routing or power
+2,184.56 um, y from 1,284.68 um). It holds no cells, pins, routing or power
 straps.
 
 Macro array
 ~~~~~~~~~~~
 
 The eight 512x64 strips lie horizontally in two columns of four, with an
-80 um channel between the columns. Their pins are on one long edge, and the
-macros block Metal1 to Metal4, and each row faces a channel with its pin
-edge.
-The 512x32 descriptor RAM is placed east of bank 1 in the first row.
+80 um channel between the columns. Their pins are on one long edge, and
+because the macros block Metal1 to Metal4, each row faces a channel with its
+pin edge. The 512x32 descriptor RAM is placed 40 um east of bank 1 in the first
+row.
+
+The width left beside the two columns (765.44 um) is shared 36% to the west
+region and 64% to the east region, because the east region also holds the
+descriptor RAM. The height left beside the four rows and their channels
+(346.64 um) is shared 64% to the south band and 36% to the north band.
 
 .. list-table:: Macro placement (die coordinates of the lower-left corner, um)
    :header-rows: 1
@@ -673,60 +680,60 @@ The 512x32 descriptor RAM is placed east of bank 1 in the first row.
      - Pins
    * - frame store bank 0
      - ``g_frame[0].u_bank.u_macro``
-     - 295.32
-     - 234.24
+     - 285.60
+     - 234.36
      - MX
      - north
    * - frame store bank 1
      - ``g_frame[1].u_bank.u_macro``
-     - 1,159.80
-     - 234.24
+     - 1,150.08
+     - 234.36
      - R180
      - north
    * - descriptor RAM
      - ``u_desc.u_macro``
-     - 1,964.28
-     - 234.24
+     - 1,974.56
+     - 234.36
      - MX
      - north
    * - frame store bank 2
      - ``g_frame[2].u_bank.u_macro``
-     - 295.32
-     - 627.36
+     - 285.60
+     - 625.70
      - R0
      - south
    * - frame store bank 3
      - ``g_frame[3].u_bank.u_macro``
-     - 1,159.80
-     - 627.36
+     - 1,150.08
+     - 625.70
      - MY
      - south
    * - owner way 0
      - ``g_owner[0].u_way.u_macro``
-     - 295.32
-     - 839.04
+     - 285.60
+     - 837.04
      - MX
      - north
    * - owner way 1
      - ``g_owner[1].u_way.u_macro``
-     - 1,159.80
-     - 839.04
+     - 1,150.08
+     - 837.04
      - R180
      - north
    * - owner way 2
      - ``g_owner[2].u_way.u_macro``
-     - 295.32
-     - 1,213.26
+     - 285.60
+     - 1,208.38
      - R0
      - south
    * - owner way 3
      - ``g_owner[3].u_way.u_macro``
-     - 1,159.80
-     - 1,213.26
+     - 1,150.08
+     - 1,208.38
      - MY
      - south
 
-The macro rows start on row boundaries. From the south, the core holds:
+From the south, the core holds:
 
 .. list-table::
    :header-rows: 1
@@ -736,46 +743,48 @@ The macro rows start on row boundaries. From the south, the core holds:
      - Height (um)
      - Contents
    * - south band
-     - 219.24
+     - 223.02
      - register port, statistics counters, reset synchronizers, clock entry
    * - banks 0 and 1, descriptor RAM
      - 191.34
      -
    * - frame-store channel
-     - 201.78
+     - 200.00
      - bank write and read registers, write multiplexers, ROB lists,
        scheduler and output stage at the east end
    * - banks 2 and 3
      - 191.34
      -
    * - gap
-     - 20.34
+     - 20.00
      - routing only
    * - ways 0 and 1
      - 191.34
      -
    * - owner-table channel
-     - 182.88
+     - 180.00
      - read registers, compare and write-back logic, hash
    * - ways 2 and 3
      - 191.34
      -
    * - north band
-     - 122.40
+     - 123.62
      - lookup arbiter, header queues, migration control
 
-The west column and the west region (280.32 um wide) hold the port logic. The
-east region is 487.04 um wide east of the columns. The east strips are
-mirrored left to right (R180 and MY). The high data bits, which hold an
-entry's tag and state, then sit next to the centre channel in both columns,
-where the compare logic is. The descriptor RAM stays unrotated (MX). Its
-vertical Metal4 supply pins then cross the Metal5 straps, and its pin edge
-faces the frame-store channel's east end. Rotated, its 416 um pin edge would
-overhang the 200 um channel and its supply pins would run parallel to the
-straps.
+The west region (275.52 um wide) holds the port logic. The east region is
+489.92 um wide. The east strips are mirrored left to right (R180 and MY).
+The high data bits, which hold an entry's tag and state, then sit next to
+the centre channel in both columns, where the compare logic is. The
+descriptor RAM stays unrotated (MX). Its vertical Metal4 supply pins then
+cross the Metal5 straps, and its pin edge faces the frame-store channel's
+east end. Rotated, its 416 um pin edge would overhang the 200 um channel and
+its supply pins would run parallel to the straps.
 
 Every macro has a 10 um halo without cells. The 20 um gap between banks 2
-and 3 and ways 0 and 1 therefore has no rows and is left to routing.
+and 3 and ways 0 and 1 therefore has no rows and is left to routing, and so
+is the 40 um slot between bank 1 and the descriptor RAM. The column channel
+beside the strips has a soft blockage, which keeps its tracks for the wires
+between the columns.
 
 Channel widths
 ~~~~~~~~~~~~~~
@@ -786,12 +795,12 @@ channel is sized for the wires that run along it:
 * The frame-store channel carries, at its busiest cross-section, the two
   writers' words and addresses going east (about 2 x 80 wires) and the four
   banks' read data going to the staging window (4 x 64 wires), about 420
-  wires with control. Metal3 and Metal5 give 2 x 201.78 / 0.42 = 960
-  tracks, and about 600 are left after cells, straps and vias.
+  wires with control. Metal3 and Metal5 give 2 x 200 / 0.42 = 952 tracks,
+  and about 600 are left after cells, straps and vias.
 * The owner-table channel carries the four ways' read data to the compare
   logic in the centre and the write data back (about 2 x 256 wires across
-  the centre). The same layers give 2 x 182.88 / 0.42 = 870 tracks, about
-  540 after cells, straps and vias.
+  the centre). The same layers give 2 x 180 / 0.42 = 857 tracks, about 540
+  after cells, straps and vias.
 * The 80 um column channel carries the vertical wiring between the two
   channels (link requests and the queue loads) on Metal2 and Metal4, 2 x 80
   / 0.48 = 333 tracks.
@@ -799,28 +808,31 @@ channel is sized for the wires that run along it:
 Pins
 ~~~~
 
+Each interface is kept together in the order of its bus bits, at least four
+tracks apart. Positions are given as shares of the die edge, counted from
+the south or the west end.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 14 74
 
    * - Edge
      - Layer
-     - Pins, in order from south to north or west to east
+     - Pins
    * - west
      - Metal3
-     - ``mac0_*`` from y = 400 um, then ``clk_mac`` and ``rst_mac_n``, then
-       ``mac1_*``, each port in the order of the port list, 4.2 um apart
-       (10 tracks), 20 um between the groups
+     - ``mac0_*`` at 0.18 to 0.46, ``clk_mac`` and ``rst_mac_n`` at 0.48 to
+       0.52, ``mac1_*`` at 0.54 to 0.82
    * - east
      - Metal3
-     - ``fab_*`` in the order of the port list from y = 440 um, 4.2 um apart,
-       between the descriptor RAM and the keep-out
+     - ``fab_*`` between the middle of the first macro row and the middle of
+       the second (y = 330 to 721 um), beside the frame-store channel. None
+       in the 250 um below the northeast corner
    * - south
      - Metal2
-     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out`` from x = 300 um,
-       ``clk_core`` and ``rst_core_n`` at x = 1,120 um below the column
-       channel, then ``clk_reg``, ``rst_reg_n`` and ``reg_*`` from x = 1,300
-       um, 4.8 um apart (10 tracks)
+     - ``reg_*`` at 0.15 to 0.40, ``clk_reg`` and ``rst_reg_n`` at 0.42 to
+       0.46, ``clk_core`` and ``rst_core_n`` at 0.49 to 0.51, ``test_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out`` at 0.55 to 0.75
    * - north
      -
      - none
@@ -854,7 +866,7 @@ Power grid
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 16 54
+   :widths: 16 14 18 52
 
    * - Layer
      - Direction
@@ -862,21 +874,26 @@ Power grid
      - Use
    * - Metal1
      - horizontal
-     - cell rails
-     - standard-cell rails, on all rows
+     - 0.44 um, on the rows
+     - standard-cell rails
    * - Metal5
      - horizontal
-     - 2.0 um, pair every 37.8 um
-     - straps over the whole core, crossing the vertical Metal4 ``VDD!``,
-       ``VDDARRAY!`` and ``VSS!`` pins of each SRAM five times
+     - 2.0 um, pair every 20 um
+     - straps over the SRAMs only, crossing their vertical Metal4 ``VDD!``,
+       ``VDDARRAY!`` and ``VSS!`` pins
    * - TopMetal1
      - vertical
-     - 6.0 um, pair every 80 um
-     - straps, connected to the Metal1 rails through via stacks and to the
-       Metal5 straps. Every strap is a supply pin over its whole length
+     - 2.2 um, pair every 60 um
+     - straps over the whole core, joined to the Metal1 rails through via
+       stacks and to the Metal5 straps. They are the block's supply pins
 
-``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. Signals use Metal1 to
-Metal5 only and TopMetal2 is left to the chip. No strap enters the keep-out.
+The Metal1 rails run parallel to Metal5 and cannot be tied to it, so the
+rails feed straight up to TopMetal1. Outside the SRAMs Metal5 is left to
+signals. Most of a 512x64 strip's ``VDD!`` pins (64 of 68) cover only the
+39 um next to its pin edge, and the 20 um pitch puts at least two straps over
+them. ``VDD!`` and
+``VDDARRAY!`` both connect to ``VDD``. Signals use Metal1 to Metal5 only,
+and TopMetal2 is left to the chip. No strap enters the keep-out.
 
 IR budget
 ~~~~~~~~~
@@ -886,20 +903,20 @@ the TopMetal1 pins to the cells. The chip's own drop above the pins is not
 part of this budget. Power is about 110 mW at the typical corner (estimate,
 to be measured from the workload's activity):
 
-* SRAMs about 56 mW, from the datasheets' 91.4 and 47.6 uW/MHz at the line-rate
-  access counts (3.64 bank, 1.32 owner-table and 0.69 descriptor accesses per
-  cycle)
+* SRAMs about 56 mW, from the datasheets' 91.4 and 47.6 uW/MHz at the
+  line-rate access counts (3.64 bank, 1.32 owner-table and 0.69 descriptor
+  accesses per cycle)
 * cells and clock trees about 54 mW
 
 This is about 92 mA on each rail. The block is fed along its TopMetal1 pins,
 so the drop is in the lower layers. Even if the chip fed the straps only at
-their ends, a 6 um TopMetal1 strap 1,512 um long (5.3 ohm) carrying 1/30 of
-the current would drop 3.1 mA x 5.3 ohm / 8 = 2.0 mV. A Metal1 rail between
-two straps and the via stacks add well under 1 mV. A frame-store bank (about
-8 mA) is fed from TopMetal1 through five Metal5 straps and about 20 via
-crossings each, under 1 mV. The estimate is therefore below 5 mV of the 36 mV,
-and the grid is sized by current density and routing room rather than by
-IR drop.
+their ends, a 2.2 um TopMetal1 strap 1,512 um long (14.4 ohm) carrying 1/40
+of the current would drop 2.3 mA x 14.4 ohm / 8 = 4.1 mV. A Metal1 rail
+between two straps and the via stacks add well under 1 mV. A frame-store
+bank (about 8 mA) is fed from TopMetal1 through at least two Metal5 straps
+per net and their crossings with its Metal4 pins, about 1 mV. The estimate
+is therefore below 7 mV of the 36 mV, and the grid is sized by current
+density and routing room rather than by IR drop.
 
 Size parameter
 --------------
