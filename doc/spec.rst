@@ -388,10 +388,13 @@ banks 0 to 2 only.
 
 The two frame writers have priority over the reader at the banks. When both
 writers need one bank in the same cycle, port 0 writes first and port 1
-keeps its word in its four-word write queue, after which the two writers are
-one bank apart. A writer has idle cycles to catch up, because a port
-delivers a word in at most 12 of about 13 core cycles. The reader fetches
-from the banks that the writers leave free into an 8-word staging window.
+keeps its word in its four-word write queue. With the bank rotated by slot
+the two writers do not stay a bank apart, so a writer whose oldest word is
+blocked may write its next word into a free bank instead. Its frame still
+ends only when its last word leaves the queue in order. A writer also has
+idle cycles to catch up, because a port delivers a word in at most 12 of
+about 13 core cycles. The reader fetches from the banks that the writers
+leave free into an 8-word staging window.
 
 The ring's retire pointer advances over slots that the reader has released.
 A frame that fills its ring after admission is aborted. It keeps only its
@@ -407,7 +410,8 @@ Each list keeps its head, its tail, the tail's descriptor and a head marker
 mask in flops. Appending a frame writes the old tail's descriptor with its
 ``next`` pointer. Completing a frame that is no longer the tail writes its
 descriptor with the masks. Popping reads the next descriptor, except when the
-head is also the tail. A header-only frame costs two descriptor accesses and
+head is also the tail. A list of three or more frames reads the descriptor
+after its head ahead of time, in a cycle that the descriptor RAM has free. A header-only frame costs two descriptor accesses and
 a longer frame at most three. At the descriptor RAM completions go first,
 then pops, and link requests wait in a two-entry queue, so that one busy
 list can still be popped every two cycles.
