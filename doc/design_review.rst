@@ -4,9 +4,9 @@ Fanlight-FCRX design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and reported only faults that they
-could show with a failing case. A second pass over the plan, after the
-decisions on formats and behaviour, found three more cases (S1 to S3).
-Every fix below is in the specification and the interface document.
+could show with a failing case. A second review of the plan found three
+more cases (S1 to S3). Every fix below is in the specification and the
+interface document.
 
 Bench runs are selected with ``+test=NAME``. The Murphi models under
 ``model/`` run with ``make model``, outside CI. None of the runs below has
