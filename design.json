@@ -35,7 +35,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=overload", "+test=overload_one", "+test=latency", "+test=migrate"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fcrx_model.py",

@@ -1,5 +1,6 @@
   // RUN STATE
   string   run_name = "";
+  bit      verbose = 1'b0;
   int      error_count = 0;
   int      errors_shown = 0;
   bit      checking = 1'b0;                    // outputs are judged once the first reset has acted
@@ -16,6 +17,11 @@
     if (errors_shown < MOST_ERRORS_SHOWN) begin
       $display("ERROR %0.3f ns (core cycle %0d): %s", $realtime, core_cycle, text);
       errors_shown++;
+    end
+    if (error_count >= 4 * MOST_ERRORS_SHOWN) begin
+      $display("BENCH %s: stopped after %0d errors", run_name, error_count);
+      $display("BENCH FAIL");
+      $finish;
     end
   endfunction
 
@@ -69,6 +75,7 @@
   task automatic bench_start();
     int seed;
 
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h1000_0001;
     error_count = 0;
     errors_shown = 0;
@@ -101,6 +108,7 @@
   endtask
 
   task automatic bench_finish();
+    if (stray_bytes > 0) $display("BENCH %0d frames carried data in bytes that are not kept", stray_bytes);
     if (error_count == 0) begin
       $display("BENCH %s: %0d frames offered, %0d delivered, %0d markers", run_name,
                offered[0] + offered[1], delivered_frames, delivered_markers);

@@ -9,19 +9,19 @@
   int          ready_low_percent = 0;
   int          ready_hold = 0;
 
-  always @(posedge clk_core) begin
+  always @(negedge clk_core) begin
     case (ready_mode)
-      READY_HIGH: fab_ready <= 1'b1;
-      READY_LOW: fab_ready <= 1'b0;
+      READY_HIGH: fab_ready = 1'b1;
+      READY_LOW: fab_ready = 1'b0;
       default: begin
         if (ready_hold > 0) begin
-          ready_hold <= ready_hold - 1;
-          fab_ready <= 1'b0;
+          ready_hold = ready_hold - 1;
+          fab_ready = 1'b0;
         end else if (chance(ready_low_percent)) begin
-          ready_hold <= random_range(0, 7);
-          fab_ready <= 1'b0;
+          ready_hold = random_range(0, 7);
+          fab_ready = 1'b0;
         end else begin
-          fab_ready <= 1'b1;
+          fab_ready = 1'b1;
         end
       end
     endcase
@@ -59,6 +59,7 @@
   logic [9:0]  previous_tags;
   int          delivered_frames = 0;
   int          delivered_markers = 0;
+  longint      delivered_words = 0;
   int          delivered_per_queue [16];
   int          delivered_per_port [2];
   int          crc_delivered [2];
@@ -149,13 +150,21 @@
       capture_open = 1'b0;
       frame_arrived();
     end
-    if (capture_words.size() > MOST_WORDS + 1) begin
-      fail("frame longer than 267 words on the fabric");
+    if (capture_words.size() > 2 * MOST_WORDS + 2) begin
+      fail("frame over twice the longest frame on the fabric");
       capture_open = 1'b0;
     end
   endfunction
 
   // FRAME CHECKS
+  int stray_bytes = 0;                         // frames with data in bytes that are not kept
+  function automatic bit [63:0] byte_mask(bit [7:0] keep);
+    bit [63:0] mask;
+
+    for (int index = 0; index < 8; index++) mask[8 * index +: 8] = {8{keep[index]}};
+    return mask;
+  endfunction
+
   function automatic void frame_arrived();
     int        id = int'(capture_words[0][55:32]);
     int        queue = int'(capture_queue);
@@ -173,10 +182,15 @@
       fail($sformatf("%s delivered twice", frame_name(id)));
       return;
     end
+    if (verbose) begin
+      $display("BENCH %0.3f ns: %s delivered on queue %0d with error %0d", $realtime, frame_name(id), queue,
+               capture_error);
+    end
     frames[id].delivered = 1'b1;
     frames[id].delivered_cycle = capture_cycle;
     frames[id].delivered_queue = queue;
     delivered_frames++;
+    delivered_words += frames[id].words;
     delivered_per_queue[queue]++;
     delivered_per_port[frames[id].port]++;
     if (!frames[id].crc_ok) crc_delivered[frames[id].port]++;
@@ -184,6 +198,7 @@
 
     // Contents
     if (frames[id].cut > 0) fail($sformatf("%s was cut off at the port but delivered", frame_name(id)));
+    if (frames[id].doomed) fail($sformatf("%s should have been aborted but was delivered", frame_name(id)));
     if (capture_words.size() != 2 * ((frames[id].words + 1) / 2)) begin
       fail($sformatf("%s delivered with %0d beats", frame_name(id), capture_words.size() / 2));
     end else begin
@@ -194,10 +209,17 @@
           fail($sformatf("%s word %0d keep %02h, expected %02h", frame_name(id), index, capture_keep[index], keep));
           break;
         end
-        if (keep != 8'h00 && (capture_words[index] & {{32{keep[7]}}, {32{keep[3]}}}) !=
-                             (frame_word(id, index) & {{32{keep[7]}}, {32{keep[3]}}})) begin
+        if ((capture_words[index] & byte_mask(keep)) != (frame_word(id, index) & byte_mask(keep))) begin
           fail($sformatf("%s word %0d is %016h, expected %016h", frame_name(id), index, capture_words[index],
                          frame_word(id, index)));
+          break;
+        end
+        if ((capture_words[index] & ~byte_mask(keep)) != 64'h0) begin
+          if (stray_bytes == 0) begin
+            fail($sformatf("%s word %0d has bytes set outside keep %02h: %016h (later cases counted at the end)",
+                           frame_name(id), index, keep, capture_words[index]));
+          end
+          stray_bytes++;
           break;
         end
       end
@@ -211,7 +233,9 @@
     if (!frames[id].reasons[capture_error]) begin
       fail($sformatf("%s tagged error %0d, expected mask %02h", frame_name(id), capture_error, frames[id].reasons));
     end
-    if (frames[id].learn && queue < queue_count) begin
+    if (frames[id].pair) begin
+      pair_outcome(id, queue, int'(capture_error));
+    end else if (frames[id].learn && queue < queue_count) begin
       exchange_owner[key] = queue;
       if (exchange_state[key] == XCH_ALLOCATING) exchange_state[key] = XCH_ACTIVE;
     end
@@ -253,7 +277,30 @@
     end
   endfunction
 
+  // A marker can leave before the migrate command's acknowledge, so the command is announced first.
+  bit [39:0] announced_key = '0;
+  int        announced_queue = -1;
+  int        announced_target = -1;
+  bit        announced = 1'b0;
+
+  function automatic void open_migration(int slot, bit [39:0] key, int old_queue, int target);
+    migrations[slot].active = 1'b1;
+    migrations[slot].key = key;
+    migrations[slot].old_queue = old_queue;
+    migrations[slot].target = target;
+    migrations[slot].beat = 1'b1;
+    migrations[slot].marker_seen = 1'b0;
+    migrations[slot].marker_cycle = 0;
+    migrations[slot].acknowledged = 1'b0;
+    migration_slot_of[key] = slot;
+  endfunction
+
   function automatic void marker_arrived(int queue, int slot, bit [39:0] key);
+    if (announced && !migrations[slot].active && key == announced_key) begin
+      open_migration(slot, key, announced_queue, announced_target);
+      announced = 1'b0;
+    end
+    if (verbose) $display("BENCH %0.3f ns: marker of slot %0d, key %010h, on queue %0d", $realtime, slot, key, queue);
     delivered_markers++;
     if (!migrations[slot].active || !migrations[slot].beat || migrations[slot].marker_seen) begin
       fail($sformatf("unexpected drain marker for slot %0d, key %010h, queue %0d", slot, key, queue));
@@ -279,7 +326,8 @@
         fail("fabric did not drain");
         break;
       end
-      if (outstanding() > 0 && core_cycle - last_beat_cycle > 4 * quiet_cycles && fab_ready_expected()) break;
+      if (outstanding() > 0 && core_cycle - last_beat_cycle > 4 * quiet_cycles && core_cycle - start > 4 * quiet_cycles &&
+          fab_ready_expected()) break;
     end
   endtask
 
@@ -291,7 +339,8 @@
   int checked_from = 0;
 
   function automatic bit awaited(int id);
-    return frames[id].sent && !frames[id].delivered && !frames[id].optional && frames[id].cut == 0 && !drops_allowed;
+    return frames[id].sent && !frames[id].delivered && !frames[id].optional && frames[id].cut == 0 &&
+           !frames[id].droppable && !frames[id].doomed;
   endfunction
 
   // Frames below drain_scan are delivered or may vanish, and stay so.

@@ -23,7 +23,10 @@
     bit [7:0]   reasons;
     bit         follow;                        // tagged with the exchange's owner as learned
     bit         learn;                         // allocating FCP_CMND: its tag is the new owner
-    bit         optional;                      // may be dropped, aborted or discarded
+    bit         optional;                      // may vanish uncounted, near a reset
+    bit         droppable;                     // may be dropped or aborted, and then counted
+    bit         doomed;                        // must be aborted by the design
+    bit         pair;                          // one of an equal-hash pair, only one may allocate
     bit         sent;
     bit         admitted_surely;               // SOF presented while the port was open
     bit         delivered;
@@ -183,7 +186,7 @@
     frames[id].port = port;
     frames[id].key = key;
     frames[id].words = words;
-    frames[id].last_keep = chance(25) ? 8'hF0 : 8'hFF;
+    frames[id].last_keep = (words > 3 && chance(25)) ? 8'hF0 : 8'hFF;
     frames[id].r_ctl = r_ctl;
     frames[id].fc_type = fc_type;
     frames[id].crc_ok = crc_ok;
@@ -194,6 +197,9 @@
     frames[id].pause_at = 0;
     frames[id].pause_cycles = 0;
     frames[id].optional = 1'b0;
+    frames[id].droppable = drops_allowed;
+    frames[id].doomed = 1'b0;
+    frames[id].pair = 1'b0;
     frames[id].sent = 1'b0;
     frames[id].admitted_surely = 1'b0;
     frames[id].delivered = 1'b0;

@@ -5,18 +5,25 @@
   int  offered [2];
   int  cut_frames [2];
 
+  // Inputs change at the falling edge, away from every edge that samples them.
   task automatic drive_idle(int port);
     bit [63:0] junk = next_random();
 
-    mac_valid[port] <= 1'b0;
-    mac_data[port] <= junk;
-    mac_keep[port] <= junk[7:0];
-    mac_sof[port] <= SOF_NONE;
-    mac_eof[port] <= EOF_NONE;
-    mac_crc_ok[port] <= junk[8];
+    mac_valid[port] = 1'b0;
+    mac_data[port] = junk;
+    mac_keep[port] = junk[7:0];
+    mac_sof[port] = SOF_NONE;
+    mac_eof[port] = EOF_NONE;
+    mac_crc_ok[port] = junk[8];
   endtask
 
-  // Drive one frame, one word per MAC edge, starting at the current edge.
+  task automatic idle_cycle(int port);
+    @(negedge clk_mac);
+    drive_idle(port);
+    @(posedge clk_mac);
+  endtask
+
+  // Drive one frame, one word per MAC cycle.
   task automatic mac_send(int port, int id);
     int  count = (frames[id].cut > 0) ? frames[id].cut : frames[id].words;
     bit  whole = frames[id].cut == 0;
@@ -35,12 +42,13 @@
     for (int index = 0; index < count; index++) begin
       bit last = whole && index == frames[id].words - 1;
 
-      mac_valid[port] <= 1'b1;
-      mac_data[port] <= frame_word(id, index);
-      mac_keep[port] <= word_keep(id, index);
-      mac_sof[port] <= (index == 0) ? frames[id].sof_code : SOF_NONE;
-      mac_eof[port] <= last ? frames[id].eof_code : EOF_NONE;
-      mac_crc_ok[port] <= last ? frames[id].crc_ok : next_random() % 2 == 0;
+      @(negedge clk_mac);
+      mac_valid[port] = 1'b1;
+      mac_data[port] = frame_word(id, index);
+      mac_keep[port] = (last || next_random() % 4 != 0) ? word_keep(id, index) : 8'(next_random());
+      mac_sof[port] = (index == 0) ? frames[id].sof_code : SOF_NONE;
+      mac_eof[port] = last ? frames[id].eof_code : EOF_NONE;
+      mac_crc_ok[port] = last ? frames[id].crc_ok : next_random() % 2 == 0;
       @(posedge clk_mac);
 
       // This edge samples the word. The first core edge after the last header word starts the latency count.
@@ -49,17 +57,11 @@
         frames[id].header_cycle = core_cycle + 1;
       end
       if (index == frames[id].pause_at && frames[id].pause_cycles > 0 && index < count - 1) begin
-        repeat (frames[id].pause_cycles) begin
-          drive_idle(port);
-          @(posedge clk_mac);
-        end
+        repeat (frames[id].pause_cycles) idle_cycle(port);
       end
     end
 
-    repeat (frames[id].gap) begin
-      drive_idle(port);
-      @(posedge clk_mac);
-    end
+    repeat (frames[id].gap) idle_cycle(port);
   endtask
 
   task automatic mac_port_process(int port);
@@ -67,8 +69,7 @@
     forever begin
       if (mac_queue[port].size() == 0) begin
         mac_busy[port] = 1'b0;
-        drive_idle(port);
-        @(posedge clk_mac);
+        idle_cycle(port);
       end else begin
         int id = mac_queue[port].pop_front();
 

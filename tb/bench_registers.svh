@@ -12,7 +12,10 @@
   localparam bit [11:0] ADDR_QUEUE_FRAMES = 12'h140;
   localparam bit [31:0] ID_VALUE = 32'h4643_5258;
 
-  localparam int ACCESS_CYCLES = 20000;       // register cycles an access may wait for its acknowledge
+  localparam int ACCESS_CYCLES = 4000;        // register cycles before the host gives up on an access
+  localparam int ANSWER_CYCLES = 16;          // a read or write, with the core out of reset
+  localparam int COMMAND_CYCLES = 64;         // a command once the sweep has ended
+  bit answer_timed = 1'b0;                     // the core is known to be out of reset and sweep
 
   // REGISTER HOST
   // Four-phase: request with stable address and data, acknowledge, request low, acknowledge low.
@@ -20,6 +23,7 @@
   bit host_reset = 1'b0;                       // a test resets the port, so the host abandons its access
   bit reg_req_seen = 1'b0;
   bit reg_ack_seen = 1'b0;
+  bit reg_reset_seen = 1'b0;
   logic [31:0] reg_rdata_seen;
   logic reg_error_seen;
 
@@ -29,10 +33,11 @@
 
     while (register_busy) @(posedge clk_reg);
     register_busy = 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
-    reg_req <= 1'b1;
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
     do begin
       @(posedge clk_reg);
       waited++;
@@ -40,8 +45,20 @@
     read_data = reg_rdata;
     error = reg_error === 1'b1;
     if (waited >= ACCESS_CYCLES) fail($sformatf("no acknowledge for register %03h", address));
-    reg_req <= 1'b0;
-    reg_wdata <= 32'(next_random());
+    if (verbose) begin
+      $display("BENCH %0.3f ns: register %03h %s %08h%s after %0d cycles", $realtime, address, write ? "write" : "read",
+               write ? data : read_data, error ? " refused" : "", waited);
+    end
+    if (answer_timed && !host_reset) begin
+      int limit = (address == ADDR_CMD_OP || address == ADDR_DRAIN_ACK) ? COMMAND_CYCLES : ANSWER_CYCLES;
+
+      if (waited > limit) fail($sformatf("register %03h answered after %0d cycles, over %0d", address, waited, limit));
+    end
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_wdata = 32'(next_random());
+    reg_addr = 12'(next_random());
+    reg_write = next_random() % 2 == 0;
     waited = 0;
     do begin
       @(posedge clk_reg);
@@ -84,10 +101,14 @@
       if (reg_ack === 1'b1 && reg_ack_seen && (reg_rdata !== reg_rdata_seen || reg_error !== reg_error_seen)) begin
         fail("register read data or error changed while reg_ack was high");
       end
+      if (reg_ack === 1'b0 && !reg_ack_seen && (reg_rdata !== 32'h0 || reg_error !== 1'b0)) begin
+        fail($sformatf("reg_rdata %08h and reg_error %b without reg_ack", reg_rdata, reg_error));
+      end
     end
-    if (checking && !rst_reg_n && reg_ack_seen === 1'b1 && reg_ack === 1'b1 && !reg_req_seen) begin
-      fail("reg_ack high while the register port is in reset");
+    if (checking && !rst_reg_n && reg_reset_seen === 1'b0 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0 || reg_error !== 1'b0)) begin
+      fail("register outputs not low while the register port is in reset");
     end
+    reg_reset_seen = rst_reg_n;
     reg_req_seen = reg_req;
     reg_ack_seen = reg_ack === 1'b1;
     reg_rdata_seen = reg_rdata;
@@ -125,22 +146,23 @@
 
   task automatic migrate(input bit [39:0] key, input int target, output int slot, input bit refuse = 1'b0);
     bit error;
+    int old_queue = exchange_owner.exists(key) ? exchange_owner[key] : -1;
 
+    announced_key = key;
+    announced_queue = old_queue;
+    announced_target = target;
+    announced = !refuse;
     command(FW_MIGRATE, key, target, error);
+    announced = 1'b0;
     slot = -1;
     if (error != refuse) fail($sformatf("migration of %010h to %0d %s", key, target, error ? "refused" : "accepted"));
     if (!error) begin
       slot = int'(last_result[5:4]);
-      if (migrations[slot].active) fail($sformatf("migration given slot %0d, which is still busy", slot));
-      migrations[slot].active = 1'b1;
-      migrations[slot].key = key;
-      migrations[slot].old_queue = exchange_owner[key];
-      migrations[slot].target = target;
-      migrations[slot].beat = 1'b1;
-      migrations[slot].marker_seen = 1'b0;
-      migrations[slot].marker_cycle = 0;
-      migrations[slot].acknowledged = 1'b0;
-      migration_slot_of[key] = slot;
+      if (!migrations[slot].active) begin
+        open_migration(slot, key, old_queue, target);
+      end else if (migrations[slot].key != key) begin
+        fail($sformatf("migration given slot %0d, which is still busy", slot));
+      end
       exchange_state[key] = XCH_MIGRATING;
       exchange_owner[key] = target;
     end
@@ -151,8 +173,10 @@
   task automatic drain_acknowledge(input int slot, input bit refuse = 1'b0);
     bit [31:0] ignored;
     bit        error;
-    bit        was_given = migrations[slot].acknowledged;
+    bit        was_given;
 
+    if (slot < 0) return;
+    was_given = migrations[slot].acknowledged;
     migrations[slot].acknowledged = 1'b1;
     register_access(1'b1, ADDR_DRAIN_ACK, 32'(slot), ignored, error);
     if (error != refuse) fail($sformatf("drain acknowledge of slot %0d %s", slot, error ? "refused" : "accepted"));
@@ -164,6 +188,7 @@
   endtask
 
   function automatic void migration_done(int slot);
+    if (slot < 0) return;
     if (migrations[slot].active && migration_slot_of.exists(migrations[slot].key)) begin
       migration_slot_of.delete(migrations[slot].key);
     end

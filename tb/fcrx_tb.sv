@@ -10,9 +10,9 @@ module fcrx_tb;
   logic clk_core = 1'b0;
   logic clk_mac = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_mac_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  logic rst_core_n = 1'b1;                     // fall just after time 0, so that the resets act at once
+  logic rst_mac_n = 1'b1;
+  logic rst_reg_n = 1'b1;
 
   // MAC PORTS
   logic        mac_valid [2];
