@@ -97,10 +97,11 @@ module fcrx_xlookup
   end
 
   // LEAST-LOADED QUEUE
-  // The comparator tree is registered after its second and fourth levels. Ties go
-  // to the lowest rank, and the ranks rotate with every allocation so that an idle
-  // block spreads new exchanges over the queues.
-  localparam int LEAVES = 16;
+  // The comparator tree is registered after its groups of four and again at its
+  // root. Ties go to the lowest rank, and the ranks rotate with every allocation so
+  // that an idle block spreads new exchanges over the queues.
+  localparam int QUARTERS = (QUEUES + 3) / 4;
+  localparam int LEAVES = 4 * QUARTERS;
 
   typedef struct packed {
     logic [9:0] load;
@@ -118,10 +119,9 @@ module fcrx_xlookup
   logic [3:0]                rotation;
   logic                      allocated;
   candidate_t [LEAVES-1:0]   leaf;
-  candidate_t [3:0]          quarter;
-  candidate_t [3:0]          quarter_q;
-  candidate_t [1:0]          half;
-  logic                      upper_half;
+  candidate_t [QUARTERS-1:0] quarter;
+  candidate_t [QUARTERS-1:0] quarter_q;
+  candidate_t                lightest;
   logic [3:0]                least_queue;
 
   for (genvar index = 0; index < LEAVES; index++) begin : g_leaf
@@ -135,13 +135,14 @@ module fcrx_xlookup
   end
 
   always_comb begin
-    for (int node = 0; node < 4; node++) begin
+    for (int node = 0; node < QUARTERS; node++) begin
       quarter[node] = lighter(lighter(leaf[4 * node], leaf[4 * node + 1]),
                               lighter(leaf[4 * node + 2], leaf[4 * node + 3]));
     end
-    half[0] = lighter(quarter_q[0], quarter_q[1]);
-    half[1] = lighter(quarter_q[2], quarter_q[3]);
-    upper_half = {half[1].load, half[1].rank} < {half[0].load, half[0].rank};
+    lightest = quarter_q[0];
+    for (int node = 1; node < QUARTERS; node++) begin
+      lightest = lighter(lightest, quarter_q[node]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,7 +152,7 @@ module fcrx_xlookup
       rotation <= '0;
     end else begin
       quarter_q <= quarter;
-      least_queue <= upper_half ? half[1].owner : half[0].owner;
+      least_queue <= lightest.owner;
       if (allocated) begin
         rotation <= rotation + 4'd1;
       end
