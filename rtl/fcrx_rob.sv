@@ -237,6 +237,8 @@ module fcrx_rob
   // Port 0 wins a bank collision. With the slot rotation the two writers do not stay a bank
   // apart, so a writer whose oldest word is blocked writes its second word instead and
   // marks it done. Its frame still ends only when the last word leaves the queue in order.
+  // A writer with a single word queued also leaves the banks of the reader's next two
+  // words alone, because at line rate the reader cannot find two free banks otherwise.
   write_entry_t [1:0] write_top;
   write_entry_t [1:0] write_second;
   logic [1:0]         write_first_need;
@@ -249,20 +251,23 @@ module fcrx_rob
   logic [1:0][7:0]    write_row;
   logic [1:0][63:0]   write_data;
   logic [3:0]         bank_free;
+  logic [3:0]         bank_wanted;
+  logic [3:0]         bank_open;
   logic [3:0]         read_enable;
   logic [3:0][8:0]    read_address;
 
   always_comb begin
     bank_free = 4'hF;
     for (int p = 0; p < 2; p++) begin
+      bank_open = write_count[p] <= 3'd1 ? bank_free & ~bank_wanted : bank_free;
       write_top[p] = write_queue[p][write_head[p]];
       write_second[p] = write_queue[p][2'(write_head[p] + 2'd1)];
       write_first_need[p] = write_count[p] != 3'd0 && write_top[p].write && !write_done[p][write_head[p]];
       write_second_need[p] = write_count[p] >= 3'd2 && write_second[p].write
                              && !write_done[p][2'(write_head[p] + 2'd1)];
-      write_first_go[p] = write_first_need[p] && bank_free[write_top[p].bank];
+      write_first_go[p] = write_first_need[p] && bank_open[write_top[p].bank];
       write_second_go[p] = write_first_need[p] && !write_first_go[p] && write_second_need[p]
-                           && bank_free[write_second[p].bank];
+                           && bank_open[write_second[p].bank];
       write_bank[p] = write_second_go[p] ? write_second[p].bank : write_top[p].bank;
       write_row[p] = write_second_go[p] ? write_second[p].row : write_top[p].row;
       write_data[p] = write_second_go[p] ? write_second[p].data : write_top[p].data;
@@ -1048,6 +1053,7 @@ module fcrx_rob
     .marker_key      (marker_key),
     .marker_quiet    (marker_quiet),
     .bank_free       (bank_free),
+    .bank_wanted     (bank_wanted),
     .read_enable     (read_enable),
     .read_address    (read_address),
     .bank_read_data  (bank_read_data),

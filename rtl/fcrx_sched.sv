@@ -33,6 +33,7 @@ module fcrx_sched
 
   // FRAME STORE READER
   input  logic [3:0]              bank_free,
+  output logic [3:0]              bank_wanted,     // banks of the next two words to read
   output logic [3:0]              read_enable,
   output logic [3:0][8:0]         read_address,
   input  logic [3:0][63:0]        bank_read_data,
@@ -60,7 +61,11 @@ module fcrx_sched
 );
 
   localparam int LIST_BITS = $clog2(LISTS);
-  localparam int STAGE = 8;                      // staging window in words
+  localparam int STAGE = 16;                     // staging window in words
+  localparam int STAGE_BITS = $clog2(STAGE);
+  localparam int WINDOW = 8;                     // words looked at for a free bank
+
+  typedef logic [STAGE_BITS-1:0] stage_index_t;
 
   typedef struct packed {
     logic         first;
@@ -102,6 +107,7 @@ module fcrx_sched
   logic [9:0]             alloc_seq;             // next word position to hand out
   logic [9:0]             read_seq;              // next word position to send
   logic [9:0]             stage_used;
+  logic [1:0]             consume;               // words leaving for the output this cycle
 
   assign stage_used = alloc_seq - read_seq;
 
@@ -111,7 +117,7 @@ module fcrx_sched
   logic                   fetch_busy;
   fetch_t                 fetch;
   logic [9:0]             fetch_word;            // lowest word not yet read
-  logic [3:0]             fetch_issued;          // words fetch_word .. fetch_word + 3 already read
+  logic [WINDOW-1:0]      fetch_issued;          // words from fetch_word on already read
 
   // OUTPUT STAGE
   beat_t                  out_beat;
@@ -271,33 +277,48 @@ module fcrx_sched
   end
 
   // FETCH ISSUE
-  // The reader looks four words ahead and takes any bank the writers left free, so a
-  // writer on the next word's bank does not stall the frame.
-  logic [3:0]       candidate;
-  logic [3:0][9:0]  candidate_word;
-  logic [3:0][1:0]  candidate_bank;
-  logic [3:0][8:0]  candidate_address;
-  logic [3:0]       issue;
-  logic [3:0]       bank_taken;
-  logic [3:0]       issued_next;
-  logic [2:0]       advance;
-  logic [9:0]       fetch_word_next;
-  logic             fetch_done;
-  logic [7:0]       slot_offset;
-  logic [9:0]       position;
+  // The reader looks a window of words ahead and takes any bank the writers left free, so a
+  // writer on the next word's bank does not stall the frame. The lowest unread word moves
+  // past at most one slot boundary a cycle, which keeps slot release to two ports.
+  logic [WINDOW-1:0]       candidate;
+  logic [WINDOW-1:0][9:0]  candidate_word;
+  logic [WINDOW-1:0][1:0]  candidate_bank;
+  logic [WINDOW-1:0][8:0]  candidate_address;
+  logic [WINDOW-1:0]       issue;
+  logic [3:0]              bank_taken;
+  logic [WINDOW-1:0]       issued_next;
+  logic [9:0]              advance;
+  logic [9:0]              advance_limit;
+  logic [9:0]              fetch_word_next;
+  logic                    fetch_done;
+  logic [7:0]              slot_offset;
+  logic [9:0]              position;
+
+  always_comb begin
+    for (int j = 0; j < WINDOW; j++) begin
+      candidate_word[j] = fetch_word + 10'(j);
+      slot_offset = fetch.slot[7:0] + candidate_word[j][9:2];
+      candidate_bank[j] = candidate_word[j][1:0] + slot_offset[1:0];
+      candidate_address[j] = {fetch.slot[8], slot_offset};
+      position = fetch.base + candidate_word[j] - read_seq;
+      candidate[j] = fetch_busy && candidate_word[j] < fetch.words && !fetch_issued[j]
+                     && position < 10'(STAGE) + 10'(consume);
+    end
+
+    bank_wanted = '0;
+    for (int j = 0; j < 2; j++) begin
+      if (candidate[j]) begin
+        bank_wanted[candidate_bank[j]] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     issue = '0;
     bank_taken = ~bank_free;
     read_enable = '0;
     read_address = '0;
-    for (int j = 0; j < 4; j++) begin
-      candidate_word[j] = fetch_word + 10'(j);
-      slot_offset = fetch.slot[7:0] + candidate_word[j][9:2];
-      candidate_bank[j] = candidate_word[j][1:0] + slot_offset[1:0];
-      candidate_address[j] = {fetch.slot[8], slot_offset};
-      position = fetch.base + candidate_word[j] - read_seq;
-      candidate[j] = fetch_busy && candidate_word[j] < fetch.words && !fetch_issued[j] && position < 10'(STAGE);
+    for (int j = 0; j < WINDOW; j++) begin
       if (candidate[j] && !bank_taken[candidate_bank[j]]) begin
         issue[j] = 1'b1;
         bank_taken[candidate_bank[j]] = 1'b1;
@@ -307,15 +328,19 @@ module fcrx_sched
     end
 
     issued_next = fetch_issued | issue;
-    advance = 3'd0;
-    for (int j = 3; j >= 0; j--) begin
+    advance = '0;
+    for (int j = WINDOW - 1; j >= 0; j--) begin
       if (issued_next[j]) begin
-        advance = advance + 3'd1;
+        advance = advance + 10'd1;
       end else begin
-        advance = 3'd0;
+        advance = '0;
       end
     end
-    fetch_word_next = fetch_word + 10'(advance);
+    advance_limit = {fetch_word[9:2] + 8'd2, 2'b00} - 10'd1 - fetch_word;
+    if (advance > advance_limit) begin
+      advance = advance_limit;
+    end
+    fetch_word_next = fetch_word + advance;
     fetch_done = fetch_busy && fetch_word_next >= fetch.words;
   end
 
@@ -340,7 +365,7 @@ module fcrx_sched
 
   // READ RETURN TRACKING
   logic [3:0]       track_valid [3];
-  logic [3:0][2:0]  track_position [3];
+  stage_index_t [3:0] track_position [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -350,9 +375,9 @@ module fcrx_sched
       end
     end else begin
       track_valid[0] <= read_enable;
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < WINDOW; j++) begin
         if (issue[j]) begin
-          track_position[0][candidate_bank[j]] <= 3'(fetch.base + candidate_word[j]);
+          track_position[0][candidate_bank[j]] <= stage_index_t'(fetch.base + candidate_word[j]);
         end
       end
       track_valid[1] <= track_valid[0];
@@ -386,16 +411,15 @@ module fcrx_sched
   end
 
   // OUTPUT BEAT FORMING
-  logic [2:0]   head_position;
-  logic [2:0]   pair_position;
+  stage_index_t head_position;
+  stage_index_t pair_position;
   logic         stage_beat;
   logic         bypass;
-  logic [1:0]   consume;
   logic         push_open;
 
   assign push_open = !skid_valid;
-  assign head_position = read_seq[2:0];
-  assign pair_position = head_position + 3'd1;
+  assign head_position = read_seq[STAGE_BITS-1:0];
+  assign pair_position = head_position + stage_index_t'(1);
 
   always_comb begin
     stage_beat = stage_used != '0 && word_ready[head_position]
@@ -447,21 +471,21 @@ module fcrx_sched
       if (insert_valid && !bypass) begin
         for (int w = 0; w < 2; w++) begin
           if (w < int'(insert_count)) begin
-            stage_data[3'(alloc_seq + 10'(w))] <= insert_data[w];
-            stage_tag[3'(alloc_seq + 10'(w))] <= insert_tag[w];
-            stage_ready[3'(alloc_seq + 10'(w))] <= 1'b1;
+            stage_data[stage_index_t'(alloc_seq + 10'(w))] <= insert_data[w];
+            stage_tag[stage_index_t'(alloc_seq + 10'(w))] <= insert_tag[w];
+            stage_ready[stage_index_t'(alloc_seq + 10'(w))] <= 1'b1;
           end
         end
       end
 
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < WINDOW; j++) begin
         if (issue[j]) begin
-          stage_tag[3'(fetch.base + candidate_word[j])].first <= candidate_word[j] == 10'd0;
-          stage_tag[3'(fetch.base + candidate_word[j])].last <= candidate_word[j] == last_word;
-          stage_tag[3'(fetch.base + candidate_word[j])].half <= candidate_word[j] == last_word && fetch.half;
-          stage_tag[3'(fetch.base + candidate_word[j])].marker <= 1'b0;
-          stage_tag[3'(fetch.base + candidate_word[j])].queue_tag <= fetch.queue_tag;
-          stage_tag[3'(fetch.base + candidate_word[j])].error <= fetch.error;
+          stage_tag[stage_index_t'(fetch.base + candidate_word[j])].first <= candidate_word[j] == 10'd0;
+          stage_tag[stage_index_t'(fetch.base + candidate_word[j])].last <= candidate_word[j] == last_word;
+          stage_tag[stage_index_t'(fetch.base + candidate_word[j])].half <= candidate_word[j] == last_word && fetch.half;
+          stage_tag[stage_index_t'(fetch.base + candidate_word[j])].marker <= 1'b0;
+          stage_tag[stage_index_t'(fetch.base + candidate_word[j])].queue_tag <= fetch.queue_tag;
+          stage_tag[stage_index_t'(fetch.base + candidate_word[j])].error <= fetch.error;
         end
       end
 
