@@ -24,9 +24,9 @@ module fcrx_cdc_fifo #(
   // WRITE POINTER
   // A write-side reset clears the pointer and the entries at once. The reader
   // holds its own pointer at zero while writer_up is low, and words written
-  // after the release wait until it rises. The two synchronizers can resolve
-  // a cycle apart, so one cleared word may still be read, inside a frame that
-  // the parser aborts for the reset.
+  // after the release wait until it rises. Until writer_up has fallen, up to
+  // three cleared words can still be read. They carry no SOF or EOF, and the
+  // parser aborts the frame that they fall into.
   logic       write_alive;
   logic [3:0] write_bin;
   logic [3:0] write_bin_next;

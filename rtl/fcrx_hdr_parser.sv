@@ -138,7 +138,17 @@ module fcrx_hdr_parser
 
   // FRAME WRITER BEAT
   // Loaded in every cycle, so the data path has no enable. Only the EOF word
-  // can be partial, and an abort beat carries no bytes.
+  // can be partial, its bytes outside keep are cleared, and an abort beat
+  // carries no bytes.
+  logic [7:0]  beat_keep;
+  logic [63:0] beat_data;
+
+  assign beat_keep = abort ? 8'h00 : word_eof ? word.keep : 8'hFF;
+
+  for (genvar index = 0; index < 8; index++) begin : g_byte
+    assign beat_data[8 * index +: 8] = beat_keep[index] ? word.data[8 * index +: 8] : 8'h00;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -149,8 +159,8 @@ module fcrx_hdr_parser
       beat.last <= normal_end || abort;
       beat.abort <= abort;
       beat.crc_ok <= word.crc_ok && !abort;
-      beat.keep <= abort ? 8'h00 : word_eof ? word.keep : 8'hFF;
-      beat.data <= word.data;
+      beat.keep <= beat_keep;
+      beat.data <= beat_data;
     end
   end
 
