@@ -235,18 +235,16 @@ module fcrx_rob
 
   // BANK ARBITRATION
   // Port 0 wins a bank collision. With the slot rotation the two writers do not stay a bank
-  // apart, so a writer whose oldest word is blocked writes its second word instead and
-  // marks it done. Its frame still ends only when the last word leaves the queue in order.
+  // apart, so a writer whose oldest word is blocked writes one of its next two words instead
+  // and marks it done. Its frame still ends only when the last word leaves the queue in order.
   // A writer with a single word queued also leaves the banks of the reader's next two
   // words alone, because at line rate the reader cannot find two free banks otherwise.
-  write_entry_t [1:0] write_top;
-  write_entry_t [1:0] write_second;
-  logic [1:0]         write_first_need;
-  logic [1:0]         write_second_need;
-  logic [1:0]         write_first_go;
-  logic [1:0]         write_second_go;
+  write_entry_t [1:0][2:0] write_near;          // the three oldest entries
+  logic [1:0][2:0]    write_need;
+  logic [1:0][2:0]    write_go;
   logic [1:0]         write_pop;
   logic [1:0]         write_pop_second;
+  write_entry_t [1:0] write_top;
   logic [1:0][1:0]    write_bank;
   logic [1:0][7:0]    write_row;
   logic [1:0][63:0]   write_data;
@@ -260,23 +258,29 @@ module fcrx_rob
     bank_free = 4'hF;
     for (int p = 0; p < 2; p++) begin
       bank_open = write_count[p] <= 3'd1 ? bank_free & ~bank_wanted : bank_free;
-      write_top[p] = write_queue[p][write_head[p]];
-      write_second[p] = write_queue[p][2'(write_head[p] + 2'd1)];
-      write_first_need[p] = write_count[p] != 3'd0 && write_top[p].write && !write_done[p][write_head[p]];
-      write_second_need[p] = write_count[p] >= 3'd2 && write_second[p].write
-                             && !write_done[p][2'(write_head[p] + 2'd1)];
-      write_first_go[p] = write_first_need[p] && bank_open[write_top[p].bank];
-      write_second_go[p] = write_first_need[p] && !write_first_go[p] && write_second_need[p]
-                           && bank_open[write_second[p].bank];
-      write_bank[p] = write_second_go[p] ? write_second[p].bank : write_top[p].bank;
-      write_row[p] = write_second_go[p] ? write_second[p].row : write_top[p].row;
-      write_data[p] = write_second_go[p] ? write_second[p].data : write_top[p].data;
-      if (write_first_go[p] || write_second_go[p]) begin
+      write_go[p] = '0;
+      write_bank[p] = '0;
+      write_row[p] = '0;
+      write_data[p] = '0;
+      for (int e = 0; e < 3; e++) begin
+        write_near[p][e] = write_queue[p][2'(write_head[p] + 2'(e))];
+        write_need[p][e] = write_count[p] > 3'(e) && write_near[p][e].write && !write_done[p][2'(write_head[p] + 2'(e))];
+      end
+      for (int e = 0; e < 3; e++) begin
+        if (write_need[p][e] && bank_open[write_near[p][e].bank] && write_go[p] == '0) begin
+          write_go[p][e] = 1'b1;
+          write_bank[p] = write_near[p][e].bank;
+          write_row[p] = write_near[p][e].row;
+          write_data[p] = write_near[p][e].data;
+        end
+      end
+      if (write_go[p] != '0) begin
         bank_free[write_bank[p]] = 1'b0;
       end
-      write_pop[p] = write_count[p] != 3'd0 && (!write_first_need[p] || write_first_go[p]);
-      write_pop_second[p] = write_pop[p] && write_count[p] >= 3'd2 && !write_top[p].finish
-                            && write_done[p][2'(write_head[p] + 2'd1)] && !write_second[p].finish;
+      write_top[p] = write_near[p][0];
+      write_pop[p] = write_count[p] != 3'd0 && (!write_need[p][0] || write_go[p][0]);
+      write_pop_second[p] = write_pop[p] && write_count[p] >= 3'd2 && !write_near[p][1].finish
+                            && write_done[p][2'(write_head[p] + 2'd1)];
     end
   end
 
@@ -290,10 +294,10 @@ module fcrx_rob
       for (int b = 0; b < 4; b++) begin
         bank_enable[b] <= !bank_free[b] || read_enable[b];
         bank_write[b] <= !bank_free[b];
-        if ((write_first_go[0] || write_second_go[0]) && write_bank[0] == 2'(b)) begin
+        if (write_go[0] != '0 && write_bank[0] == 2'(b)) begin
           bank_address[b] <= {1'b0, write_row[0]};
           bank_write_data[b] <= write_data[0];
-        end else if ((write_first_go[1] || write_second_go[1]) && write_bank[1] == 2'(b)) begin
+        end else if (write_go[1] != '0 && write_bank[1] == 2'(b)) begin
           bank_address[b] <= {1'b1, write_row[1]};
           bank_write_data[b] <= write_data[1];
         end else if (read_enable[b]) begin
@@ -331,8 +335,10 @@ module fcrx_rob
         current_slot[p] <= current_next[p];
         word_count[p] <= count_next[p];
         unlinked[p] <= unlinked[p] + 4'(admitted[p]) - 4'(linked_frame[p]);
-        if (write_second_go[p]) begin
-          write_done[p][2'(write_head[p] + 2'd1)] <= 1'b1;
+        for (int e = 1; e < 3; e++) begin
+          if (write_go[p][e]) begin
+            write_done[p][2'(write_head[p] + 2'(e))] <= 1'b1;
+          end
         end
         if (write_pop[p]) begin
           write_done[p][write_head[p]] <= 1'b0;
@@ -357,7 +363,9 @@ module fcrx_rob
 
   // RING SPACE AND RETIREMENT
   // A slot is marked released once the reader no longer needs it, and the retire pointer
-  // then steps over released slots in ring order.
+  // then steps over released slots in ring order. The ring state offered to the port
+  // includes this cycle's beat, since the port may admit an SOF while the previous frame's
+  // last word is still on its way here.
   logic [2:0]          release_valid;
   logic [2:0][8:0]     release_slot;
   logic [SLOTS-1:0]    released;
@@ -368,8 +376,9 @@ module fcrx_rob
     for (int p = 0; p < 2; p++) begin
       retire_slot[p] = {1'(p), retire[p][7:0]};
       retire_step[p] = released[retire_slot[p]] && retire[p] != alloc[p];
-      ring_slot[p] = {1'(p), alloc[p][7:0]};
-      ring_space[p] = !ring_full[p] && unlinked[p] < 4'd7;
+      ring_slot[p] = {1'(p), alloc_next[p][7:0]};
+      ring_space[p] = !(alloc_next[p][8] != retire[p][8] && alloc_next[p][7:0] == retire[p][7:0])
+                      && unlinked[p] < 4'd7;
     end
   end
 
@@ -1098,9 +1107,9 @@ module fcrx_rob
       !(write_push[p] && write_count[p] == 3'(WRITE_DEPTH) && !write_pop[p])
     );
 
-    write_done_in_order : assert property (
+    one_frame_end_per_cycle : assert property (
       @(posedge clk)
-      !(write_pop[p] && write_top[p].finish && write_pop_second[p])
+      !(write_pop_second[p] && write_near[p][1].finish)
     );
 
     done_queue_room : assert property (
