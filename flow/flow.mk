@@ -45,6 +45,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 
 # PICTURES
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/lib/picture.tcl

@@ -27,3 +27,4 @@ estimate_parasitics -placement
 report_stage 3_place
 
 save_stage 3_place
+write_verilog $flow_dir/3_place.v

@@ -1,9 +1,9 @@
 source flow/fcrx/setup.tcl
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro [list $owner_macro $descriptor_macro] {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_lef [macro_lef $macro]
 }
 read_def $::env(DEF)
 

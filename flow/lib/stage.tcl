@@ -1,10 +1,17 @@
+# The platform's LEF views are the ones that sign-off reads, so the layout is made with
+# them. The kit's own view serves a macro that the platform lacks.
+proc macro_lef {macro} {
+    set view $::platform/lef/$macro.lef
+    return [expr {[file exists $view] ? $view : "$::kit/sg13g2_sram/lef/$macro.lef"}]
+}
+
 proc read_libraries {} {
     global kit corner owner_macro descriptor_macro platform
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
     foreach macro [list $owner_macro $descriptor_macro] {
-        read_lef $kit/sg13g2_sram/lef/$macro.lef
+        read_lef [macro_lef $macro]
         read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
     }
 }
