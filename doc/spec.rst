@@ -58,8 +58,8 @@ entry thus passes the same loop as the headers do.
      - core
    * - ``fcrx_rob``, with ``fcrx_sched``
      - rings, frame writers, bank arbitration, descriptor RAM, lists,
-       link queue, scheduler, frame-store reader with an 8-word staging
-       window, output register and skid buffer
+       link queue, scheduler, frame-store reader with 16 staging words,
+       output register and skid buffer
      - core
    * - ``fcrx_regs``
      - register handshake, register map, statistics counters
@@ -285,7 +285,8 @@ The set is an XOR fold of the 40-bit key ``{S_ID, OX_ID}``::
 
 An FCP_CMND that misses takes the lowest-numbered invalid way and the
 least-loaded core queue. The queue loads are the frame counts of the core
-lists, reduced by a comparator tree with two register stages. Ties go to the
+lists, reduced by a comparator tree registered after its groups of four
+and again at its root. Ties go to the
 lowest rank, and the ranks rotate with every allocation, so that an idle
 block spreads new exchanges over the queues. The chosen queue may be up to
 three cycles old, which only affects balance. An FCP_CMND whose CRC error is
@@ -390,11 +391,15 @@ The two frame writers have priority over the reader at the banks. When both
 writers need one bank in the same cycle, port 0 writes first and port 1
 keeps its word in its four-word write queue. With the bank rotated by slot
 the two writers do not stay a bank apart, so a writer whose oldest word is
-blocked may write its next word into a free bank instead. Its frame still
-ends only when its last word leaves the queue in order. A writer also has
-idle cycles to catch up, because a port delivers a word in at most 12 of
-about 13 core cycles. The reader fetches from the banks that the writers
-leave free into an 8-word staging window.
+blocked may write one of its next two words into a free bank instead. Its
+frame still ends only when its last word leaves the queue in order. A
+writer also has idle cycles to catch up, because a port delivers a word in
+at most 12 of about 13 core cycles.
+
+The reader looks at a window of eight words ahead and reads any of them
+whose bank the writers leave free, into 16 staging words. At line rate the
+writers leave too few free banks for that, so a writer with a single word
+queued also keeps off the banks of the reader's next two words.
 
 The ring's retire pointer advances over slots that the reader has released.
 A frame that fills its ring after admission is aborted. It keeps only its
@@ -926,10 +931,9 @@ Size parameter
 --------------
 
 ``QUEUES`` sets the number of core queues (planned 8, accepted 4 to 12). It
-sizes the core lists and their frame counts, the ``QUEUE_FRAMES`` counters
-and the scheduler's round robin. The comparator tree that picks the
-least-loaded queue has 16 leaves for any ``QUEUES``. The parameter does not
-change the memories or the throughput. Each queue costs an estimated 350
+sizes the core lists and their frame counts, the comparator tree that picks
+the least-loaded queue, the ``QUEUE_FRAMES`` counters and the scheduler's
+round robin. It does not change the memories or the throughput. Each queue costs an estimated 350
 instances (about 100 flops).
 
 .. list-table::
