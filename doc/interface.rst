@@ -397,10 +397,9 @@ Beat *i* of a frame carries words 2\ *i* and 2\ *i* + 1. The earlier word is
 in ``fab_data[127:64]`` with ``fab_keep[15:8]``, and byte 0 of the frame is
 ``fab_data[127:120]``. The first beat therefore carries header words 0 and
 1. Every beat but the last has ``fab_keep`` 16'hFFFF. The last beat has
-16'hF000, 16'hFF00, 16'hFFF0 or 16'hFFFF (4, 8, 12 or 16 bytes). A last beat
-with one word has zero in ``fab_data[63:0]``, and the four bytes after a
-4-byte word carry whatever the MAC delivered there. A header-only frame takes
-2 beats and a 267-word frame 134.
+16'hF000, 16'hFF00, 16'hFFF0 or 16'hFFFF (4, 8, 12 or 16 bytes), and the
+bytes that are not kept are zero. A header-only frame takes 2 beats and a
+267-word frame 134.
 
 Drain marker
 ~~~~~~~~~~~~
