@@ -207,11 +207,13 @@ module fcrx_rob
         write_push[p] = 1'b1;
         write_new[p].first = first_position[p][7:0];
         in_frame_next[p] = !beat[p].last;
+        // An aborted frame gives back every slot but the first, which its descriptor keeps
+        // until it leaves its list.
         if (beat[p].abort) begin
           write_new[p].finish = 1'b1;
           write_new[p].aborted = 1'b1;
+          alloc_next[p] = first_position[p] + 9'd1;
         end else if (word_count[p][1:0] == 2'd0 && ring_full[p]) begin
-          // Give back every slot but the first, which the descriptor keeps until it leaves its list.
           abort_ring[p] = 1'b1;
           write_new[p].finish = 1'b1;
           write_new[p].aborted = 1'b1;
