@@ -135,8 +135,10 @@ proc stitch_scan_chains {chain_clocks strip} {
         set chains [lsearch -all -exact $chain_clocks $clock]
         set length [expr {double([llength $order]) / [llength $chains]}]
         set start 0
+        set done 0
         foreach chain $chains {
-            set stop [expr {round(($chain - [lindex $chains 0] + 1) * $length)}]
+            incr done
+            set stop [expr {round($done * $length)}]
             set flops [lrange $order $start [expr {$stop - 1}]]
             # a pair is never split between two chains
             while {[dict exists $followers [[lindex $flops end] getName]]} {
