@@ -35,7 +35,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=overload", "+test=overload_one", "+test=latency", "+test=migrate"]
+    "plusargs": ["+test=workload", "+test=overload", "+test=overload_one", "+test=latency", "+test=migrate", "+test=park",
+                 "+test=reset", "+test=errors", "+test=registers"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fcrx_model.py",

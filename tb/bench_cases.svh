@@ -624,18 +624,807 @@
     check_accounting();
   endtask
 
-  // PARKED RING
-  task automatic run_park();
+  // BACKGROUND TRAFFIC
+  bit        background_on = 1'b0;
+  bit [1:0]  background_ports = 2'b11;
+  int        background_words = MOST_WORDS;
+  bit [39:0] background_keys [$];
+
+  initial begin
+    forever begin
+      @(posedge clk_mac);
+      if (background_on && background_keys.size() > 0) begin
+        for (int port = 0; port < 2; port++) begin
+          if (background_ports[port] && mac_queue[port].size() == 0) begin
+            void'(send_data(bit'(port), background_keys[random_below(background_keys.size())],
+                            (background_words > 0) ? background_words : random_range(3, 12)));
+          end
+        end
+      end
+    end
+  end
+
+  task automatic install_background(int count, int first_queue);
+    background_keys.delete();
+    for (int index = 0; index < count; index++) begin
+      bit [39:0] key = fresh_key();
+
+      install(key, first_queue + index % (queue_count - first_queue));
+      background_keys.push_back(key);
+    end
   endtask
 
-  // RESETS
-  task automatic run_reset();
+  // PARKED RING
+  // Full-size frames at line rate on both ports while a parked frame holds port 0's ring.
+  localparam real LOSSLESS_US = 9.5;
+
+  task automatic run_park();
+    real       delays_us [5] = '{2.0, 5.0, 9.0, 12.0, 20.0};
+    bit [39:0] moving;
+    int        owner = 0;
+
+    run_limit_ns = 4.0e5;
+    power_up();
+    install_background(6, 2);
+    moving = fresh_key();
+    install(moving, owner);
+    wait_quiet(50);
+
+    foreach (delays_us[step]) begin
+      int      slot;
+      int      parked;
+      int      drops_before [2];
+      realtime acknowledge_at;
+
+      note($sformatf("drain acknowledge %0.1f us after the parked SOF", delays_us[step]));
+      read_statistics();
+      for (int port = 0; port < 2; port++) begin
+        drops_before[port] = counted(EV_PARK_DROP0 + port) + counted(EV_ABORT_RING0 + port) + counted(EV_DROP_SOF0 + port);
+      end
+      drops_allowed = delays_us[step] > LOSSLESS_US;
+      background_words = MOST_WORDS;
+      background_on = 1'b1;
+      core_cycles(300);
+      migrate(moving, 1 - owner, slot);
+      wait_marker(slot);
+      background_ports[0] = 1'b0;
+      wait_port_idle(0);
+      parked = send_data(1'b0, moving);
+      background_ports[0] = 1'b1;
+      while (!frames[parked].sent || frames[parked].sof_time == 0.0) @(posedge clk_mac);
+      acknowledge_at = frames[parked].sof_time + delays_us[step] * 1000.0;
+      while ($realtime < acknowledge_at) @(posedge clk_reg);
+      drain_acknowledge(slot);
+      owner = 1 - owner;
+      core_cycles(400);
+      background_on = 1'b0;
+      wait_drained(400, 40000);
+      migration_done(slot);
+      drops_allowed = 1'b0;
+
+      read_statistics();
+      for (int port = 0; port < 2; port++) begin
+        int lost = counted(EV_PARK_DROP0 + port) + counted(EV_ABORT_RING0 + port) + counted(EV_DROP_SOF0 + port) -
+                   drops_before[port];
+
+        if (port == 1 && lost != 0) fail($sformatf("port 1 lost %0d frames while port 0 was parked", lost));
+        if (port == 0 && delays_us[step] <= LOSSLESS_US && lost != 0) begin
+          fail($sformatf("port 0 lost %0d frames with the acknowledge %0.1f us after the parked SOF", lost, delays_us[step]));
+        end
+        if (port == 0 && delays_us[step] > LOSSLESS_US && lost == 0) begin
+          fail($sformatf("port 0 lost nothing with the acknowledge %0.1f us after the parked SOF", delays_us[step]));
+        end
+        if (port == 0) $display("BENCH acknowledge after %0.1f us: %0d frames lost on port 0", delays_us[step], lost);
+      end
+      if (!frames[parked].delivered) fail("parked frame never delivered");
+    end
+
+    check_all_delivered();
+    check_accounting(1'b1);
+    if (counted(EV_PARK_DROP0) == 0) fail("no drop was counted as a park drop");
   endtask
 
   // ERRORS AND LIMITS
+  int event_mark [EVENTS];
+
+  task automatic mark_events();
+    read_statistics();
+    for (int event_number = 0; event_number < EVENTS; event_number++) event_mark[event_number] = counter_now[event_number];
+  endtask
+
+  task automatic expect_events(string name, int event_number, int count);
+    read_statistics();
+    if (counter_now[event_number] - event_mark[event_number] != count) begin
+      fail($sformatf("%s: counter %0d moved by %0d, expected %0d", name, event_number,
+                     counter_now[event_number] - event_mark[event_number], count));
+    end
+  endtask
+
   task automatic run_errors();
+    bit [39:0] key [8];
+    bit [39:0] same_set [6];
+    int        id [8];
+    int        ids [$];
+    bit [8:0]  set;
+
+    run_limit_ns = 6.0e5;
+    power_up();
+    for (int index = 0; index < 8; index++) key[index] = fresh_key();
+    install(key[0], 3);
+    install(key[1], 5);
+    wait_quiet(50);
+
+    // CRC errors
+    note("CRC errors");
+    mark_events();
+    id[0] = send(1'b0, key[0], RCTL_FCP_DATA, TYPE_FCP, 3, 1'b0);
+    id[1] = send(1'b0, key[0], RCTL_FCP_DATA, TYPE_FCP, 200, 1'b0);
+    id[2] = send_data(1'b0, key[0], 3);
+    id[3] = send(1'b1, key[2], RCTL_FCP_DATA, TYPE_FCP, 9, 1'b0);
+    id[4] = send(1'b1, key[3], RCTL_FCP_CMND, TYPE_FCP, 8, 1'b0);
+    wait_drained();
+    expect_events("CRC errors on port 0", EV_CRC_ERROR0, 2);
+    expect_events("CRC errors on port 1", EV_CRC_ERROR1, 2);
+    expect_events("entry of a failed FCP_CMND", EV_RETIRE, 1);
+    exchange_state.delete(key[3]);
+    set_entries[set_of(key[3])]--;
+    id[5] = send_data(1'b1, key[3], 3);
+    wait_drained();
+
+    // Unknown R_CTL and TYPE, one kept in order behind a long frame of its exchange
+    note("unknown R_CTL and TYPE");
+    mark_events();
+    id[0] = send_data(1'b0, key[1], MOST_WORDS);
+    id[1] = send(1'b0, key[1], 8'h22, 8'h01, 3);
+    id[2] = send(1'b1, key[1], RCTL_FCP_DATA, 8'h20, 3);
+    id[3] = send(1'b1, key[4], 8'h02, TYPE_FCP, 4);
+    id[4] = send(1'b1, key[1], 8'h22, 8'h01, 3, 1'b0);
+    wait_drained();
+    expect_events("unknown frames", EV_UNKNOWN, 4);
+    if (frames[id[1]].delivered_cycle < frames[id[0]].delivered_cycle) fail("unknown frame overtook its exchange");
+
+    // Full set: four FCP_CMNDs take the ways, the fifth finds the set full
+    note("full set");
+    mark_events();
+    set = 9'h0A5;
+    for (int index = 0; index < 6; index++) same_set[index] = key_in_set(24'h51_0000 + 24'(index), 7'(index), set);
+    for (int index = 0; index < 5; index++) id[index] = send_command(bit'(index % 2), same_set[index]);
+    wait_drained();
+    id[5] = send_data(1'b0, same_set[4], 3);
+    id[6] = send_data(1'b1, same_set[0], 3);
+    wait_drained();
+    expect_events("allocations in the full set", EV_ALLOCATE, 4);
+    expect_events("full set", EV_SET_FULL, 1);
+    expect_events("miss after a full set", EV_MISS, 1);
+
+    // An allocating FCP_CMND aborted by ring overflow gives its entry back. The ring is left with
+    // 16 free slots, plus whatever the output stage has read ahead, and the command needs 30.
+    note("ring overflow of an allocating FCP_CMND");
+    mark_events();
+    ready_mode = READY_LOW;
+    for (int index = 0; index < RING_SLOTS - 16; index++) void'(send_data(1'b0, key[0], 3));
+    id[0] = send(1'b0, key[5], RCTL_FCP_CMND, TYPE_FCP, 120);
+    frames[id[0]].doomed = 1'b1;
+    wait_ports_idle();
+    core_cycles(100);
+    ready_mode = READY_HIGH;
+    wait_drained();
+    expect_events("ring overflow", EV_ABORT_RING0, 1);
+    expect_events("aborted frame popped", EV_TX_ABORTED, 1);
+    expect_events("drops at SOF", EV_DROP_SOF0, 0);
+    expect_events("entry of the aborted FCP_CMND", EV_RETIRE, 1);
+    exchange_state.delete(key[5]);
+    set_entries[set_of(key[5])]--;
+    id[1] = send_data(1'b0, key[5], 3);
+    wait_drained();
+    expect_events("miss after the aborted FCP_CMND", EV_MISS, 1);
+
+    // Header queue full: a burst with no gap on both ports
+    note("header queues full");
+    mark_events();
+    drops_allowed = 1'b1;
+    for (int index = 0; index < 400; index++) begin
+      void'(send_data(1'b0, key[0], 3, 0));
+      void'(send_data(1'b1, key[1], 3, 0));
+    end
+    wait_ports_idle();
+    drops_allowed = 1'b0;
+    wait_drained();
+    read_statistics();
+    if (counter_now[EV_DROP_SOF0] == event_mark[EV_DROP_SOF0] || counter_now[EV_DROP_SOF1] == event_mark[EV_DROP_SOF1]) begin
+      fail("a burst with no gap dropped nothing at SOF");
+    end
+
+    // Equal-hash pair with one free way: the first in lookup order takes it
+    note("equal-hash pair with one free way");
+    mark_events();
+    set = 9'h133;
+    for (int index = 0; index < 5; index++) same_set[index] = key_in_set(24'h62_0000 + 24'(index), 7'(index), set);
+    for (int index = 0; index < 3; index++) install(same_set[index], index);
+    wait_quiet(50);
+    id[0] = make_frame(1'b0, same_set[3], RCTL_FCP_CMND, 3);
+    id[1] = make_frame(1'b1, same_set[4], RCTL_FCP_CMND, 3);
+    for (int index = 0; index < 2; index++) begin
+      frames[id[index]].pair = 1'b1;
+      frames[id[index]].queues = core_queue_mask() | EXCEPTION_ONLY;
+      frames[id[index]].reasons = 8'b0001_0001;
+    end
+    set_entries[set] = 3;
+    send_together(id[0], id[1]);
+    wait_drained();
+    if (pair_winners != 1 || pair_losers != 1) fail($sformatf("equal-hash pair: %0d allocated, %0d found the set full",
+                                                            pair_winners, pair_losers));
+    set_entries[set] = 4;
+    id[2] = send_data(1'b0, same_set[3], 3);
+    id[3] = send_data(1'b1, same_set[4], 3);
+    wait_drained();
+    expect_events("equal-hash pair allocations", EV_ALLOCATE, 1);
+
+    // Frames that break the port rules
+    note("idle time-out, SOF before EOF, short and long frames");
+    mark_events();
+    background_keys.delete();
+    background_keys.push_back(key[1]);
+    background_ports = 2'b10;
+    background_words = 0;
+    background_on = 1'b1;
+    id[0] = send_data(1'b0, key[0], 12, 30);
+    frames[id[0]].cut = 5;
+    id[1] = send_data(1'b0, key[0], 20);
+    frames[id[1]].pause_at = 6;
+    frames[id[1]].pause_cycles = 15;
+    id[2] = send_data(1'b0, key[0], 20, 0);
+    frames[id[2]].cut = 9;
+    id[3] = send_data(1'b0, key[0], 4);
+    id[4] = send_data(1'b0, key[0], 6);
+    frames[id[4]].cut = 2;
+    id[5] = send_data(1'b0, key[0], 300);
+    id[6] = send_data(1'b0, key[0], 2);
+    frames[id[6]].doomed = 1'b1;
+    id[7] = send_data(1'b0, key[0], 1);
+    frames[id[7]].doomed = 1'b1;
+    void'(send_data(1'b0, key[0], 3));
+    wait_port_idle(0);
+    background_on = 1'b0;
+    background_ports = 2'b11;
+    background_words = MOST_WORDS;
+    wait_drained();
+    expect_events("open aborts on port 0", EV_ABORT_OPEN0, 5);
+    expect_events("open aborts on port 1", EV_ABORT_OPEN1, 0);
+
+    // A CRC-bad frame of a migrating exchange under load keeps its place
+    note("CRC error of a migrating exchange under load");
+    install_background(4, 4);
+    background_words = 0;
+    background_on = 1'b1;
+    core_cycles(200);
+    begin
+      int slot;
+
+      ready_mode = READY_RANDOM;
+      ready_low_percent = 5;
+      migrate(key[0], 1, slot);
+      ids.delete();
+      ids.push_back(send_data(1'b0, key[0], 3));
+      ids.push_back(send(1'b0, key[0], RCTL_FCP_DATA, TYPE_FCP, 3, 1'b0));
+      ids.push_back(send_data(1'b1, key[0], 40));
+      wait_marker(slot);
+      drain_acknowledge(slot);
+      core_cycles(300);
+      background_on = 1'b0;
+      background_words = MOST_WORDS;
+      ready_mode = READY_HIGH;
+      wait_drained();
+      migration_done(slot);
+    end
+
+    check_all_delivered();
+    check_accounting(1'b1);
   endtask
 
   // REGISTERS
-  task automatic run_registers();
+  task automatic expect_refused(bit write, bit [11:0] address, bit [31:0] data = 32'h0);
+    bit [31:0] value;
+    bit        error;
+
+    register_access(write, address, data, value, error);
+    if (!error) fail($sformatf("%s of register %03h not refused", write ? "write" : "read", address));
+    if (!write && value != 32'h0) fail($sformatf("refused read of %03h returned %08h", address, value));
   endtask
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [31:0] earlier_value;
+    bit        error;
+    bit [39:0] key [8];
+    int        slot [4];
+    bit [11:0] unmapped [$];
+
+    run_limit_ns = 3.0e5;
+    power_up();
+    answer_timed = 1'b1;
+    for (int index = 0; index < 8; index++) key[index] = fresh_key();
+
+    // Read-write registers
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_STATUS, {12'h0, 4'h0, 4'h0, 4'(queue_count), 8'h00});
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      reg_write_value(ADDR_SCRATCH, 32'h1 << bit_index);
+      expect_register(ADDR_SCRATCH, 32'h1 << bit_index);
+    end
+    reg_write_value(ADDR_SCRATCH, 32'hFFFF_FFFF);
+    expect_register(ADDR_SCRATCH, 32'hFFFF_FFFF);
+    reg_write_value(ADDR_SCRATCH, 32'h0);
+    expect_register(ADDR_SCRATCH, 32'h0);
+    reg_write_value(ADDR_CMD_SID, 32'hFFFF_FFFF);
+    expect_register(ADDR_CMD_SID, 32'h00FF_FFFF);
+    reg_write_value(ADDR_CMD_OXID, 32'hFFFF_FFFF);
+    expect_register(ADDR_CMD_OXID, 32'h0000_FFFF);
+    reg_write_value(ADDR_CMD_ARG, 32'hFFFF_FFFF);
+    expect_register(ADDR_CMD_ARG, 32'h0000_000F);
+    reg_write_value(ADDR_CMD_SID, 32'h0);
+    reg_write_value(ADDR_CMD_OXID, 32'h0);
+    reg_write_value(ADDR_CMD_ARG, 32'h0);
+    expect_register(ADDR_CMD_SID, 32'h0);
+
+    // Refused accesses
+    reg_write_value(ADDR_SCRATCH, 32'h5A5A_0001);
+    expect_refused(1'b1, ADDR_ID, 32'h1234_5678);
+    expect_refused(1'b1, ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_refused(1'b1, ADDR_CMD_RESULT, 32'hFFFF_FFFF);
+    expect_refused(1'b1, ADDR_COUNTER + 12'd3, 32'h7);
+    expect_refused(1'b1, ADDR_QUEUE_FRAMES, 32'h7);
+    expect_refused(1'b1, 12'h14F, 32'h7);
+    expect_refused(1'b0, ADDR_CMD_OP);
+    expect_refused(1'b0, ADDR_DRAIN_ACK);
+    unmapped = '{12'h003, 12'h00F, 12'h015, 12'h017, 12'h019, 12'h0FF, 12'h118, 12'h13F, 12'h150, 12'h800, 12'hFFF};
+    for (int queue = queue_count; queue < 15; queue++) unmapped.push_back(ADDR_QUEUE_FRAMES + 12'(queue));
+    foreach (unmapped[index]) begin
+      expect_refused(1'b0, unmapped[index]);
+      expect_refused(1'b1, unmapped[index], 32'hFFFF_FFFF);
+    end
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_SCRATCH, 32'h5A5A_0001);
+
+    // Commands that are refused
+    read_entry(key[0], value);
+    if (value != 32'h0) fail($sformatf("read of an absent entry gives %08h", value));
+    earlier_value = last_result;
+    for (int operation = 5; operation < 8; operation++) begin
+      reg_write_value(ADDR_CMD_SID, {8'h00, key[0][39:16]});
+      register_access(1'b1, ADDR_CMD_OP, 32'(operation), value, error);
+      if (!error) fail($sformatf("command %0d not refused", operation));
+    end
+    register_access(1'b1, ADDR_CMD_OP, 32'h0, value, error);
+    if (!error) fail("command 0 not refused");
+    expect_register(ADDR_CMD_RESULT, earlier_value);
+    install(key[0], queue_count, 1'b1);
+    install(key[0], 15, 1'b1);
+    begin
+      int unused;
+
+      migrate(key[0], 1, unused, 1'b1);
+    end
+    retire(key[0], 1'b1);
+
+    // Install, read back, install again
+    install(key[0], 2);
+    if (last_result[0] != 1'b1 || last_result[1] != 1'b0) fail($sformatf("CMD_RESULT %08h after an install", last_result));
+    wait_quiet(20);
+    expect_entry(key[0], 1'b1, STATE_ACTIVE, 2, 2);
+    install(key[0], 3, 1'b1);
+    if (last_result[0] != 1'b1) fail($sformatf("CMD_RESULT %08h after a refused install of a known key", last_result));
+    begin
+      int unused;
+
+      migrate(key[0], 15, unused, 1'b1);
+      migrate(key[0], queue_count, unused, 1'b1);
+    end
+
+    // A full set refuses an install
+    for (int index = 0; index < 4; index++) install(key_in_set(24'h70_0000 + 24'(index), 7'(index), 9'h044), index);
+    install(key_in_set(24'h70_0004, 7'd4, 9'h044), 0, 1'b1);
+
+    // Four busy slots refuse migrate, install and retire
+    for (int index = 1; index < 6; index++) install(key[index], 1);
+    wait_quiet(20);
+    ready_mode = READY_LOW;
+    void'(send_data(1'b0, key[1], 3));
+    wait_ports_idle();
+    core_cycles(40);
+    for (int index = 0; index < 4; index++) migrate(key[1 + index], 4, slot[index]);
+    begin
+      int unused;
+
+      migrate(key[5], 4, unused, 1'b1);
+    end
+    install(key[6], 4, 1'b1);
+    retire(key[5], 1'b1);
+    expect_register(ADDR_STATUS, {8'h00, 4'h0, 4'hF, 4'h0, 4'(queue_count), 8'h00}, 32'h000F_0F01);
+    ready_mode = READY_HIGH;
+    for (int index = 0; index < 4; index++) wait_marker(slot[index]);
+    expect_register(ADDR_STATUS, {8'h00, 4'hF, 4'hF, 4'h0, 4'(queue_count), 8'h00});
+    for (int index = 0; index < 4; index++) begin
+      drain_acknowledge(slot[index]);
+      migration_done(slot[index]);
+    end
+    drain_acknowledge(slot[0], 1'b1);
+    expect_register(ADDR_STATUS, {8'h00, 4'h0, 4'h0, 4'h0, 4'(queue_count), 8'h00});
+
+    // Retire, then the entry is gone
+    retire(key[5]);
+    wait_quiet(40);
+    exchange_state.delete(key[5]);
+    expect_entry(key[5], 1'b0, 0, 0, 0);
+
+    // Counters read twice give one value
+    read_statistics();
+    earlier_value = counter_now[EV_ALLOCATE];
+    expect_register(ADDR_COUNTER + 12'(EV_ALLOCATE), earlier_value);
+    wait_drained();
+    check_all_delivered();
+    check_accounting();
+    if (counted(EV_ALLOCATE) != 10 || counted(EV_MIGRATE) != 4 || counted(EV_SPLICE) != 15 || counted(EV_RETIRE) != 1) begin
+      fail($sformatf("allocations %0d, migrations %0d, splices %0d, retires %0d after the register run",
+                     counted(EV_ALLOCATE), counted(EV_MIGRATE), counted(EV_SPLICE), counted(EV_RETIRE)));
+    end
+  endtask
+
+  // RESETS
+  localparam real MAC_RESET_NS = 30.0;
+  localparam real CORE_RESET_NS = 60.0;
+  localparam real REG_RESET_NS = 60.0;
+  localparam real FIFO_FLIGHT_NS = 60.0;      // a word sampled this long before a MAC reset has left the FIFO
+
+  // Frames that a reset may cut are allowed to vanish. Those cut for sure must not be delivered.
+  function automatic void excuse_frame(int id, bit cut_off);
+    if (frames[id].admitted_surely) begin
+      frames[id].admitted_surely = 1'b0;
+      offered[frames[id].port]--;
+      optional_sent[frames[id].port]++;
+    end
+    frames[id].optional = 1'b1;
+    if (cut_off) frames[id].doomed = 1'b1;
+  endfunction
+
+  // After a MAC reset, frames with an SOF before the third MAC edge after the release are discarded.
+  function automatic void excuse_mac_reset(int first_id, realtime asserted, realtime third_edge);
+    for (int id = first_id; id < frame_count; id++) begin
+      if (!frames[id].sent || frames[id].delivered || frames[id].sof_time == 0.0) continue;
+      if (frames[id].sof_time >= third_edge) continue;
+      if (frames[id].sof_time >= asserted - FIFO_FLIGHT_NS || frames[id].eof_time >= asserted - FIFO_FLIGHT_NS ||
+          frames[id].eof_time == 0.0) begin
+        excuse_frame(id, frames[id].sof_time >= asserted || frames[id].eof_time >= asserted || frames[id].eof_time == 0.0);
+      end
+    end
+  endfunction
+
+  task automatic pulse_mac_reset(input real length_ns, output realtime third_edge);
+    realtime asserted;
+    int      first_id = frame_count;
+
+    for (int port = 0; port < 2; port++) begin
+      if (current_frame[port] >= 0 && current_frame[port] < first_id) first_id = current_frame[port];
+    end
+    first_id = (first_id > 8) ? first_id - 8 : 0;
+    asserted = $realtime;
+    if (verbose) note($sformatf("MAC reset, frames %0d and %0d on the ports", current_frame[0], current_frame[1]));
+    rst_mac_n = 1'b0;
+    #(length_ns);
+    rst_mac_n = 1'b1;
+    repeat (3) @(posedge clk_mac);
+    third_edge = $realtime;
+    excuse_mac_reset(first_id, asserted, third_edge);
+  endtask
+
+  // A core reset loses every frame in the block. Frames before the end of the sweep are discarded.
+  task automatic pulse_core_reset(real length_ns);
+    for (int id = checked_from; id < frame_count; id++) begin
+      if (!frames[id].delivered) excuse_frame(id, 1'b0);
+    end
+    port_open[0] = 1'b0;
+    port_open[1] = 1'b0;
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic after_core_reset();
+    for (int id = checked_from; id < frame_count; id++) begin
+      if (!frames[id].delivered) excuse_frame(id, frames[id].sent);
+    end
+    wait_ports_idle();
+    settle_after_reset();
+    mac_cycles(4);
+    check_counters_clear();
+  endtask
+
+  task automatic check_counters_clear();
+    read_statistics();
+    for (int event_number = 0; event_number < EVENTS; event_number++) begin
+      if (counter_now[event_number] != 0) fail($sformatf("counter %0d reads %0d after the core reset", event_number,
+                                                         counter_now[event_number]));
+    end
+    for (int queue = 0; queue < 16; queue++) begin
+      if (queue_now[queue] != 0) fail($sformatf("QUEUE_FRAMES %0d reads %0d after the core reset", queue, queue_now[queue]));
+    end
+  endtask
+
+  // Register reset while an access is under way: the access is dropped or completed, never garbled.
+  task automatic register_reset_during_access(int offset, bit [31:0] old_value, bit [31:0] new_value);
+    bit [31:0] seen;
+
+    fork
+      begin
+        bit [31:0] ignored;
+        bit        error;
+
+        register_access(1'b1, ADDR_SCRATCH, new_value, ignored, error);
+      end
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(posedge clk_reg);
+        #(3.0);
+        host_reset = 1'b1;
+        rst_reg_n = 1'b0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+    join
+    reg_req = 1'b0;
+    host_reset = 1'b0;
+    register_busy = 1'b0;
+    reg_read(ADDR_SCRATCH, seen);
+    if (seen != old_value && seen != new_value) begin
+      fail($sformatf("SCRATCH reads %08h after a register reset in cycle %0d of a write, expected %08h or %08h", seen,
+                     offset, old_value, new_value));
+    end
+    reg_write_value(ADDR_SCRATCH, new_value ^ 32'hFFFF_0000);
+    expect_register(ADDR_SCRATCH, new_value ^ 32'hFFFF_0000);
+  endtask
+
+  // Core reset while an access is under way: the access is answered after the reset.
+  task automatic core_reset_during_access(int offset, bit [31:0] new_value);
+    bit [31:0] seen;
+    bit        done = 1'b0;
+
+    fork
+      begin
+        bit [31:0] ignored;
+        bit        error;
+
+        register_access(1'b1, ADDR_SCRATCH, new_value, ignored, error);
+        if (error) fail($sformatf("write refused after a core reset in cycle %0d of it", offset));
+        done = 1'b1;
+      end
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(posedge clk_reg);
+        #(5.0);
+        pulse_core_reset(CORE_RESET_NS);
+      end
+    join
+    after_core_reset();
+    reg_read(ADDR_SCRATCH, seen);
+    if (seen != 32'h0 && seen != new_value) begin
+      fail($sformatf("SCRATCH reads %08h after a core reset in cycle %0d of a write, expected 0 or %08h", seen, offset,
+                     new_value));
+    end
+  endtask
+
+  // A register access raised in the first cycle after the register reset ends is answered.
+  task automatic register_reset_then_access();
+    bit [31:0] seen;
+
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    #(REG_RESET_NS);
+    rst_reg_n = 1'b1;
+    reg_read(ADDR_ID, seen);
+    if (seen != ID_VALUE) fail($sformatf("ID reads %08h in the first access after a register reset", seen));
+  endtask
+
+  // SOF at MAC edge k after the release: frames at edges 1 and 2 are discarded, from edge 3 they count.
+  task automatic mac_reset_then_frame(int edge_number, bit [39:0] key);
+    int id [2];
+
+    wait_ports_idle();
+    for (int port = 0; port < 2; port++) id[port] = make_frame(bit'(port), key, RCTL_FCP_DATA, 3 + port);
+    @(posedge clk_mac);
+    #(2.0);
+    fork
+      begin
+        rst_mac_n = 1'b0;
+        #(MAC_RESET_NS);
+        rst_mac_n = 1'b1;
+      end
+      begin
+        repeat (edge_number + 2) @(negedge clk_mac);
+        for (int port = 0; port < 2; port++) begin
+          if (edge_number < 3) begin
+            frames[id[port]].optional = 1'b1;
+            frames[id[port]].doomed = 1'b1;
+          end
+          mac_queue[port].push_back(id[port]);
+        end
+      end
+    join
+    wait_ports_idle();
+    for (int port = 0; port < 2; port++) begin
+      if (edge_number < 3 && frames[id[port]].admitted_surely) begin
+        frames[id[port]].admitted_surely = 1'b0;
+        offered[port]--;
+        optional_sent[port]++;
+      end
+    end
+    wait_drained(100);
+  endtask
+
+  task automatic run_reset();
+    bit [39:0] key [6];
+    bit [31:0] value;
+    realtime   third_edge;
+    int        id;
+    int        residues [16];
+    int        beats [2];
+
+    run_limit_ns = 8.0e5;
+
+    // Power-up with every reset at its minimum length, together
+    #0.001;
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_reg_n = 1'b0;
+    fork
+      begin
+        #(MAC_RESET_NS);
+        rst_mac_n = 1'b1;
+      end
+      begin
+        #(CORE_RESET_NS);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        @(posedge clk_core);
+        @(posedge clk_core);
+        checking = 1'b1;
+      end
+    join
+    reg_read(ADDR_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %08h in the first access after power-up", value));
+    reg_read(ADDR_STATUS, value);
+    if (value[0] != 1'b1) fail($sformatf("STATUS %08h right after the core reset, the sweep should be running", value));
+    reg_write_value(ADDR_SCRATCH, 32'hC0DE_0001);
+    expect_register(ADDR_SCRATCH, 32'hC0DE_0001);
+    id = send_data(1'b0, 40'h11_1111_1111, 3);
+    frames[id].optional = 1'b1;
+    frames[id].doomed = 1'b1;
+    settle_after_reset();
+    for (int index = 0; index < 6; index++) key[index] = fresh_key();
+    install(key[0], 1);
+    install(key[1], 2);
+
+    // Core reset during a 267-word frame
+    note("core reset during a full-size frame");
+    background_keys.delete();
+    background_keys.push_back(key[1]);
+    background_ports = 2'b10;
+    background_words = 0;
+    background_on = 1'b1;
+    id = send_data(1'b0, key[0], MOST_WORDS);
+    while (!frames[id].sent) @(posedge clk_mac);
+    mac_cycles(130);
+    pulse_core_reset(CORE_RESET_NS);
+    mac_cycles(1);
+    void'(send_data(1'b0, key[0], 3));
+    reg_read(ADDR_STATUS, value);
+    if (value[0] != 1'b1) fail($sformatf("STATUS %08h during the sweep", value));
+    mac_cycles(200);
+    background_on = 1'b0;
+    after_core_reset();
+    expect_register(ADDR_SCRATCH, 32'h0);
+    expect_entry(key[0], 1'b0, 0, 0, 0);
+    id = send_data(1'b0, key[0], MOST_WORDS);
+    void'(send_data(1'b1, key[1], 5));
+    wait_drained();
+
+    // Core reset in each cycle of a register access
+    note("core reset during register accesses");
+    for (int offset = 0; offset < 8; offset++) core_reset_during_access(offset, 32'hA000_0000 + 32'(offset));
+
+    // All three resets together, in mid-traffic
+    note("all resets together");
+    install(key[2], 3);
+    background_keys.delete();
+    background_keys.push_back(key[2]);
+    background_ports = 2'b11;
+    background_words = 0;
+    background_on = 1'b1;
+    mac_cycles(300);
+    fork
+      begin
+        realtime unused;
+
+        pulse_mac_reset(MAC_RESET_NS, unused);
+      end
+      pulse_core_reset(CORE_RESET_NS);
+      begin
+        rst_reg_n = 1'b0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+    join
+    background_on = 1'b0;
+    after_core_reset();
+
+    // First frame after a MAC reset, at the first to fourth MAC edge
+    note("frames in the first MAC cycles after a MAC reset");
+    install(key[3], 4);
+    wait_quiet(20);
+    for (int edge_number = 1; edge_number <= 4; edge_number++) mac_reset_then_frame(edge_number, key[3]);
+
+    // MAC resets alone in mid-traffic, mid-frame and at many FIFO pointer values
+    note("MAC resets in mid-traffic");
+    install(key[4], 5);
+    wait_quiet(20);
+    background_keys.delete();
+    background_keys.push_back(key[3]);
+    background_keys.push_back(key[4]);
+    background_words = 0;
+    background_on = 1'b1;
+    for (int index = 0; index < 16; index++) residues[index] = 0;
+    for (int step = 0; step < 40; step++) begin
+      mac_cycles(25 + (7 * step) % 23);
+      @(negedge clk_mac);
+      #(1.0 + 0.37 * real'(step % 8));
+      residues[(beats_sent(0) - beats_at_reset[0]) % 16]++;
+      pulse_mac_reset(MAC_RESET_NS, third_edge);
+      beats_at_reset[0] = beats_sent(0);
+    end
+    background_on = 1'b0;
+    wait_drained();
+    begin
+      int covered = 0;
+
+      for (int index = 0; index < 16; index++) covered += (residues[index] > 0) ? 1 : 0;
+      $display("BENCH MAC resets met %0d of the 16 write-pointer values of port 0", covered);
+      if (covered < 16) fail($sformatf("MAC resets met only %0d write-pointer values", covered));
+    end
+    id = send_data(1'b0, key[3], 40);
+    void'(send_data(1'b1, key[4], 3));
+    wait_drained();
+
+    // Register resets in each cycle of an access, then an access in the first cycle after one
+    note("register resets during accesses");
+    reg_write_value(ADDR_SCRATCH, 32'h0000_5555);
+    for (int offset = 0; offset < 10; offset++) begin
+      bit [31:0] old_value;
+
+      reg_read(ADDR_SCRATCH, old_value);
+      register_reset_during_access(offset, old_value, 32'h5500_0000 + 32'(offset));
+    end
+    register_reset_then_access();
+
+    // Frames keep flowing through a register reset
+    background_on = 1'b1;
+    mac_cycles(100);
+    register_reset_then_access();
+    mac_cycles(100);
+    background_on = 1'b0;
+    background_ports = 2'b11;
+    background_words = MOST_WORDS;
+    wait_drained();
+    check_all_delivered();
+    check_accounting();
+  endtask
+
+  // Words a port has driven since the start, for the write-pointer census.
+  int beats_at_reset [2] = '{0, 0};
+
+  function automatic int beats_sent(int port);
+    return port_beats[port];
+  endfunction

@@ -98,6 +98,12 @@
         end
       end
       if (fab_valid && fab_ready && rst_core_n) accept_beat();
+
+      // A core reset cuts off the frame on the stream, whose rest is lost with the block's contents.
+      if (!rst_core_n && capture_open) begin
+        note("core reset cut off the frame on the fabric");
+        capture_open = 1'b0;
+      end
     end
 
     previous_valid = fab_valid === 1'b1;

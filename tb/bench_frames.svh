@@ -32,6 +32,8 @@
     bit         delivered;
     bit         measure;
     longint     port_serial;
+    realtime    sof_time;
+    realtime    eof_time;
     realtime    header_time;
     longint     header_cycle;
     longint     delivered_cycle;
@@ -205,6 +207,8 @@
     frames[id].delivered = 1'b0;
     frames[id].measure = 1'b0;
     frames[id].port_serial = 0;
+    frames[id].sof_time = 0.0;
+    frames[id].eof_time = 0.0;
     frames[id].header_time = 0.0;
     frames[id].header_cycle = 0;
     frames[id].delivered_cycle = 0;

@@ -4,6 +4,8 @@
   bit  port_open [2] = '{1'b0, 1'b0};         // the bench expects the port to take frames
   int  offered [2];
   int  cut_frames [2];
+  int  current_frame [2] = '{-1, -1};          // frame being driven, -1 between frames
+  int  port_beats [2] = '{0, 0};
 
   // Inputs change at the falling edge, away from every edge that samples them.
   task automatic drive_idle(int port);
@@ -29,6 +31,7 @@
     bit  whole = frames[id].cut == 0;
 
     frames[id].sent = 1'b1;
+    current_frame[port] = id;
     frames[id].port_serial = port_serial[port]++;
     if (port_open[port] && !frames[id].optional) begin
       frames[id].admitted_surely = 1'b1;
@@ -50,8 +53,13 @@
       mac_eof[port] = last ? frames[id].eof_code : EOF_NONE;
       mac_crc_ok[port] = last ? frames[id].crc_ok : next_random() % 2 == 0;
       @(posedge clk_mac);
+      port_beats[port]++;
 
       // This edge samples the word. The first core edge after the last header word starts the latency count.
+      if (index == 0) begin
+        frames[id].sof_time = $realtime;
+      end
+      if (index == count - 1) frames[id].eof_time = $realtime;
       if (index == 2) begin
         frames[id].header_time = $realtime;
         frames[id].header_cycle = core_cycle + 1;
@@ -61,6 +69,7 @@
       end
     end
 
+    current_frame[port] = -1;
     repeat (frames[id].gap) idle_cycle(port);
   endtask
 

@@ -27,46 +27,75 @@
   logic [31:0] reg_rdata_seen;
   logic reg_error_seen;
 
+  // The handshake runs in one process of its own, and tests hand it their accesses.
+  bit          host_go = 1'b0;
+  bit          host_done = 1'b0;
+  bit          host_write_request;
+  bit [11:0]   host_address;
+  bit [31:0]   host_data;
+  bit [31:0]   host_read_data;
+  bit          host_error;
+
   task automatic register_access(input bit write, input bit [11:0] address, input bit [31:0] data,
                                  output bit [31:0] read_data, output bit error);
-    int waited = 0;
-
     while (register_busy) @(posedge clk_reg);
     register_busy = 1'b1;
-    @(negedge clk_reg);
-    reg_write = write;
-    reg_addr = address;
-    reg_wdata = data;
-    reg_req = 1'b1;
-    do begin
-      @(posedge clk_reg);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited < ACCESS_CYCLES && !host_reset);
-    read_data = reg_rdata;
-    error = reg_error === 1'b1;
-    if (waited >= ACCESS_CYCLES) fail($sformatf("no acknowledge for register %03h", address));
-    if (verbose) begin
-      $display("BENCH %0.3f ns: register %03h %s %08h%s after %0d cycles", $realtime, address, write ? "write" : "read",
-               write ? data : read_data, error ? " refused" : "", waited);
-    end
-    if (answer_timed && !host_reset) begin
-      int limit = (address == ADDR_CMD_OP || address == ADDR_DRAIN_ACK) ? COMMAND_CYCLES : ANSWER_CYCLES;
-
-      if (waited > limit) fail($sformatf("register %03h answered after %0d cycles, over %0d", address, waited, limit));
-    end
-    @(negedge clk_reg);
-    reg_req = 1'b0;
-    reg_wdata = 32'(next_random());
-    reg_addr = 12'(next_random());
-    reg_write = next_random() % 2 == 0;
-    waited = 0;
-    do begin
-      @(posedge clk_reg);
-      waited++;
-    end while (reg_ack !== 1'b0 && waited < ACCESS_CYCLES && !host_reset);
-    if (waited >= ACCESS_CYCLES) fail($sformatf("acknowledge of register %03h never dropped", address));
+    host_write_request = write;
+    host_address = address;
+    host_data = data;
+    host_done = 1'b0;
+    host_go = 1'b1;
+    wait (host_done);
+    read_data = host_read_data;
+    error = host_error;
     register_busy = 1'b0;
   endtask
+
+  initial begin
+    forever begin
+      int waited;
+
+      wait (host_go);
+      host_go = 1'b0;
+      @(negedge clk_reg);
+      reg_write = host_write_request;
+      reg_addr = host_address;
+      reg_wdata = host_data;
+      reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < ACCESS_CYCLES && !host_reset);
+      host_read_data = reg_rdata;
+      host_error = reg_error === 1'b1;
+      if (waited >= ACCESS_CYCLES) fail($sformatf("no acknowledge for register %03h", host_address));
+      if (verbose) begin
+        $display("BENCH %0.3f ns: register %03h %s %08h%s after %0d cycles", $realtime, host_address,
+                 host_write_request ? "write" : "read ", host_write_request ? host_data : host_read_data,
+                 host_error ? " refused" : "", waited);
+      end
+      if (answer_timed && !host_reset) begin
+        int limit = (host_address == ADDR_CMD_OP || host_address == ADDR_DRAIN_ACK) ? COMMAND_CYCLES : ANSWER_CYCLES;
+
+        if (waited > limit) begin
+          fail($sformatf("register %03h answered after %0d cycles, over %0d", host_address, waited, limit));
+        end
+      end
+      @(negedge clk_reg);
+      reg_req = 1'b0;
+      reg_wdata = 32'(next_random());
+      reg_addr = 12'(next_random());
+      reg_write = next_random() % 2 == 0;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < ACCESS_CYCLES && !host_reset);
+      if (waited >= ACCESS_CYCLES) fail($sformatf("acknowledge of register %03h never dropped", host_address));
+      host_done = 1'b1;
+    end
+  end
 
   task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
     bit error;

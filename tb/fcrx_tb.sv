@@ -121,26 +121,85 @@ module fcrx_tb;
   end
 
   // RUN SELECTION
-  initial begin
-    string name;
+  // Each run is a process of its own, which keeps the simulator's code for each one small.
+  string test_name = "";
+  bit    started = 1'b0;
 
+  initial begin
     bench_start();
-    if (!$value$plusargs("test=%s", name)) name = "workload";
-    run_name = name;
-    $display("BENCH run %s, core period %.3f ns", name, core_period);
-    case (name)
-      "workload":     run_workload();
-      "overload":     run_overload(1'b0);
-      "overload_one": run_overload(1'b1);
-      "latency":      run_latency();
-      "migrate":      run_migrate();
-      "park":         run_park();
-      "reset":        run_reset();
-      "errors":       run_errors();
-      "registers":    run_registers();
-      default:        fail($sformatf("unknown test %s", name));
-    endcase
-    bench_finish();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    run_name = test_name;
+    $display("BENCH run %s, core period %.3f ns", test_name, core_period);
+    started = 1'b1;
+    if (!(test_name inside {"workload", "overload", "overload_one", "latency", "migrate", "park", "reset", "errors",
+                            "registers"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "overload" || test_name == "overload_one") begin
+      run_overload(test_name == "overload_one");
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      run_latency();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "migrate") begin
+      run_migrate();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "park") begin
+      run_park();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset") begin
+      run_reset();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "errors") begin
+      run_errors();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      run_registers();
+      bench_finish();
+    end
   end
 
 endmodule
