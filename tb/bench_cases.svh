@@ -1428,3 +1428,162 @@
   function automatic int beats_sent(int port);
     return port_beats[port];
   endfunction
+
+  // PROTOCOL MODEL CASES
+  // Each case replays the steps of a trace by which the protocol model fails once a guard is
+  // taken out, and checks that the guard holds in the block.
+  function automatic void free_tags(int id);
+    frames[id].queues = core_queue_mask() | EXCEPTION_ONLY;
+    frames[id].reasons = 8'b0011_1111;
+    frames[id].follow = 1'b0;
+    frames[id].learn = 1'b0;
+  endfunction
+
+  // A command whose outcome depends on timing: the bench learns it from CMD_RESULT.
+  task automatic command_any(input bit [2:0] operation, input bit [39:0] key, input int argument, output bit accepted);
+    bit error;
+
+    if (operation == FW_MIGRATE) begin
+      announced_key = key;
+      announced_queue = exchange_owner.exists(key) ? exchange_owner[key] : -1;
+      announced_target = argument;
+      announced = 1'b1;
+    end
+    command(operation, key, argument, error);
+    announced = 1'b0;
+    accepted = !error;
+    if (accepted && operation == FW_MIGRATE) begin
+      int slot = int'(last_result[5:4]);
+
+      if (!migrations[slot].active) open_migration(slot, key, announced_queue, argument);
+    end
+    exchange_state[key] = XCH_DEAD;
+  endtask
+
+  task automatic run_model();
+    bit [39:0] key [8];
+    int        id [8];
+    int        slot [2];
+    bit        accepted;
+
+    run_limit_ns = 4.0e5;
+    power_up();
+    for (int index = 0; index < 8; index++) key[index] = fresh_key();
+
+    // Acknowledge guard: an FCP_CMND allocates, is migrated before it leaves, and the drain is
+    // acknowledged at once.
+    note("model case: acknowledge before the marker of an allocated exchange");
+    ready_mode = READY_LOW;
+    id[0] = send_command(1'b0, key[0]);
+    wait_ports_idle();
+    core_cycles(40);
+    exchange_owner[key[0]] = -1;
+    announced_key = key[0];
+    announced_queue = -1;
+    announced_target = 1;
+    announced = 1'b1;
+    begin
+      bit error;
+
+      command(FW_MIGRATE, key[0], 1, error);
+      announced = 1'b0;
+      if (error) fail("migration of an allocated exchange refused");
+      slot[0] = int'(last_result[5:4]);
+      open_migration(slot[0], key[0], int'(last_result[11:8]), 1);
+    end
+    exchange_state[key[0]] = XCH_MIGRATING;
+    exchange_owner[key[0]] = 1;
+    drain_acknowledge(slot[0], 1'b1);
+    id[1] = send_data(1'b1, key[0], 3);
+    wait_ports_idle();
+    core_cycles(40);
+    ready_mode = READY_HIGH;
+    wait_marker(slot[0]);
+    drain_acknowledge(slot[0]);
+    wait_drained();
+    migration_done(slot[0]);
+
+    // Marker mask: two installs on one core, back to back, first behind an empty exception
+    // list and then behind missed frames of both keys.
+    note("model case: two installs back to back");
+    install(key[1], 0);
+    install(key[2], 0);
+    id[0] = send_data(1'b0, key[1], 3);
+    id[1] = send_data(1'b1, key[2], 3);
+    wait_drained();
+    ready_mode = READY_LOW;
+    id[0] = send_data(1'b0, key[3], 3);
+    id[1] = send_data(1'b1, key[4], 3);
+    wait_ports_idle();
+    core_cycles(40);
+    command_done = 1'b0;
+    fork
+      begin
+        install(key[3], 1);
+        install(key[4], 1);
+        command_done = 1'b1;
+      end
+    join_none
+    core_cycles(600);
+    exchange_state[key[3]] = XCH_ACTIVE;
+    exchange_owner[key[3]] = 1;
+    exchange_state[key[4]] = XCH_ACTIVE;
+    exchange_owner[key[4]] = 1;
+    id[2] = send_data(1'b0, key[3], 3);
+    id[3] = send_data(1'b1, key[4], 3);
+    wait_ports_idle();
+    core_cycles(40);
+    ready_mode = READY_HIGH;
+    while (!command_done) @(posedge clk_reg);
+    wait_drained();
+
+    // Acknowledge guard after a slot is reused: install, splice, migrate, acknowledge at once.
+    note("model case: acknowledge of a reused slot");
+    install(key[5], 0);
+    wait_quiet(20);
+    ready_mode = READY_LOW;
+    id[0] = send_data(1'b0, key[5], 3);
+    wait_ports_idle();
+    core_cycles(40);
+    migrate(key[5], 1, slot[0]);
+    drain_acknowledge(slot[0], 1'b1);
+    ready_mode = READY_HIGH;
+    wait_marker(slot[0]);
+    drain_acknowledge(slot[0]);
+    wait_drained();
+    migration_done(slot[0]);
+
+    // Marker mask over a long mix of a failed FCP_CMND, installs, migrations and retires of
+    // two keys, in the order of the model's trace. Outcomes that depend on timing are free.
+    note("model case: installs, migrations and retires of two keys");
+    id[0] = send(1'b1, key[7], RCTL_FCP_CMND, TYPE_FCP, 3, 1'b0);
+    command_any(FW_INSTALL, key[6], 1, accepted);
+    command_any(FW_MIGRATE, key[7], 1, accepted);
+    core_cycles(60);
+    command_any(FW_RETIRE, key[6], 0, accepted);
+    id[1] = send_data(1'b0, key[6], 3);
+    free_tags(id[1]);
+    id[2] = send_command(1'b1, key[7]);
+    free_tags(id[2]);
+    command_any(FW_INSTALL, key[6], 1, accepted);
+    core_cycles(60);
+    command_any(FW_RETIRE, key[7], 0, accepted);
+    id[3] = send_data(1'b1, key[7], 3);
+    free_tags(id[3]);
+    command_any(FW_RETIRE, key[6], 0, accepted);
+    core_cycles(60);
+    id[4] = send(1'b0, key[6], RCTL_FCP_CMND, TYPE_FCP, 3, 1'b0);
+    free_tags(id[4]);
+    command_any(FW_MIGRATE, key[6], 0, accepted);
+    for (int index = 0; index < MSLOTS; index++) begin
+      if (migrations[index].active) begin
+        wait_marker(index);
+        drain_acknowledge(index);
+        migration_done(index);
+      end
+    end
+    wait_drained();
+
+    check_all_delivered();
+    check_accounting();
+  endtask

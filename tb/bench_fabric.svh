@@ -236,14 +236,17 @@
     if (!queues[queue]) begin
       fail($sformatf("%s tagged queue %0d, expected mask %04h", frame_name(id), queue, queues));
     end
+    if ((queue == 15) != (capture_error != REASON_NONE)) begin
+      fail($sformatf("%s tagged queue %0d with error %0d", frame_name(id), queue, capture_error));
+    end
     if (!frames[id].reasons[capture_error]) begin
       fail($sformatf("%s tagged error %0d, expected mask %02h", frame_name(id), capture_error, frames[id].reasons));
     end
     if (frames[id].pair) begin
       pair_outcome(id, queue, int'(capture_error));
-    end else if (frames[id].learn && queue < queue_count) begin
+    end else if (frames[id].learn && queue < queue_count && state_of(key) == XCH_ALLOCATING) begin
       exchange_owner[key] = queue;
-      if (exchange_state[key] == XCH_ALLOCATING) exchange_state[key] = XCH_ACTIVE;
+      exchange_state[key] = XCH_ACTIVE;
     end
 
     // Exchange order

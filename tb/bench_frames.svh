@@ -237,6 +237,7 @@
 
   // Expected tag of a frame once its exchange's owner is known.
   function automatic bit [15:0] allowed_queues(int id);
+    if (frames[id].learn) return frames[id].queues;
     if (frames[id].follow && exchange_owner.exists(frames[id].key) && exchange_owner[frames[id].key] >= 0) begin
       return 16'(1) << exchange_owner[frames[id].key];
     end

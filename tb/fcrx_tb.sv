@@ -132,7 +132,7 @@ module fcrx_tb;
     $display("BENCH run %s, core period %.3f ns", test_name, core_period);
     started = 1'b1;
     if (!(test_name inside {"workload", "overload", "overload_one", "latency", "migrate", "park", "reset", "errors",
-                            "registers"})) begin
+                            "registers", "model"})) begin
       fail($sformatf("unknown test %s", test_name));
       bench_finish();
     end
@@ -198,6 +198,14 @@ module fcrx_tb;
     wait (started);
     if (test_name == "registers") begin
       run_registers();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "model") begin
+      run_model();
       bench_finish();
     end
   end
