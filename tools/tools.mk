@@ -22,3 +22,4 @@ $(BUILD)/flow/eq_place/pass: $(BUILD)/flow/3_place.v tools/eqcheck/job.yaml $(EQ
 	rm -f $@
 	$(EQUIV_RUN) $< $(BUILD)/flow/1_synth_stages $(@D) scan $(DESIGN_FILES)
 	touch $@
+include tools/checks.mk
