@@ -1,0 +1,5 @@
+sg13g2_dlygate4sd1_1
+sg13g2_dlygate4sd2_1
+sg13g2_dlygate4sd3_1
+sg13g2_buf_1
+sg13g2_inv_1
