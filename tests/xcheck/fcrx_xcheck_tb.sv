@@ -99,7 +99,8 @@ module fcrx_xcheck_tb;
 
   // WATCHED OUTPUTS
   // Control outputs are watched from the end of the first reset pulses to the end of the
-  // run, each at the falling edge of its own clock.
+  // run, the fabric outputs and scan_out at each falling edge of clk_core and the register
+  // outputs at each falling edge of clk_reg.
   bit watching = 1'b0;
   int samples = 0;
   int unknown_samples = 0;
