@@ -356,6 +356,23 @@
     mac_queue[frames[id].port].push_back(id);
   endtask
 
+  // The last header words must have met the core clock at every step of its period.
+  function automatic void check_phase_sweep();
+    bit covered [LATENCY_STEPS];
+    int missing = 0;
+
+    for (int step = 0; step < LATENCY_STEPS; step++) covered[step] = 1'b0;
+    for (int id = 0; id < frame_count; id++) begin
+      if (frames[id].measure) begin
+        int step = int'($floor(frames[id].header_phase / core_edge_step * real'(LATENCY_STEPS)));
+
+        if (step >= 0 && step < LATENCY_STEPS) covered[step] = 1'b1;
+      end
+    end
+    for (int step = 0; step < LATENCY_STEPS; step++) missing += covered[step] ? 0 : 1;
+    if (missing > 0) fail($sformatf("the MAC phase sweep missed %0d of %0d steps of the core period", missing, LATENCY_STEPS));
+  endfunction
+
   task automatic run_latency();
     bit [39:0] hit_keys [2];
     int        worst_step = -1;
@@ -387,6 +404,7 @@
     wait_drained();
     check_all_delivered();
     check_accounting();
+    check_phase_sweep();
     $display("BENCH %0d frames measured over %0d phase steps", latency_samples, LATENCY_STEPS);
     $display("FIGURE steer_latency_cycles %0d", latency_largest);
     if (latency_samples != 3 * LATENCY_STEPS) fail($sformatf("%0d latency samples", latency_samples));

@@ -89,6 +89,7 @@
       mac_eof[port] = '0;
       mac_crc_ok[port] = 1'b0;
       offered[port] = 0;
+      port_serial[port] = 0;
       mac_busy[port] = 1'b0;
       mac_queue[port].delete();
     end

@@ -35,6 +35,7 @@
     realtime    sof_time;
     realtime    eof_time;
     realtime    header_time;
+    realtime    header_phase;                  // after the last core edge, for the latency sweep
     longint     header_cycle;
     longint     delivered_cycle;
     int         delivered_queue;
@@ -210,6 +211,7 @@
     frames[id].sof_time = 0.0;
     frames[id].eof_time = 0.0;
     frames[id].header_time = 0.0;
+    frames[id].header_phase = 0.0;
     frames[id].header_cycle = 0;
     frames[id].delivered_cycle = 0;
     frames[id].delivered_queue = -1;

@@ -62,6 +62,7 @@
       if (index == count - 1) frames[id].eof_time = $realtime;
       if (index == 2) begin
         frames[id].header_time = $realtime;
+        frames[id].header_phase = $realtime - core_edge_time;
         frames[id].header_cycle = core_cycle + 1;
       end
       if (index == frames[id].pause_at && frames[id].pause_cycles > 0 && index < count - 1) begin
