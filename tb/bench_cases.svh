@@ -405,7 +405,8 @@
     check_all_delivered();
     check_accounting();
     check_phase_sweep();
-    $display("BENCH %0d frames measured over %0d phase steps", latency_samples, LATENCY_STEPS);
+    $display("BENCH %0d frames measured over %0d phase steps, %0d to %0d cycles", latency_samples, LATENCY_STEPS,
+             latency_smallest, latency_largest);
     $display("FIGURE steer_latency_cycles %0d", latency_largest);
     if (latency_samples != 3 * LATENCY_STEPS) fail($sformatf("%0d latency samples", latency_samples));
     if (latency_largest > LATENCY_LIMIT) begin

@@ -70,6 +70,7 @@
 
   // LATENCY AND INTERVAL FIGURES
   int          latency_largest = -1;
+  int          latency_smallest = -1;
   int          latency_samples = 0;
   bit          interval_open = 1'b0;
   longint      interval_first = 0;
@@ -283,6 +284,7 @@
 
       latency_samples++;
       if (latency > latency_largest) latency_largest = latency;
+      if (latency_smallest < 0 || latency < latency_smallest) latency_smallest = latency;
     end
   endfunction
 

@@ -24,6 +24,7 @@
   bit reg_req_seen = 1'b0;
   bit reg_ack_seen = 1'b0;
   bit reg_reset_seen = 1'b0;
+  bit core_reset_seen = 1'b0;
   logic [31:0] reg_rdata_seen;
   logic reg_error_seen;
 
@@ -137,7 +138,11 @@
     if (checking && !rst_reg_n && reg_reset_seen === 1'b0 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0 || reg_error !== 1'b0)) begin
       fail("register outputs not low while the register port is in reset");
     end
+    if (checking && !rst_core_n && core_reset_seen === 1'b0 && reg_ack === 1'b1 && !reg_ack_seen) begin
+      fail("reg_ack rose while the core was in reset");
+    end
     reg_reset_seen = rst_reg_n;
+    core_reset_seen = rst_core_n;
     reg_req_seen = reg_req;
     reg_ack_seen = reg_ack === 1'b1;
     reg_rdata_seen = reg_rdata;
