@@ -87,11 +87,17 @@
     if (counted(EV_TX_FRAME) != delivered_frames) begin
       fail($sformatf("%0d frames delivered, %0d counted as sent", delivered_frames, counted(EV_TX_FRAME)));
     end
-    if (counted(EV_ABORT_RING0) + counted(EV_ABORT_RING1) + counted(EV_ABORT_OPEN0) + counted(EV_ABORT_OPEN1) !=
-        counted(EV_TX_ABORTED)) begin
-      fail($sformatf("ring aborts %0d and %0d and open aborts %0d and %0d do not add up to %0d popped aborted frames",
-                     counted(EV_ABORT_RING0), counted(EV_ABORT_RING1), counted(EV_ABORT_OPEN0), counted(EV_ABORT_OPEN1),
-                     counted(EV_TX_ABORTED)));
+    // A frame cut by ring overflow and then at the MAC side is counted in both abort counters.
+    begin
+      int ring_aborts = counted(EV_ABORT_RING0) + counted(EV_ABORT_RING1);
+      int open_aborts = counted(EV_ABORT_OPEN0) + counted(EV_ABORT_OPEN1);
+
+      if (ring_aborts + open_aborts < counted(EV_TX_ABORTED) || open_aborts > counted(EV_TX_ABORTED) ||
+          ring_aborts > counted(EV_TX_ABORTED)) begin
+        fail($sformatf("ring aborts %0d and %0d and open aborts %0d and %0d do not match %0d popped aborted frames",
+                       counted(EV_ABORT_RING0), counted(EV_ABORT_RING1), counted(EV_ABORT_OPEN0),
+                       counted(EV_ABORT_OPEN1), counted(EV_TX_ABORTED)));
+      end
     end
     if (counted(EV_TX_MARKER) != delivered_markers) begin
       fail($sformatf("%0d drain markers delivered, %0d counted", delivered_markers, counted(EV_TX_MARKER)));
@@ -1018,7 +1024,9 @@
     if (!error) fail("command 0 not refused");
     expect_register(ADDR_CMD_RESULT, earlier_value);
     install(key[0], queue_count, 1'b1);
+    if (last_result != 32'h2) fail($sformatf("CMD_RESULT %08h after an install to a queue that does not exist", last_result));
     install(key[0], 15, 1'b1);
+    if (last_result != 32'h2) fail($sformatf("CMD_RESULT %08h after an install to the exception queue", last_result));
     begin
       int unused;
 
@@ -1026,9 +1034,11 @@
     end
     retire(key[0], 1'b1);
 
-    // Install, read back, install again
+    // Install, read back, install again. CMD_RESULT shows hit as the command found the key.
     install(key[0], 2);
-    if (last_result[0] != 1'b1 || last_result[1] != 1'b0) fail($sformatf("CMD_RESULT %08h after an install", last_result));
+    if (last_result[1:0] != 2'b00 || last_result[11:8] != 4'd15 || last_result[15:12] != 4'd2) begin
+      fail($sformatf("CMD_RESULT %08h after an install", last_result));
+    end
     wait_quiet(20);
     expect_entry(key[0], 1'b1, STATE_ACTIVE, 2, 2);
     install(key[0], 3, 1'b1);
@@ -1083,7 +1093,7 @@
     wait_drained();
     check_all_delivered();
     check_accounting();
-    if (counted(EV_ALLOCATE) != 10 || counted(EV_MIGRATE) != 4 || counted(EV_SPLICE) != 15 || counted(EV_RETIRE) != 1) begin
+    if (counted(EV_ALLOCATE) != 0 || counted(EV_MIGRATE) != 4 || counted(EV_SPLICE) != 15 || counted(EV_RETIRE) != 1) begin
       fail($sformatf("allocations %0d, migrations %0d, splices %0d, retires %0d after the register run",
                      counted(EV_ALLOCATE), counted(EV_MIGRATE), counted(EV_SPLICE), counted(EV_RETIRE)));
     end

@@ -149,9 +149,16 @@
     endcase
 
     // A failed frame that allocated gives its entry back later, at a time the bench cannot see.
+    // A header-only FCP_CMND brings its CRC error to the lookup and allocates nothing. A longer one
+    // allocates and gives its entry back later, at a time the bench cannot see.
     if (!frames[id].crc_ok) begin
       reason = REASON_CRC;
-      if (frames[id].learn) begin
+      if (frames[id].learn && frames[id].words <= 3) begin
+        frames[id].learn = 1'b0;
+        frames[id].follow = 1'b0;
+        set_entries[set_of(key)]--;
+        exchange_state.delete(key);
+      end else if (frames[id].learn) begin
         frames[id].learn = 1'b0;
         exchange_state[key] = XCH_DEAD;
       end
