@@ -1,0 +1,331 @@
+source flow/fcrx/setup.tcl
+
+set start $::env(ECO_START)
+set eco_dir $::env(ECO_DIR)
+set kit_update $::env(KIT_UPDATE_DIR)
+set_thread_count $::env(ECO_THREADS)
+file mkdir $eco_dir
+
+# UPDATED VIEWS
+# The SRAMs' fast view is characterized at -55 C and stands for the fast corner.
+set eco_corners {
+    slow slow_1p08V_125C slow_1p08V_125C
+    fast fast_1p32V_m40C fast_1p32V_m55C
+}
+define_corners slow fast
+foreach {name cell_corner macro_corner} $eco_corners {
+    read_liberty -corner $name $kit_update/sg13g2_stdcell_$cell_corner.lib
+    foreach macro [list $owner_macro $descriptor_macro] {
+        read_liberty -corner $name $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+    }
+}
+read_db $start
+if {[info exists ::env(ECO_TOOL_SETTINGS)] && $::env(ECO_TOOL_SETTINGS) ne ""} {
+    source $::env(ECO_TOOL_SETTINGS)
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set channel [open eco/banned_cells.txt]
+set banned [split [string trim [read $channel]] "\n"]
+close $channel
+set_dont_use $banned
+
+# START STATE
+# Every instance is recorded with its master, place and status, so that the cells that
+# the ECO leaves alone can be locked and their nets left routed.
+proc banned_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $::banned [[$inst getMaster] getName]] >= 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc count_banned {label} {
+    set counts [dict create]
+    foreach name $::banned {
+        dict set counts $name 0
+    }
+    foreach inst [banned_instances] {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    puts "banned $label: $total ([join [lmap {name count} $counts {string cat $name " " $count}] {, }])"
+    return $total
+}
+
+set start_state [dict create]
+foreach inst [$block getInsts] {
+    dict set start_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+}
+proc signal_nets {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+proc box_edges {rect} {
+    return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+
+proc pin_boxes {} {
+    return [lmap bterm [[ord::get_db_block] getBTerms] {
+        list [$bterm getName] {*}[box_edges [$bterm getBBox]]
+    }]
+}
+
+set start_die [box_edges [$block getDieArea]]
+set start_pins [pin_boxes]
+set banned_before [count_banned before]
+
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+
+# PARASITICS
+# A routed start is extracted with the updated rules. Sign-off spreads the kit's nominal
+# rules by 12% to its max and min RC corners, and each corner here gets the same spread.
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::kit_update/IHP_rcx_patterns.rules
+    write_spef $::eco_dir/${name}_nominal.spef
+    set channel [open $::eco_dir/${name}_nominal.spef]
+    set spef [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set channel [open $::eco_dir/${name}_$corner.spef w]
+        puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
+        close $channel
+        read_spef -corner $corner $::eco_dir/${name}_$corner.spef
+    }
+}
+
+proc report_slack {report} {
+    report_worst_slack -max >> $report
+    report_worst_slack -min >> $report
+    foreach {corner delay} {slow max slow min fast min} {
+        puts [set channel [open $report a]] "$corner $delay"
+        close $channel
+        report_checks -path_delay $delay -corner $corner -format end -group_path_count 3 >> $report
+    }
+}
+
+set ::clock_tree_built $routed
+read_sdc constraints/fcrx_func.sdc
+source $kit_update/setRC.tcl
+if {$routed} {
+    read_extracted start
+} else {
+    puts "eco: $start is not routed, so timing uses placement estimates and the route is skipped"
+    estimate_parasitics -placement
+}
+puts [set channel [open $eco_dir/start.rpt w]] "start $start, banned $banned_before"
+close $channel
+report_slack $eco_dir/start.rpt
+
+# FILL AND INCREMENTAL ROUTE
+# The fill is taken out so that wider cells find room, and put back with the same
+# masters after the route.
+set fill_cells {}
+if {$routed} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            dict set fill_cells [$master getName] 1
+            dict unset start_state [$inst getName]
+        }
+    }
+    set fill_cells [lsort [dict keys $fill_cells]]
+    remove_fillers
+    global_route -start_incremental
+}
+
+# LOCKED CELLS
+# Every placed cell but the banned ones is locked before the edits. Repair may still
+# resize or add cells, and those are freed again ahead of legalization, so that only
+# resized and new cells move and the other nets keep their wires.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $banned [[$inst getMaster] getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# BANNED CELLS
+# Buffers and inverters take the next drive, which is one site wider and has the same
+# pins. Delay cells are taken out, and hold is repaired again with allowed cells.
+set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2]
+set delay_cells {}
+set merged_nets {}
+set resized 0
+foreach inst [banned_instances] {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $larger $name]} {
+        $inst swapMaster [$db findMaster [dict get $larger $name]]
+        incr resized
+    } else {
+        lappend delay_cells [$inst getName]
+        lappend merged_nets {*}[signal_nets $inst]
+    }
+}
+puts "eco: $resized buffers and inverters resized, [llength $delay_cells] delay cells to remove"
+# An empty list would make remove_buffers take out every buffer, the clock tree too.
+if {[llength $delay_cells] > 0} {
+    remove_buffers {*}$delay_cells
+}
+
+# TIMING REPAIR
+# Hold is repaired to 0.1 ns, the margin that hold into the kit's SRAMs needs here. The
+# clock tree exists only on a routed start, so an earlier database is not repaired.
+set hold_margin 0.1
+if {$routed} {
+    repair_design
+    repair_timing -hold -hold_margin $hold_margin
+    if {[sta::worst_slack -max] < 0} {
+        repair_timing -setup
+    }
+}
+
+# LEGALIZATION
+set touched_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_state $name]} {
+        lassign [dict get $start_state $name] master location orient
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+            continue
+        }
+    }
+    lappend touched_insts $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_state $name]} {
+        $inst setPlacementStatus [lindex [dict get $start_state $name] 3]
+    }
+}
+check_placement
+puts "eco: [llength $touched_insts] instances resized, moved or added"
+
+# ROUTE
+# The nets of every cell within a halo of a touched cell are routed again too, so that
+# their wires make way for the new pins.
+proc box_of {inst} {
+    return [box_edges [$inst getBBox]]
+}
+
+proc bins_of {box} {
+    lassign $box x0 y0 x1 y1
+    set size [expr {10.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set keys {}
+    for {set x [expr {int($x0 / $size)}]} {$x <= int($x1 / $size)} {incr x} {
+        for {set y [expr {int($y0 / $size)}]} {$y <= int($y1 / $size)} {incr y} {
+            lappend keys $x,$y
+        }
+    }
+    return $keys
+}
+
+if {$routed} {
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        foreach key [bins_of [box_of $inst]] {
+            dict lappend bins $key $inst
+        }
+    }
+    set halo 3.0
+    set reach [expr {round($halo * [$block getDbUnitsPerMicron])}]
+    set touched_nets [dict create]
+    foreach inst $touched_insts {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set area [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+        foreach key [bins_of $area] {
+            if {![dict exists $bins $key]} {
+                continue
+            }
+            foreach other [dict get $bins $key] {
+                lassign [box_of $other] u0 v0 u1 v1
+                if {$u0 <= [lindex $area 2] && $u1 >= [lindex $area 0] && $v0 <= [lindex $area 3] && $v1 >= [lindex $area 1]} {
+                    foreach name [signal_nets $other] {
+                        dict set touched_nets $name 1
+                    }
+                }
+            }
+        }
+    }
+    foreach name $merged_nets {
+        if {[$block findNet $name] ne "NULL"} {
+            dict set touched_nets $name 1
+        }
+    }
+    foreach name [dict keys $touched_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched_nets] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $eco_dir/eco_route_drc.rpt
+    filler_placement $fill_cells
+}
+global_connect
+
+# FROZEN FEATURES
+set faults {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [dict get $start_state [$inst getName]] master location orient
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        lappend faults "macro [$inst getName] moved"
+    }
+}
+if {[box_edges [$block getDieArea]] ne $start_die} {
+    lappend faults "die area changed"
+}
+if {[pin_boxes] ne $start_pins} {
+    lappend faults "pins changed"
+}
+if {[count_banned after] > 0} {
+    lappend faults "banned cells remain"
+}
+
+# REPORTS
+if {$routed} {
+    read_extracted fcrx_eco
+} else {
+    estimate_parasitics -placement
+}
+set report $eco_dir/fcrx_eco.rpt
+puts [set channel [open $report w]] "start $start, banned before $banned_before"
+close $channel
+report_slack $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout >> $report
+report_design_area >> $report
+
+write_db $eco_dir/fcrx_eco.odb
+write_def $eco_dir/fcrx_eco.def
+write_verilog $eco_dir/fcrx_eco.v
+
+if {[llength $faults] > 0} {
+    puts "eco: [join $faults {, }]"
+    exit 1
+}
