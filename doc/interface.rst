@@ -741,15 +741,22 @@ frame parked on that port. At line rate this gives:
 * Header-only frames take one slot every 7 MAC cycles, so 256 slots last
   256 x 7 = 1,792 MAC cycles or 16.9 us, about 17 us.
 
-The parked frame's first slot is released when the reader has read it.
-After an accepted acknowledge this takes the splice and the frames queued
-ahead on the new owner's queue. With that queue empty and ``fab_ready``
-high, it is under 0.2 us. An acknowledge written within 9.5 us of the first
-parked SOF (16.7 us for header-only frames) therefore loses nothing. A
-later one loses frames on that port. The frame that finds the ring full
-after admission is aborted (``EV_ABORT_RING``), and the following SOFs are
-dropped into ``EV_PARK_DROP``. The order of the delivered frames is kept in
-both cases.
+The parked frame's first slot is released when the reader has read it, so
+the acknowledge must come earlier by the time that takes. The register
+crossing and the splice take about 0.1 us. The one fabric stream may then
+first finish the frame it is sending and send one more that is waiting,
+but no more, because both ports together complete two full-size frames in
+293 core cycles and the output needs 268 of them. That is 2 x 134 cycles or
+2.3 us. The acknowledge deadline is therefore 9.7 - 2.4 = 7.3 us after the
+first parked SOF with full-size frames, and 16.9 - 0.2 = 16.7 us with
+header-only frames, which take two beats each.
+
+Beyond the deadline the port loses frames, and the order of the delivered
+frames is kept. A frame that finds the ring full after its admission is
+aborted and counted in ``EV_ABORT_RING``, and it gives back all but one of
+its slots. An SOF that finds no free slot is dropped and counted in
+``EV_PARK_DROP``. Full-size frames are therefore lost mostly as ring aborts
+and header-only frames as park drops.
 
 Resets
 ------
