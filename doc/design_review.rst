@@ -112,13 +112,15 @@ planned.
        of other exchanges at line rate, the ring fills in about 9.7 us and
        all later SOFs on that port are dropped.
      - moderate
-     - Deadline stated (9.7 us of full-size and 17 us of header-only
-       frames) and such drops counted in ``EV_PARK_DROP``. Releasing out of
-       order was rejected, because it needs a chain pointer per slot, which
-       the descriptor RAM has neither the width nor the bandwidth for.
-     - ``migrate`` with the acknowledge delayed from 2 to 20 us under
-       full-size line-rate traffic: no drop within the deadline, counted
-       drops beyond it, order kept. Planned
+     - Deadline stated: a ring covers 9.7 us of full-size and 17 us of
+       header-only frames, and the acknowledge must come 7.3 us or 16.7 us
+       after the first parked SOF. Losses beyond it are counted (ring aborts,
+       and SOF drops in ``EV_PARK_DROP``). Releasing out of order was
+       rejected, because it needs a chain pointer per slot, which the
+       descriptor RAM has neither the width nor the bandwidth for.
+     - ``park`` with the acknowledge delayed from 2 to 20 us under
+       full-size line-rate traffic: no loss within the deadline, counted
+       losses beyond it, order kept. Planned
    * - R10
      - A 7-word FCP_CMND took the last free slot, allocated a way and was
        aborted at word 4. Later frames of its key went to a core that never
