@@ -965,10 +965,31 @@ Protocol models
 ---------------
 
 The migration protocol and the lookup pipeline are model-checked in Murphi
-at the smallest size at which requests collide: two migration slots that
-share one old owner, two core queues, one set with two ways and two keys.
-The message model treats any message that a state does not expect as an
-error. The pipeline model follows the lookup pair cycle by cycle with the
-owner table, the lists and the forwarding described above. Both check
-ownership, data, order and deadlock. Their findings, and what they leave
-out, are recorded here once they have run.
+(``make model``, outside CI), each at the smallest size at which requests
+collide.
+
+The message model (``model/migration.m``) has two exchanges, two core queues
+and the exception queue, two migration slots and two frames per exchange,
+enough for two migrations to share one old owner. Any message that a state
+does not expect is an error. It checks these properties:
+
+* ownership: a moving exchange holds exactly one slot, a busy slot belongs
+  to a moving entry, a park list holds only its own exchange and the pending
+  count equals the parked frames
+* markers: each placed marker is held exactly once, and none outlives its
+  slot
+* order and data: frames of one exchange leave in order, and each frame that
+  arrived is held or delivered once
+* progress: every parked frame leaves and every slot becomes free
+
+Two variants must fail, one with a single marker flag per descriptor in place
+of the mask and one that accepts a drain acknowledge before the marker has
+left.
+
+The pipeline model follows a lookup pair cycle by cycle, with two ports, one
+set of two ways, three keys, the link queue and the forwarding, and a
+variant without the forwarding must fail.
+
+The models leave out frame contents, the frame store and its rings, the
+register crossing and the third and fourth migration slots. No result has
+been recorded yet.
