@@ -41,6 +41,8 @@
   endtask
 
   function automatic void clear_tallies();
+    for (int event_number = 0; event_number < EVENTS; event_number++) expected_events[event_number] = 0;
+    events_exact = 1'b1;
     delivered_frames = 0;
     delivered_markers = 0;
     for (int queue = 0; queue < 16; queue++) delivered_per_queue[queue] = 0;
@@ -110,6 +112,17 @@
       if ((queue < queue_count || queue == 15) && queue_now[queue] - queue_base[queue] != delivered_per_queue[queue]) begin
         fail($sformatf("queue %0d: %0d frames delivered, QUEUE_FRAMES gives %0d", queue, delivered_per_queue[queue],
                        queue_now[queue] - queue_base[queue]));
+      end
+    end
+    if (events_exact && !drops_expected && optional_sent[0] == 0 && optional_sent[1] == 0) begin
+      int checked [] = '{EV_CRC_ERROR0, EV_CRC_ERROR1, EV_UNKNOWN, EV_MISS, EV_SET_FULL, EV_ALLOCATE, EV_RETIRE,
+                         EV_ACK_REFUSED, EV_MIGRATE, EV_SPLICE};
+
+      foreach (checked[index]) begin
+        if (counted(checked[index]) != expected_events[checked[index]]) begin
+          fail($sformatf("counter %0d reads %0d, expected %0d", checked[index], counted(checked[index]),
+                         expected_events[checked[index]]));
+        end
       end
     end
     $display("BENCH counters: admitted %0d %0d, dropped %0d %0d, park drops %0d %0d, ring aborts %0d %0d, open aborts %0d %0d, popped aborted %0d",
@@ -875,6 +888,7 @@
       frames[id[index]].reasons = 8'b0001_0001;
     end
     set_entries[set] = 3;
+    events_exact = 1'b0;
     send_together(id[0], id[1]);
     wait_drained();
     if (pair_winners != 1 || pair_losers != 1) fail($sformatf("equal-hash pair: %0d allocated, %0d found the set full",
@@ -1481,6 +1495,7 @@
     command(operation, key, argument, error);
     announced = 1'b0;
     accepted = !error;
+    events_exact = 1'b0;
     if (accepted && operation == FW_MIGRATE) begin
       int slot = int'(last_result[5:4]);
 

@@ -95,6 +95,15 @@
     return value;
   endfunction
 
+  // EXPECTED EVENTS
+  // Counted as the frames and commands go out. Runs with drops, resets or free outcomes leave them inexact.
+  int expected_events [EVENTS];
+  bit events_exact = 1'b1;
+
+  function automatic void expect_event(int event_number);
+    expected_events[event_number]++;
+  endfunction
+
   // FRAME WORDS
   function automatic bit [63:0] frame_word(int id, int index);
     bit [23:0] number = id[23:0];
@@ -124,26 +133,38 @@
 
     frames[id].follow = 1'b0;
     frames[id].learn = 1'b0;
+    if (!known) expect_event(EV_UNKNOWN);
+    if (!frames[id].crc_ok) expect_event(EV_CRC_ERROR0 + frames[id].port);
     case (state)
       XCH_ALLOCATING, XCH_ACTIVE, XCH_MIGRATING: begin
         frames[id].follow = 1'b1;
         if (!known) reason = REASON_UNKNOWN;
       end
-      XCH_RETIRING: reason = known ? REASON_RETIRED : REASON_UNKNOWN;
-      XCH_DEAD: reason = known ? REASON_MISS : REASON_UNKNOWN;
+      XCH_RETIRING: begin
+        reason = known ? REASON_RETIRED : REASON_UNKNOWN;
+        events_exact = 1'b0;
+      end
+      XCH_DEAD: begin
+        reason = known ? REASON_MISS : REASON_UNKNOWN;
+        events_exact = 1'b0;
+      end
       default: begin
         if (!known) begin
           reason = REASON_UNKNOWN;
+          expect_event(EV_MISS);
         end else if (!command) begin
           reason = REASON_MISS;
+          expect_event(EV_MISS);
         end else if (set_entries[set_of(key)] >= WAYS) begin
           reason = REASON_FULL;
+          expect_event(EV_SET_FULL);
         end else begin
           frames[id].learn = 1'b1;
           frames[id].follow = 1'b1;
           set_entries[set_of(key)]++;
           exchange_state[key] = XCH_ALLOCATING;
           exchange_owner[key] = -1;
+          expect_event(EV_ALLOCATE);
         end
       end
     endcase
@@ -158,9 +179,13 @@
         frames[id].follow = 1'b0;
         set_entries[set_of(key)]--;
         exchange_state.delete(key);
+        expected_events[EV_ALLOCATE]--;
+        expect_event(EV_MISS);
       end else if (frames[id].learn) begin
         frames[id].learn = 1'b0;
         exchange_state[key] = XCH_DEAD;
+        expect_event(EV_RETIRE);
+        expect_event(EV_SPLICE);
       end
     end
 

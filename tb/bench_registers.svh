@@ -172,6 +172,7 @@
     command(FW_INSTALL, key, queue, error);
     if (error != refuse) fail($sformatf("install of %010h on queue %0d %s", key, queue, error ? "refused" : "accepted"));
     if (!error) begin
+      expect_event(EV_SPLICE);
       if (state_of(key) == XCH_NONE) set_entries[set_of(key)]++;
       exchange_state[key] = XCH_ACTIVE;
       exchange_owner[key] = queue;
@@ -191,6 +192,7 @@
     slot = -1;
     if (error != refuse) fail($sformatf("migration of %010h to %0d %s", key, target, error ? "refused" : "accepted"));
     if (!error) begin
+      expect_event(EV_MIGRATE);
       slot = int'(last_result[5:4]);
       if (!migrations[slot].active) begin
         open_migration(slot, key, old_queue, target);
@@ -216,7 +218,11 @@
     if (error != refuse) fail($sformatf("drain acknowledge of slot %0d %s", slot, error ? "refused" : "accepted"));
     if (error) begin
       migrations[slot].acknowledged = was_given;
-    end else if (migrations[slot].active) begin
+      expect_event(EV_ACK_REFUSED);
+    end else begin
+      expect_event(EV_SPLICE);
+    end
+    if (!error && migrations[slot].active) begin
       exchange_state[migrations[slot].key] = XCH_ACTIVE;
     end
   endtask
@@ -234,7 +240,11 @@
 
     command(FW_RETIRE, key, 0, error);
     if (error != refuse) fail($sformatf("retire of %010h %s", key, error ? "refused" : "accepted"));
-    if (!error) exchange_state[key] = XCH_RETIRING;
+    if (!error) begin
+      exchange_state[key] = XCH_RETIRING;
+      expect_event(EV_RETIRE);
+      expect_event(EV_SPLICE);
+    end
   endtask
 
   task automatic read_entry(input bit [39:0] key, output bit [31:0] result);
