@@ -11,7 +11,7 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
-picture: $(FLOW_DIR)/3_place.png
+picture: $(FLOW_DIR)/2_floorplan.png $(FLOW_DIR)/3_place.png
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes. Each stamp holds their

@@ -106,6 +106,27 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Every macro must lie inside the core, clear of the keep-out and of the other macros.
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set core_box [$block getCoreArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+        [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+        error "floorplan: [$inst getName] lies outside the core"
+    }
+    if {[$box xMax] > ($die_width - $keepout_size) * $dbu && [$box yMax] > ($die_height - $keepout_size) * $dbu} {
+        error "floorplan: [$inst getName] reaches into the keep-out"
+    }
+    foreach other $macros {
+        set next [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+            [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "floorplan: [$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
 # KEEP-OUT
 # The monitor corner takes no cells, pins or wires on any layer.
 set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]

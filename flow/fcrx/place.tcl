@@ -23,6 +23,24 @@ report_stage 3_place_global
 repair_design
 detailed_placement
 check_placement
+global_connect
+
+# CHECKS
+# Every cell added since the floorplan must sit on both supplies, and every endpoint must
+# be timed.
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            if {[$iterm getNet] eq "NULL"} {
+                error "place: [$inst getName] has its supply pin [[$iterm getMTerm] getName] open"
+            }
+        }
+    }
+}
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -no_clock }
+if {[string match *Warning* $unconstrained]} {
+    error "place: $unconstrained"
+}
 estimate_parasitics -placement
 report_stage 3_place
 
