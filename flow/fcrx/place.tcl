@@ -12,6 +12,9 @@ global_placement -density $place_density -skip_routability
 
 # SCAN CHAINS
 source constraints/scan_chains.tcl
+if {[llength $scan_chain_clocks] != $scan_chains} {
+    error "place: the constraints give [llength $scan_chain_clocks] chains, the flow $scan_chains"
+}
 stitch_scan_chains $scan_chain_clocks 40.0
 
 # TIMING-DRIVEN PLACEMENT

@@ -39,7 +39,7 @@ set pin_layer_vertical Metal2
 
 # POWER GRID
 set rail_width 0.44
-set strap_width 2.2                   ;# Metal5 and TopMetal1
+set strap_width 2.2                   ;# TopMetal1
 set core_strap_pitch 60.0
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
