@@ -367,12 +367,15 @@ module fcrx_rob
   // A slot is marked released once the reader no longer needs it, and the retire pointer
   // then steps over released slots in ring order. The ring state offered to the port
   // includes this cycle's beat, since the port may admit an SOF while the previous frame's
-  // last word is still on its way here.
+  // last word is still on its way here. A ring that overflowed stays closed until its
+  // retire pointer moves, so later SOFs are dropped whole instead of each being cut and
+  // keeping a slot.
   logic [2:0]          release_valid;
   logic [2:0][8:0]     release_slot;
   logic [SLOTS-1:0]    released;
   logic [1:0]          retire_step;
   logic [1:0][8:0]     retire_slot;
+  logic [1:0]          ring_blocked;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -380,7 +383,7 @@ module fcrx_rob
       retire_step[p] = released[retire_slot[p]] && retire[p] != alloc[p];
       ring_slot[p] = {1'(p), alloc_next[p][7:0]};
       ring_space[p] = !(alloc_next[p][8] != retire[p][8] && alloc_next[p][7:0] == retire[p][7:0])
-                      && unlinked[p] < 4'd7;
+                      && !ring_blocked[p] && !abort_ring[p] && unlinked[p] < 4'd7;
     end
   end
 
@@ -388,8 +391,14 @@ module fcrx_rob
     if (!rst_n) begin
       released <= '0;
       retire <= '0;
+      ring_blocked <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
+        if (abort_ring[p]) begin
+          ring_blocked[p] <= 1'b1;
+        end else if (retire_step[p]) begin
+          ring_blocked[p] <= 1'b0;
+        end
         if (retire_step[p]) begin
           released[retire_slot[p]] <= 1'b0;
           retire[p] <= retire[p] + 9'd1;
