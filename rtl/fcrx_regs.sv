@@ -50,9 +50,7 @@ module fcrx_regs
 
   localparam int COUNTED_QUEUES = QUEUES + 1;        // the last one is the exception queue
 
-  // ===================================================================
-  // REGISTER CLOCK
-  // ===================================================================
+  // REGISTER CLOCK SIDE
 
   typedef enum logic [1:0] {
     HOST_IDLE,
@@ -153,9 +151,7 @@ module fcrx_regs
     end
   end
 
-  // ===================================================================
-  // CORE CLOCK
-  // ===================================================================
+  // CORE CLOCK SIDE
 
   // REQUEST IN THE CORE CLOCK
   // After a core reset a request is served only once it has been seen low, so
