@@ -124,10 +124,11 @@ module fcrx_cdc_fifo #(
 
   assign occupancy = write_bin_sync - read_bin;
 
-  assert property (@(posedge clk_read) !writer_up || occupancy <= 4'(MAX_OCCUPANCY))
+  // Both checks wait for writer_up, which is low in reset and unknown before it.
+  assert property (@(posedge clk_read) writer_up !== 1'b1 || occupancy <= 4'(MAX_OCCUPANCY))
     else $error("fcrx_cdc_fifo: %0d words waiting", occupancy);
 
-  assert property (@(posedge clk_read) !(read && empty))
+  assert property (@(posedge clk_read) writer_up !== 1'b1 || !(read && empty))
     else $error("fcrx_cdc_fifo: read while empty");
 
 endmodule
