@@ -10,9 +10,9 @@ CHECK_SIM = poppy sim --timescale 1ns/1ps -DFUNCTIONAL -nospecify --threads 1 --
     $(CELL_MODELS) $(SRAM_MODELS)
 
 # LATEST FLOW OUTPUTS
-CHECK_STAGES := 3_place 4_cts 5_route 6_final
-CHECK_NETLIST ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/,$(addsuffix .v,$(CHECK_STAGES)))))
-CHECK_DEF ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/,$(addsuffix .def,$(CHECK_STAGES)))))
+# The netlist and DEF of the highest stage written, from placement on, where chains are stitched.
+CHECK_NETLIST ?= $(lastword $(sort $(wildcard $(FLOW_DIR)/[3-9]_*.v)))
+CHECK_DEF ?= $(lastword $(sort $(wildcard $(FLOW_DIR)/[3-9]_*.def)))
 XCHECK_NETLIST ?= $(CHECK_NETLIST)
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_LOG ?= $(FLOW_DIR)/3_place.log
