@@ -33,15 +33,17 @@ xcheck-rtl:
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	$(CHECK_SIM) -Irtl --top fcrx_xcheck_tb $(DESIGN_FILES) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck/rtl.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/xcheck/rtl.log; exit 1; }
-	@grep -E "^XCHECK [0-9]+ core|^XCHECK PASS" $(CHECKS_DIR)/xcheck/rtl.log
+	@grep -E "^XCHECK [0-9]+ core" $(CHECKS_DIR)/xcheck/rtl.log
+	@grep "^XCHECK PASS" $(CHECKS_DIR)/xcheck/rtl.log
 
+XCHECK_LOG = $(CHECKS_DIR)/xcheck/$(basename $(notdir $(XCHECK_NETLIST))).log
 xcheck-netlist:
 	@test -f "$(XCHECK_NETLIST)" || { echo "xcheck: no netlist '$(XCHECK_NETLIST)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/xcheck
-	$(CHECK_SIM) --top fcrx_xcheck_tb $(XCHECK_NETLIST) $(XCHECK_BENCH) \
-	    > $(CHECKS_DIR)/xcheck/$(basename $(notdir $(XCHECK_NETLIST))).log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/xcheck/$(basename $(notdir $(XCHECK_NETLIST))).log; exit 1; }
-	@grep -E "^XCHECK [0-9]+ core|^XCHECK PASS" $(CHECKS_DIR)/xcheck/$(basename $(notdir $(XCHECK_NETLIST))).log
+	$(CHECK_SIM) --top fcrx_xcheck_tb $(XCHECK_NETLIST) $(XCHECK_BENCH) > $(XCHECK_LOG) 2>&1 \
+	    || { tail -20 $(XCHECK_LOG); exit 1; }
+	@grep -E "^XCHECK [0-9]+ core" $(XCHECK_LOG)
+	@grep "^XCHECK PASS" $(XCHECK_LOG)
 
 # The copy of the RTL loses the reset of reg_error, which must show as unknown.
 xcheck-negative:
@@ -66,7 +68,8 @@ scan-check:
 	python3 scripts/scan_lengths.py $(SCAN_LOG) > $(CHECKS_DIR)/scan/lengths.args
 	$(CHECK_SIM) --top fcrx_scan_tb $(SCAN_NETLIST) $(SCAN_BENCH) $$(cat $(CHECKS_DIR)/scan/lengths.args) \
 	    > $(CHECKS_DIR)/scan/shift.log 2>&1 || { tail -20 $(CHECKS_DIR)/scan/shift.log; exit 1; }
-	@grep -E "^SCAN" $(CHECKS_DIR)/scan/shift.log
+	@grep "^SCAN chain" $(CHECKS_DIR)/scan/shift.log
+	@grep "^SCAN PASS" $(CHECKS_DIR)/scan/shift.log
 
 # A copy of the netlist with the scan inputs of two flops swapped must fail.
 scan-negative:
