@@ -136,6 +136,16 @@ module fcrx_xcheck_tb;
     end
   end
 
+  // FABRIC STALLS
+  bit stalling = 1'b0;
+  int core_cycle = 0;
+
+  always @(negedge clk_core) begin
+    core_cycle++;
+    if (stalling) fab_ready = core_cycle % 3 != 0;
+  end
+
+  // DELIVERED FRAMES
   always @(posedge clk_core) begin
     if (fab_valid === 1'b1 && fab_ready === 1'b1) begin
       beats++;
@@ -169,7 +179,7 @@ module fcrx_xcheck_tb;
   endtask
 
   // A header-only frame of three words (R_CTL, TYPE and OX_ID as given).
-  task automatic mac_frame(int port, bit [7:0] r_ctl, bit [7:0] fc_type, bit [15:0] ox_id);
+  task automatic mac_frame(int port, bit [7:0] r_ctl, bit [7:0] fc_type, bit [15:0] ox_id, bit crc_ok = 1'b1);
     bit [63:0] words [3];
 
     words[0] = {r_ctl, 24'h01_02_03, 8'h00, 24'h0A_0B_00 | 24'(port)};
@@ -182,26 +192,28 @@ module fcrx_xcheck_tb;
       mac_keep[port] = 8'hFF;
       mac_sof[port] = (index == 0) ? 3'd1 : 3'd0;
       mac_eof[port] = (index == 2) ? 3'd1 : 3'd0;
-      mac_crc_ok[port] = index == 2;
+      mac_crc_ok[port] = index == 2 && crc_ok;
     end
     @(negedge clk_mac);
     mac_idle(port);
     repeat (6) @(negedge clk_mac);
   endtask
 
-  task automatic register_read(bit [11:0] address, output logic [31:0] data);
+  task automatic register_access(bit write, bit [11:0] address, bit [31:0] write_data, output logic [31:0] data,
+                                 output logic error);
     int waited = 0;
 
     @(negedge clk_reg);
-    reg_write = 1'b0;
+    reg_write = write;
     reg_addr = address;
-    reg_wdata = '0;
+    reg_wdata = write_data;
     reg_req = 1'b1;
     do begin
       @(negedge clk_reg);
       waited++;
     end while (reg_ack !== 1'b1 && waited < ACCESS_CYCLES);
     data = reg_rdata;
+    error = reg_error;
     if (waited >= ACCESS_CYCLES) fail($sformatf("no acknowledge for register %03h", address));
     reg_req = 1'b0;
     waited = 0;
@@ -210,6 +222,18 @@ module fcrx_xcheck_tb;
       waited++;
     end while (reg_ack !== 1'b0 && waited < ACCESS_CYCLES);
     if (waited >= ACCESS_CYCLES) fail($sformatf("acknowledge of register %03h stays high", address));
+  endtask
+
+  task automatic register_read(bit [11:0] address, output logic [31:0] data);
+    logic error;
+
+    register_access(1'b0, address, 32'd0, data, error);
+  endtask
+
+  task automatic register_write(bit [11:0] address, bit [31:0] write_data, output logic error);
+    logic [31:0] data;
+
+    register_access(1'b1, address, write_data, data, error);
   endtask
 
   task automatic wait_sweep();
@@ -231,16 +255,35 @@ module fcrx_xcheck_tb;
     if (id !== ID_VALUE) fail($sformatf("ID reads %08h", id));
   endtask
 
+  // Steered, exception and CRC-error frames on both ports, with the fabric stalling every
+  // third cycle, beside an install command and a refused drain acknowledge.
   task automatic traffic();
+    logic error;
+
+    stalling = 1'b1;
     fork
-      mac_frame(0, 8'h06, 8'h08, 16'h1000);
-      mac_frame(1, 8'h22, 8'h01, 16'h2000);
-    join
-    fork
-      mac_frame(0, 8'h01, 8'h08, 16'h1000);
-      mac_frame(1, 8'h06, 8'h08, 16'h2001);
+      begin
+        mac_frame(0, 8'h06, 8'h08, 16'h1000);
+        mac_frame(0, 8'h01, 8'h08, 16'h1000);
+        mac_frame(0, 8'h07, 8'h08, 16'h1001, 1'b0);
+      end
+      begin
+        mac_frame(1, 8'h22, 8'h01, 16'h2000);
+        mac_frame(1, 8'h06, 8'h08, 16'h2001);
+        mac_frame(1, 8'h05, 8'h08, 16'h2001);
+      end
+      begin
+        register_write(12'h010, 32'h000A_0B07, error);
+        register_write(12'h011, 32'h0000_3000, error);
+        register_write(12'h012, 32'h0000_0003, error);
+        register_write(12'h013, 32'h0000_0001, error);
+        register_write(12'h018, 32'h0000_0000, error);
+        if (error !== 1'b1) fail("drain acknowledge of an idle slot was not refused");
+      end
     join
     repeat (100) @(posedge clk_core);
+    stalling = 1'b0;
+    fab_ready = 1'b1;
   endtask
 
   // RUN
