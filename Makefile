@@ -1,0 +1,27 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+BUILD := build
+CONFIG := signoff/fcrx.toml
+JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+include eco/eco.mk
+
+# FUNCTION CHECKS
+.PHONY: function
+function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function
+
+# CONTINUOUS INTEGRATION
+# The flow through global placement, its floorplan and scan check, the early
+# constraint check on the placed database, and equivalence of its netlist.
+.PHONY: ci floorplan-check early
+ci: function place floorplan-check early equivalence
+
+floorplan-check: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
