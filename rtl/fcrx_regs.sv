@@ -51,14 +51,6 @@ module fcrx_regs
   localparam int COUNTED_QUEUES = QUEUES + 1;        // the last one is the exception queue
 
   // REGISTER CLOCK SIDE
-
-  typedef enum logic [1:0] {
-    HOST_IDLE,
-    HOST_WAIT,
-    HOST_DONE
-  } host_state_t;
-
-  host_state_t host_state;
   logic        request;
   logic        hold_write;
   logic [11:0] hold_addr;
@@ -68,16 +60,37 @@ module fcrx_regs
   logic        core_ack;
   logic [31:0] result_data;
   logic        result_error;
+  logic        core_rst_reg_n;
+  logic        link_rst_n;
   logic        core_up_sync;
   logic        core_busy_sync;
   logic        core_ack_sync;
 
   // CORE STATE IN THE REGISTER CLOCK
+  // The core reset clears the copies of core_alive and core_ack at once, so no
+  // acknowledge is taken while the core is in reset, even one that was still
+  // in the synchronizer when the reset came.
+  fcrx_reset_sync u_core_reset_sync (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_reg_n)
+  );
+
+  assign link_rst_n = rst_reg_n & core_rst_reg_n;
+
   fcrx_sync u_core_up_sync (
     .clk      (clk_reg),
-    .rst_n    (rst_reg_n),
+    .rst_n    (link_rst_n),
     .async_in (core_alive),
     .sync_out (core_up_sync)
+  );
+
+  fcrx_sync u_core_ack_sync (
+    .clk      (clk_reg),
+    .rst_n    (link_rst_n),
+    .async_in (core_ack),
+    .sync_out (core_ack_sync)
   );
 
   fcrx_sync u_core_busy_sync (
@@ -87,54 +100,34 @@ module fcrx_regs
     .sync_out (core_busy_sync)
   );
 
-  fcrx_sync u_core_ack_sync (
-    .clk      (clk_reg),
-    .rst_n    (rst_reg_n),
-    .async_in (core_ack),
-    .sync_out (core_ack_sync)
-  );
-
   // HOST HANDSHAKE
-  // A request starts only while the core is out of reset and idle, which also
-  // covers an access that the core still finishes after a register reset. A
-  // core reset during an access withdraws the request, and the access is
-  // started again once the core is back.
+  // The state is request and reg_ack themselves. A request starts only while
+  // the core is out of reset and idle, which also covers an access that the
+  // core still finishes after a register reset. A core reset during an access
+  // withdraws the request, and the access starts again once the core is back.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      host_state <= HOST_IDLE;
       request <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
       reg_error <= 1'b0;
-    end else begin
-      case (host_state)
-        HOST_WAIT: begin
-          if (!core_up_sync) begin
-            request <= 1'b0;
-            host_state <= HOST_IDLE;
-          end else if (core_ack_sync) begin
-            request <= 1'b0;
-            reg_ack <= 1'b1;
-            reg_rdata <= result_data;
-            reg_error <= result_error;
-            host_state <= HOST_DONE;
-          end
-        end
-        HOST_DONE: begin
-          if (!reg_req) begin
-            reg_ack <= 1'b0;
-            reg_rdata <= '0;
-            reg_error <= 1'b0;
-            host_state <= HOST_IDLE;
-          end
-        end
-        default: begin
-          if (reg_req && core_up_sync && !core_busy_sync) begin
-            request <= 1'b1;
-            host_state <= HOST_WAIT;
-          end
-        end
-      endcase
+    end else if (reg_ack) begin
+      if (!reg_req) begin
+        reg_ack <= 1'b0;
+        reg_rdata <= '0;
+        reg_error <= 1'b0;
+      end
+    end else if (request) begin
+      if (!core_up_sync) begin
+        request <= 1'b0;
+      end else if (core_ack_sync) begin
+        request <= 1'b0;
+        reg_ack <= 1'b1;
+        reg_rdata <= result_data;
+        reg_error <= result_error;
+      end
+    end else if (reg_req && core_up_sync && !core_busy_sync) begin
+      request <= 1'b1;
     end
   end
 
@@ -144,7 +137,7 @@ module fcrx_regs
       hold_write <= 1'b0;
       hold_addr <= '0;
       hold_wdata <= '0;
-    end else if (host_state == HOST_IDLE) begin
+    end else if (!request && !reg_ack) begin
       hold_write <= reg_write;
       hold_addr <= reg_addr;
       hold_wdata <= reg_wdata;
