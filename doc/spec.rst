@@ -294,9 +294,16 @@ already known at its lookup (a header-only frame) does not allocate.
 
 Operations (splices, firmware commands and automatic retires, in that order
 of priority) go ahead of headers, but only one operation is in the pipeline
-at a time, so that a migration slot is never claimed twice. The two header
-queues take turns. A new migration, install or retire takes the
-lowest-numbered free migration slot.
+at a time. The two header queues take turns. A new migration, install or
+retire takes the lowest-numbered free migration slot. The slots are flops
+written at the write edge, so the second lookup of a pair already sees a
+slot taken by the first. The pipeline model shows that the slots stay
+consistent even without the one-operation rule.
+
+A lookup that changes nothing (a hit on an active entry, a miss, a refused
+command) writes nothing, and nothing is forwarded from it. After a lone
+lookup that reads at *t*, the next read may come at *t* + 1 or at *t* + 3,
+since only *t* + 2 carries its write.
 
 Ordering and migration
 ----------------------
@@ -371,11 +378,23 @@ fabric beat.
   (its frames carry reason 5) and the entry is made invalid in the same
   lookup slot.
 
+Between an internal marker's report and its splice, frames of the exchange
+go on parking. A migration to the current owner is accepted, and it drains
+the exchange through a marker and splices the frames back into the same
+queue.
+
 Migrate, install and retire commands on an entry that is not active are
-refused. A second migration of a moving exchange would take a second slot
-while the entry can name only one, and its park lists would lose their
-order. An automatic retire waits until its entry is active again and until a
-slot is free.
+refused, and so is an install of a key that has an entry in any state. A
+second migration of a moving exchange would take a second slot while the
+entry can name only one, and its park lists would lose their order. An
+automatic retire waits until its entry is active again and until a slot is
+free. It is dropped when the entry has gone, and a retire splice of the
+entry cancels it, so that it cannot retire a later allocation of the same
+key.
+
+Order is kept within one exchange, from its allocation or install to its
+retire. Frames of a key that missed before an FCP_CMND allocated its entry
+are not part of the new exchange, and they may leave after it.
 
 Frame store and reorder buffer
 ------------------------------
@@ -404,7 +423,9 @@ queued also keeps off the banks of the reader's next two words.
 The ring's retire pointer advances over slots that the reader has released.
 A frame that fills its ring after admission is aborted. It keeps only its
 first slot, which holds its descriptor, until it leaves its list without a
-beat. A frame that is parked holds its ring's retire pointer until it is
+beat. The ring then admits no frame until its retire pointer moves, so that
+the following SOFs are dropped whole instead of each being cut and keeping a
+slot. A frame that is parked holds its ring's retire pointer until it is
 spliced and read out. While a park list holds a frame of a port, drops at
 SOF on that port are counted in a counter of their own. The time a ring
 covers in this state is given in the interface document (Drain acknowledge
@@ -990,6 +1011,43 @@ The pipeline model follows a lookup pair cycle by cycle, with two ports, one
 set of two ways, three keys, the link queue and the forwarding, and a
 variant without the forwarding must fail.
 
-The models leave out frame contents, the frame store and its rings, the
-register crossing and the third and fourth migration slots. No result has
-been recorded yet.
+Both models pass, and each variant fails on the property meant to catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 14 40
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - message model
+     - 637,643
+     - 100 s
+     - no error
+   * - pipeline model
+     - 1,727,135
+     - 104 s
+     - no error
+   * - single marker flag
+     - 198
+     - 0 s
+     - a placed marker is not held exactly once
+   * - early acknowledge
+     - 179
+     - 0 s
+     - a marker outlives its slot
+   * - no forwarding
+     - 1,342
+     - 0 s
+     - an allocated exchange loses its way
+
+Both models were cut down to run within five minutes. With three frames per
+exchange the message model took 7.7 million states and 28 minutes. They
+leave out frame contents and completion, the frame store and its rings (so
+the drain acknowledge deadline is not checked), descriptor completion
+writes, the third and fourth migration slots, more than one set, the
+register crossing and the resets. The pipeline model allocates on core 0
+only, and it always starts the next pair at *t* + 4, so a read at *t* + 3
+after a lone lookup is not covered. Each counterexample of a failing variant is a directed case of the
+testbench.
