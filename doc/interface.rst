@@ -265,9 +265,10 @@ again in ``EV_TX_ABORTED`` when it leaves its list.
 Admission
 ~~~~~~~~~
 
-A frame is admitted at its SOF only if its port's ring has a free slot, its
-header queue has a free entry and fewer than seven of the port's frames wait
-for their link. Otherwise the whole frame is dropped and counted in
+A frame is admitted at its SOF only if its port's ring has a free slot and
+has not overflowed since its retire pointer last moved, its header queue has
+a free entry, and fewer than seven of the port's frames wait for their
+link. Otherwise the whole frame is dropped and counted in
 ``EV_DROP_SOF``, or in ``EV_PARK_DROP`` while a park list holds a frame of
 that port. At line rate no frame is dropped at SOF unless a parked frame
 holds the ring past its deadline (`Drain acknowledge deadline`_).
@@ -617,7 +618,8 @@ end.
      - migrate
      - the entry is active. It becomes migrating with target ``CMD_ARG``,
        a marker is placed behind the old owner's tail and frames park until
-       the drain acknowledge
+       the drain acknowledge. ``CMD_ARG`` may be the current owner, which
+       drains the exchange and splices its frames back into the same queue
      - no entry, the entry is not active, all slots are busy, or
        ``CMD_ARG`` is not a core queue
    * - 3
@@ -637,10 +639,10 @@ end.
 
 Writing a slot number to ``DRAIN_ACK`` acknowledges the drain of a
 migration. It is accepted only when the slot holds a migration whose marker
-beat has left the block. The parked frames then join the new owner's
-queue, the entry becomes active with the new owner and the slot is free,
-all before ``reg_ack``. Any other acknowledge is refused with ``reg_error``
-and counted in ``EV_ACK_REFUSED``.
+beat has left the block, and only once. The parked frames then join the
+new owner's queue, the entry becomes active with the new owner and the slot
+is free, all before ``reg_ack``. Any other acknowledge is refused with
+``reg_error`` and counted in ``EV_ACK_REFUSED``.
 
 Counters
 --------
@@ -754,9 +756,10 @@ header-only frames, which take two beats each.
 Beyond the deadline the port loses frames, and the order of the delivered
 frames is kept. A frame that finds the ring full after its admission is
 aborted and counted in ``EV_ABORT_RING``, and it gives back all but one of
-its slots. An SOF that finds no free slot is dropped and counted in
-``EV_PARK_DROP``. Full-size frames are therefore lost mostly as ring aborts
-and header-only frames as park drops.
+its slots. The ring then admits no frame until its retire pointer moves, and
+every SOF that arrives meanwhile is dropped whole and counted in
+``EV_PARK_DROP``. Header-only frames fill the ring one slot at a time and are
+lost as park drops only.
 
 Resets
 ------
@@ -806,6 +809,11 @@ cleared. The minimum reset lengths are given in the specification.
 
 Requests that meet
 ------------------
+
+Order is kept within one exchange, from its allocation or install to its
+retire. Frames of a key that missed before an FCP_CMND created its entry
+belong to no exchange, and they may leave after frames of the new one. An
+install keeps order with such frames through its internal marker.
 
 The cases below can meet on one entry, list, bank or register. Where the
 outcome depends on which request comes first, both orders are allowed and
