@@ -13,6 +13,8 @@ KIND_COMMAND = 2
 KIND_DRAIN_ACK = 3
 KIND_MARKER = 4
 KIND_READY = 5
+KIND_COUNTER = 6
+KIND_QUEUE_FRAMES = 7
 
 DATA = (fm.RCTL_FCP_DATA, fm.TYPE_FCP)
 CMND = (fm.RCTL_FCP_CMND, fm.TYPE_FCP)
@@ -86,6 +88,10 @@ class Case:
                 entry = line(port, key, kind[0], kind[1], length, int(crc_ok), out.queue,
                              out.error, out.position)
             text.append(entry)
+        for index, value in enumerate(self.model.counter_values()):
+            text.append(line(KIND_COUNTER, 0, index, result=value))
+        for queue, value in self.model.queue_frames.items():
+            text.append(line(KIND_QUEUE_FRAMES, 0, queue, result=value))
         path = folder / f"{self.name}.hex"
         path.write_text("\n".join(text) + "\n")
         return path
