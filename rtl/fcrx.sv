@@ -109,6 +109,7 @@ module fcrx
   fcrx_fw_rsp_t         fw_rsp;
   logic [1:0][EVENTS-1:0] port_events;
   logic [EVENTS-1:0]    lookup_events;
+  logic [7:0]           migration_status;
   logic [EVENTS-1:0]    rob_events;
   logic [EVENTS-1:0]    events;
   logic                 tx_frame_valid;
@@ -220,7 +221,8 @@ module fcrx
     .owner_write_data (owner_write_data),
     .owner_write_mask (owner_write_mask),
     .owner_read_data  (owner_read_data),
-    .events           (lookup_events)
+    .events           (lookup_events),
+    .migration_status (migration_status)
   );
 
   // REORDER BUFFER AND OUTPUT SCHEDULER
@@ -296,6 +298,7 @@ module fcrx
     .fw_done        (fw_done),
     .fw_rsp         (fw_rsp),
     .sweep_busy     (sweep_busy),
+    .migration_status (migration_status),
     .events         (events),
     .tx_frame_valid (tx_frame_valid),
     .tx_frame_queue (tx_frame_queue)

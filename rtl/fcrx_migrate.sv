@@ -33,7 +33,11 @@ module fcrx_migrate
   output logic [8:0]  splice_set,
   output logic [3:0]  splice_target,
   output logic        splice_retire,
-  output logic        splice_firmware      // a drain acknowledge waits for this splice
+  output logic        splice_firmware,     // a drain acknowledge waits for this splice
+
+  // STATUS
+  output logic [3:0]  slot_busy,
+  output logic [3:0]  slot_ackable         // a drain acknowledge would be accepted
 );
 
   // SLOT STATE
@@ -66,6 +70,13 @@ module fcrx_migrate
                     && kind[ack_slot] == STATE_MIGRATING
                     && marker_left[ack_slot]
                     && !request[ack_slot];
+
+  // STATUS
+  assign slot_busy = busy;
+
+  for (genvar slot = 0; slot < MSLOTS; slot++) begin : g_ackable
+    assign slot_ackable[slot] = busy[slot] && kind[slot] == STATE_MIGRATING && marker_left[slot] && !request[slot];
+  end
 
   // SPLICE SELECT
   always_comb begin

@@ -29,6 +29,7 @@ module fcrx_regs
 
   // STATUS AND STATISTICS
   input  logic              sweep_busy,
+  input  logic [7:0]        migration_status,   // slots ackable, slots busy
   input  logic [EVENTS-1:0] events,
   input  logic              tx_frame_valid,
   input  logic [3:0]        tx_frame_queue
@@ -254,7 +255,7 @@ module fcrx_regs
   logic [31:0] cmd_result;
   logic [31:0] status;
 
-  assign status = {8'd0, 4'd0, 4'd0, 4'd0, 4'(QUEUES), 7'd0, sweep_busy};
+  assign status = {8'd0, migration_status[7:4], migration_status[3:0], 4'd0, 4'(QUEUES), 7'd0, sweep_busy};
 
   assign counter_hit = hold_addr[11:6] == PAGE_COUNTER && hold_addr[5:0] < 6'(EVENTS);
   assign queue_hit = hold_addr[11:4] == PAGE_QUEUE_FRAMES

@@ -42,7 +42,8 @@ module fcrx_xlookup
   output logic [3:0][63:0]       owner_write_mask,
   input  logic [3:0][63:0]       owner_read_data,
 
-  output logic [EVENTS-1:0]      events
+  output logic [EVENTS-1:0]      events,
+  output logic [7:0]             migration_status  // slots ackable, slots busy
 );
 
   // LOOKUP KINDS
@@ -330,7 +331,9 @@ module fcrx_xlookup
     .splice_set      (splice_set),
     .splice_target   (splice_target),
     .splice_retire   (splice_retire),
-    .splice_firmware (splice_firmware)
+    .splice_firmware (splice_firmware),
+    .slot_busy       (migration_status[3:0]),
+    .slot_ackable    (migration_status[7:4])
   );
 
   // LOOKUP CANDIDATES
