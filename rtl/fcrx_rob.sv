@@ -372,6 +372,8 @@ module fcrx_rob
   // keeping a slot.
   logic [2:0]          release_valid;
   logic [2:0][8:0]     release_slot;
+  logic [2:0]          release_valid_q;          // registered ahead of the slot map
+  logic [2:0][8:0]     release_slot_q;
   logic [SLOTS-1:0]    released;
   logic [1:0]          retire_step;
   logic [1:0][8:0]     retire_slot;
@@ -392,7 +394,11 @@ module fcrx_rob
       released <= '0;
       retire <= '0;
       ring_blocked <= '0;
+      release_valid_q <= '0;
+      release_slot_q <= '0;
     end else begin
+      release_valid_q <= release_valid;
+      release_slot_q <= release_slot;
       for (int p = 0; p < 2; p++) begin
         if (abort_ring[p]) begin
           ring_blocked[p] <= 1'b1;
@@ -405,8 +411,8 @@ module fcrx_rob
         end
       end
       for (int r = 0; r < 3; r++) begin
-        if (release_valid[r]) begin
-          released[release_slot[r]] <= 1'b1;
+        if (release_valid_q[r]) begin
+          released[release_slot_q[r]] <= 1'b1;
         end
       end
     end
@@ -471,6 +477,9 @@ module fcrx_rob
     target = list_index(current.list);
     source = list_index(current.source);
     current_port = current.port;
+  end
+
+  always_comb begin
     have_done = done_count[current_port] != 4'd0 || (emit[current_port] && !open_linked[current_port]);
     done_finish = done_count[current_port] != 4'd0 ? done_queue[current_port][done_head[current_port]]
                                                    : emit_finish[current_port];
@@ -502,16 +511,34 @@ module fcrx_rob
   logic [SCHED_LISTS-1:0][2:0]  head_reason;
   logic [SCHED_LISTS-1:0]       head_aborted;
   logic [SCHED_LISTS-1:0][3:0]  head_mask;
-  logic                         pop_valid;
-  logic [SCHED_LISTS-1:0]       pop_list;
+  logic [SCHED_LISTS-1:0]       frame_offer;
+  logic [SCHED_LISTS-1:0]       marker_offer;
+  logic [SCHED_LISTS-1:0]       pop_hold;
+  logic                         grant_valid;
+  logic [SCHED_LISTS-1:0]       grant_list;
+  logic                         grant_marker;
+  list_index_t                  grant_index;
+  logic                         pop_valid;        // the grant of the previous cycle
   logic                         pop_marker;
+  logic                         pop_deep;
   list_index_t                  pop_index;
+  logic [MSLOTS-1:0]            pop_marker_bit;   // a marker linked after the grant may sit lower
   logic                         read_blocked;
 
   // DESCRIPTOR PORT
   logic                completion_go;
   logic                completion_port;
   logic                completion_write;
+  logic                completion_tail;
+  logic                completion_head;
+  logic                completion_second;
+  list_index_t         completion_list;
+  logic [8:0]          completion_slot;
+  finish_t             completion_finish;
+  // A park list is never popped, so its read-ahead fields are not read at a splice.
+  /* verilator lint_off UNUSEDSIGNAL */
+  list_t               parked;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                pop_read;
   logic                link_write_early;
   logic                desc_enable_next;
@@ -530,34 +557,52 @@ module fcrx_rob
   list_index_t         prefetch_index;
 
   always_comb begin
-    completion_go = pend_valid != 2'b00;
+    completion_go = pend_valid != 2'b00 && !pop_read;
     completion_port = !pend_valid[0];
-    completion_write = completion_go
-                       && !(lists[pend_list[completion_port]].filled
-                            && lists[pend_list[completion_port]].tail == pend_slot[completion_port]);
-    read_blocked = completion_write;
-
-    pop_index = '0;
-    for (int i = 0; i < SCHED_LISTS; i++) begin
-      if (pop_list[i]) begin
-        pop_index = list_index_t'(i);
-      end
-    end
-    pop_read = pop_valid && !pop_marker && head_deep[pop_index];
+    completion_list = pend_list[completion_port];
+    completion_slot = pend_slot[completion_port];
+    completion_finish = pend_finish[completion_port];
+    completion_tail = lists[completion_list].filled && lists[completion_list].tail == completion_slot;
+    completion_head = !lists[completion_list].single && lists[completion_list].head == completion_slot;
+    completion_second = !lists[completion_list].single && lists[completion_list].head_next == completion_slot
+                        && (lists[completion_list].second_valid || lists[completion_list].second_pending);
+    completion_write = completion_go && !completion_tail;
 
     // Appends to a park list also write the old tail, because a splice can put its head mid-list.
+    parked = lists[PARK_INDEX + int'(current.source[1:0])];
     link_write_early = 1'b0;
     if (current.op == LINK_FRAME) begin
       link_write_early = lists[target].filled && (!lists[target].single || int'(target) >= PARK_INDEX);
     end else if (current.op == LINK_SPLICE) begin
-      link_write_early = lists[target].filled && lists[source].filled;
+      link_write_early = lists[target].filled && parked.filled;
     end
-    // The next frame of a port waits for the end of the port's open frame, which owns the open state.
-    link_go = current_valid && !completion_go && !(link_write_early && pop_read)
-              && !(current.op == LINK_FRAME && open_linked[current_port] && !emit[current_port])
-              && !(link_bad && retire_count >= 3'(RETIRE_DEPTH - 1));
 
-    // Read-ahead of the second descriptor takes the descriptor port only when it is idle.
+    // The next frame of a port waits for the end of the port's open frame, which owns the open
+    // state. Both waits look at registers only, since the writer's queue feeds back into the
+    // round robin through the banks the reader wants.
+    link_go = current_valid && pend_valid == 2'b00 && !(link_write_early && pop_read)
+              && !(current.op == LINK_FRAME && open_linked[current_port])
+              && !(current.op == LINK_FRAME && current.alloc && retire_count >= 3'(RETIRE_DEPTH - 1));
+
+    // A pending completion or a waiting link keeps the scheduler off the lists whose pop
+    // would read the descriptor RAM, so that neither waits behind a run of such pops.
+    read_blocked = pend_valid != 2'b00 || link_count != 2'd0;
+
+    // Round robin over masked requests
+    // A granted list is popped at the next edge and is not offered in between, which takes
+    // the round robin out of the descriptor port decision.
+    grant_index = '0;
+    for (int i = 0; i < SCHED_LISTS; i++) begin
+      if (grant_list[i]) begin
+        grant_index = list_index_t'(i);
+      end
+      pop_hold[i] = pop_valid && pop_index == list_index_t'(i);
+    end
+    frame_offer = frame_request & ~pop_hold;
+    marker_offer = marker_request & ~pop_hold;
+
+    // Read-ahead of the second descriptor takes the descriptor port only when no other user
+    // can want it this cycle.
     prefetch_index = '0;
     for (int i = SCHED_LISTS - 1; i >= 0; i--) begin
       prefetch_want[i] = lists[i].filled && !lists[i].single && lists[i].head_loaded
@@ -567,58 +612,66 @@ module fcrx_rob
         prefetch_index = list_index_t'(i);
       end
     end
-    prefetch_go = prefetch_want != '0 && !completion_write && !pop_read && !(link_go && link_write_early);
+    prefetch_go = prefetch_want != '0 && !pop_read && pend_valid == 2'b00 && !(link_go && link_write_early);
   end
 
+  // DESCRIPTOR PORT AND RETIRE REQUESTS
+  // The link's target is seen as it will be after this cycle's pop, so a link and a pop of
+  // the same list can share a cycle.
+  logic                pop_frame;
+  logic                target_popped;
+  // The two spare bits of a returned descriptor are not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  fcrx_desc_t          read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                target_filled;
+  logic                target_single;
+  logic                link_frame;
+  logic                link_splice;
+  logic                frame_write;
+  logic                splice_write;
+  logic [2:0]          new_reason;
+
   always_comb begin
-    lists_next = lists;
-    touch = '0;
+    pop_frame = pop_valid && !pop_marker;
+    read_word = desc_read_data;
+    target_popped = pop_frame && pop_index == target;
+    target_filled = lists[target].filled && !(target_popped && lists[target].single);
+    target_single = lists[target].single || (target_popped && lists[target].head_next == lists[target].tail);
+    link_frame = link_go && current.op == LINK_FRAME;
+    link_splice = link_go && current.op == LINK_SPLICE;
+    frame_write = link_frame && target_filled && (!target_single || int'(target) >= PARK_INDEX);
+    splice_write = link_splice && parked.filled && target_filled;
+    new_reason = have_done && done_finish.crc_bad ? REASON_CRC : current.reason;
     desc_enable_next = 1'b0;
     desc_write_next = 1'b0;
     desc_address_next = '0;
     desc_data_next = '0;
     desc_mask_next = '0;
-    retire_push = 1'b0;
-    retire_new = '0;
-
-    // Descriptor read returns
     track_issue = 1'b0;
     track_issue_slot = '0;
     track_issue_list = '0;
-    if (track_valid[2]) begin
-      automatic list_index_t r = track_list[2];
-      automatic fcrx_desc_t word = desc_read_data;
-      touch[r] = 1'b1;
-      if (!lists[r].head_loaded && lists[r].head == track_slot[2]) begin
-        lists_next[r].head_loaded = 1'b1;
-        lists_next[r].head_next = word.next;
-        lists_next[r].head_markers = word.markers;
-        if (!lists[r].head_known) begin
-          lists_next[r].head_complete = word.spare[0];
-          lists_next[r].head_aborted = word.spare[1];
-          lists_next[r].head_length = word.length;
-          lists_next[r].head_reason = word.reason;
-        end
-      end else if (lists[r].second_pending && lists[r].head_next == track_slot[2]) begin
-        lists_next[r].second_valid = 1'b1;
-        lists_next[r].second_pending = 1'b0;
-        lists_next[r].second_next = word.next;
-        lists_next[r].second_markers = word.markers;
-        if (!lists[r].second_known) begin
-          lists_next[r].second_complete = word.spare[0];
-          lists_next[r].second_aborted = word.spare[1];
-          lists_next[r].second_length = word.length;
-          lists_next[r].second_reason = word.reason;
-        end
-      end
-    end
-
-    // Read-ahead
-    if (prefetch_go) begin
-      touch[prefetch_index] = 1'b1;
-      lists_next[prefetch_index].second_pending = 1'b1;
-      lists_next[prefetch_index].second_known = 1'b0;
-      lists_next[prefetch_index].second_complete = 1'b0;
+    if (completion_write) begin
+      desc_enable_next = 1'b1;
+      desc_write_next = 1'b1;
+      desc_address_next = completion_slot;
+      desc_data_next = descriptor(1'b1, completion_finish.aborted, completion_finish.length, REASON_CRC, '0, '0);
+      desc_mask_next = descriptor(1'b1, 1'b1, '1, completion_finish.crc_bad ? 3'b111 : 3'b000, '0, '0);
+    end else if (pop_read) begin
+      desc_enable_next = 1'b1;
+      desc_address_next = lists[pop_index].head_next;
+      track_issue = 1'b1;
+      track_issue_slot = lists[pop_index].head_next;
+      track_issue_list = pop_index;
+    end else if (frame_write || splice_write) begin
+      desc_enable_next = 1'b1;
+      desc_write_next = 1'b1;
+      desc_address_next = lists[target].tail;
+      desc_data_next = descriptor(lists[target].tail_complete, lists[target].tail_aborted,
+                                  lists[target].tail_length, lists[target].tail_reason,
+                                  link_frame ? current.slot : parked.head, lists[target].tail_markers);
+      desc_mask_next = '1;
+    end else if (prefetch_go) begin
       desc_enable_next = 1'b1;
       desc_address_next = lists[prefetch_index].head_next;
       track_issue = 1'b1;
@@ -626,210 +679,241 @@ module fcrx_rob
       track_issue_list = prefetch_index;
     end
 
-    // Pop at the head
-    if (pop_valid) begin
-      touch[pop_index] = 1'b1;
-      if (pop_marker) begin
-        for (int m = MSLOTS - 1; m >= 0; m--) begin
-          if (lists[pop_index].mask[m]) begin
-            lists_next[pop_index].mask = lists[pop_index].mask & ~(4'd1 << m);
-          end
-        end
-      end else begin
-        lists_next[pop_index].count = lists[pop_index].count - 10'd1;
-        if (lists[pop_index].single) begin
-          lists_next[pop_index].filled = 1'b0;
-          lists_next[pop_index].single = 1'b0;
-          lists_next[pop_index].mask = lists[pop_index].tail_markers;
-        end else if (lists[pop_index].head_next == lists[pop_index].tail) begin
-          lists_next[pop_index].single = 1'b1;
-          lists_next[pop_index].head = lists[pop_index].tail;
-          lists_next[pop_index].mask = lists[pop_index].head_markers;
-        end else if (lists_next[pop_index].second_valid) begin
-          lists_next[pop_index].head = lists[pop_index].head_next;
-          lists_next[pop_index].head_loaded = 1'b1;
-          lists_next[pop_index].head_known = 1'b0;
-          lists_next[pop_index].head_complete = lists_next[pop_index].second_complete;
-          lists_next[pop_index].head_aborted = lists_next[pop_index].second_aborted;
-          lists_next[pop_index].head_length = lists_next[pop_index].second_length;
-          lists_next[pop_index].head_reason = lists_next[pop_index].second_reason;
-          lists_next[pop_index].head_next = lists_next[pop_index].second_next;
-          lists_next[pop_index].head_markers = lists_next[pop_index].second_markers;
-          lists_next[pop_index].second_valid = 1'b0;
-          lists_next[pop_index].mask = lists[pop_index].head_markers;
-        end else begin
-          // A read-ahead still in flight becomes the read of the new head.
-          lists_next[pop_index].head = lists[pop_index].head_next;
-          lists_next[pop_index].head_loaded = 1'b0;
-          lists_next[pop_index].head_known = lists_next[pop_index].second_known;
-          lists_next[pop_index].head_complete = lists_next[pop_index].second_complete;
-          lists_next[pop_index].head_aborted = lists_next[pop_index].second_aborted;
-          lists_next[pop_index].head_length = lists_next[pop_index].second_length;
-          lists_next[pop_index].head_reason = lists_next[pop_index].second_reason;
-          lists_next[pop_index].second_pending = 1'b0;
-          lists_next[pop_index].second_known = 1'b0;
-          lists_next[pop_index].mask = lists[pop_index].head_markers;
-          if (pop_read) begin
-            desc_enable_next = 1'b1;
-            desc_address_next = lists[pop_index].head_next;
-            track_issue = 1'b1;
-            track_issue_slot = lists[pop_index].head_next;
-            track_issue_list = pop_index;
-          end
-        end
-      end
-    end
-
-    // Completion of a linked frame
-    if (completion_go) begin
-      automatic list_index_t l = pend_list[completion_port];
-      automatic finish_t f = pend_finish[completion_port];
-      touch[l] = 1'b1;
-      if (lists_next[l].filled && lists_next[l].tail == pend_slot[completion_port]) begin
-        lists_next[l].tail_complete = 1'b1;
-        lists_next[l].tail_aborted = f.aborted;
-        lists_next[l].tail_length = f.length;
-        if (f.crc_bad) begin
-          lists_next[l].tail_reason = REASON_CRC;
-        end
-      end else begin
-        desc_enable_next = 1'b1;
-        desc_write_next = 1'b1;
-        desc_address_next = pend_slot[completion_port];
-        desc_data_next = descriptor(1'b1, f.aborted, f.length, REASON_CRC, '0, '0);
-        desc_mask_next = descriptor(1'b1, 1'b1, '1, f.crc_bad ? 3'b111 : 3'b000, '0, '0);
-        if (!lists_next[l].single && lists_next[l].head_next == pend_slot[completion_port]
-            && (lists_next[l].second_valid || lists_next[l].second_pending)) begin
-          lists_next[l].second_known = 1'b1;
-          lists_next[l].second_complete = 1'b1;
-          lists_next[l].second_aborted = f.aborted;
-          lists_next[l].second_length = f.length;
-          if (f.crc_bad) begin
-            lists_next[l].second_reason = REASON_CRC;
-          end
-        end
-        if (!lists_next[l].single && lists_next[l].head == pend_slot[completion_port]) begin
-          lists_next[l].head_known = 1'b1;
-          lists_next[l].head_complete = 1'b1;
-          lists_next[l].head_aborted = f.aborted;
-          lists_next[l].head_length = f.length;
-          if (f.crc_bad) begin
-            lists_next[l].head_reason = REASON_CRC;
-          end
-        end
-      end
-      if (pend_alloc[completion_port] && (f.crc_bad || f.aborted)) begin
-        retire_push = 1'b1;
-        retire_new = {pend_key[completion_port], pend_entry[completion_port]};
-      end
-    end
-
-    // Link in lookup order
-    if (link_go) begin
-      case (current.op)
-        LINK_FRAME: begin
-          automatic logic [2:0] reason = have_done && done_finish.crc_bad ? REASON_CRC : current.reason;
-          touch[target] = 1'b1;
-          if (lists_next[target].filled && (!lists_next[target].single || int'(target) >= PARK_INDEX)) begin
-            desc_enable_next = 1'b1;
-            desc_write_next = 1'b1;
-            desc_address_next = lists_next[target].tail;
-            desc_data_next = descriptor(lists_next[target].tail_complete, lists_next[target].tail_aborted,
-                                        lists_next[target].tail_length, lists_next[target].tail_reason,
-                                        current.slot, lists_next[target].tail_markers);
-            desc_mask_next = '1;
-          end
-          if (!lists_next[target].filled) begin
-            lists_next[target].filled = 1'b1;
-            lists_next[target].single = 1'b1;
-            lists_next[target].head = current.slot;
-          end else if (lists_next[target].single) begin
-            lists_next[target].single = 1'b0;
-            lists_next[target].head_loaded = 1'b1;
-            lists_next[target].head_known = 1'b0;
-            lists_next[target].head_complete = lists_next[target].tail_complete;
-            lists_next[target].head_aborted = lists_next[target].tail_aborted;
-            lists_next[target].head_length = lists_next[target].tail_length;
-            lists_next[target].head_reason = lists_next[target].tail_reason;
-            lists_next[target].head_markers = lists_next[target].tail_markers;
-            lists_next[target].head_next = current.slot;
-          end
-          lists_next[target].tail = current.slot;
-          lists_next[target].tail_complete = have_done;
-          lists_next[target].tail_aborted = have_done && done_finish.aborted;
-          lists_next[target].tail_length = done_finish.length;
-          lists_next[target].tail_reason = reason;
-          lists_next[target].tail_markers = '0;
-          lists_next[target].count = lists_next[target].count + 10'd1;
-          if (int'(target) >= PARK_INDEX) begin
-            lists_next[target].holds[current_port] = 1'b1;
-          end
-          if (link_bad) begin
-            retire_push = 1'b1;
-            retire_new = {current.key, current.entry};
-          end
-        end
-
-        LINK_MARKER: begin
-          touch[target] = 1'b1;
-          if (lists_next[target].filled) begin
-            lists_next[target].tail_markers[current.mslot] = 1'b1;
-          end else begin
-            lists_next[target].mask[current.mslot] = 1'b1;
-          end
-        end
-
-        LINK_SPLICE: begin
-          automatic list_t parked = lists[source];
-          touch[target] = 1'b1;
-          touch[source] = 1'b1;
-          if (parked.filled) begin
-            if (!lists_next[target].filled) begin
-              parked.mask = parked.mask | lists_next[target].mask;
-              parked.count = parked.count + lists_next[target].count;
-              parked.holds = '0;
-              lists_next[target] = parked;
-            end else begin
-                desc_enable_next = 1'b1;
-              desc_write_next = 1'b1;
-              desc_address_next = lists_next[target].tail;
-              desc_data_next = descriptor(lists_next[target].tail_complete, lists_next[target].tail_aborted,
-                                          lists_next[target].tail_length, lists_next[target].tail_reason,
-                                          parked.head, lists_next[target].tail_markers);
-              desc_mask_next = '1;
-              if (lists_next[target].single) begin
-                lists_next[target].single = 1'b0;
-                lists_next[target].head_loaded = 1'b1;
-                lists_next[target].head_known = 1'b0;
-                lists_next[target].head_complete = lists_next[target].tail_complete;
-                lists_next[target].head_aborted = lists_next[target].tail_aborted;
-                lists_next[target].head_length = lists_next[target].tail_length;
-                lists_next[target].head_reason = lists_next[target].tail_reason;
-                lists_next[target].head_markers = lists_next[target].tail_markers;
-                lists_next[target].head_next = parked.head;
-              end
-              lists_next[target].tail = parked.tail;
-              lists_next[target].tail_complete = parked.tail_complete;
-              lists_next[target].tail_aborted = parked.tail_aborted;
-              lists_next[target].tail_length = parked.tail_length;
-              lists_next[target].tail_reason = parked.tail_reason;
-              lists_next[target].tail_markers = parked.tail_markers;
-              lists_next[target].count = lists_next[target].count + parked.count;
-            end
-          end
-          lists_next[source] = '0;
-        end
-
-        default: begin
-        end
-      endcase
+    retire_push = 1'b0;
+    retire_new = '0;
+    if (completion_go && pend_alloc[completion_port] && (completion_finish.crc_bad || completion_finish.aborted)) begin
+      retire_push = 1'b1;
+      retire_new = {pend_key[completion_port], pend_entry[completion_port]};
+    end else if (link_frame && link_bad) begin
+      retire_push = 1'b1;
+      retire_new = {current.key, current.entry};
     end
   end
 
-  // List state sits behind one clock gate per list, since most lists are idle in most cycles.
+  // LIST UPDATE
+  // Each list applies, in this order, a descriptor read return, a read-ahead, a pop at the
+  // head, and then either a completion or a link. List state sits behind one clock gate per
+  // list, since most lists are idle in most cycles.
+  logic [LISTS-1:0] pop_mask;
+
+  assign pop_mask = LISTS'(pop_hold);
+  assign pop_read = pop_valid && !pop_marker && pop_deep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_valid <= 1'b0;
+      pop_marker <= 1'b0;
+      pop_deep <= 1'b0;
+      pop_index <= '0;
+      pop_marker_bit <= '0;
+    end else begin
+      pop_valid <= grant_valid;
+      pop_marker <= grant_marker;
+      pop_deep <= head_deep[grant_index];
+      pop_index <= grant_index;
+      pop_marker_bit <= head_mask[grant_index] & (~head_mask[grant_index] + 4'd1);
+    end
+  end
+
   for (genvar i = 0; i < LISTS; i++) begin : g_list
     logic  list_clk;
     list_t list_state;
+    list_t next;
+    logic  returned;
+    logic  prefetched;
+    logic  popped;
+    logic  completed;
+    logic  linked;
+    logic  emptied;
+
+    always_comb begin
+      returned = i < SCHED_LISTS && track_valid[2] && track_list[2] == list_index_t'(i);
+      prefetched = i < SCHED_LISTS && prefetch_go && prefetch_index == list_index_t'(i);
+      popped = i < SCHED_LISTS && pop_mask[i];
+      completed = completion_go && completion_list == list_index_t'(i);
+      linked = link_go && target == list_index_t'(i);
+      emptied = i >= PARK_INDEX && link_splice && current.source[1:0] == 2'(i - PARK_INDEX);
+      touch[i] = returned || prefetched || popped || completed || linked || emptied;
+      next = lists[i];
+
+      // Descriptor read return
+      if (returned) begin
+        if (!lists[i].head_loaded && lists[i].head == track_slot[2]) begin
+          next.head_loaded = 1'b1;
+          next.head_next = read_word.next;
+          next.head_markers = read_word.markers;
+          if (!lists[i].head_known) begin
+            next.head_complete = read_word.spare[0];
+            next.head_aborted = read_word.spare[1];
+            next.head_length = read_word.length;
+            next.head_reason = read_word.reason;
+          end
+        end else if (lists[i].second_pending && lists[i].head_next == track_slot[2]) begin
+          next.second_valid = 1'b1;
+          next.second_pending = 1'b0;
+          next.second_next = read_word.next;
+          next.second_markers = read_word.markers;
+          if (!lists[i].second_known) begin
+            next.second_complete = read_word.spare[0];
+            next.second_aborted = read_word.spare[1];
+            next.second_length = read_word.length;
+            next.second_reason = read_word.reason;
+          end
+        end
+      end
+
+      // Read-ahead
+      if (prefetched) begin
+        next.second_pending = 1'b1;
+        next.second_known = 1'b0;
+        next.second_complete = 1'b0;
+      end
+
+      // Pop at the head
+      if (popped && pop_marker) begin
+        next.mask = lists[i].mask & ~pop_marker_bit;
+      end else if (popped) begin
+        next.count = lists[i].count - 10'd1;
+        next.mask = lists[i].head_markers;
+        if (lists[i].single) begin
+          next.filled = 1'b0;
+          next.single = 1'b0;
+          next.mask = lists[i].tail_markers;
+        end else if (lists[i].head_next == lists[i].tail) begin
+          next.single = 1'b1;
+          next.head = lists[i].tail;
+        end else if (next.second_valid) begin
+          next.head = lists[i].head_next;
+          next.head_loaded = 1'b1;
+          next.head_known = 1'b0;
+          next.head_complete = next.second_complete;
+          next.head_aborted = next.second_aborted;
+          next.head_length = next.second_length;
+          next.head_reason = next.second_reason;
+          next.head_next = next.second_next;
+          next.head_markers = next.second_markers;
+          next.second_valid = 1'b0;
+        end else begin
+          // A read-ahead still in flight becomes the read of the new head.
+          next.head = lists[i].head_next;
+          next.head_loaded = 1'b0;
+          next.head_known = next.second_known;
+          next.head_complete = next.second_complete;
+          next.head_aborted = next.second_aborted;
+          next.head_length = next.second_length;
+          next.head_reason = next.second_reason;
+          next.second_pending = 1'b0;
+          next.second_known = 1'b0;
+        end
+      end
+
+      // Completion of a linked frame
+      if (completed) begin
+        if (completion_tail) begin
+          next.tail_complete = 1'b1;
+          next.tail_aborted = completion_finish.aborted;
+          next.tail_length = completion_finish.length;
+          if (completion_finish.crc_bad) begin
+            next.tail_reason = REASON_CRC;
+          end
+        end else begin
+          if (completion_second && i < SCHED_LISTS) begin
+            next.second_known = 1'b1;
+            next.second_complete = 1'b1;
+            next.second_aborted = completion_finish.aborted;
+            next.second_length = completion_finish.length;
+            if (completion_finish.crc_bad) begin
+              next.second_reason = REASON_CRC;
+            end
+          end
+          if (completion_head) begin
+            next.head_known = 1'b1;
+            next.head_complete = 1'b1;
+            next.head_aborted = completion_finish.aborted;
+            next.head_length = completion_finish.length;
+            if (completion_finish.crc_bad) begin
+              next.head_reason = REASON_CRC;
+            end
+          end
+        end
+      end
+
+      // Link in lookup order
+      if (linked && current.op == LINK_FRAME) begin
+        if (!next.filled) begin
+          next.filled = 1'b1;
+          next.single = 1'b1;
+          next.head = current.slot;
+        end else if (next.single) begin
+          next.single = 1'b0;
+          next.head_loaded = 1'b1;
+          next.head_known = 1'b0;
+          next.head_complete = next.tail_complete;
+          next.head_aborted = next.tail_aborted;
+          next.head_length = next.tail_length;
+          next.head_reason = next.tail_reason;
+          next.head_markers = next.tail_markers;
+          next.head_next = current.slot;
+        end
+        next.tail = current.slot;
+        next.tail_complete = have_done;
+        next.tail_aborted = have_done && done_finish.aborted;
+        next.tail_length = done_finish.length;
+        next.tail_reason = new_reason;
+        next.tail_markers = '0;
+        next.count = next.count + 10'd1;
+        if (i >= PARK_INDEX) begin
+          next.holds[current_port] = 1'b1;
+        end
+      end
+
+      if (i < SCHED_LISTS && linked && current.op == LINK_MARKER) begin
+        if (next.filled) begin
+          next.tail_markers[current.mslot] = 1'b1;
+        end else begin
+          next.mask[current.mslot] = 1'b1;
+        end
+      end
+
+      if (i < SCHED_LISTS && linked && current.op == LINK_SPLICE && parked.filled) begin
+        if (!next.filled) begin
+          next.filled = 1'b1;
+          next.single = parked.single;
+          next.head = parked.head;
+          next.head_loaded = parked.head_loaded;
+          next.head_known = 1'b0;
+          next.head_complete = parked.head_complete;
+          next.head_aborted = parked.head_aborted;
+          next.head_length = parked.head_length;
+          next.head_reason = parked.head_reason;
+          next.head_next = parked.head_next;
+          next.head_markers = parked.head_markers;
+        end else if (next.single) begin
+          next.single = 1'b0;
+          next.head_loaded = 1'b1;
+          next.head_known = 1'b0;
+          next.head_complete = next.tail_complete;
+          next.head_aborted = next.tail_aborted;
+          next.head_length = next.tail_length;
+          next.head_reason = next.tail_reason;
+          next.head_markers = next.tail_markers;
+          next.head_next = parked.head;
+        end
+        next.tail = parked.tail;
+        next.tail_complete = parked.tail_complete;
+        next.tail_aborted = parked.tail_aborted;
+        next.tail_length = parked.tail_length;
+        next.tail_reason = parked.tail_reason;
+        next.tail_markers = parked.tail_markers;
+        next.count = next.count + parked.count;
+      end
+
+      if (emptied) begin
+        next = '0;
+      end
+    end
+
+    assign lists_next[i] = next;
 
     fcrx_clock_gate u_gate (
       .clk         (clk),
@@ -842,7 +926,7 @@ module fcrx_rob
       if (!rst_n) begin
         list_state <= '0;
       end else begin
-        list_state <= lists_next[i];
+        list_state <= next;
       end
     end
 
@@ -1055,8 +1139,8 @@ module fcrx_rob
   ) u_sched (
     .clk             (clk),
     .rst_n           (rst_n),
-    .frame_request   (frame_request),
-    .marker_request  (marker_request),
+    .frame_request   (frame_offer),
+    .marker_request  (marker_offer),
     .head_deep       (head_deep),
     .read_blocked    (read_blocked),
     .head_slot       (head_slot),
@@ -1064,9 +1148,9 @@ module fcrx_rob
     .head_reason     (head_reason),
     .head_aborted    (head_aborted),
     .head_mask       (head_mask),
-    .pop_valid       (pop_valid),
-    .pop_list        (pop_list),
-    .pop_marker      (pop_marker),
+    .pop_valid       (grant_valid),
+    .pop_list        (grant_list),
+    .pop_marker      (grant_marker),
     .held_valid      (held_valid),
     .held_slot       (held_slot),
     .held_words      (held_words),
