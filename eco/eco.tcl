@@ -110,6 +110,7 @@ proc read_extracted {name} {
         close $channel
         read_spef -corner $corner $::eco_dir/${name}_$corner.spef
     }
+    file delete $::eco_dir/${name}_nominal.spef
 }
 
 proc report_slack {report} {
@@ -282,7 +283,9 @@ if {$routed} {
     puts "eco: [dict size $touched_nets] nets to route again"
     global_route -end_incremental
     detailed_route -output_drc $eco_dir/eco_route_drc.rpt
-    filler_placement $fill_cells
+    if {[llength $fill_cells] > 0} {
+        filler_placement $fill_cells
+    }
 }
 global_connect
 
@@ -306,6 +309,9 @@ if {[pin_boxes] ne $start_pins} {
 if {[count_banned after] > 0} {
     lappend faults "banned cells remain"
 }
+if {$routed && [file size $eco_dir/eco_route_drc.rpt] > 0} {
+    lappend faults "router violations remain"
+}
 
 # REPORTS
 if {$routed} {
@@ -320,6 +326,9 @@ report_slack $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout >> $report
 report_design_area >> $report
+if {$routed} {
+    check_antennas -report_file $eco_dir/fcrx_eco_antenna.rpt
+}
 
 write_db $eco_dir/fcrx_eco.odb
 write_def $eco_dir/fcrx_eco.def
