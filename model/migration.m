@@ -9,9 +9,11 @@ const
 
   -- Set MARKER_MASK false for one marker flag per descriptor and list head, where
   -- the last migration to set it names the slot. Set ACK_GUARD false to accept a
-  -- drain acknowledge before the marker beat has left. Both must fail.
+  -- drain acknowledge before the marker beat has left. Set CANCEL_AUTO false to
+  -- keep a waiting automatic retire when its entry is retired. All must fail.
   MARKER_MASK: true;
   ACK_GUARD: true;
+  CANCEL_AUTO: true;
 
 type
   exch_t: 0..EXCHANGES-1;
@@ -71,6 +73,7 @@ var
   arrived: array [exch_t] of count_t;
   epoch: array [exch_t] of epoch_t;
   auto_retire: array [exch_t] of boolean;
+  auto_entry_live: array [exch_t] of boolean;                -- the entry it was raised for still exists
   last_out: array [exch_t] of array [epoch_t] of count_t;   -- seq + 1 of the last frame out
   delivered: array [exch_t] of count_t;
 
@@ -219,7 +222,10 @@ begin
     entries[x].valid := false;
     undefine entries[x].state;
     undefine entries[x].owner;
-    auto_retire[x] := false;
+    if CANCEL_AUTO then
+      auto_retire[x] := false;
+    end;
+    auto_entry_live[x] := false;
   else
     entries[x].state := ACTIVE;
     entries[x].owner := dest;
@@ -302,6 +308,7 @@ begin
     arrived[x] := 0;
     epoch[x] := 0;
     auto_retire[x] := false;
+    auto_entry_live[x] := false;
     delivered[x] := 0;
     for e: epoch_t do
       last_out[x][e] := 0;
@@ -336,6 +343,7 @@ ruleset x: exch_t; cmnd: boolean; bad: boolean; c: core_t do
         append(c, x, q, epoch[x]);
         if bad then
           auto_retire[x] := true;
+          auto_entry_live[x] := true;
         end;
       else
         append(EXCEPTION, x, q, epoch[x]);
@@ -391,8 +399,13 @@ ruleset x: exch_t do
   begin
     if !entries[x].valid then
       auto_retire[x] := false;
+      auto_entry_live[x] := false;
     elsif entries[x].state = ACTIVE then
+      if !auto_entry_live[x] then
+        error "automatic retire of a later entry of its key";
+      end;
       auto_retire[x] := false;
+      auto_entry_live[x] := false;
       entries[x].state := RETIRING;
       start_move(x, lowest_free_slot(), KIND_RETIRE, entries[x].owner, EXCEPTION);
     end;

@@ -5,7 +5,7 @@ MODEL_DIR := build/model
 MODEL_RUMUR := rumur --deadlock-detection stuck --threads 2
 MODEL_CC := gcc -O2 -mcx16
 MODEL_PASS := migration pipeline
-MODEL_FAIL := migration_flag migration_early_ack pipeline_no_forward
+MODEL_FAIL := migration_flag migration_early_ack migration_stale_retire pipeline_no_forward
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_DIR)/%.pass) $(MODEL_FAIL:%=$(MODEL_DIR)/%.fail)
@@ -24,6 +24,10 @@ $(MODEL_DIR)/migration_flag.m: model/migration.m | $(MODEL_DIR)
 $(MODEL_DIR)/migration_early_ack.m: model/migration.m | $(MODEL_DIR)
 	sed 's/^  ACK_GUARD: true;/  ACK_GUARD: false;/' $< > $@
 	grep -q '^  ACK_GUARD: false;' $@
+
+$(MODEL_DIR)/migration_stale_retire.m: model/migration.m | $(MODEL_DIR)
+	sed 's/^  CANCEL_AUTO: true;/  CANCEL_AUTO: false;/' $< > $@
+	grep -q '^  CANCEL_AUTO: false;' $@
 
 $(MODEL_DIR)/pipeline_no_forward.m: model/pipeline.m | $(MODEL_DIR)
 	sed 's/^  FORWARD: true;/  FORWARD: false;/' $< > $@

@@ -653,7 +653,7 @@ ruleset source: 0..4; pop: 0..CORES+1 do
         issue.op := OP_FRAME;
         issue.key := headers[source].key;
         issue.cmnd := headers[source].cmnd;
-        issue.core := 0;
+        issue.core := 0;                -- allocation always on core 0
         issue.seq := next_seq[issue.key];
         next_seq[issue.key] := next_seq[issue.key] + 1;
         undefine headers[source];
