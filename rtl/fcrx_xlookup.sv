@@ -259,6 +259,7 @@ module fcrx_xlookup
   logic [1:0]  retire_way;
   logic        retire_finish;
   logic        retire_block;
+  logic        retire_cancel;
   logic        splice_finish;
 
   assign retire_ready = !retire_pending && !sweep_busy;
@@ -278,7 +279,7 @@ module fcrx_xlookup
         retire_way <= retire_entry[1:0];
       end
 
-      if (retire_finish) begin
+      if (retire_finish || retire_cancel) begin
         retire_pending <= 1'b0;
       end
 
@@ -289,6 +290,10 @@ module fcrx_xlookup
       end
     end
   end
+
+  // A retire splice removes the entry that a waiting retire was meant for. The waiting
+  // retire is dropped then, or it could later remove a new entry of the same key.
+  assign retire_cancel = splice_finish && s2.retire && s2.key == retire_key_q;
 
   // MIGRATION SLOTS
   logic        free_valid;
