@@ -540,6 +540,8 @@ module fcrx_rob
   list_t               parked;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                pop_read;
+  logic                pop_chain;                // a pop that uses the read-ahead fetches the next one
+  logic                pop_access;
   logic                link_write_early;
   logic                desc_enable_next;
   logic                desc_write_next;
@@ -557,7 +559,7 @@ module fcrx_rob
   list_index_t         prefetch_index;
 
   always_comb begin
-    completion_go = pend_valid != 2'b00 && !pop_read;
+    completion_go = pend_valid != 2'b00 && !pop_access;
     completion_port = !pend_valid[0];
     completion_list = pend_list[completion_port];
     completion_slot = pend_slot[completion_port];
@@ -580,7 +582,7 @@ module fcrx_rob
     // The next frame of a port waits for the end of the port's open frame, which owns the open
     // state. Both waits look at registers only, since the writer's queue feeds back into the
     // round robin through the banks the reader wants.
-    link_go = current_valid && pend_valid == 2'b00 && !(link_write_early && pop_read)
+    link_go = current_valid && pend_valid == 2'b00 && !(link_write_early && pop_access)
               && !(current.op == LINK_FRAME && open_linked[current_port])
               && !(current.op == LINK_FRAME && current.alloc && retire_count >= 3'(RETIRE_DEPTH - 1));
 
@@ -612,7 +614,7 @@ module fcrx_rob
         prefetch_index = list_index_t'(i);
       end
     end
-    prefetch_go = prefetch_want != '0 && !pop_read && pend_valid == 2'b00 && !(link_go && link_write_early);
+    prefetch_go = prefetch_want != '0 && !pop_access && pend_valid == 2'b00 && !(link_go && link_write_early);
   end
 
   // DESCRIPTOR PORT AND RETIRE REQUESTS
@@ -663,6 +665,12 @@ module fcrx_rob
       track_issue = 1'b1;
       track_issue_slot = lists[pop_index].head_next;
       track_issue_list = pop_index;
+    end else if (pop_chain) begin
+      desc_enable_next = 1'b1;
+      desc_address_next = lists[pop_index].second_next;
+      track_issue = 1'b1;
+      track_issue_slot = lists[pop_index].second_next;
+      track_issue_list = pop_index;
     end else if (frame_write || splice_write) begin
       desc_enable_next = 1'b1;
       desc_write_next = 1'b1;
@@ -698,6 +706,10 @@ module fcrx_rob
 
   assign pop_mask = LISTS'(pop_hold);
   assign pop_read = pop_valid && !pop_marker && pop_deep;
+  assign pop_chain = pop_valid && !pop_marker && !pop_deep && !lists[pop_index].single
+                     && lists[pop_index].head_next != lists[pop_index].tail && lists[pop_index].second_valid
+                     && lists[pop_index].second_next != lists[pop_index].tail;
+  assign pop_access = pop_read || pop_chain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -793,6 +805,11 @@ module fcrx_rob
           next.head_next = next.second_next;
           next.head_markers = next.second_markers;
           next.second_valid = 1'b0;
+          if (pop_chain) begin
+            next.second_pending = 1'b1;
+            next.second_known = 1'b0;
+            next.second_complete = 1'b0;
+          end
         end else begin
           // A read-ahead still in flight becomes the read of the new head.
           next.head = lists[i].head_next;
@@ -839,7 +856,20 @@ module fcrx_rob
       end
 
       // Link in lookup order
+      // The old tail of a two-item list becomes its second item, and its descriptor is at
+      // hand, so it fills the read-ahead and a list of three needs no descriptor read.
       if (linked && current.op == LINK_FRAME) begin
+        if (i < SCHED_LISTS && next.filled && !next.single && next.head_next == next.tail
+            && !next.second_valid && !next.second_pending) begin
+          next.second_valid = 1'b1;
+          next.second_known = 1'b0;
+          next.second_complete = next.tail_complete;
+          next.second_aborted = next.tail_aborted;
+          next.second_length = next.tail_length;
+          next.second_reason = next.tail_reason;
+          next.second_markers = next.tail_markers;
+          next.second_next = current.slot;
+        end
         if (!next.filled) begin
           next.filled = 1'b1;
           next.single = 1'b1;
