@@ -379,22 +379,16 @@ fabric beat.
   lookup slot.
 
 Between an internal marker's report and its splice, frames of the exchange
-go on parking. A migration to the current owner is accepted, and it drains
-the exchange through a marker and splices the frames back into the same
-queue.
+go on parking.
 
 Migrate, install and retire commands on an entry that is not active are
-refused, and so is an install of a key that has an entry in any state. A
-second migration of a moving exchange would take a second slot while the
+refused (the outcome of every command is listed in the interface document).
+A second migration of a moving exchange would take a second slot while the
 entry can name only one, and its park lists would lose their order. An
 automatic retire waits until its entry is active again and until a slot is
 free. It is dropped when the entry has gone, and a retire splice of the
 entry cancels it, so that it cannot retire a later allocation of the same
 key.
-
-Order is kept within one exchange, from its allocation or install to its
-retire. Frames of a key that missed before an FCP_CMND allocated its entry
-are not part of the new exchange, and they may leave after it.
 
 Frame store and reorder buffer
 ------------------------------
