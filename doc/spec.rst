@@ -432,9 +432,12 @@ mask in flops. Appending a frame writes the old tail's descriptor with its
 descriptor with the masks. Popping reads the next descriptor, except when the
 head is also the tail. A list of three or more frames reads the descriptor
 after its head ahead of time, in a cycle that the descriptor RAM has free. A header-only frame costs two descriptor accesses and
-a longer frame at most three. At the descriptor RAM completions go first,
-then pops, and link requests wait in a two-entry queue, so that one busy
-list can still be popped every two cycles.
+a longer frame at most three. At the descriptor RAM completions go first.
+Link requests wait in a two-entry queue, and while one waits, the scheduler
+grants no pop that needs a descriptor read, so that neither waits behind a
+run of the other. One busy list can still be popped every two cycles. A
+granted list is popped at the next edge and is not offered again in
+between.
 
 Budgets at line rate
 --------------------
