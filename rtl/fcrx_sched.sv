@@ -387,32 +387,15 @@ module fcrx_sched
     end
   end
 
-  // READ DATA ARRIVING
-  // A word can leave in the cycle its read data arrives, which keeps each staging word busy
-  // for four cycles and lets eight words carry two words a cycle.
-  logic [STAGE-1:0]       arriving;
-  logic [STAGE-1:0][63:0] arriving_data;
-  logic [STAGE-1:0]       word_ready;
-  logic [STAGE-1:0][63:0] word_data;
-
-  always_comb begin
-    arriving = '0;
-    arriving_data = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (track_valid[2][b]) begin
-        arriving[track_position[2][b]] = 1'b1;
-        arriving_data[track_position[2][b]] = bank_read_data[b];
-      end
-    end
-    for (int w = 0; w < STAGE; w++) begin
-      word_ready[w] = stage_ready[w] || arriving[w];
-      word_data[w] = stage_ready[w] ? stage_data[w] : arriving_data[w];
-    end
-  end
-
   // OUTPUT BEAT FORMING
+  // A word can leave in the cycle its read data arrives, which keeps each staging word busy
+  // for three cycles and lets sixteen words carry two words a cycle.
   stage_index_t head_position;
   stage_index_t pair_position;
+  logic         head_ready;
+  logic         pair_ready;
+  logic [63:0]  head_data;
+  logic [63:0]  pair_data;
   logic         stage_beat;
   logic         bypass;
   logic         push_open;
@@ -422,8 +405,24 @@ module fcrx_sched
   assign pair_position = head_position + stage_index_t'(1);
 
   always_comb begin
-    stage_beat = stage_used != '0 && word_ready[head_position]
-                 && (stage_tag[head_position].last || word_ready[pair_position]);
+    head_ready = stage_ready[head_position];
+    pair_ready = stage_ready[pair_position];
+    head_data = stage_data[head_position];
+    pair_data = stage_data[pair_position];
+    for (int b = 0; b < 4; b++) begin
+      if (track_valid[2][b] && track_position[2][b] == head_position) begin
+        head_ready = 1'b1;
+        head_data = bank_read_data[b];
+      end
+      if (track_valid[2][b] && track_position[2][b] == pair_position) begin
+        pair_ready = 1'b1;
+        pair_data = bank_read_data[b];
+      end
+    end
+  end
+
+  always_comb begin
+    stage_beat = stage_used != '0 && head_ready && (stage_tag[head_position].last || pair_ready);
     bypass = insert_valid && stage_used == '0 && push_open;
     push_valid = push_open && (stage_beat || bypass);
     consume = 2'd0;
@@ -442,10 +441,10 @@ module fcrx_sched
       push_beat.error = insert_tag[0].error;
     end else if (stage_beat) begin
       consume = stage_tag[head_position].last ? 2'd1 : 2'd2;
-      push_beat.data[127:64] = word_data[head_position];
+      push_beat.data[127:64] = head_data;
       push_beat.keep[15:8] = stage_tag[head_position].half ? 8'hF0 : 8'hFF;
       if (!stage_tag[head_position].last) begin
-        push_beat.data[63:0] = word_data[pair_position];
+        push_beat.data[63:0] = pair_data;
         push_beat.keep[7:0] = stage_tag[pair_position].half ? 8'hF0 : 8'hFF;
       end
       push_beat.first = stage_tag[head_position].first;
