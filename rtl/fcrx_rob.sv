@@ -126,7 +126,7 @@ module fcrx_rob
   function automatic list_index_t list_index(input logic [4:0] list);
     if (list >= LIST_PARK0) begin
       return list_index_t'(PARK_INDEX) + list_index_t'(list[1:0]);
-    end else if (list == LIST_EXCEPTION) begin
+    end else if (int'(list) >= QUEUES) begin
       return list_index_t'(EXCEPTION_INDEX);
     end
     return list_index_t'(list);
@@ -236,11 +236,10 @@ module fcrx_rob
   end
 
   // BANK ARBITRATION
-  // Port 0 wins a bank collision. With the slot rotation the two writers do not stay a bank
-  // apart, so a writer whose oldest word is blocked writes one of its next two words instead
-  // and marks it done. Its frame still ends only when the last word leaves the queue in order.
-  // A writer with a single word queued also leaves the banks of the reader's next two
-  // words alone, because at line rate the reader cannot find two free banks otherwise.
+  // With the slot rotation the two writers do not stay a bank apart, so a writer whose oldest
+  // word is blocked writes one of its next two words and marks it done. Its frame still ends
+  // in queue order. A writer with one word queued also leaves the reader's next two banks
+  // alone, because at line rate the reader finds too few free banks otherwise.
   write_entry_t [1:0][2:0] write_near;          // the three oldest entries
   logic [1:0][2:0]    write_need;
   logic [1:0][2:0]    write_go;
@@ -364,12 +363,10 @@ module fcrx_rob
   end
 
   // RING SPACE AND RETIREMENT
-  // A slot is marked released once the reader no longer needs it, and the retire pointer
-  // then steps over released slots in ring order. The ring state offered to the port
-  // includes this cycle's beat, since the port may admit an SOF while the previous frame's
-  // last word is still on its way here. A ring that overflowed stays closed until its
-  // retire pointer moves, so later SOFs are dropped whole instead of each being cut and
-  // keeping a slot.
+  // The ring state offered to the port includes this cycle's beat, because the port may
+  // admit an SOF while the previous frame's last word is still on its way here. A ring that
+  // overflowed stays closed until its retire pointer moves, to avoid cutting every later
+  // frame that would then keep a slot.
   logic [2:0]          release_valid;
   logic [2:0][8:0]     release_slot;
   logic [2:0]          release_valid_q;          // registered ahead of the slot map
@@ -419,9 +416,8 @@ module fcrx_rob
   end
 
   // COMPLETIONS
-  // A frame that ends before its link waits in its port's done queue, and the link takes it
-  // from there. A frame linked first is the port's open frame, and its end becomes a pending
-  // completion for its list.
+  // A frame that ends before its link waits in its port's done queue. A frame linked first
+  // is the port's open frame, and its end becomes a pending completion of its list.
   logic [1:0]          emit;
   finish_t [1:0]       emit_finish;
   finish_t [1:0][DONE_DEPTH-1:0] done_queue;
@@ -437,13 +433,13 @@ module fcrx_rob
   logic [1:0][39:0]    open_key;
   logic [1:0][10:0]    open_entry;
 
-  logic [1:0]          pend_valid;
-  logic [1:0][8:0]     pend_slot;
-  list_index_t [1:0]   pend_list;
-  finish_t [1:0]       pend_finish;
-  logic [1:0]          pend_alloc;
-  logic [1:0][39:0]    pend_key;
-  logic [1:0][10:0]    pend_entry;
+  logic [1:0]          pending_valid;
+  logic [1:0][8:0]     pending_slot;
+  list_index_t [1:0]   pending_list;
+  finish_t [1:0]       pending_finish;
+  logic [1:0]          pending_alloc;
+  logic [1:0][39:0]    pending_key;
+  logic [1:0][10:0]    pending_entry;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -559,11 +555,11 @@ module fcrx_rob
   list_index_t         prefetch_index;
 
   always_comb begin
-    completion_go = pend_valid != 2'b00 && !pop_access;
-    completion_port = !pend_valid[0];
-    completion_list = pend_list[completion_port];
-    completion_slot = pend_slot[completion_port];
-    completion_finish = pend_finish[completion_port];
+    completion_go = pending_valid != 2'b00 && !pop_access;
+    completion_port = !pending_valid[0];
+    completion_list = pending_list[completion_port];
+    completion_slot = pending_slot[completion_port];
+    completion_finish = pending_finish[completion_port];
     completion_tail = lists[completion_list].filled && lists[completion_list].tail == completion_slot;
     completion_head = !lists[completion_list].single && lists[completion_list].head == completion_slot;
     completion_second = !lists[completion_list].single && lists[completion_list].head_next == completion_slot
@@ -579,20 +575,19 @@ module fcrx_rob
       link_write_early = lists[target].filled && parked.filled;
     end
 
-    // The next frame of a port waits for the end of the port's open frame, which owns the open
-    // state. Both waits look at registers only, since the writer's queue feeds back into the
-    // round robin through the banks the reader wants.
-    link_go = current_valid && pend_valid == 2'b00 && !(link_write_early && pop_access)
+    // The next frame of a port waits for the end of the open frame, which owns the open state.
+    // Both waits look at registers only, because the writer queues feed back into the round
+    // robin through the banks that the reader wants.
+    link_go = current_valid && pending_valid == 2'b00 && !(link_write_early && pop_access)
               && !(current.op == LINK_FRAME && open_linked[current_port])
               && !(current.op == LINK_FRAME && current.alloc && retire_count >= 3'(RETIRE_DEPTH - 1));
 
-    // A pending completion or a waiting link keeps the scheduler off the lists whose pop
-    // would read the descriptor RAM, so that neither waits behind a run of such pops.
-    read_blocked = pend_valid != 2'b00 || link_count != 2'd0;
+    // A pending completion or a waiting link keeps the scheduler off lists whose pop reads the
+    // descriptor RAM, so that neither waits behind a run of such pops.
+    read_blocked = pending_valid != 2'b00 || link_count != 2'd0;
 
-    // Round robin over masked requests
-    // A granted list is popped at the next edge and is not offered in between, which takes
-    // the round robin out of the descriptor port decision.
+    // A granted list is popped at the next edge and is not offered in between. This keeps the
+    // round robin out of the descriptor port decision.
     grant_index = '0;
     for (int i = 0; i < SCHED_LISTS; i++) begin
       if (grant_list[i]) begin
@@ -603,8 +598,7 @@ module fcrx_rob
     frame_offer = frame_request & ~pop_hold;
     marker_offer = marker_request & ~pop_hold;
 
-    // Read-ahead of the second descriptor takes the descriptor port only when no other user
-    // can want it this cycle.
+    // Read-ahead
     prefetch_index = '0;
     for (int i = SCHED_LISTS - 1; i >= 0; i--) begin
       prefetch_want[i] = lists[i].filled && !lists[i].single && lists[i].head_loaded
@@ -614,12 +608,12 @@ module fcrx_rob
         prefetch_index = list_index_t'(i);
       end
     end
-    prefetch_go = prefetch_want != '0 && !pop_access && pend_valid == 2'b00 && !(link_go && link_write_early);
+    prefetch_go = prefetch_want != '0 && !pop_access && pending_valid == 2'b00 && !(link_go && link_write_early);
   end
 
   // DESCRIPTOR PORT AND RETIRE REQUESTS
-  // The link's target is seen as it will be after this cycle's pop, so a link and a pop of
-  // the same list can share a cycle.
+  // The link's target is seen as it will be after this cycle's pop, so that a link and a pop
+  // of one list can share a cycle.
   logic                pop_frame;
   logic                target_popped;
   // The two spare bits of a returned descriptor are not used.
@@ -689,9 +683,9 @@ module fcrx_rob
 
     retire_push = 1'b0;
     retire_new = '0;
-    if (completion_go && pend_alloc[completion_port] && (completion_finish.crc_bad || completion_finish.aborted)) begin
+    if (completion_go && pending_alloc[completion_port] && (completion_finish.crc_bad || completion_finish.aborted)) begin
       retire_push = 1'b1;
-      retire_new = {pend_key[completion_port], pend_entry[completion_port]};
+      retire_new = {pending_key[completion_port], pending_entry[completion_port]};
     end else if (link_frame && link_bad) begin
       retire_push = 1'b1;
       retire_new = {current.key, current.entry};
@@ -699,9 +693,8 @@ module fcrx_rob
   end
 
   // LIST UPDATE
-  // Each list applies, in this order, a descriptor read return, a read-ahead, a pop at the
-  // head, and then either a completion or a link. List state sits behind one clock gate per
-  // list, since most lists are idle in most cycles.
+  // Each list applies a descriptor read return, a read-ahead, a pop, and then a completion
+  // or a link, in that order. Most lists are idle in most cycles, so each has a clock gate.
   logic [LISTS-1:0] pop_mask;
 
   assign pop_mask = LISTS'(pop_hold);
@@ -964,7 +957,6 @@ module fcrx_rob
   end
 
   // SCHEDULER REQUESTS
-  // Requests are registered from the next list state, so the round robin starts from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_request <= '0;
@@ -1070,13 +1062,13 @@ module fcrx_rob
       open_alloc <= '0;
       open_key <= '0;
       open_entry <= '0;
-      pend_valid <= '0;
-      pend_slot <= '0;
-      pend_list <= '0;
-      pend_finish <= '0;
-      pend_alloc <= '0;
-      pend_key <= '0;
-      pend_entry <= '0;
+      pending_valid <= '0;
+      pending_slot <= '0;
+      pending_list <= '0;
+      pending_finish <= '0;
+      pending_alloc <= '0;
+      pending_key <= '0;
+      pending_entry <= '0;
       held_valid <= '0;
       held_slot <= '0;
       held_words <= '0;
@@ -1089,8 +1081,8 @@ module fcrx_rob
           open_renamed = target;
         end
         open_list[p] <= open_renamed;
-        if (link_go && current.op == LINK_SPLICE && pend_list[p] == source) begin
-          pend_list[p] <= target;
+        if (link_go && current.op == LINK_SPLICE && pending_list[p] == source) begin
+          pending_list[p] <= target;
         end
 
         if (done_push[p]) begin
@@ -1102,16 +1094,16 @@ module fcrx_rob
         done_count[p] <= done_count[p] + 4'(done_push[p]) - 4'(done_pop[p]);
 
         if (completion_go && completion_port == 1'(p)) begin
-          pend_valid[p] <= 1'b0;
+          pending_valid[p] <= 1'b0;
         end
         if (emit[p] && open_linked[p]) begin
-          pend_valid[p] <= 1'b1;
-          pend_slot[p] <= open_slot[p];
-          pend_list[p] <= open_renamed;
-          pend_finish[p] <= emit_finish[p];
-          pend_alloc[p] <= open_alloc[p];
-          pend_key[p] <= open_key[p];
-          pend_entry[p] <= open_entry[p];
+          pending_valid[p] <= 1'b1;
+          pending_slot[p] <= open_slot[p];
+          pending_list[p] <= open_renamed;
+          pending_finish[p] <= emit_finish[p];
+          pending_alloc[p] <= open_alloc[p];
+          pending_key[p] <= open_key[p];
+          pending_entry[p] <= open_entry[p];
           open_linked[p] <= 1'b0;
         end
 
@@ -1244,7 +1236,7 @@ module fcrx_rob
 
     one_pending_completion : assert property (
       @(posedge clk)
-      !(emit[p] && open_linked[p] && pend_valid[p] && !(completion_go && completion_port == 1'(p)))
+      !(emit[p] && open_linked[p] && pending_valid[p] && !(completion_go && completion_port == 1'(p)))
     );
 
     admitted_with_space : assert property (

@@ -277,8 +277,7 @@ module fcrx_sched
   end
 
   // FETCH ISSUE
-  // The reader looks a window of words ahead and takes any bank the writers left free, so a
-  // writer on the next word's bank does not stall the frame. The lowest unread word moves
+  // The reader takes any free bank in a window of words ahead. The lowest unread word moves
   // past at most one slot boundary a cycle, which keeps slot release to two ports.
   logic [WINDOW-1:0]       candidate;
   logic [WINDOW-1:0][9:0]  candidate_word;
