@@ -56,12 +56,14 @@ then does the following:
   a touched cell lose their wires. The global route is updated, the detailed router
   routes them again and the fill goes back with the masters it had.
 - It writes ``fcrx_eco.odb``, ``fcrx_eco.def``, ``fcrx_eco.v`` and ``fcrx_eco.rpt``,
-  and fails if a banned cell remains or a macro, pin or the die outline has changed.
+  and fails if a banned cell or a router violation remains, or a macro, pin or the die
+  outline has changed.
 
 Checking it
 -----------
 
-``make eco-signoff`` runs our two checks and then sign-off with
+``make eco-signoff`` streams the ECO GDS from its DEF with KLayout and the kit's cell
+and SRAM layouts, runs our two checks and then sign-off with
 ``signoff/fcrx_eco.toml``:
 
 - ``scripts/check_banned_cells.py`` fails on any instance of a banned cell in the ECO
@@ -73,7 +75,9 @@ Checking it
   rules. Its ``[frozen]`` table compares the ECO with the frozen DEF and keeps the
   logic, ports, pin shapes, pin order and outline. Placement is not kept, because a
   cell that grows may move. Equivalence is proved against the frozen synthesized
-  netlist.
+  netlist. Its modes, macros, crossings and scan entries repeat those of
+  ``signoff/fcrx.toml``, which it cannot include because both name their own files, so
+  a change there must be made here too.
 
 Hold risk
 ---------
@@ -91,25 +95,36 @@ and hold slack at the fast corner is the figure to watch.
 Status
 ------
 
-The frozen flow does not yet write a routed database, so the stage has run only on
-the placed database ``build/flow/3_place.odb`` (``make eco ECO_START=...``). There the
-start is not routed, so the stage skips extraction, repair and routing, and times with
-placement estimates and the updated layer RC.
+The frozen flow does not yet write a routed database, so the stage has run on two
+earlier databases of this design instead.
 
-==============================  ===========  ============
-Placed database                 Start        After ECO
-==============================  ===========  ============
-``sg13g2_buf_1``                10,359       0
-``sg13g2_inv_1``                14,224       0
-Delay cells                     0            0
-Largest move in legalization                 18.9 um
-Average move                                 0.2 um
-==============================  ===========  ============
+- The placed database ``build/flow/3_place.odb`` (``make eco ECO_START=...``). The start
+  is not routed, so the stage skips extraction, repair and routing, and times with
+  placement estimates and the updated layer RC.
+- A routed copy of the same placement, made for this test by a global and a detailed
+  route without a clock tree (clean after a second detailed route). The stage ran its
+  whole routed path on it. The clocks were propagated over their unbuffered nets, so
+  the timing and hold repair on this copy mean nothing, and its hold buffers and moves
+  are far beyond what a frozen design with a tree will need.
+
+==================================  =============  =====================
+Figure                              Placed start   Routed test start
+==================================  =============  =====================
+``sg13g2_buf_1`` before, after      10,359, 0      10,359, 0
+``sg13g2_inv_1`` before, after      14,224, 0      14,224, 0
+Delay cells before, after           0, 0           0, 0
+Cells added (hold and repair)       0              19,511
+Nets routed again                                  89,957
+Router violations after the ECO                    0
+Antenna violations after the ECO                   0
+Average and largest move            0.2, 18.9 um   23.6, 310.9 um
+Sign-off ``frozen`` check                          pass (5 of 5 items)
+Hold cell area (limit 8%)           0%             12.2%, fails
+==================================  =============  =====================
 
 Not yet run or not yet done:
 
-- The routed path (extraction, hold and setup repair, incremental route and fill) has
-  not run on this design's database.
-- ``build/eco/fcrx_eco.gds`` has no rule. It must be streamed from the ECO DEF in the
-  same way as the frozen GDS once the flow has that step.
-- ``make eco-signoff`` has not run, since it needs both.
+- The stage on the real frozen database, with its clock tree, hold fixes and fill.
+  Removing delay cells, and putting fill back, have not been exercised on this design.
+- ``make eco-signoff`` as a whole. Of sign-off, only ``frozen`` has run, on the routed
+  test start.

@@ -62,6 +62,7 @@ foreach inst [$block getInsts] {
     dict set start_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
         [$inst getOrient] [$inst getPlacementStatus]]
 }
+
 proc signal_nets {inst} {
     set names {}
     foreach iterm [$inst getITerms] {
