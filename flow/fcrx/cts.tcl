@@ -1,0 +1,163 @@
+source flow/fcrx/setup.tcl
+source flow/fcrx/corners.tcl
+set_thread_count 8
+set start [clock seconds]
+
+read_corner_libraries
+read_db $flow_dir/3_place.odb
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The SRAM clock pins leave the core clock before the tree is built, so the registers
+# are balanced among themselves. They are clocked from an earlier level afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm A_CLK] disconnect
+        lappend srams $inst
+    }
+}
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds every tree net, so leaf clusters hold 8 sinks at
+# most. The single-drive buffers are left out of the tree. Skew is bounded because the
+# builder would otherwise spend it on data paths and move the port registers off the
+# mean that their budgets count from.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 8 -max_skew 0.25
+
+# The port budgets now count from the registers' mean clock arrival, so the SDC is
+# read again once the tree's wires are estimated.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/fcrx_func.sdc
+
+# SRAM CLOCK TREE
+# Each channel gets a branch buffer between its outer pins, and a leaf buffer in the
+# channel for the pins of each column, which face one another across it. The owner
+# table and the frame store with the descriptor RAM are the two channels.
+proc add_buffer {master name x y input output} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    if {$input ne "NULL"} {
+        [$inst findITerm A] connect $input
+    }
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
+set channels {}
+foreach inst $srams {
+    set channel [expr {[string match g_owner* [$inst getName]] ? "owner" : "frame"}]
+    set box [[$inst findITerm A_CLK] getBBox]
+    set x [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
+    dict lappend channels $channel [list $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $inst]
+}
+
+set branches {}
+dict for {channel pins} $channels {
+    set ys [lmap pin $pins { lindex $pin 1 }]
+    set xs [lmap pin $pins { lindex $pin 0 }]
+    set channel_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set branch_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set branch_net [odb::dbNet_create $block sram_clock_$channel]
+    set branch [add_buffer sg13g2_buf_16 sram_clock_${channel}_branch $branch_x $channel_y NULL $branch_net]
+    lappend branches $branch
+    foreach x [lsort -unique -integer $xs] {
+        set leaf_net [odb::dbNet_create $block sram_clock_${channel}_$x]
+        add_buffer sg13g2_buf_8 sram_clock_${channel}_leaf_$x $x $channel_y $branch_net $leaf_net
+        foreach pin $pins {
+            if {[lindex $pin 0] == $x} {
+                [[lindex $pin 2] findITerm A_CLK] connect $leaf_net
+            }
+        }
+    }
+}
+
+# SRAM CLOCK ADVANCE
+# The SRAMs should see the clock about 0.6 ns ahead of the registers' mean at the slow
+# corner. The branches are tried in three sizes on each level of the core tree on the
+# way from the root buffer to them, and the pair nearest that advance is kept. The port
+# net itself is never tried, because the load of the branches would slow the whole tree.
+set advance_target 0.6
+set branch_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+
+proc next_level {net branches x y} {
+    set next "NULL"
+    set nearest inf
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || $inst in $branches || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set next [[$inst findITerm X] getNet]
+        }
+    }
+    return $next
+}
+
+proc hang_branches {branches net} {
+    foreach branch $branches {
+        [$branch findITerm A] disconnect
+        [$branch findITerm A] connect $net
+    }
+}
+
+set target_x [expr {[tcl::mathop::+ {*}[lmap inst $branches { lindex [$inst getLocation] 0 }]] / 2}]
+set target_y [expr {[tcl::mathop::+ {*}[lmap inst $branches { lindex [$inst getLocation] 1 }]] / 2}]
+set net [next_level [[$block findBTerm clk_core] getNet] $branches $target_x $target_y]
+set level 1
+set best {}
+while {$net ne "NULL"} {
+    if {[llength [$net getITerms]] + [llength $branches] <= 8} {
+        hang_branches $branches $net
+        foreach cell $branch_cells {
+            foreach branch $branches {
+                $branch swapMaster [$db findMaster $cell]
+            }
+            estimate_parasitics -placement
+            set advance [lindex [sram_clock_advance] 0]
+            puts [format "sram clock: level %d, net %s, %s, advance %.3f ns" $level [$net getName] $cell $advance]
+            if {$best eq "" || abs($advance - $advance_target) < abs([lindex $best 0] - $advance_target)} {
+                set best [list $advance $net $level $cell]
+            }
+        }
+    }
+    set net [next_level $net $branches $target_x $target_y]
+    incr level
+}
+lassign $best advance tap level cell
+hang_branches $branches $tap
+foreach branch $branches {
+    $branch swapMaster [$db findMaster $cell]
+}
+puts [format "sram clock: tap on level %d, net %s, branches %s" $level [$tap getName] $cell]
+
+# TIMING REPAIR
+# Hold is repaired with 0.1 ns in hand, because the SRAMs' hold at their address, data
+# and enable pins is met only narrowly otherwise.
+set hold_margin 0.1
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_corners 4_cts
+save_stage 4_cts
+puts "4_cts: wall [expr {[clock seconds] - $start}] s"
