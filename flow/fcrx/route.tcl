@@ -1,0 +1,68 @@
+source flow/fcrx/setup.tcl
+source flow/fcrx/corners.tcl
+set_thread_count 8
+set start [clock seconds]
+
+read_corner_libraries
+read_db $flow_dir/4_cts.odb
+source $platform/setRC.tcl
+
+# CONSTRAINTS
+# The port budgets count from the registers' mean clock arrival as it stands when the
+# SDC is read, so the wires are estimated first.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/fcrx_func.sdc
+
+# GLOBAL ROUTE
+# Capacity is cut most on Metal2, whose crowding slows detailed routing most, and
+# least on the upper layers. The tracks are on the site width and on a ninth of the
+# row height since the floorplan.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set congestion_report $flow_dir/5_1_grt_congestion.rpt
+global_route -congestion_report_file $congestion_report
+set overflow [routing_overflow $congestion_report]
+estimate_parasitics -global_routing
+report_corners 5_1_grt $overflow
+
+# REPAIR ON GLOBAL ROUTES
+# Setup is not repaired here, because the misses lie in the logic. Hold is repaired
+# again with the same margin as after the tree, because routed clock wires move the
+# arrivals at the port registers.
+set hold_margin 0.1
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+set overflow [routing_overflow $congestion_report]
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $flow_dir/5_route_drc.rpt
+set markers [drt::detailed_route_num_drvs]
+
+# FILL
+# Plain fill cells only, since the kit's decap cells break the Metal1 spacing rule.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# The database is saved before extraction, which drops the router's patches.
+save_stage 5_route
+
+# ROUTED TIMING
+set antennas [check_antennas -report_file $flow_dir/5_route_antenna.rpt]
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $flow_dir/5_route.spef
+read_spef $flow_dir/5_route.spef
+report_corners 5_route $overflow "$markers, antenna nets $antennas"
+puts "5_route: wall [expr {[clock seconds] - $start}] s"
