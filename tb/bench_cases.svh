@@ -1421,7 +1421,14 @@
     background_on = 1'b1;
     for (int index = 0; index < 16; index++) residues[index] = 0;
     for (int step = 0; step < 40; step++) begin
-      mac_cycles(25 + (7 * step) % 23);
+      int waited = 0;
+
+      // Reset when port 0 has written a chosen number of words, modulo 16, since the last reset.
+      mac_cycles(20);
+      while ((beats_sent(0) - beats_at_reset[0]) % 16 != step % 16 && waited < 400) begin
+        @(posedge clk_mac);
+        waited++;
+      end
       @(negedge clk_mac);
       #(1.0 + 0.37 * real'(step % 8));
       residues[(beats_sent(0) - beats_at_reset[0]) % 16]++;
