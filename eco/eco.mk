@@ -45,7 +45,7 @@ $(ECO_DIR)/fcrx_eco.odb: $(ECO_DIR)/eco.stamp
 	ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
 	    ECO_THREADS=$(ECO_THREADS) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
 	    $(LAYOUT) -log $(ECO_DIR)/eco.log eco/eco.tcl > /dev/null \
-	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	    || { tail -20 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
 	@grep -E "^(banned|eco:)" $(ECO_DIR)/eco.log
 
 $(ECO_DIR)/fcrx_eco.def $(ECO_DIR)/fcrx_eco.v: $(ECO_DIR)/fcrx_eco.odb
@@ -72,7 +72,7 @@ $(ECO_DIR)/fcrx_eco.gds: $(ECO_DIR)/fcrx_eco.def $(ECO_DIR)/fcrx_eco.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=fcrx -rd in_def=$< -rd in_files="$(ECO_CELL_GDS)" \
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_DIR)/fcrx_eco.lyt \
 	    -rd layer_map=$(ECO_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(ECO_DIR)/fcrx_eco_gds.log 2>&1 || { tail -20 $(ECO_DIR)/fcrx_eco_gds.log; exit 1; }
+	    > $(ECO_DIR)/fcrx_eco_gds.log 2>&1 || { tail -20 $(ECO_DIR)/fcrx_eco_gds.log; rm -f $@; exit 1; }
 
 # ECO SIGN-OFF
 # The banned-cell and hold-area checks are the project's own. The bad case of the first
