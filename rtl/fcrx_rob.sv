@@ -17,7 +17,9 @@ module fcrx_rob
 
   // LINKS FROM THE LOOKUP
   input  logic                   link_valid,
-  input  fcrx_link_t             link,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  fcrx_link_t             link,             // queue tag, complete and crc_ok not read
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                   link_ready,
   output logic                   retire_valid,
   output logic [39:0]            retire_key,
@@ -451,13 +453,27 @@ module fcrx_rob
   end
 
   // LINK QUEUE
-  fcrx_link_t [LINK_DEPTH-1:0] link_queue;
+  // A queued link keeps no first words, because they are taken into the port's held words
+  // on arrival. The queue tag follows from the list and the frame's end from the writer, so
+  // those fields are not kept either.
+  typedef struct packed {
+    logic [1:0]   op;
+    logic         port;
+    logic [8:0]   slot;
+    logic [4:0]   list;
+    logic [4:0]   source;
+    logic [2:0]   reason;
+    logic         alloc;
+    logic [10:0]  entry;
+    logic [39:0]  key;
+    logic [1:0]   mslot;
+    logic         internal;
+  } queued_link_t;
+
+  queued_link_t [LINK_DEPTH-1:0] link_queue;
   logic [1:0]          link_count;
-  // The link's queue tag, complete and crc_ok fields are not read here. The tag follows from
-  // the list, and the frame's end is taken from the frame writer.
-  /* verilator lint_off UNUSEDSIGNAL */
-  fcrx_link_t          current;
-  /* verilator lint_on UNUSEDSIGNAL */
+  queued_link_t        arriving;
+  queued_link_t        current;
   logic                current_valid;
   logic                link_go;
   list_index_t         target;
@@ -468,7 +484,18 @@ module fcrx_rob
   logic                link_bad;
 
   always_comb begin
-    current = link_count != 2'd0 ? link_queue[0] : link;
+    arriving.op = link.op;
+    arriving.port = link.port;
+    arriving.slot = link.slot;
+    arriving.list = link.list;
+    arriving.source = link.source;
+    arriving.reason = link.reason;
+    arriving.alloc = link.alloc;
+    arriving.entry = link.entry;
+    arriving.key = link.key;
+    arriving.mslot = link.mslot;
+    arriving.internal = link.internal;
+    current = link_count != 2'd0 ? link_queue[0] : arriving;
     current_valid = link_count != 2'd0 || link_valid;
     target = list_index(current.list);
     source = list_index(current.source);
@@ -1044,7 +1071,7 @@ module fcrx_rob
         link_queue[0] <= link_queue[1];
       end
       if (link_valid && !link_taken) begin
-        link_queue[link_count - 2'(link_go)] <= link;
+        link_queue[link_count - 2'(link_go)] <= arriving;
       end
       link_count <= link_count + link_stored - 2'(link_go && link_count != 2'd0);
       link_ready <= link_count + link_stored - 2'(link_go && link_count != 2'd0) == 2'd0;
@@ -1107,10 +1134,15 @@ module fcrx_rob
           open_linked[p] <= 1'b0;
         end
 
-        if (linked_frame[p]) begin
+        // A frame whose first words were replaced here before its turn reads them from the
+        // frame store.
+        if (link_valid && link.op == LINK_FRAME && link.port == 1'(p)) begin
           held_valid[p] <= 1'b1;
-          held_slot[p] <= current.slot;
-          held_words[p] <= current.head_words;
+          held_slot[p] <= link.slot;
+          held_words[p] <= link.head_words;
+        end
+
+        if (linked_frame[p]) begin
           if (!have_done) begin
             open_linked[p] <= 1'b1;
             open_slot[p] <= current.slot;
