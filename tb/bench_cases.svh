@@ -31,6 +31,7 @@
     exchange_state.delete();
     exchange_owner.delete();
     exchange_sequence.delete();
+    key_epoch.delete();
     for (int set = 0; set < SETS; set++) set_entries[set] = 0;
     for (int slot = 0; slot < MSLOTS; slot++) migrations[slot].active = 1'b0;
     migration_slot_of.delete();
@@ -290,7 +291,7 @@
   endfunction
 
   // OVERLOAD
-  // Header-only frames with four idles on both ports, every exchange already installed.
+  // Header-only frames with no gap on both ports, every exchange already installed.
   task automatic run_overload(bit one_owner);
     bit [39:0] keys [$];
     bit [39:0] misses [$];
@@ -693,69 +694,79 @@
   endtask
 
   // PARKED RING
-  // Full-size frames at line rate on both ports while a parked frame holds port 0's ring.
-  localparam real LOSSLESS_US = 9.5;
+  // Line-rate traffic on both ports while a parked frame holds port 0's ring, first with full-size
+  // and then with header-only frames.
+  localparam real DEADLINE_FULL_US = 7.3;
+  localparam real DEADLINE_HEADER_US = 16.7;
+
+  task automatic park_once(input real delay_us, input int words, input real deadline_us, inout int owner,
+                           input bit [39:0] moving);
+    int      slot;
+    int      parked;
+    int      lost_before [2];
+    int      ring_before;
+    int      lost;
+    realtime acknowledge_at;
+
+    note($sformatf("drain acknowledge %0.1f us after the parked SOF, %0d-word frames", delay_us, words));
+    read_statistics();
+    for (int port = 0; port < 2; port++) begin
+      lost_before[port] = counted(EV_PARK_DROP0 + port) + counted(EV_ABORT_RING0 + port) + counted(EV_DROP_SOF0 + port);
+    end
+    ring_before = counted(EV_ABORT_RING0);
+    drops_allowed = delay_us > deadline_us;
+    background_words = words;
+    background_on = 1'b1;
+    core_cycles(300);
+    migrate(moving, 1 - owner, slot);
+    wait_marker(slot);
+    background_ports[0] = 1'b0;
+    wait_port_idle(0);
+    parked = send_data(1'b0, moving);
+    background_ports[0] = 1'b1;
+    while (!frames[parked].sent || frames[parked].sof_time == 0.0) @(posedge clk_mac);
+    acknowledge_at = frames[parked].sof_time + delay_us * 1000.0;
+    while ($realtime < acknowledge_at) @(posedge clk_reg);
+    drain_acknowledge(slot);
+    owner = 1 - owner;
+    core_cycles(400);
+    background_on = 1'b0;
+    wait_drained(400, 40000);
+    migration_done(slot);
+    drops_allowed = 1'b0;
+
+    read_statistics();
+    for (int port = 0; port < 2; port++) begin
+      lost = counted(EV_PARK_DROP0 + port) + counted(EV_ABORT_RING0 + port) + counted(EV_DROP_SOF0 + port) -
+             lost_before[port];
+      if (port == 1 && lost != 0) fail($sformatf("port 1 lost %0d frames while port 0 was parked", lost));
+    end
+    lost = counted(EV_PARK_DROP0) + counted(EV_ABORT_RING0) + counted(EV_DROP_SOF0) - lost_before[0];
+    $display("BENCH acknowledge after %0.1f us: %0d frames lost on port 0", delay_us, lost);
+    if (delay_us <= deadline_us && lost != 0) begin
+      fail($sformatf("port 0 lost %0d frames with the acknowledge %0.1f us after the parked SOF", lost, delay_us));
+    end
+    if (delay_us > deadline_us && lost == 0) begin
+      fail($sformatf("port 0 lost nothing with the acknowledge %0.1f us after the parked SOF", delay_us));
+    end
+    if (words == 3 && counted(EV_ABORT_RING0) != ring_before) fail("header-only frames lost as ring aborts");
+    if (!frames[parked].delivered) fail("parked frame never delivered");
+  endtask
 
   task automatic run_park();
-    real       delays_us [5] = '{2.0, 5.0, 9.0, 12.0, 20.0};
+    real       full_us [6] = '{2.0, 5.0, 7.0, 9.0, 12.0, 20.0};
+    real       header_us [2] = '{16.0, 19.0};
     bit [39:0] moving;
     int        owner = 0;
 
-    run_limit_ns = 4.0e5;
+    run_limit_ns = 5.0e5;
     power_up();
     install_background(6, 2);
     moving = fresh_key();
     install(moving, owner);
     wait_quiet(50);
-
-    foreach (delays_us[step]) begin
-      int      slot;
-      int      parked;
-      int      drops_before [2];
-      realtime acknowledge_at;
-
-      note($sformatf("drain acknowledge %0.1f us after the parked SOF", delays_us[step]));
-      read_statistics();
-      for (int port = 0; port < 2; port++) begin
-        drops_before[port] = counted(EV_PARK_DROP0 + port) + counted(EV_ABORT_RING0 + port) + counted(EV_DROP_SOF0 + port);
-      end
-      drops_allowed = delays_us[step] > LOSSLESS_US;
-      background_words = MOST_WORDS;
-      background_on = 1'b1;
-      core_cycles(300);
-      migrate(moving, 1 - owner, slot);
-      wait_marker(slot);
-      background_ports[0] = 1'b0;
-      wait_port_idle(0);
-      parked = send_data(1'b0, moving);
-      background_ports[0] = 1'b1;
-      while (!frames[parked].sent || frames[parked].sof_time == 0.0) @(posedge clk_mac);
-      acknowledge_at = frames[parked].sof_time + delays_us[step] * 1000.0;
-      while ($realtime < acknowledge_at) @(posedge clk_reg);
-      drain_acknowledge(slot);
-      owner = 1 - owner;
-      core_cycles(400);
-      background_on = 1'b0;
-      wait_drained(400, 40000);
-      migration_done(slot);
-      drops_allowed = 1'b0;
-
-      read_statistics();
-      for (int port = 0; port < 2; port++) begin
-        int lost = counted(EV_PARK_DROP0 + port) + counted(EV_ABORT_RING0 + port) + counted(EV_DROP_SOF0 + port) -
-                   drops_before[port];
-
-        if (port == 1 && lost != 0) fail($sformatf("port 1 lost %0d frames while port 0 was parked", lost));
-        if (port == 0 && delays_us[step] <= LOSSLESS_US && lost != 0) begin
-          fail($sformatf("port 0 lost %0d frames with the acknowledge %0.1f us after the parked SOF", lost, delays_us[step]));
-        end
-        if (port == 0 && delays_us[step] > LOSSLESS_US && lost == 0) begin
-          fail($sformatf("port 0 lost nothing with the acknowledge %0.1f us after the parked SOF", delays_us[step]));
-        end
-        if (port == 0) $display("BENCH acknowledge after %0.1f us: %0d frames lost on port 0", delays_us[step], lost);
-      end
-      if (!frames[parked].delivered) fail("parked frame never delivered");
-    end
+    foreach (full_us[step]) park_once(full_us[step], MOST_WORDS, DEADLINE_FULL_US, owner, moving);
+    foreach (header_us[step]) park_once(header_us[step], 3, DEADLINE_HEADER_US, owner, moving);
 
     check_all_delivered();
     check_accounting(1'b1);
@@ -1472,7 +1483,7 @@
     check_accounting();
   endtask
 
-  // Words a port has driven since the start, for the write-pointer census.
+  // WRITE-POINTER CENSUS
   int beats_at_reset [2] = '{0, 0};
 
   function automatic int beats_sent(int port);

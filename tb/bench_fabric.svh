@@ -64,8 +64,8 @@
   int          delivered_per_port [2];
   int          crc_delivered [2];
   longint      last_beat_cycle = 0;
-  longint      ordered_serial [bit [40:0]];
-  longint      ordered_cycle [bit [40:0]];
+  longint      ordered_serial [bit [56:0]];
+  longint      ordered_cycle [bit [56:0]];
   bit          drops_allowed = 1'b0;
 
   // LATENCY AND INTERVAL FIGURES
@@ -177,8 +177,8 @@
     int        queue = int'(capture_queue);
     bit [39:0] key;
     bit [15:0] queues;
-    bit [40:0] same_port;
-    bit [40:0] other_port;
+    bit [56:0] same_port;
+    bit [56:0] other_port;
 
     if (id >= frame_count || !frames[id].sent) begin
       fail($sformatf("unknown frame on the fabric, first words %016h %016h, queue %0d", capture_words[0],
@@ -251,8 +251,8 @@
     end
 
     // Exchange order
-    same_port = {frames[id].port, key};
-    other_port = {~frames[id].port, key};
+    same_port = {16'(frames[id].epoch), frames[id].port, key};
+    other_port = {16'(frames[id].epoch), ~frames[id].port, key};
     if (ordered_serial.exists(same_port) && ordered_serial[same_port] > frames[id].port_serial) begin
       fail($sformatf("%s overtook a later frame of its exchange from its own port", frame_name(id)));
     end

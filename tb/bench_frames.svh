@@ -36,6 +36,7 @@
     realtime    eof_time;
     realtime    header_time;
     realtime    header_phase;                  // after the last core edge, for the latency sweep
+    int         epoch;                         // FCP_CMNDs of the key that could allocate, up to this frame
     longint     header_cycle;
     longint     delivered_cycle;
     int         delivered_queue;
@@ -59,6 +60,7 @@
   int              exchange_owner [bit [39:0]];
   int              exchange_previous [bit [39:0]];
   int              exchange_sequence [bit [39:0]];
+  int              key_epoch [bit [39:0]];
   int              set_entries [SETS];
   int              queue_count = 8;
 
@@ -133,6 +135,12 @@
 
     frames[id].follow = 1'b0;
     frames[id].learn = 1'b0;
+    // Order holds within one exchange. Misses before an FCP_CMND that allocates belong to no
+    // exchange, and frames of the new one may overtake them.
+    if (!key_epoch.exists(key)) key_epoch[key] = 0;
+    if (command && (state == XCH_NONE || state == XCH_DEAD)) key_epoch[key]++;
+    frames[id].epoch = key_epoch[key];
+
     if (!known) expect_event(EV_UNKNOWN);
     if (!frames[id].crc_ok) expect_event(EV_CRC_ERROR0 + frames[id].port);
     case (state)
@@ -169,7 +177,6 @@
       end
     endcase
 
-    // A failed frame that allocated gives its entry back later, at a time the bench cannot see.
     // A header-only FCP_CMND brings its CRC error to the lookup and allocates nothing. A longer one
     // allocates and gives its entry back later, at a time the bench cannot see.
     if (!frames[id].crc_ok) begin
