@@ -443,12 +443,19 @@ module fcrx_rob
   logic [1:0][39:0]    pending_key;
   logic [1:0][10:0]    pending_entry;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      emit[p] = write_pop[p] && write_top[p].finish;
-      emit_finish[p].aborted = write_top[p].aborted;
-      emit_finish[p].crc_bad = !write_top[p].crc_ok;
-      emit_finish[p].length = write_top[p].length;
+  // The end of a frame is registered before the link logic sees it, because the writers'
+  // bank choice depends on the reader's window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit <= '0;
+      emit_finish <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        emit[p] <= write_pop[p] && write_top[p].finish;
+        emit_finish[p].aborted <= write_top[p].aborted;
+        emit_finish[p].crc_bad <= !write_top[p].crc_ok;
+        emit_finish[p].length <= write_top[p].length;
+      end
     end
   end
 

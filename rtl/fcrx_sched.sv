@@ -106,10 +106,8 @@ module fcrx_sched
   logic [STAGE-1:0]       stage_ready;
   logic [9:0]             alloc_seq;             // next word position to hand out
   logic [9:0]             read_seq;              // next word position to send
-  logic [9:0]             stage_used;
+  logic [9:0]             stage_used;            // alloc_seq - read_seq
   logic [1:0]             consume;               // words leaving for the output this cycle
-
-  assign stage_used = alloc_seq - read_seq;
 
   // JOB QUEUE AND FETCH STATE
   job_t [1:0]             job_queue;
@@ -283,9 +281,12 @@ module fcrx_sched
   logic [WINDOW-1:0][9:0]  candidate_word;
   logic [WINDOW-1:0][1:0]  candidate_bank;
   logic [WINDOW-1:0][8:0]  candidate_address;
+  logic [WINDOW-1:0]       bank_first;           // lowest candidate of its bank
   logic [WINDOW-1:0]       issue;
-  logic [3:0]              bank_taken;
   logic [WINDOW-1:0]       issued_next;
+  logic [WINDOW-1:0]       remaining_mask;       // words from fetch_word to the end of the frame
+  logic [9:0]              remaining;
+  logic                    remaining_short;
   logic [9:0]              advance;
   logic [9:0]              advance_limit;
   logic [9:0]              fetch_word_next;
@@ -293,6 +294,9 @@ module fcrx_sched
   logic [7:0]              slot_offset;
   logic [9:0]              position;
 
+  // Window candidates
+  // Only registers decide the candidates, so that the writers' bank choice does not wait
+  // for the output stage. A staging word freed in this cycle is taken one cycle later.
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
       candidate_word[j] = fetch_word + 10'(j);
@@ -301,7 +305,16 @@ module fcrx_sched
       candidate_address[j] = {fetch.slot[8], slot_offset};
       position = fetch.base + candidate_word[j] - read_seq;
       candidate[j] = fetch_busy && candidate_word[j] < fetch.words && !fetch_issued[j]
-                     && position < 10'(STAGE) + 10'(consume);
+                     && position < 10'(STAGE);
+    end
+
+    for (int j = 0; j < WINDOW; j++) begin
+      bank_first[j] = candidate[j];
+      for (int k = 0; k < j; k++) begin
+        if (candidate[k] && candidate_bank[k] == candidate_bank[j]) begin
+          bank_first[j] = 1'b0;
+        end
+      end
     end
 
     bank_wanted = '0;
@@ -310,17 +323,22 @@ module fcrx_sched
         bank_wanted[candidate_bank[j]] = 1'b1;
       end
     end
+
+    advance_limit = 10'd7 - 10'(fetch_word[1:0]);
+    remaining = fetch.words - fetch_word;
+    remaining_short = fetch.words <= fetch_word || remaining <= advance_limit;
+    for (int j = 0; j < WINDOW; j++) begin
+      remaining_mask[j] = fetch.words > fetch_word && 10'(j) < remaining;
+    end
   end
 
+  // Issue and advance
   always_comb begin
-    issue = '0;
-    bank_taken = ~bank_free;
     read_enable = '0;
     read_address = '0;
     for (int j = 0; j < WINDOW; j++) begin
-      if (candidate[j] && !bank_taken[candidate_bank[j]]) begin
-        issue[j] = 1'b1;
-        bank_taken[candidate_bank[j]] = 1'b1;
+      issue[j] = bank_first[j] && bank_free[candidate_bank[j]];
+      if (issue[j]) begin
         read_enable[candidate_bank[j]] = 1'b1;
         read_address[candidate_bank[j]] = candidate_address[j];
       end
@@ -335,12 +353,11 @@ module fcrx_sched
         advance = '0;
       end
     end
-    advance_limit = {fetch_word[9:2] + 8'd2, 2'b00} - 10'd1 - fetch_word;
     if (advance > advance_limit) begin
       advance = advance_limit;
     end
     fetch_word_next = fetch_word + advance;
-    fetch_done = fetch_busy && fetch_word_next >= fetch.words;
+    fetch_done = fetch_busy && remaining_short && (issued_next & remaining_mask) == remaining_mask;
   end
 
   // SLOT RELEASE
@@ -465,6 +482,7 @@ module fcrx_sched
       stage_ready <= '0;
       alloc_seq <= '0;
       read_seq <= '0;
+      stage_used <= '0;
     end else begin
       if (insert_valid && !bypass) begin
         for (int w = 0; w < 2; w++) begin
@@ -503,6 +521,7 @@ module fcrx_sched
 
       alloc_seq <= alloc_seq + alloc_step;
       read_seq <= read_seq + 10'(consume);
+      stage_used <= stage_used + alloc_step - 10'(consume);
     end
   end
 
