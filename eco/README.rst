@@ -56,14 +56,14 @@ then does the following:
   a touched cell lose their wires. The global route is updated, the detailed router
   routes them again and the fill goes back with the masters it had.
 - It writes ``fcrx_eco.odb``, ``fcrx_eco.def``, ``fcrx_eco.v`` and ``fcrx_eco.rpt``,
-  and fails if a banned cell or a router violation remains, or a macro, pin or the die
-  outline has changed.
+  streams ``fcrx_eco.gds`` with the same script as the frozen GDS, and fails if a
+  banned cell or a router violation remains, or a macro, pin or the die outline has
+  changed.
 
 Checking it
 -----------
 
-``make eco-signoff`` streams the ECO GDS from its DEF with KLayout and the kit's cell
-and SRAM layouts, runs our two checks and then sign-off with
+``make eco-signoff`` runs our two checks and then sign-off with
 ``signoff/fcrx_eco.toml``:
 
 - ``scripts/check_banned_cells.py`` fails on any instance of a banned cell in the ECO

@@ -33,7 +33,7 @@ $(KIT_UPDATE_DIR)/kit_update.stamp: eco/kit_update.py eco/banned_cells.txt $(KIT
 	$(content_stamp)
 
 $(ECO_DIR)/eco.stamp: $(ECO_START) $(KIT_VIEWS) eco/eco.tcl eco/banned_cells.txt \
-        flow/fcrx/setup.tcl $(CONSTRAINTS) $(ECO_TOOL_SETTINGS) FORCE
+        flow/fcrx/setup.tcl flow/lib/stage.tcl flow/lib/gds.py $(CONSTRAINTS) $(ECO_TOOL_SETTINGS) FORCE
 	$(content_stamp)
 
 # KIT UPDATE
@@ -46,33 +46,10 @@ $(ECO_DIR)/fcrx_eco.odb: $(ECO_DIR)/eco.stamp
 	    ECO_THREADS=$(ECO_THREADS) ECO_TOOL_SETTINGS=$(ECO_TOOL_SETTINGS) \
 	    $(LAYOUT) -log $(ECO_DIR)/eco.log eco/eco.tcl > /dev/null \
 	    || { tail -20 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
-	@grep -E "^(banned|eco:)" $(ECO_DIR)/eco.log
+	@grep -E "^(banned|eco:|gds:)" $(ECO_DIR)/eco.log
 
-$(ECO_DIR)/fcrx_eco.def $(ECO_DIR)/fcrx_eco.v: $(ECO_DIR)/fcrx_eco.odb
-
-# ECO GDS
-# The layout views come from the kit, in the order in which the layout reads them. The
-# layer file finds the LEFs from the DEF's folder, so it is written beside the DEF.
-ECO_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-ECO_LEFS := $(ECO_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(ECO_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-    $(ECO_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-    $(ECO_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-ECO_CELL_GDS := $(ECO_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-    $(ECO_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
-    $(ECO_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
-ECO_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-
-$(ECO_DIR)/fcrx_eco.lyt: $(ECO_PLATFORM)/sg13g2.lyt
-	@mkdir -p $(@D)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(ECO_LEFS) --reference-dir $(ECO_DIR) --map-files $(ECO_PLATFORM)/sg13g2.map
-
-# The SRAM LEFs name bit-cell placeholders that have no layout, so those may stay empty.
-$(ECO_DIR)/fcrx_eco.gds: $(ECO_DIR)/fcrx_eco.def $(ECO_DIR)/fcrx_eco.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=fcrx -rd in_def=$< -rd in_files="$(ECO_CELL_GDS)" \
-	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_DIR)/fcrx_eco.lyt \
-	    -rd layer_map=$(ECO_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(ECO_DIR)/fcrx_eco_gds.log 2>&1 || { tail -20 $(ECO_DIR)/fcrx_eco_gds.log; rm -f $@; exit 1; }
+# A placed start gives no GDS, since it is not routed.
+$(ECO_DIR)/fcrx_eco.def $(ECO_DIR)/fcrx_eco.v $(ECO_DIR)/fcrx_eco.gds: $(ECO_DIR)/fcrx_eco.odb
 
 # ECO SIGN-OFF
 # The banned-cell and hold-area checks are the project's own. The bad case of the first

@@ -335,6 +335,21 @@ write_db $eco_dir/fcrx_eco.odb
 write_def $eco_dir/fcrx_eco.def
 write_verilog $eco_dir/fcrx_eco.v
 
+# GDS
+# Streamed as the frozen design's is, with the kit's cell and SRAM layouts in place. The
+# SRAMs' bit-cell kit cells hold no shapes of their own.
+if {$routed} {
+    set cell_gds [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+    set cell_lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+    foreach macro [list $owner_macro $descriptor_macro] {
+        lappend cell_gds $kit/sg13g2_sram/gds/$macro.gds
+        lappend cell_lefs [macro_lef $macro]
+    }
+    puts [exec python3 flow/lib/gds.py --def $eco_dir/fcrx_eco.def --tech $platform/sg13g2.lyt \
+        --lef {*}$cell_lefs --gds {*}$cell_gds --top $design \
+        --allow-empty {RM_IHPSG13_\dP_BITKIT_16x2_.*} --out $eco_dir/fcrx_eco.gds 2>@1]
+}
+
 if {[llength $faults] > 0} {
     puts "eco: [join $faults {, }]"
     exit 1
