@@ -786,6 +786,11 @@
     if (counter_now[event_number] - event_mark[event_number] != count) begin
       fail($sformatf("%s: counter %0d moved by %0d, expected %0d", name, event_number,
                      counter_now[event_number] - event_mark[event_number], count));
+      for (int other = 0; other < EVENTS; other++) begin
+        if (counter_now[other] != event_mark[other]) begin
+          $display("BENCH   counter %0d moved by %0d", other, counter_now[other] - event_mark[other]);
+        end
+      end
     end
   endtask
 
@@ -796,7 +801,7 @@
     int        ids [$];
     bit [8:0]  set;
 
-    run_limit_ns = 6.0e5;
+    run_limit_ns = 1.0e6;
     power_up();
     for (int index = 0; index < 8; index++) key[index] = fresh_key();
     install(key[0], 3);
@@ -868,13 +873,46 @@
     wait_drained();
     expect_events("miss after the aborted FCP_CMND", EV_MISS, 1);
 
+    // A full ring drops at SOF, and a ring overflow on port 1 closes the ring until it moves
+    note("full ring on port 1");
+    drops_allowed = 1'b1;
+    ready_mode = READY_LOW;
+    for (int index = 0; index < 300; index++) void'(send_data(1'b1, key[1], 3, 12));
+    wait_ports_idle();
+    core_cycles(100);
+    ready_mode = READY_HIGH;
+    wait_drained();
+    read_statistics();
+    if (counter_now[EV_DROP_SOF1] + counter_now[EV_PARK_DROP1] - event_mark[EV_DROP_SOF1] - event_mark[EV_PARK_DROP1] < 20) begin
+      fail("300 frames into a held ring of 256 slots were not dropped at SOF");
+    end
+    mark_events();
+    ready_mode = READY_LOW;
+    for (int index = 0; index < RING_SLOTS - 16; index++) void'(send_data(1'b1, key[1], 3));
+    id[0] = send(1'b1, key[1], RCTL_FCP_DATA, TYPE_FCP, 120, 1'b1, 0);
+    frames[id[0]].doomed = 1'b1;
+    id[1] = send_data(1'b1, key[1], 3, 0);
+    wait_ports_idle();
+    core_cycles(100);
+    ready_mode = READY_HIGH;
+    wait_drained();
+    drops_allowed = 1'b0;
+    expect_events("ring overflow on port 1", EV_ABORT_RING1, 1);
+    id[2] = send_data(1'b1, key[1], 9);
+    id[3] = send_data(1'b1, key[1], 3, 0);
+    wait_drained();
+
     // Header queue full: a burst with no gap on both ports
     note("header queues full");
     mark_events();
     drops_allowed = 1'b1;
     for (int index = 0; index < 400; index++) begin
-      void'(send_data(1'b0, key[0], 3, 0));
-      void'(send_data(1'b1, key[1], 3, 0));
+      for (int port = 0; port < 2; port++) begin
+        int words = (index % 10 == 5) ? 1 : 3;
+
+        id[port] = send_data(bit'(port), key[port], words, 0);
+        if (words == 1) frames[id[port]].doomed = 1'b1;
+      end
     end
     wait_ports_idle();
     drops_allowed = 1'b0;
@@ -918,6 +956,16 @@
     background_ports = 2'b10;
     background_words = 0;
     background_on = 1'b1;
+    for (int port = 0; port < 2; port++) begin
+      int paused = send_data(bit'(port), key[port], 40);
+
+      frames[paused].pause_every = 8;
+      frames[paused].pause_cycles = 12;
+      paused = send_data(bit'(port), key[port], 20);
+      frames[paused].pause_at = 4;
+      frames[paused].pause_cycles = 15;
+    end
+    wait_port_idle(0);
     id[0] = send_data(1'b0, key[0], 12, 30);
     frames[id[0]].cut = 5;
     id[1] = send_data(1'b0, key[0], 20);
@@ -989,6 +1037,7 @@
     bit [39:0] key [8];
     int        slot [4];
     bit [11:0] unmapped [$];
+    int        id;
 
     run_limit_ns = 3.0e5;
     power_up();
@@ -1094,6 +1143,9 @@
     end
     install(key[6], 4, 1'b1);
     retire(key[5], 1'b1);
+    id = send(1'b0, key[7], RCTL_FCP_CMND, TYPE_FCP, 8, 1'b0);
+    wait_ports_idle();
+    core_cycles(60);
     expect_register(ADDR_STATUS, {8'h00, 4'h0, 4'hF, 4'h0, 4'(queue_count), 8'h00}, 32'h000F_0F01);
     ready_mode = READY_HIGH;
     for (int index = 0; index < 4; index++) wait_marker(slot[index]);
@@ -1105,11 +1157,16 @@
     drain_acknowledge(slot[0], 1'b1);
     expect_register(ADDR_STATUS, {8'h00, 4'h0, 4'h0, 4'h0, 4'(queue_count), 8'h00});
 
-    // Retire, then the entry is gone
+    // Retire, then the entry is gone. The failed FCP_CMND's own retire has waited for a slot.
     retire(key[5]);
     wait_quiet(40);
     exchange_state.delete(key[5]);
     expect_entry(key[5], 1'b0, 0, 0, 0);
+    expect_entry(key[7], 1'b0, 0, 0, 0);
+    exchange_state.delete(key[7]);
+    set_entries[set_of(key[7])]--;
+    id = send_data(1'b1, key[7], 3);
+    wait_drained();
 
     // Counters read twice give one value
     read_statistics();
@@ -1118,7 +1175,7 @@
     wait_drained();
     check_all_delivered();
     check_accounting();
-    if (counted(EV_ALLOCATE) != 0 || counted(EV_MIGRATE) != 4 || counted(EV_SPLICE) != 15 || counted(EV_RETIRE) != 1) begin
+    if (counted(EV_ALLOCATE) != 1 || counted(EV_MIGRATE) != 4 || counted(EV_SPLICE) != 16 || counted(EV_RETIRE) != 2) begin
       fail($sformatf("allocations %0d, migrations %0d, splices %0d, retires %0d after the register run",
                      counted(EV_ALLOCATE), counted(EV_MIGRATE), counted(EV_SPLICE), counted(EV_RETIRE)));
     end
@@ -1458,6 +1515,54 @@
     id = send_data(1'b0, key[3], 40);
     void'(send_data(1'b1, key[4], 3));
     wait_drained();
+
+    // Test mode: the reset synchronizers pass the reset ports straight through. Only the resets
+    // are judged there, since the open clock gates leave the counters free.
+    note("resets in test mode");
+    ready_mode = READY_LOW;
+    id = send_data(1'b0, key[3], 3);
+    wait_ports_idle();
+    core_cycles(40);
+    test_mode = 1'b1;
+    fork
+      begin
+        bit [31:0] ignored;
+        bit        error;
+
+        register_access(1'b0, ADDR_ID, 32'h0, ignored, error);
+      end
+      begin
+        wait (reg_ack === 1'b1);
+        @(negedge clk_reg);
+        host_reset = 1'b1;
+        rst_reg_n = 1'b0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+    join
+    reg_req = 1'b0;
+    host_reset = 1'b0;
+    register_busy = 1'b0;
+    pulse_core_reset(CORE_RESET_NS);
+    core_cycles(4);
+    test_mode = 1'b0;
+    ready_mode = READY_HIGH;
+    fork
+      begin
+        realtime unused;
+
+        pulse_mac_reset(MAC_RESET_NS, unused);
+      end
+      pulse_core_reset(CORE_RESET_NS);
+      begin
+        rst_reg_n = 1'b0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+    join
+    after_core_reset();
+    install(key[3], 4);
+    install(key[4], 5);
 
     // Register resets in each cycle of an access, then an access in the first cycle after one
     note("register resets during accesses");

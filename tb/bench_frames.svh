@@ -19,6 +19,7 @@
     int         gap;                           // idle MAC cycles after the frame
     int         pause_at;                      // idle MAC cycles inside the frame, after this word
     int         pause_cycles;
+    int         pause_every;                   // repeat the pause after every so many words, 0 for once
     bit [15:0]  queues;                        // tags allowed at delivery
     bit [7:0]   reasons;
     bit         follow;                        // tagged with the exchange's owner as learned
@@ -238,6 +239,7 @@
     frames[id].gap = 4;
     frames[id].pause_at = 0;
     frames[id].pause_cycles = 0;
+    frames[id].pause_every = 0;
     frames[id].optional = 1'b0;
     frames[id].droppable = drops_allowed;
     frames[id].doomed = 1'b0;

@@ -32,6 +32,7 @@
 
     frames[id].sent = 1'b1;
     current_frame[port] = id;
+    if (verbose) note($sformatf("port %0d sends %s", port, frame_name(id)));
     frames[id].port_serial = port_serial[port]++;
     if (port_open[port] && !frames[id].optional) begin
       frames[id].admitted_surely = 1'b1;
@@ -65,7 +66,8 @@
         frames[id].header_phase = $realtime - core_edge_time;
         frames[id].header_cycle = core_cycle + 1;
       end
-      if (index == frames[id].pause_at && frames[id].pause_cycles > 0 && index < count - 1) begin
+      if (frames[id].pause_cycles > 0 && index < count - 1 &&
+          (frames[id].pause_every > 0 ? (index + 1) % frames[id].pause_every == 0 : index == frames[id].pause_at)) begin
         repeat (frames[id].pause_cycles) idle_cycle(port);
       end
     end

@@ -43,6 +43,7 @@ module fcrx_tb;
   logic        reg_error;
 
   // SCAN
+  logic       test_mode = 1'b0;
   logic [7:0] scan_out;
 
   fcrx dut (
@@ -81,7 +82,7 @@ module fcrx_tb;
     .reg_rdata   (reg_rdata),
     .reg_error   (reg_error),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
   );
