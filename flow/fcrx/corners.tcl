@@ -45,6 +45,13 @@ proc cell_area {} {
     return [list $cells $macros [expr {100.0 * ($cells + $macros) / $core_area}]]
 }
 
+# Extracted with the kit's rules, nominal at both corners.
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $::flow_dir/$name.spef
+    read_spef $::flow_dir/$name.spef
+}
+
 # SRAM CLOCK ADVANCE
 # The SRAM clock pins' mean arrival against the registers' mean at the slow corner,
 # each midway between early and late.

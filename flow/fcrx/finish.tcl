@@ -17,9 +17,7 @@ drt::check_drc -output_file $flow_dir/6_final_drc.rpt
 set markers [regexp -all {violation type:} [read_file $flow_dir/6_final_drc.rpt]]
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-read_spef $flow_dir/6_final.spef
+read_extracted 6_final
 
 # CONSTRAINTS
 # Read after extraction, so the port budgets count from the routed clock arrivals.

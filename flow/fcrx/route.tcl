@@ -29,12 +29,13 @@ estimate_parasitics -global_routing
 report_corners 5_1_grt $overflow
 
 # REPAIR ON GLOBAL ROUTES
-# Setup is not repaired here, because the misses lie in the logic. Hold is repaired
-# again with the same margin as after the tree, because routed clock wires move the
-# arrivals at the port registers.
+# Routed nets come out longer than the placement estimate, and some small drivers are
+# left on them. Hold is repaired with the same margin as after the tree, because the
+# routed clock wires move the arrivals at the port registers.
 set hold_margin 0.1
 global_route -start_incremental
 repair_design
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -47,6 +48,23 @@ check_placement
 global_connect
 
 # DETAILED ROUTE
+detailed_route -output_drc $flow_dir/5_route_drc.rpt
+
+read_extracted 5_2_droute
+report_corners 5_2_droute $overflow [drt::detailed_route_num_drvs]
+
+# REPAIR ON ROUTED WIRES
+# Some small drivers end up on long detours in detailed routing, which no estimate
+# showed. They are sized up on the extracted wires, and only the nets of the cells that
+# changed are routed again. Hold keeps a smaller margin here, since the wires are known.
+set routed_hold_margin 0.03
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
 detailed_route -output_drc $flow_dir/5_route_drc.rpt
 set markers [drt::detailed_route_num_drvs]
 
@@ -61,8 +79,6 @@ save_stage 5_route
 
 # ROUTED TIMING
 set antennas [check_antennas -report_file $flow_dir/5_route_antenna.rpt]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $flow_dir/5_route.spef
-read_spef $flow_dir/5_route.spef
+read_extracted 5_route
 report_corners 5_route $overflow "$markers, antenna nets $antennas"
 puts "5_route: wall [expr {[clock seconds] - $start}] s"
