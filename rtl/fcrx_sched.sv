@@ -116,6 +116,8 @@ module fcrx_sched
   fetch_t                 fetch;
   logic [9:0]             fetch_word;            // lowest word not yet read
   logic [WINDOW-1:0]      fetch_issued;          // words from fetch_word on already read
+  logic [9:0]             fetch_remaining;       // words from fetch_word to the end of the frame
+  logic signed [10:0]     fetch_room;            // staging positions free from fetch_word on
 
   // OUTPUT STAGE
   beat_t                  out_beat;
@@ -284,28 +286,26 @@ module fcrx_sched
   logic [WINDOW-1:0]       bank_first;           // lowest candidate of its bank
   logic [WINDOW-1:0]       issue;
   logic [WINDOW-1:0]       issued_next;
-  logic [WINDOW-1:0]       remaining_mask;       // words from fetch_word to the end of the frame
-  logic [9:0]              remaining;
+  logic [WINDOW-1:0]       remaining_mask;
   logic                    remaining_short;
   logic [9:0]              advance;
   logic [9:0]              advance_limit;
   logic [9:0]              fetch_word_next;
   logic                    fetch_done;
   logic [7:0]              slot_offset;
-  logic [9:0]              position;
 
   // Window candidates
-  // Only registers decide the candidates, so that the writers' bank choice does not wait
-  // for the output stage. A staging word freed in this cycle is taken one cycle later.
+  // The remaining words and the free staging room are kept in registers, so that the
+  // writers' bank choice waits neither for adders nor for the output stage. A staging
+  // word freed in this cycle is taken one cycle later.
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
       candidate_word[j] = fetch_word + 10'(j);
       slot_offset = fetch.slot[7:0] + candidate_word[j][9:2];
       candidate_bank[j] = candidate_word[j][1:0] + slot_offset[1:0];
       candidate_address[j] = {fetch.slot[8], slot_offset};
-      position = fetch.base + candidate_word[j] - read_seq;
-      candidate[j] = fetch_busy && candidate_word[j] < fetch.words && !fetch_issued[j]
-                     && position < 10'(STAGE);
+      candidate[j] = fetch_busy && 10'(j) < fetch_remaining && !fetch_issued[j]
+                     && 11'(j) < fetch_room;
     end
 
     for (int j = 0; j < WINDOW; j++) begin
@@ -325,10 +325,9 @@ module fcrx_sched
     end
 
     advance_limit = 10'd7 - 10'(fetch_word[1:0]);
-    remaining = fetch.words - fetch_word;
-    remaining_short = fetch.words <= fetch_word || remaining <= advance_limit;
+    remaining_short = fetch_remaining <= advance_limit;
     for (int j = 0; j < WINDOW; j++) begin
-      remaining_mask[j] = fetch.words > fetch_word && 10'(j) < remaining;
+      remaining_mask[j] = 10'(j) < fetch_remaining;
     end
   end
 
@@ -526,14 +525,16 @@ module fcrx_sched
   end
 
   // JOB QUEUE AND FETCH
-  // A job granted while the reader is free and the queue empty goes straight to the reader.
+  // Every job passes through the queue, so that the reader is loaded from registers only.
   logic fetch_free;
-  logic load_queued;
-  logic load_direct;
+  logic load;
+  logic [9:0] load_word;
+  logic [9:0] load_lead;                         // staging position of load_word after this edge
 
   assign fetch_free = !fetch_busy || fetch_done;
-  assign load_queued = fetch_free && job_count != 2'd0;
-  assign load_direct = fetch_free && job_count == 2'd0 && job_push;
+  assign load = fetch_free && job_count != 2'd0;
+  assign load_word = job_queue[0].held ? 10'd2 : 10'd0;
+  assign load_lead = job_queue[0].frame.base + load_word - read_seq - 10'(consume);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -543,30 +544,32 @@ module fcrx_sched
       fetch <= '0;
       fetch_word <= '0;
       fetch_issued <= '0;
+      fetch_remaining <= '0;
+      fetch_room <= '0;
       last_grant <= '0;
     end else begin
-      if (load_queued) begin
+      if (load) begin
         job_queue[0] <= job_queue[1];
       end
-      if (job_push && !load_direct) begin
-        if (load_queued) begin
-          job_queue[job_count - 2'd1] <= job_new;
-        end else begin
-          job_queue[job_count[0]] <= job_new;
-        end
+      if (job_push) begin
+        job_queue[job_count == 2'd1 && !load ? 1 : 0] <= job_new;
       end
-      job_count <= job_count + 2'(job_push && !load_direct) - 2'(load_queued);
+      job_count <= job_count + 2'(job_push) - 2'(load);
 
-      if (load_queued || load_direct) begin
+      if (load) begin
         fetch_busy <= 1'b1;
-        fetch <= load_queued ? job_queue[0].frame : job_new.frame;
-        fetch_word <= (load_queued ? job_queue[0].held : job_new.held) ? 10'd2 : 10'd0;
+        fetch <= job_queue[0].frame;
+        fetch_word <= load_word;
         fetch_issued <= '0;
+        fetch_remaining <= job_queue[0].frame.words > load_word ? job_queue[0].frame.words - load_word : 10'd0;
+        fetch_room <= 11'(STAGE) - {load_lead[9], load_lead};
       end else if (fetch_done) begin
         fetch_busy <= 1'b0;
       end else begin
         fetch_word <= fetch_word_next;
         fetch_issued <= issued_next >> advance;
+        fetch_remaining <= fetch_remaining - advance;
+        fetch_room <= fetch_room - 11'(advance) + 11'(consume);
       end
 
       if (pop_valid) begin
