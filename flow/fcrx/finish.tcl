@@ -23,7 +23,8 @@ read_extracted 6_final
 # Read after extraction, so the port budgets count from the routed clock arrivals.
 set ::clock_tree_built 1
 read_sdc constraints/fcrx_func.sdc
-report_corners 6_final [routing_overflow $flow_dir/5_1_grt_congestion.rpt] "$markers, antenna nets $antennas"
+regexp {routing overflow\s+(\S+)} [read_file $flow_dir/5_route.rpt] -> overflow
+report_corners 6_final $overflow "$markers, antenna nets $antennas"
 
 # GDS
 # The kit's cell and SRAM layouts are read where they lie. The SRAMs' bit-cell kit
