@@ -990,6 +990,29 @@
     expect_events("open aborts on port 0", EV_ABORT_OPEN0, 5);
     expect_events("open aborts on port 1", EV_ABORT_OPEN1, 0);
 
+    // An acknowledge before the marker has left is refused, and the order holds
+    note("early acknowledge with the fabric held");
+    begin
+      int slot;
+
+      ready_mode = READY_LOW;
+      ids.delete();
+      ids.push_back(send_data(1'b0, key[1], 30));
+      wait_ports_idle();
+      core_cycles(40);
+      migrate(key[1], 6 % queue_count, slot);
+      drain_acknowledge(slot, 1'b1);
+      ids.push_back(send_data(1'b1, key[1], 3));
+      wait_ports_idle();
+      core_cycles(40);
+      ready_mode = READY_HIGH;
+      wait_marker(slot);
+      drain_acknowledge(slot);
+      wait_drained();
+      migration_done(slot);
+      if (frames[ids[1]].delivered_cycle < frames[ids[0]].delivered_cycle) fail("early acknowledge broke the order");
+    end
+
     // A CRC-bad frame of a migrating exchange under load keeps its place
     note("CRC error of a migrating exchange under load");
     install_background(4, 4);
