@@ -155,9 +155,8 @@ module fcrx_rob
   logic [1:0][9:0]     word_count;
   logic [1:0][3:0]     unlinked;                 // admitted frames not yet linked
 
-  write_entry_t [1:0][WRITE_DEPTH-1:0] write_queue;
+  write_entry_t [1:0][WRITE_DEPTH-1:0] write_queue; // oldest first, shifted on each pop
   logic [1:0][WRITE_DEPTH-1:0] write_done;      // written ahead of an older word
-  logic [1:0][1:0]     write_head;
   logic [1:0][2:0]     write_count;
 
   logic [1:0]          write_push;
@@ -242,7 +241,6 @@ module fcrx_rob
   // word is blocked writes one of its next two words and marks it done. Its frame still ends
   // in queue order. A writer with one word queued also leaves the reader's next two banks
   // alone, because at line rate the reader finds too few free banks otherwise.
-  write_entry_t [1:0][2:0] write_near;          // the three oldest entries
   logic [1:0][2:0]    write_need;
   logic [1:0][2:0]    write_go;
   logic [1:0]         write_pop;
@@ -266,24 +264,23 @@ module fcrx_rob
       write_row[p] = '0;
       write_data[p] = '0;
       for (int e = 0; e < 3; e++) begin
-        write_near[p][e] = write_queue[p][2'(write_head[p] + 2'(e))];
-        write_need[p][e] = write_count[p] > 3'(e) && write_near[p][e].write && !write_done[p][2'(write_head[p] + 2'(e))];
+        write_need[p][e] = write_count[p] > 3'(e) && write_queue[p][e].write && !write_done[p][e];
       end
       for (int e = 0; e < 3; e++) begin
-        if (write_need[p][e] && bank_open[write_near[p][e].bank] && write_go[p] == '0) begin
+        if (write_need[p][e] && bank_open[write_queue[p][e].bank] && write_go[p] == '0) begin
           write_go[p][e] = 1'b1;
-          write_bank[p] = write_near[p][e].bank;
-          write_row[p] = write_near[p][e].row;
-          write_data[p] = write_near[p][e].data;
+          write_bank[p] = write_queue[p][e].bank;
+          write_row[p] = write_queue[p][e].row;
+          write_data[p] = write_queue[p][e].data;
         end
       end
       if (write_go[p] != '0) begin
         bank_free[write_bank[p]] = 1'b0;
       end
-      write_top[p] = write_near[p][0];
+      write_top[p] = write_queue[p][0];
       write_pop[p] = write_count[p] != 3'd0 && (!write_need[p][0] || write_go[p][0]);
-      write_pop_second[p] = write_pop[p] && write_count[p] >= 3'd2 && !write_near[p][1].finish
-                            && write_done[p][2'(write_head[p] + 2'd1)];
+      write_pop_second[p] = write_pop[p] && write_count[p] >= 3'd2 && !write_queue[p][1].finish
+                            && write_done[p][1];
     end
   end
 
@@ -327,7 +324,6 @@ module fcrx_rob
       unlinked <= '0;
       write_queue <= '0;
       write_done <= '0;
-      write_head <= '0;
       write_count <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -338,21 +334,18 @@ module fcrx_rob
         current_slot[p] <= current_next[p];
         word_count[p] <= count_next[p];
         unlinked[p] <= unlinked[p] + 4'(admitted[p]) - 4'(linked_frame[p]);
-        for (int e = 1; e < 3; e++) begin
-          if (write_go[p][e]) begin
-            write_done[p][2'(write_head[p] + 2'(e))] <= 1'b1;
+        for (int e = 0; e < WRITE_DEPTH; e++) begin
+          automatic logic [2:0] from = 3'(e) + 3'(write_pop[p]) + 3'(write_pop_second[p]);
+          if (write_push[p] && 3'(e) == write_count[p] - 3'(write_pop[p]) - 3'(write_pop_second[p])) begin
+            write_queue[p][e] <= write_new[p];
+            write_done[p][e] <= 1'b0;
+          end else if (from < 3'(WRITE_DEPTH)) begin
+            write_queue[p][e] <= write_queue[p][2'(from)];
+            write_done[p][e] <= write_done[p][2'(from)] || (from != 3'd0 && from < 3'd3 && write_go[p][2'(from)]);
+          end else begin
+            write_done[p][e] <= 1'b0;
           end
         end
-        if (write_pop[p]) begin
-          write_done[p][write_head[p]] <= 1'b0;
-        end
-        if (write_pop_second[p]) begin
-          write_done[p][2'(write_head[p] + 2'd1)] <= 1'b0;
-        end
-        if (write_push[p]) begin
-          write_queue[p][2'(write_head[p] + write_count[p][1:0])] <= write_new[p];
-        end
-        write_head[p] <= write_head[p] + 2'(write_pop[p]) + 2'(write_pop_second[p]);
         write_count[p] <= write_count[p] + 3'(write_push[p]) - 3'(write_pop[p]) - 3'(write_pop_second[p]);
       end
     end
@@ -1265,7 +1258,7 @@ module fcrx_rob
 
     one_frame_end_per_cycle : assert property (
       @(posedge clk)
-      !(write_pop_second[p] && write_near[p][1].finish)
+      !(write_pop_second[p] && write_queue[p][1].finish)
     );
 
     done_queue_room : assert property (

@@ -131,12 +131,16 @@ module fcrx_sched
   logic [1:0]             quiet_slot;
 
   // ARBITER
+  // The round robin gives a one-hot grant, and the head fields are picked by AND-OR. The
+  // room in staging and the job queue gates the grant after the round robin, not before.
   logic [LISTS-1:0]       eligible;
   logic [LISTS-1:0]       upper;
+  logic [LISTS-1:0]       upper_eligible;
   logic [LISTS-1:0]       grant;
   logic [LIST_BITS-1:0]   grant_index;
   logic [LIST_BITS-1:0]   last_grant;
   logic                   grant_open;
+  logic [LISTS-1:0]       head_held;             // first words of the head frame are held
 
   assign grant_open = (job_count != 2'd2) && (stage_used <= 10'(STAGE - 2)) && !quiet_pending;
 
@@ -144,31 +148,29 @@ module fcrx_sched
     for (int i = 0; i < LISTS; i++) begin
       eligible[i] = marker_request[i] || (frame_request[i] && !(head_deep[i] && read_blocked));
       upper[i] = i > int'(last_grant);
+      head_held[i] = held_valid[head_slot[i][8]] && held_slot[head_slot[i][8]] == head_slot[i];
     end
-    eligible = grant_open ? eligible : '0;
-  end
+    upper_eligible = eligible & upper;
 
-  always_comb begin
-    grant = '0;
+    for (int i = 0; i < LISTS; i++) begin
+      if (upper_eligible != '0) begin
+        grant[i] = upper_eligible[i] && (upper_eligible & LISTS'((1 << i) - 1)) == '0;
+      end else begin
+        grant[i] = eligible[i] && (eligible & LISTS'((1 << i) - 1)) == '0;
+      end
+    end
+
     grant_index = '0;
-    for (int i = LISTS - 1; i >= 0; i--) begin
-      if (eligible[i]) begin
-        grant_index = LIST_BITS'(i);
+    for (int i = 0; i < LISTS; i++) begin
+      if (grant[i]) begin
+        grant_index = grant_index | LIST_BITS'(i);
       end
-    end
-    for (int i = LISTS - 1; i >= 0; i--) begin
-      if (eligible[i] && upper[i]) begin
-        grant_index = LIST_BITS'(i);
-      end
-    end
-    if (eligible != '0) begin
-      grant[grant_index] = 1'b1;
     end
   end
 
-  assign pop_valid = eligible != '0;
-  assign pop_list = grant;
-  assign pop_marker = marker_request[grant_index];
+  assign pop_valid = grant_open && eligible != '0;
+  assign pop_list = pop_valid ? grant : '0;
+  assign pop_marker = (grant & marker_request) != '0;
 
   // GRANTED ITEM
   logic [3:0]   pick_mask;
@@ -176,18 +178,34 @@ module fcrx_sched
   logic [8:0]   pick_slot;
   logic [11:0]  pick_length;
   logic [2:0]   pick_reason;
+  logic         pick_aborted;
+  logic         pick_exception;
   logic [3:0]   pick_queue;
   logic [2:0]   pick_error;
   logic [9:0]   pick_words;
+  logic         pick_single;                     // one word
+  logic         pick_double;                     // two words
   logic         pick_port;
   logic         pick_held;
   logic         pick_quiet;
 
   always_comb begin
-    pick_mask = head_mask[grant_index];
-    pick_slot = head_slot[grant_index];
-    pick_length = head_length[grant_index];
-    pick_reason = head_reason[grant_index];
+    pick_mask = '0;
+    pick_slot = '0;
+    pick_length = '0;
+    pick_reason = '0;
+    for (int i = 0; i < LISTS; i++) begin
+      if (grant[i]) begin
+        pick_mask = pick_mask | head_mask[i];
+        pick_slot = pick_slot | head_slot[i];
+        pick_length = pick_length | head_length[i];
+        pick_reason = pick_reason | head_reason[i];
+      end
+    end
+    pick_aborted = (grant & head_aborted) != '0;
+    pick_held = (grant & head_held) != '0;
+    pick_exception = grant[QUEUES];
+
     pick_marker = 2'd0;
     for (int m = MSLOTS - 1; m >= 0; m--) begin
       if (pick_mask[m]) begin
@@ -198,18 +216,19 @@ module fcrx_sched
 
     // A frame that reaches the exception list with no reason of its own was parked for a retired entry.
     pick_error = pick_reason;
-    if (int'(grant_index) == QUEUES && pick_reason == REASON_NONE) begin
+    if (pick_exception && pick_reason == REASON_NONE) begin
       pick_error = REASON_RETIRED;
     end
-    if (int'(grant_index) == QUEUES || pick_error != REASON_NONE) begin
+    if (pick_exception || pick_error != REASON_NONE) begin
       pick_queue = QUEUE_EXCEPTION;
     end else begin
       pick_queue = 4'(grant_index);
     end
 
     pick_words = 10'((13'(pick_length) + 13'd7) >> 3);
+    pick_single = pick_length != '0 && pick_length <= 12'd8;
+    pick_double = pick_length > 12'd8 && pick_length <= 12'd16;
     pick_port = pick_slot[8];
-    pick_held = held_valid[pick_port] && held_slot[pick_port] == pick_slot;
   end
 
   // GRANT ACTIONS
@@ -220,20 +239,22 @@ module fcrx_sched
   logic [1:0]   insert_count;
   logic [1:0][63:0] insert_data;
   word_tag_t [1:0]  insert_tag;
-  logic [9:0]   alloc_step;
+  logic [1:0]   alloc_step;                      // marker words
+  logic         alloc_frame;                     // frame words from its length
   logic         job_push;
   job_t         job_new;
 
   always_comb begin
     grant_marker = pop_valid && pop_marker;
-    grant_frame = pop_valid && !pop_marker && !head_aborted[grant_index];
-    grant_aborted = pop_valid && !pop_marker && head_aborted[grant_index];
+    grant_frame = pop_valid && !pop_marker && !pick_aborted;
+    grant_aborted = pop_valid && !pop_marker && pick_aborted;
 
     insert_valid = 1'b0;
     insert_count = 2'd0;
     insert_data = '0;
     insert_tag = '0;
     alloc_step = '0;
+    alloc_frame = 1'b0;
     job_push = 1'b0;
     job_new = '0;
 
@@ -243,11 +264,11 @@ module fcrx_sched
       insert_data[1] = {22'd0, pick_marker, marker_key[pick_marker]};
       insert_tag[0].first = 1'b1;
       insert_tag[0].marker = 1'b1;
-      insert_tag[0].queue_tag = int'(grant_index) == QUEUES ? QUEUE_EXCEPTION : 4'(grant_index);
+      insert_tag[0].queue_tag = pick_exception ? QUEUE_EXCEPTION : 4'(grant_index);
       insert_tag[1] = insert_tag[0];
       insert_tag[1].first = 1'b0;
       insert_tag[1].last = 1'b1;
-      alloc_step = 10'd2;
+      alloc_step = 2'd2;
     end
 
     if (grant_frame) begin
@@ -258,17 +279,19 @@ module fcrx_sched
       job_new.frame.half = pick_length[2];
       job_new.frame.queue_tag = pick_queue;
       job_new.frame.error = pick_error;
-      alloc_step = pick_words;
+      alloc_frame = 1'b1;
       if (pick_held) begin
         insert_valid = 1'b1;
-        insert_count = pick_words == 10'd1 ? 2'd1 : 2'd2;
+        insert_count = pick_single ? 2'd1 : 2'd2;
         job_new.held = 1'b1;
         insert_data[0] = held_words[pick_port][127:64];
         insert_data[1] = held_words[pick_port][63:0];
+        insert_tag[0].first = 1'b1;
+        insert_tag[0].last = pick_single;
+        insert_tag[0].half = pick_single && pick_length[2];
+        insert_tag[1].last = pick_double;
+        insert_tag[1].half = pick_double && pick_length[2];
         for (int w = 0; w < 2; w++) begin
-          insert_tag[w].first = w == 0;
-          insert_tag[w].last = pick_words == 10'(w + 1);
-          insert_tag[w].half = pick_words == 10'(w + 1) && pick_length[2];
           insert_tag[w].queue_tag = pick_queue;
           insert_tag[w].error = pick_error;
         end
@@ -288,8 +311,9 @@ module fcrx_sched
   logic [WINDOW-1:0]       issued_next;
   logic [WINDOW-1:0]       remaining_mask;
   logic                    remaining_short;
-  logic [9:0]              advance;
-  logic [9:0]              advance_limit;
+  logic                    run;                  // words 0 to j all read
+  logic [2:0]              advance;
+  logic [2:0]              advance_limit;
   logic [9:0]              fetch_word_next;
   logic                    fetch_done;
   logic [7:0]              slot_offset;
@@ -324,8 +348,8 @@ module fcrx_sched
       end
     end
 
-    advance_limit = 10'd7 - 10'(fetch_word[1:0]);
-    remaining_short = fetch_remaining <= advance_limit;
+    advance_limit = 3'd7 - 3'(fetch_word[1:0]);
+    remaining_short = fetch_remaining <= 10'(advance_limit);
     for (int j = 0; j < WINDOW; j++) begin
       remaining_mask[j] = 10'(j) < fetch_remaining;
     end
@@ -345,17 +369,14 @@ module fcrx_sched
 
     issued_next = fetch_issued | issue;
     advance = '0;
-    for (int j = WINDOW - 1; j >= 0; j--) begin
-      if (issued_next[j]) begin
-        advance = advance + 10'd1;
-      end else begin
-        advance = '0;
+    run = 1'b1;
+    for (int j = 0; j < WINDOW - 1; j++) begin
+      run = run && issued_next[j] && 3'(j) < advance_limit;
+      if (run) begin
+        advance = 3'(j + 1);
       end
     end
-    if (advance > advance_limit) begin
-      advance = advance_limit;
-    end
-    fetch_word_next = fetch_word + advance;
+    fetch_word_next = fetch_word + 10'(advance);
     fetch_done = fetch_busy && remaining_short && (issued_next & remaining_mask) == remaining_mask;
   end
 
@@ -370,7 +391,7 @@ module fcrx_sched
     last_word = fetch.words - 10'd1;
     release_offset = fetch.slot[7:0] + fetch_word[9:2];
     last_offset = fetch.slot[7:0] + last_word[9:2];
-    release_valid[0] = fetch_busy && fetch_word_next[9:2] != fetch_word[9:2];
+    release_valid[0] = fetch_busy && {1'b0, fetch_word[1:0]} + advance >= 3'd4;
     release_slot[0] = {fetch.slot[8], release_offset};
     release_valid[1] = fetch_done && fetch.words[1:0] != 2'd0;
     release_slot[1] = {fetch.slot[8], last_offset};
@@ -483,12 +504,16 @@ module fcrx_sched
       read_seq <= '0;
       stage_used <= '0;
     end else begin
-      if (insert_valid && !bypass) begin
+      // Inserted words are written even when they bypass staging, because nothing else
+      // uses those positions then. Only their ready flags wait for the bypass decision.
+      if (insert_valid) begin
         for (int w = 0; w < 2; w++) begin
           if (w < int'(insert_count)) begin
             stage_data[stage_index_t'(alloc_seq + 10'(w))] <= insert_data[w];
             stage_tag[stage_index_t'(alloc_seq + 10'(w))] <= insert_tag[w];
-            stage_ready[stage_index_t'(alloc_seq + 10'(w))] <= 1'b1;
+            if (!bypass) begin
+              stage_ready[stage_index_t'(alloc_seq + 10'(w))] <= 1'b1;
+            end
           end
         end
       end
@@ -518,9 +543,15 @@ module fcrx_sched
         end
       end
 
-      alloc_seq <= alloc_seq + alloc_step;
+      // The frame's word count is added as its length rounded up, to save an adder.
+      if (alloc_frame) begin
+        alloc_seq <= 10'(({alloc_seq, 3'b111} + 13'(pick_length)) >> 3);
+        stage_used <= 10'(({stage_used - 10'(consume), 3'b111} + 13'(pick_length)) >> 3);
+      end else begin
+        alloc_seq <= alloc_seq + 10'(alloc_step);
+        stage_used <= stage_used + 10'(alloc_step) - 10'(consume);
+      end
       read_seq <= read_seq + 10'(consume);
-      stage_used <= stage_used + alloc_step - 10'(consume);
     end
   end
 
@@ -529,12 +560,12 @@ module fcrx_sched
   logic fetch_free;
   logic load;
   logic [9:0] load_word;
-  logic [9:0] load_lead;                         // staging position of load_word after this edge
+  logic [9:0] load_lead;                         // staging position of load_word
 
   assign fetch_free = !fetch_busy || fetch_done;
   assign load = fetch_free && job_count != 2'd0;
   assign load_word = job_queue[0].held ? 10'd2 : 10'd0;
-  assign load_lead = job_queue[0].frame.base + load_word - read_seq - 10'(consume);
+  assign load_lead = job_queue[0].frame.base + load_word - read_seq;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -562,13 +593,13 @@ module fcrx_sched
         fetch_word <= load_word;
         fetch_issued <= '0;
         fetch_remaining <= job_queue[0].frame.words > load_word ? job_queue[0].frame.words - load_word : 10'd0;
-        fetch_room <= 11'(STAGE) - {load_lead[9], load_lead};
+        fetch_room <= 11'(STAGE) - {load_lead[9], load_lead} + 11'(consume);
       end else if (fetch_done) begin
         fetch_busy <= 1'b0;
       end else begin
         fetch_word <= fetch_word_next;
         fetch_issued <= issued_next >> advance;
-        fetch_remaining <= fetch_remaining - advance;
+        fetch_remaining <= fetch_remaining - 10'(advance);
         fetch_room <= fetch_room - 11'(advance) + 11'(consume);
       end
 
