@@ -242,6 +242,7 @@ module fcrx_rob
   // in queue order. A writer with one word queued also leaves the reader's next two banks
   // alone, because at line rate the reader finds too few free banks otherwise.
   logic [1:0][2:0]    write_need;
+  logic [1:0][WRITE_DEPTH-1:0] write_done_set;  // with this cycle's writes ahead of the oldest
   logic [1:0][2:0]    write_go;
   logic [1:0]         write_pop;
   logic [1:0]         write_pop_second;
@@ -278,6 +279,7 @@ module fcrx_rob
         bank_free[write_bank[p]] = 1'b0;
       end
       write_top[p] = write_queue[p][0];
+      write_done_set[p] = write_done[p] | {1'b0, write_go[p][2:1], 1'b0};
       write_pop[p] = write_count[p] != 3'd0 && (!write_need[p][0] || write_go[p][0]);
       write_pop_second[p] = write_pop[p] && write_count[p] >= 3'd2 && !write_queue[p][1].finish
                             && write_done[p][1];
@@ -341,7 +343,7 @@ module fcrx_rob
             write_done[p][e] <= 1'b0;
           end else if (from < 3'(WRITE_DEPTH)) begin
             write_queue[p][e] <= write_queue[p][2'(from)];
-            write_done[p][e] <= write_done[p][2'(from)] || (from != 3'd0 && from < 3'd3 && write_go[p][2'(from)]);
+            write_done[p][e] <= write_done_set[p][2'(from)];
           end else begin
             write_done[p][e] <= 1'b0;
           end
@@ -541,6 +543,7 @@ module fcrx_rob
   logic [SCHED_LISTS-1:0]       grant_list;
   logic                         grant_marker;
   list_index_t                  grant_index;
+  logic [MSLOTS-1:0]            grant_mask;
   logic                         pop_valid;        // the grant of the previous cycle
   logic                         pop_marker;
   logic                         pop_deep;
@@ -616,9 +619,11 @@ module fcrx_rob
     // A granted list is popped at the next edge and is not offered in between. This keeps the
     // round robin out of the descriptor port decision.
     grant_index = '0;
+    grant_mask = '0;
     for (int i = 0; i < SCHED_LISTS; i++) begin
       if (grant_list[i]) begin
-        grant_index = list_index_t'(i);
+        grant_index = grant_index | list_index_t'(i);
+        grant_mask = grant_mask | head_mask[i];
       end
       pop_hold[i] = pop_valid && pop_index == list_index_t'(i);
     end
@@ -741,9 +746,9 @@ module fcrx_rob
     end else begin
       pop_valid <= grant_valid;
       pop_marker <= grant_marker;
-      pop_deep <= head_deep[grant_index];
+      pop_deep <= (grant_list & head_deep) != '0;
       pop_index <= grant_index;
-      pop_marker_bit <= head_mask[grant_index] & (~head_mask[grant_index] + 4'd1);
+      pop_marker_bit <= grant_mask & (~grant_mask + 4'd1);
     end
   end
 

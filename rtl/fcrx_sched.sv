@@ -117,6 +117,7 @@ module fcrx_sched
   logic [9:0]             fetch_word;            // lowest word not yet read
   logic [WINDOW-1:0]      fetch_issued;          // words from fetch_word on already read
   logic [9:0]             fetch_remaining;       // words from fetch_word to the end of the frame
+  logic [1:0]             fetch_bank;            // bank of fetch_word
   logic signed [10:0]     fetch_room;            // staging positions free from fetch_word on
 
   // OUTPUT STAGE
@@ -317,6 +318,9 @@ module fcrx_sched
   logic [9:0]              fetch_word_next;
   logic                    fetch_done;
   logic [7:0]              slot_offset;
+  logic [3:0]              step;
+  logic [3:0]              advance_step;
+  logic [1:0]              bank_next;
 
   // Window candidates
   // The remaining words and the free staging room are kept in registers, so that the
@@ -326,8 +330,11 @@ module fcrx_sched
     for (int j = 0; j < WINDOW; j++) begin
       candidate_word[j] = fetch_word + 10'(j);
       slot_offset = fetch.slot[7:0] + candidate_word[j][9:2];
-      candidate_bank[j] = candidate_word[j][1:0] + slot_offset[1:0];
       candidate_address[j] = {fetch.slot[8], slot_offset};
+
+      // Word k of a slot is in bank k plus the slot, so each slot crossed adds one more.
+      step = 4'(fetch_word[1:0]) + 4'(j);
+      candidate_bank[j] = fetch_bank + step[1:0] + step[3:2] - fetch_word[1:0];
       candidate[j] = fetch_busy && 10'(j) < fetch_remaining && !fetch_issued[j]
                      && 11'(j) < fetch_room;
     end
@@ -377,6 +384,8 @@ module fcrx_sched
       end
     end
     fetch_word_next = fetch_word + 10'(advance);
+    advance_step = 4'(fetch_word[1:0]) + 4'(advance);
+    bank_next = fetch_bank + advance_step[1:0] + advance_step[3:2] - fetch_word[1:0];
     fetch_done = fetch_busy && remaining_short && (issued_next & remaining_mask) == remaining_mask;
   end
 
@@ -576,6 +585,7 @@ module fcrx_sched
       fetch_word <= '0;
       fetch_issued <= '0;
       fetch_remaining <= '0;
+      fetch_bank <= '0;
       fetch_room <= '0;
       last_grant <= '0;
     end else begin
@@ -593,6 +603,7 @@ module fcrx_sched
         fetch_word <= load_word;
         fetch_issued <= '0;
         fetch_remaining <= job_queue[0].frame.words > load_word ? job_queue[0].frame.words - load_word : 10'd0;
+        fetch_bank <= job_queue[0].frame.slot[1:0] + load_word[1:0];
         fetch_room <= 11'(STAGE) - {load_lead[9], load_lead} + 11'(consume);
       end else if (fetch_done) begin
         fetch_busy <= 1'b0;
@@ -600,6 +611,7 @@ module fcrx_sched
         fetch_word <= fetch_word_next;
         fetch_issued <= issued_next >> advance;
         fetch_remaining <= fetch_remaining - 10'(advance);
+        fetch_bank <= bank_next;
         fetch_room <= fetch_room - 11'(advance) + 11'(consume);
       end
 
