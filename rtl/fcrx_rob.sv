@@ -731,9 +731,16 @@ module fcrx_rob
 
   assign pop_mask = LISTS'(pop_hold);
   assign pop_read = pop_valid && !pop_marker && pop_deep;
-  assign pop_chain = pop_valid && !pop_marker && !pop_deep && !lists[pop_index].single
-                     && lists[pop_index].head_next != lists[pop_index].tail && lists[pop_index].second_valid
-                     && lists[pop_index].second_next != lists[pop_index].tail;
+  logic [SCHED_LISTS-1:0] chain_ready;             // a pop would use the read-ahead and fetch the next
+
+  always_comb begin
+    for (int i = 0; i < SCHED_LISTS; i++) begin
+      chain_ready[i] = !lists[i].single && lists[i].head_next != lists[i].tail && lists[i].second_valid
+                       && lists[i].second_next != lists[i].tail;
+    end
+  end
+
+  assign pop_chain = pop_valid && !pop_marker && !pop_deep && (pop_hold & chain_ready) != '0;
   assign pop_access = pop_read || pop_chain;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -108,6 +108,7 @@ module fcrx_sched
   logic [9:0]             read_seq;              // next word position to send
   logic [9:0]             stage_used;            // alloc_seq - read_seq
   logic [1:0]             consume;               // words leaving for the output this cycle
+  logic [1:0]             stage_consume;         // the same, counting staged words only
 
   // JOB QUEUE AND FETCH STATE
   job_t [1:0]             job_queue;
@@ -470,6 +471,10 @@ module fcrx_sched
     stage_beat = stage_used != '0 && head_ready && (stage_tag[head_position].last || pair_ready);
     bypass = insert_valid && stage_used == '0 && push_open;
     push_valid = push_open && (stage_beat || bypass);
+    stage_consume = 2'd0;
+    if (push_open && stage_beat) begin
+      stage_consume = stage_tag[head_position].last ? 2'd1 : 2'd2;
+    end
     consume = 2'd0;
     push_beat = '0;
     if (bypass) begin
@@ -485,7 +490,7 @@ module fcrx_sched
       push_beat.marker = insert_tag[0].marker;
       push_beat.error = insert_tag[0].error;
     end else if (stage_beat) begin
-      consume = stage_tag[head_position].last ? 2'd1 : 2'd2;
+      consume = stage_consume;
       push_beat.data[127:64] = head_data;
       push_beat.keep[15:8] = stage_tag[head_position].half ? 8'hF0 : 8'hFF;
       if (!stage_tag[head_position].last) begin
@@ -566,6 +571,8 @@ module fcrx_sched
 
   // JOB QUEUE AND FETCH
   // Every job passes through the queue, so that the reader is loaded from registers only.
+  // The reader's room counts staged words only, which keeps the grant out of it. A bypass
+  // needs an empty staging window, and then no frame has words left to read.
   logic fetch_free;
   logic load;
   logic [9:0] load_word;
@@ -604,7 +611,7 @@ module fcrx_sched
         fetch_issued <= '0;
         fetch_remaining <= job_queue[0].frame.words > load_word ? job_queue[0].frame.words - load_word : 10'd0;
         fetch_bank <= job_queue[0].frame.slot[1:0] + load_word[1:0];
-        fetch_room <= 11'(STAGE) - {load_lead[9], load_lead} + 11'(consume);
+        fetch_room <= 11'(STAGE) - {load_lead[9], load_lead} + 11'(stage_consume);
       end else if (fetch_done) begin
         fetch_busy <= 1'b0;
       end else begin
@@ -612,7 +619,7 @@ module fcrx_sched
         fetch_issued <= issued_next >> advance;
         fetch_remaining <= fetch_remaining - 10'(advance);
         fetch_bank <= bank_next;
-        fetch_room <= fetch_room - 11'(advance) + 11'(consume);
+        fetch_room <= fetch_room - 11'(advance) + 11'(stage_consume);
       end
 
       if (pop_valid) begin
@@ -693,5 +700,11 @@ module fcrx_sched
       events[EV_TX_ABORTED] <= grant_aborted;
     end
   end
+
+  // ASSERTIONS
+  bypass_with_reader_idle : assert property (
+    @(posedge clk)
+    !(bypass && fetch_busy && fetch_remaining != '0)
+  );
 
 endmodule
