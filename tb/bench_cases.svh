@@ -209,7 +209,8 @@
 
   task automatic run_workload();
     longint start;
-    longint words_before;
+    longint workload_words;
+    longint workload_cycles;
     int     frames_before;
 
     run_limit_ns = 1.0e6;
@@ -230,10 +231,14 @@
       @(posedge clk_mac);
     end
     wait_drained();
+    workload_words = delivered_words;
+    workload_cycles = core_cycle - start;
+    frames_before = delivered_frames;
+    check_rings_empty(active_keys);
     check_all_delivered();
     check_accounting();
-    $display("FIGURE workload_frames %0d", delivered_frames);
-    $display("FIGURE workload_words_per_cycle %0.3f", real'(delivered_words) / real'(core_cycle - start));
+    $display("FIGURE workload_frames %0d", frames_before);
+    $display("FIGURE workload_words_per_cycle %0.3f", real'(workload_words) / real'(workload_cycles));
   endtask
 
   // HELPERS
@@ -303,7 +308,7 @@
     for (int index = 0; index < 24; index++) begin
       bit [39:0] key = fresh_key();
 
-      install(key, one_owner ? 0 : index % queue_count);
+      install(key, one_owner ? 2 : index % queue_count);
       keys.push_back(key);
     end
     for (int index = 0; index < 4; index++) misses.push_back(fresh_key());
@@ -326,16 +331,7 @@
     drops_allowed = 1'b0;
     wait_drained();
 
-    // With the fabric held off, 200 frames per port must all find room in an empty ring.
-    ready_mode = READY_LOW;
-    for (int index = 0; index < 200; index++) begin
-      void'(send_data(1'b0, keys[random_below(keys.size())], 3, 12));
-      void'(send_data(1'b1, keys[random_below(keys.size())], 3, 12));
-    end
-    wait_ports_idle();
-    core_cycles(100);
-    ready_mode = READY_HIGH;
-    wait_drained();
+    check_rings_empty(keys);
     check_all_delivered();
     check_accounting(1'b1);
     if (counted(EV_DROP_SOF0) == 0 || counted(EV_DROP_SOF1) == 0) fail("overload dropped nothing at SOF");
@@ -347,6 +343,19 @@
     if (interval_frames > 1 && interval_last - interval_first > 2 * (interval_frames - 1) + 2) begin
       fail($sformatf("fabric saw a frame every %0.4f cycles under overload, not every 2.0", interval));
     end
+  endtask
+
+  // With the fabric held off, 250 frames per port must all find room in rings that are empty.
+  task automatic check_rings_empty(bit [39:0] keys [$]);
+    ready_mode = READY_LOW;
+    for (int index = 0; index < RING_SLOTS - 6; index++) begin
+      void'(send_data(1'b0, keys[random_below(keys.size())], 3, 12));
+      void'(send_data(1'b1, keys[random_below(keys.size())], 3, 12));
+    end
+    wait_ports_idle();
+    core_cycles(100);
+    ready_mode = READY_HIGH;
+    wait_drained();
   endtask
 
   // LATENCY
@@ -989,6 +998,15 @@
     wait_drained();
     expect_events("open aborts on port 0", EV_ABORT_OPEN0, 5);
     expect_events("open aborts on port 1", EV_ABORT_OPEN1, 0);
+
+    // A frame that loses its EOF before port 1 falls silent must not stop its queue
+    mark_events();
+    id[0] = send_data(1'b1, key[1], 12, 40);
+    frames[id[0]].cut = 6;
+    wait_port_idle(1);
+    for (int index = 0; index < 4; index++) void'(send_data(1'b0, key[1], 3 + 5 * index));
+    wait_drained();
+    expect_events("open abort after the silence on port 1", EV_ABORT_OPEN1, 1);
 
     // An acknowledge before the marker has left is refused, and the order holds
     note("early acknowledge with the fabric held");
