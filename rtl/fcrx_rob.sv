@@ -125,6 +125,72 @@ module fcrx_rob
     logic [1:0]   holds;                         // park list holds frames of each port
   } list_t;
 
+  // A park list is never popped and takes no markers, so it keeps no read-ahead, marker
+  // or known-completion fields.
+  typedef struct packed {
+    logic         filled;
+    logic         single;
+    logic [8:0]   head;
+    logic [8:0]   tail;
+    logic         head_loaded;
+    logic         head_complete;
+    logic         head_aborted;
+    logic [11:0]  head_length;
+    logic [2:0]   head_reason;
+    logic [8:0]   head_next;
+    logic         tail_complete;
+    logic         tail_aborted;
+    logic [11:0]  tail_length;
+    logic [2:0]   tail_reason;
+    logic [9:0]   count;
+    logic [1:0]   holds;
+  } park_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic park_t park_fields(input list_t list);
+    park_t park;
+    park.filled = list.filled;
+    park.single = list.single;
+    park.head = list.head;
+    park.tail = list.tail;
+    park.head_loaded = list.head_loaded;
+    park.head_complete = list.head_complete;
+    park.head_aborted = list.head_aborted;
+    park.head_length = list.head_length;
+    park.head_reason = list.head_reason;
+    park.head_next = list.head_next;
+    park.tail_complete = list.tail_complete;
+    park.tail_aborted = list.tail_aborted;
+    park.tail_length = list.tail_length;
+    park.tail_reason = list.tail_reason;
+    park.count = list.count;
+    park.holds = list.holds;
+    return park;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic list_t park_list(input park_t park);
+    list_t list;
+    list = '0;
+    list.filled = park.filled;
+    list.single = park.single;
+    list.head = park.head;
+    list.tail = park.tail;
+    list.head_loaded = park.head_loaded;
+    list.head_complete = park.head_complete;
+    list.head_aborted = park.head_aborted;
+    list.head_length = park.head_length;
+    list.head_reason = park.head_reason;
+    list.head_next = park.head_next;
+    list.tail_complete = park.tail_complete;
+    list.tail_aborted = park.tail_aborted;
+    list.tail_length = park.tail_length;
+    list.tail_reason = park.tail_reason;
+    list.count = park.count;
+    list.holds = park.holds;
+    return list;
+  endfunction
+
   function automatic list_index_t list_index(input logic [4:0] list);
     if (list >= LIST_PARK0) begin
       return list_index_t'(PARK_INDEX) + list_index_t'(list[1:0]);
@@ -538,7 +604,7 @@ module fcrx_rob
   logic [SCHED_LISTS-1:0][3:0]  head_mask;
   logic [SCHED_LISTS-1:0]       frame_offer;
   logic [SCHED_LISTS-1:0]       marker_offer;
-  logic [SCHED_LISTS-1:0]       pop_hold;
+  logic [SCHED_LISTS-1:0]       pop_hold;         // one-hot pop_index while pop_valid
   logic                         grant_valid;
   logic [SCHED_LISTS-1:0]       grant_list;
   logic                         grant_marker;
@@ -625,7 +691,6 @@ module fcrx_rob
         grant_index = grant_index | list_index_t'(i);
         grant_mask = grant_mask | head_mask[i];
       end
-      pop_hold[i] = pop_valid && pop_index == list_index_t'(i);
     end
     frame_offer = frame_request & ~pop_hold;
     marker_offer = marker_request & ~pop_hold;
@@ -746,12 +811,14 @@ module fcrx_rob
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_valid <= 1'b0;
+      pop_hold <= '0;
       pop_marker <= 1'b0;
       pop_deep <= 1'b0;
       pop_index <= '0;
       pop_marker_bit <= '0;
     end else begin
       pop_valid <= grant_valid;
+      pop_hold <= grant_list;
       pop_marker <= grant_marker;
       pop_deep <= (grant_list & head_deep) != '0;
       pop_index <= grant_index;
@@ -984,12 +1051,26 @@ module fcrx_rob
       .gated_clk   (list_clk)
     );
 
-    always_ff @(posedge list_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        list_state <= '0;
-      end else begin
-        list_state <= next;
+    if (i < PARK_INDEX) begin : g_queue
+      always_ff @(posedge list_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          list_state <= '0;
+        end else begin
+          list_state <= next;
+        end
       end
+    end else begin : g_park
+      park_t park_state;
+
+      always_ff @(posedge list_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          park_state <= '0;
+        end else begin
+          park_state <= park_fields(next);
+        end
+      end
+
+      assign list_state = park_list(park_state);
     end
 
     assign lists[i] = list_state;

@@ -532,8 +532,10 @@ module fcrx_sched
         end
       end
 
+      // Every candidate's tag is written, issued or not, because its position is reserved
+      // for it. This keeps the bank choice out of the tags.
       for (int j = 0; j < WINDOW; j++) begin
-        if (issue[j]) begin
+        if (candidate[j]) begin
           stage_tag[stage_index_t'(fetch.base + candidate_word[j])].first <= candidate_word[j] == 10'd0;
           stage_tag[stage_index_t'(fetch.base + candidate_word[j])].last <= candidate_word[j] == last_word;
           stage_tag[stage_index_t'(fetch.base + candidate_word[j])].half <= candidate_word[j] == last_word && fetch.half;
