@@ -685,7 +685,8 @@
         for (int port = 0; port < 2; port++) begin
           if (background_ports[port] && mac_queue[port].size() == 0) begin
             void'(send_data(bit'(port), background_keys[random_below(background_keys.size())],
-                            (background_words > 0) ? background_words : random_range(3, 12)));
+                            (background_words > 0) ? background_words :
+                            (background_words < 0) ? random_range(3, MOST_WORDS) : random_range(3, 12)));
           end
         end
       end
@@ -1056,6 +1057,22 @@
       wait_drained();
       migration_done(slot);
     end
+
+    // Line-rate traffic against a fabric that is held off half the time fills both rings, so
+    // slots are written as soon as the reader frees them and frames are lost at both ends.
+    note("rings full under back-pressure");
+    drops_allowed = 1'b1;
+    background_words = -1;
+    background_ports = 2'b11;
+    background_on = 1'b1;
+    ready_mode = READY_RANDOM;
+    ready_low_percent = 20;
+    core_cycles(8000);
+    background_on = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_drained();
+    drops_allowed = 1'b0;
+    background_words = MOST_WORDS;
 
     check_all_delivered();
     check_accounting(1'b1);
