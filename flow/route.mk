@@ -21,20 +21,20 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(ROUTE_LAYOUT) -log $(FLOW_DIR)/4_cts.log flow/fcrx/cts.tcl > /dev/null \
 	    || { tail -20 $(FLOW_DIR)/4_cts.log; exit 1; }
 	@grep -E "^(sram clock: tap|4_cts: wall)" $(FLOW_DIR)/4_cts.log
-	@head -12 $(FLOW_DIR)/4_cts.rpt
+	@head -13 $(FLOW_DIR)/4_cts.rpt
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 	$(ROUTE_LAYOUT) -log $(FLOW_DIR)/5_route.log flow/fcrx/route.tcl > /dev/null \
 	    || { tail -20 $(FLOW_DIR)/5_route.log; exit 1; }
 	@grep -E "^5_route: wall" $(FLOW_DIR)/5_route.log
-	@head -12 $(FLOW_DIR)/5_1_grt.rpt
-	@head -12 $(FLOW_DIR)/5_route.rpt
+	@head -13 $(FLOW_DIR)/5_1_grt.rpt
+	@head -13 $(FLOW_DIR)/5_route.rpt
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/6_final.stamp
 	$(ROUTE_LAYOUT) -log $(FLOW_DIR)/6_final.log flow/fcrx/finish.tcl > /dev/null \
 	    || { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
 	@grep -E "^(gds:|6_final: wall)" $(FLOW_DIR)/6_final.log
-	@head -12 $(FLOW_DIR)/6_final.rpt
+	@head -13 $(FLOW_DIR)/6_final.rpt
 
 $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb

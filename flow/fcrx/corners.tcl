@@ -86,6 +86,8 @@ proc report_corners {name {overflow -} {markers -}} {
     puts $channel [format "%-22s %.3f ns" "hold TNS fast" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
     puts $channel [format "%-22s %s" "routing overflow" $overflow]
     puts $channel [format "%-22s %s" "router markers" $markers]
+    puts $channel [format "%-22s %d / %d / %d" "slew, cap, fanout over" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
     puts $channel [format "%-22s %.3f ns (SRAM pins %.3f ns, register mean %.3f ns)" \
         "SRAM clock advance" $advance $sram $registers]
     puts $channel [format "%-22s %.0f um2" "cell area" $cells]
@@ -117,7 +119,7 @@ proc report_corners {name {overflow -} {markers -}} {
         report_clock_skew -corner $corner >> $report
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-    puts "$name: [regsub -all { +} [join [lrange [split [read_file $report] "\n"] 1 10] {, }] { }]"
+    puts "$name: [regsub -all { +} [join [lrange [split [read_file $report] "\n"] 1 11] {, }] { }]"
 }
 
 proc read_file {path} {

@@ -144,6 +144,27 @@ foreach branch $branches {
 }
 puts [format "sram clock: tap on level %d, net %s, branches %s" $level [$tap getName] $cell]
 
+# SHIFT MODE BALANCE
+# In shift mode the tester drives the three clock ports with one clock, so the paths
+# between the domains and the port budgets need the MAC and register trees to reach
+# their registers when the core tree does. Each gets buffers at its root until its mean
+# arrival at the slow corner is within half a buffer of the core's.
+set core_arrival [mean_clock_arrival clk_core slow]
+foreach clock {clk_mac clk_reg} {
+    set gap [expr {$core_arrival - [mean_clock_arrival $clock slow]}]
+    set step 0.0
+    set stages 0
+    while {$gap > $step / 2} {
+        insert_buffer -net $clock -buffer_cell sg13g2_buf_4 -buffer_name ${clock}_delay -net_name ${clock}_delay
+        estimate_parasitics -placement
+        set next [expr {$core_arrival - [mean_clock_arrival $clock slow]}]
+        set step [expr {$gap - $next}]
+        set gap $next
+        incr stages
+    }
+    puts [format "shift balance: %s behind %d buffers, %.3f ns from the core mean" $clock $stages $gap]
+}
+
 # TIMING REPAIR
 # Hold is repaired with 0.1 ns in hand, because the SRAMs' hold at their address, data
 # and enable pins is met only narrowly otherwise.
