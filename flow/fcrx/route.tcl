@@ -22,8 +22,14 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set congestion_report $flow_dir/5_1_grt_congestion.rpt
+
+# Later incremental routes write the same congestion file, so the first one is kept.
+set congestion_report $flow_dir/5_route_congestion.rpt
+file delete $congestion_report
 global_route -congestion_report_file $congestion_report
+if {[file exists $congestion_report]} {
+    file copy -force $congestion_report $flow_dir/5_1_grt_congestion.rpt
+}
 set overflow [routing_overflow $congestion_report]
 estimate_parasitics -global_routing
 report_corners 5_1_grt $overflow
