@@ -3,16 +3,18 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/fcrx.toml
 JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
 include model/model.mk
 include eco/eco.mk
 
 # FUNCTION CHECKS
 .PHONY: function
 function:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
 # The flow through global placement, its floorplan and scan check, the early
@@ -25,3 +27,13 @@ floorplan-check: $(FLOW_DIR)/3_place.odb
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the ECO included, then the command and
+# the project's own checks. Run with -k to see every failure at once.
+.PHONY: signoff signoff-frozen
+signoff: signoff-frozen eco-signoff
+
+signoff-frozen: final gds
+	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx
+	$(MAKE) checks hold-area
