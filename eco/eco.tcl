@@ -32,8 +32,17 @@ close $channel
 set_dont_use $banned
 
 # START STATE
-# Every instance is recorded with its master, place and status, so that the cells that
-# the ECO leaves alone can be locked and their nets left routed.
+# Every instance is recorded with its master, place and status. Each round compares the
+# cells with its own record, and the end compares macros, pins and outline with this one.
+proc snapshot {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $state
+}
+
 proc banned_instances {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -57,12 +66,6 @@ proc count_banned {label} {
     return $total
 }
 
-set start_state [dict create]
-foreach inst [$block getInsts] {
-    dict set start_state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient] [$inst getPlacementStatus]]
-}
-
 proc signal_nets {inst} {
     set names {}
     foreach iterm [$inst getITerms] {
@@ -84,6 +87,7 @@ proc pin_boxes {} {
     }]
 }
 
+set start_state [snapshot]
 set start_die [box_edges [$block getDieArea]]
 set start_pins [pin_boxes]
 set banned_before [count_banned before]
@@ -137,94 +141,59 @@ puts [set channel [open $eco_dir/start.rpt w]] "start $start, banned $banned_bef
 close $channel
 report_slack $eco_dir/start.rpt
 
-# FILL AND INCREMENTAL ROUTE
+# FILL
 # The fill is taken out so that wider cells find room, and put back with the same
-# masters after the route.
+# masters after the last route.
 set fill_cells {}
 if {$routed} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_SPACER"} {
             dict set fill_cells [$master getName] 1
-            dict unset start_state [$inst getName]
         }
     }
     set fill_cells [lsort [dict keys $fill_cells]]
     remove_fillers
-    global_route -start_incremental
 }
 
-# LOCKED CELLS
-# Every placed cell but the banned ones is locked before the edits. Repair may still
+# ROUND STEPS
+# Each round locks every placed cell that it does not mean to change. Repair may still
 # resize or add cells, and those are freed again ahead of legalization, so that only
 # resized and new cells move and the other nets keep their wires.
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $banned [[$inst getMaster] getName]] < 0} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
-# BANNED CELLS
-# Buffers and inverters take the next drive, which is one site wider and has the same
-# pins. Delay cells are taken out, and hold is repaired again with allowed cells.
-set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2]
-set delay_cells {}
-set merged_nets {}
-set resized 0
-foreach inst [banned_instances] {
-    set name [[$inst getMaster] getName]
-    if {[dict exists $larger $name]} {
-        $inst swapMaster [$db findMaster [dict get $larger $name]]
-        incr resized
-    } else {
-        lappend delay_cells [$inst getName]
-        lappend merged_nets {*}[signal_nets $inst]
-    }
-}
-puts "eco: $resized buffers and inverters resized, [llength $delay_cells] delay cells to remove"
-# An empty list would make remove_buffers take out every buffer, the clock tree too.
-if {[llength $delay_cells] > 0} {
-    remove_buffers {*}$delay_cells
-}
-
-# TIMING REPAIR
-# Hold is repaired to 0.1 ns, the margin that hold into the kit's SRAMs needs here. The
-# clock tree exists only on a routed start, so an earlier database is not repaired.
-set hold_margin 0.1
-if {$routed} {
-    repair_design
-    repair_timing -hold -hold_margin $hold_margin
-    if {[sta::worst_slack -max] < 0} {
-        repair_timing -setup
-    }
-}
-
-# LEGALIZATION
-set touched_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_state $name]} {
-        lassign [dict get $start_state $name] master location orient
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
-            continue
+proc lock_placed {free_masters} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $free_masters [[$inst getMaster] getName]] < 0} {
+            $inst setPlacementStatus LOCKED
         }
     }
-    lappend touched_insts $inst
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_state $name]} {
-        $inst setPlacementStatus [lindex [dict get $start_state $name] 3]
-    }
-}
-check_placement
-puts "eco: [llength $touched_insts] instances resized, moved or added"
 
-# ROUTE
+proc legalize {before} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location orient
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+                continue
+            }
+        }
+        lappend touched $inst
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 3]
+        }
+    }
+    check_placement
+    return $touched
+}
+
 # The nets of every cell within a halo of a touched cell are routed again too, so that
 # their wires make way for the new pins.
 proc box_of {inst} {
@@ -243,7 +212,8 @@ proc bins_of {box} {
     return $keys
 }
 
-if {$routed} {
+proc reroute {touched_insts extra_nets} {
+    set block [ord::get_db_block]
     set bins [dict create]
     foreach inst [$block getInsts] {
         foreach key [bins_of [box_of $inst]] {
@@ -270,7 +240,7 @@ if {$routed} {
             }
         }
     }
-    foreach name $merged_nets {
+    foreach name $extra_nets {
         if {[$block findNet $name] ne "NULL"} {
             dict set touched_nets $name 1
         }
@@ -283,7 +253,68 @@ if {$routed} {
     }
     puts "eco: [dict size $touched_nets] nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $eco_dir/eco_route_drc.rpt
+    detailed_route -output_drc $::eco_dir/eco_route_drc.rpt
+}
+
+# FIRST ROUND: BANNED CELLS
+# Buffers and inverters take the next drive, which is one site wider and has the same
+# pins. Delay cells are taken out, and hold is repaired again with allowed cells.
+set before [snapshot]
+if {$routed} {
+    global_route -start_incremental
+}
+lock_placed $banned
+set larger [dict create sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2]
+set delay_cells {}
+set merged_nets {}
+set resized 0
+foreach inst [banned_instances] {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $larger $name]} {
+        $inst swapMaster [$db findMaster [dict get $larger $name]]
+        incr resized
+    } else {
+        lappend delay_cells [$inst getName]
+        lappend merged_nets {*}[signal_nets $inst]
+    }
+}
+puts "eco: $resized buffers and inverters resized, [llength $delay_cells] delay cells to remove"
+# An empty list would make remove_buffers take out every buffer, the clock tree too.
+if {[llength $delay_cells] > 0} {
+    remove_buffers {*}$delay_cells
+}
+
+# Hold is repaired to 0.1 ns, the margin that hold into the kit's SRAMs needs here. Slew
+# and load keep a tenth of their limits in hand for the wires that the route will move.
+# The clock tree exists only on a routed start, so an earlier database is not repaired.
+set hold_margin 0.1
+set limit_margin 10
+if {$routed} {
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    repair_timing -hold -hold_margin $hold_margin
+    if {[sta::worst_slack -max] < 0} {
+        repair_timing -setup
+    }
+}
+set touched [legalize $before]
+puts "eco: [llength $touched] instances resized, moved or added"
+if {$routed} {
+    reroute $touched $merged_nets
+}
+
+# SECOND ROUND: ROUTED WIRES
+# The new wires are extracted, and hold, slew and load are repaired once more where the
+# route moved them past their limits.
+if {$routed} {
+    read_extracted first_round
+    set before [snapshot]
+    global_route -start_incremental
+    lock_placed {}
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    repair_timing -hold -hold_margin $hold_margin
+    set touched [legalize $before]
+    puts "eco: [llength $touched] instances resized, moved or added in the second round"
+    reroute $touched {}
     if {[llength $fill_cells] > 0} {
         filler_placement $fill_cells
     }
