@@ -84,7 +84,6 @@ module fcrx_rob
     logic [7:0]   row;                           // slot within the ring
     logic [63:0]  data;
     logic [11:0]  length;
-    logic [7:0]   first;                         // first slot of the frame within the ring
   } write_entry_t;
 
   typedef struct packed {
@@ -259,7 +258,6 @@ module fcrx_rob
         write_new[p].finish = beat[p].last;
         write_new[p].bank = alloc[p][1:0];
         write_new[p].row = alloc[p][7:0];
-        write_new[p].first = alloc[p][7:0];
         write_new[p].length = beat[p].keep[3] ? 12'd8 : 12'd4;
         alloc_next[p] = alloc[p] + 9'd1;
         first_next[p] = alloc[p];
@@ -272,7 +270,6 @@ module fcrx_rob
         dropping_next[p] = !beat[p].last;
       end else if (beat_valid[p] && in_frame[p]) begin
         write_push[p] = 1'b1;
-        write_new[p].first = first_position[p][7:0];
         in_frame_next[p] = !beat[p].last;
         // An aborted frame gives back every slot but the first, which its descriptor keeps
         // until it leaves its list.
@@ -933,7 +930,16 @@ module fcrx_rob
             next.tail_reason = REASON_CRC;
           end
         end else begin
-          if (completion_second && i < SCHED_LISTS) begin
+          // A pop in the same cycle has already moved the second item to the head.
+          if (completion_second && i < SCHED_LISTS && popped && !pop_marker) begin
+            next.head_known = 1'b1;
+            next.head_complete = 1'b1;
+            next.head_aborted = completion_finish.aborted;
+            next.head_length = completion_finish.length;
+            if (completion_finish.crc_bad) begin
+              next.head_reason = REASON_CRC;
+            end
+          end else if (completion_second && i < SCHED_LISTS) begin
             next.second_known = 1'b1;
             next.second_complete = 1'b1;
             next.second_aborted = completion_finish.aborted;

@@ -475,10 +475,12 @@ module fcrx_sched
     if (push_open && stage_beat) begin
       stage_consume = stage_tag[head_position].last ? 2'd1 : 2'd2;
     end
-    consume = 2'd0;
+    consume = bypass ? insert_count : stage_consume;
+
+    // The beat is formed whether or not it leaves, so that only its valid waits for the
+    // ready flags.
     push_beat = '0;
     if (bypass) begin
-      consume = insert_count;
       push_beat.data = {insert_data[0], insert_count == 2'd2 ? insert_data[1] : 64'd0};
       push_beat.keep[15:8] = insert_tag[0].half ? 8'hF0 : 8'hFF;
       if (insert_count == 2'd2) begin
@@ -489,8 +491,7 @@ module fcrx_sched
       push_beat.queue_tag = insert_tag[0].queue_tag;
       push_beat.marker = insert_tag[0].marker;
       push_beat.error = insert_tag[0].error;
-    end else if (stage_beat) begin
-      consume = stage_consume;
+    end else begin
       push_beat.data[127:64] = head_data;
       push_beat.keep[15:8] = stage_tag[head_position].half ? 8'hF0 : 8'hFF;
       if (!stage_tag[head_position].last) begin
@@ -502,9 +503,6 @@ module fcrx_sched
       push_beat.queue_tag = stage_tag[head_position].queue_tag;
       push_beat.marker = stage_tag[head_position].marker;
       push_beat.error = stage_tag[head_position].error;
-    end
-    if (!push_valid) begin
-      consume = 2'd0;
     end
   end
 
