@@ -28,6 +28,10 @@ floorplan-check: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
+# PICTURE FOR THE DOCUMENTS
+doc/fcrx_layout.png: $(FLOW_DIR)/6_final.def flow/lib/picture.tcl
+	DEF=$< PNG=$@ WIDTH=640 $(PICTURE) flow/lib/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO included, then the command and
 # the project's own checks. Run with -k to see every failure at once.

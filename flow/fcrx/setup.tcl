@@ -10,13 +10,14 @@ set owner_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set descriptor_macro RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # OUTLINE
-# The core is sized so that standard cells after scan replacement and the macros fill
-# this share of it, less the keep-out. Fixed numbers replace the sum at RTL freeze.
+# Frozen with the RTL. The die was sized so that 1,254,723 um2 of standard cells after
+# scan replacement and the macros filled 53% of the core less the keep-out, at 1.6:1.
+# An empty DIE_SIZE sizes it from the netlist again.
 set utilization 0.53
 set aspect_ratio 1.6
 set core_margin {10.08 11.34}          ;# x on the site, y on the row grid
 set keepout_size 250.0
-set die_size [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : {}}]
+set die_size [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : {2803.20 1765.26}}]
 
 # MACRO ARRAY
 # The width beside the two columns is shared between the west region (ports, FIFOs,

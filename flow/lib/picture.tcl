@@ -7,4 +7,9 @@ foreach macro [list $owner_macro $descriptor_macro] {
 }
 read_def $::env(DEF)
 
-save_image -resolution 2 $::env(PNG)
+# A small picture for the documents is drawn at a fixed width.
+if {[info exists ::env(WIDTH)]} {
+    save_image -width $::env(WIDTH) $::env(PNG)
+} else {
+    save_image -resolution 2 $::env(PNG)
+}
