@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 12
 include tools/tools.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
 

@@ -1,0 +1,65 @@
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SCRIPTS := flow/fcrx/handoff.tcl flow/fcrx/setup.tcl flow/fcrx/corners.tcl $(CONSTRAINTS)
+
+# The hand-off sessions run on four threads pinned to these cores.
+HANDOFF_CPUS ?= 8-11
+HANDOFF_LAYOUT = HANDOFF_THREADS=4 taskset -c $(HANDOFF_CPUS) $(LAYOUT)
+
+handoff_views = $(addprefix $(1)/fcrx,.gds .v .lef .pins $(HANDOFF_MODES:%=_%.sdc) \
+    $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib))
+FROZEN_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/frozen)
+ECO_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/eco)
+
+.PHONY: handoff handoff-eco
+handoff: $(FROZEN_VIEWS)
+handoff-eco: $(ECO_VIEWS)
+
+# CONTENT STAMPS
+$(HANDOFF_DIR)/%/views.stamp: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_DIR)/frozen/views.stamp: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules $(HANDOFF_SCRIPTS)
+
+# The ECO's variables are set in its own include, which is read after this one, so these
+# prerequisites are expanded a second time.
+.SECONDEXPANSION:
+$(HANDOFF_DIR)/eco/views.stamp: $$(ECO_DIR)/fcrx_eco.odb $$(ECO_DIR)/fcrx_eco.gds $$(ECO_DIR)/fcrx_eco.v \
+    $$(KIT_VIEWS) $(HANDOFF_SCRIPTS)
+
+# VIEWS
+# One session writes the parasitics, abstract and pin order, then one for each mode
+# writes its SDC and one for each corner its timing view. A failed step removes the
+# whole set, so the next call redoes it.
+# $(1) database without its extension, $(2) extraction rules, $(3) standard-cell Liberty folder
+define write_views
+	@rm -f $(@D)/fcrx*
+	@mkdir -p $(@D)/work
+	cp $(1).gds $(@D)/fcrx.gds
+	cp $(1).v $(@D)/fcrx.v
+	HANDOFF_STEP=layout HANDOFF_DB=$(1).odb HANDOFF_OUT=$(@D) HANDOFF_RULES=$(2) HANDOFF_LIB_DIR=$(3) \
+	    $(HANDOFF_LAYOUT) -log $(@D)/work/layout.log flow/fcrx/handoff.tcl > /dev/null \
+	    || { tail -20 $(@D)/work/layout.log; rm -f $(@D)/fcrx*; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_STEP=sdc HANDOFF_MODE=$$mode HANDOFF_DB=$(1).odb HANDOFF_OUT=$(@D) HANDOFF_LIB_DIR=$(3) \
+	        $(HANDOFF_LAYOUT) -log $(@D)/work/sdc_$$mode.log flow/fcrx/handoff.tcl > /dev/null \
+	        || { tail -20 $(@D)/work/sdc_$$mode.log; rm -f $(@D)/fcrx*; exit 1; }; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_DB=$(1).odb HANDOFF_OUT=$(@D) HANDOFF_LIB_DIR=$(3) \
+	        $(HANDOFF_LAYOUT) -log $(@D)/work/model_$$corner.log flow/fcrx/handoff.tcl > /dev/null \
+	        || { tail -20 $(@D)/work/model_$$corner.log; rm -f $(@D)/fcrx*; exit 1; }; \
+	done
+	@grep -h "^handoff:" $(@D)/work/layout.log
+	@du -h $(call handoff_views,$(@D))
+endef
+
+$(FROZEN_VIEWS) &: $(HANDOFF_DIR)/frozen/views.stamp
+	$(call write_views,$(FLOW_DIR)/6_final,$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib)
+
+$(ECO_VIEWS) &: $(HANDOFF_DIR)/eco/views.stamp
+	$(call write_views,$(ECO_DIR)/fcrx_eco,$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
