@@ -36,7 +36,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=overload", "+test=overload_one", "+test=latency", "+test=migrate", "+test=park",
-                 "+test=reset", "+test=errors", "+test=registers", "+test=model"]
+                 "+test=reset", "+test=errors", "+test=registers", "+test=model", "+test=vectors"]
   },
   "spec": "doc/spec.rst",
   "model": "model/fcrx_model.py",

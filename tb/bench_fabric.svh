@@ -67,6 +67,7 @@
   longint      ordered_serial [bit [56:0]];
   longint      ordered_cycle [bit [56:0]];
   bit          drops_allowed = 1'b0;
+  bit          vector_mode = 1'b0;             // expectations come from the reference vectors
 
   // LATENCY AND INTERVAL FIGURES
   int          latency_largest = -1;
@@ -124,7 +125,11 @@
       end
       if (capture_open) fail("marker beat inside a frame");
       if (fab_data[127:42] != '0) fail($sformatf("marker beat has stray data bits %032h", fab_data));
-      marker_arrived(int'(fab_queue), int'(fab_data[41:40]), fab_data[39:0]);
+      if (vector_mode) begin
+        vector_marker_arrived(int'(fab_queue), int'(fab_data[41:40]), fab_data[39:0]);
+      end else begin
+        marker_arrived(int'(fab_queue), int'(fab_data[41:40]), fab_data[39:0]);
+      end
       return;
     end
 
@@ -277,6 +282,8 @@
         end
       end
     end
+
+    vector_frame_arrived(id, queue, int'(capture_error));
 
     // Latency
     if (frames[id].measure) begin

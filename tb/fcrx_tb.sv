@@ -93,6 +93,7 @@ module fcrx_tb;
   `include "bench_fabric.svh"
   `include "bench_registers.svh"
   `include "bench_cases.svh"
+  `include "bench_vectors.svh"
 
   // CLOCK GENERATORS
   // The MAC clock starts a third of a period late so that its edges never meet the core's at the start.
@@ -133,7 +134,7 @@ module fcrx_tb;
     $display("BENCH run %s, core period %.3f ns", test_name, core_period);
     started = 1'b1;
     if (!(test_name inside {"workload", "overload", "overload_one", "latency", "migrate", "park", "reset", "errors",
-                            "registers", "model"})) begin
+                            "registers", "model", "vectors"})) begin
       fail($sformatf("unknown test %s", test_name));
       bench_finish();
     end
@@ -207,6 +208,14 @@ module fcrx_tb;
     wait (started);
     if (test_name == "model") begin
       run_model();
+      bench_finish();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "vectors") begin
+      run_vectors();
       bench_finish();
     end
   end
