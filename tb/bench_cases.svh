@@ -835,6 +835,60 @@
     id[5] = send_data(1'b1, key[3], 3);
     wait_drained();
 
+    // Two failed FCP_CMNDs that end together queue their retires back to back
+    note("automatic retires back to back");
+    mark_events();
+    id[0] = make_frame(1'b0, key[6], RCTL_FCP_CMND, 8, 1'b0);
+    id[1] = make_frame(1'b1, key[7], RCTL_FCP_CMND, 8, 1'b0);
+    send_together(id[0], id[1]);
+    wait_drained();
+    expect_events("entries of two failed FCP_CMNDs", EV_RETIRE, 2);
+    for (int index = 6; index < 8; index++) begin
+      exchange_state.delete(key[index]);
+      set_entries[set_of(key[index])]--;
+    end
+    id[2] = send_data(1'b0, key[6], 3);
+    id[3] = send_data(1'b1, key[7], 3);
+    wait_drained();
+    expect_events("misses after both retires", EV_MISS, 2);
+
+    // A failed FCP_CMND whose exchange is migrating waits with its retire for the splice, and
+    // meanwhile line-rate traffic on both ports must lose nothing.
+    note("automatic retire waiting for a splice under line-rate traffic");
+    begin
+      bit [39:0] moving = fresh_key();
+      bit        error;
+      int        slot;
+
+      id[0] = send(1'b0, moving, RCTL_FCP_CMND, TYPE_FCP, MOST_WORDS, 1'b0);
+      while (!frames[id[0]].sent || frames[id[0]].header_time == 0.0) @(posedge clk_mac);
+      core_cycles(20);
+      command(FW_MIGRATE, moving, 1, error);
+      if (error) fail("migration of an exchange whose FCP_CMND is still arriving refused");
+      slot = int'(last_result[5:4]);
+      open_migration(slot, moving, int'(last_result[11:8]), 1);
+      expect_event(EV_MIGRATE);
+      wait_marker(slot);
+      mark_events();
+      background_keys.delete();
+      background_keys.push_back(key[0]);
+      background_keys.push_back(key[1]);
+      background_ports = 2'b11;
+      background_words = 3;
+      background_on = 1'b1;
+      core_cycles(1500);
+      background_on = 1'b0;
+      wait_ports_idle();
+      expect_events("drops at SOF on port 0 while a retire waits", EV_DROP_SOF0, 0);
+      expect_events("drops at SOF on port 1 while a retire waits", EV_DROP_SOF1, 0);
+      expect_events("retire before the splice", EV_RETIRE, 0);
+      drain_acknowledge(slot);
+      migration_done(slot);
+      wait_drained();
+      expect_events("retire after the splice", EV_RETIRE, 1);
+      background_words = MOST_WORDS;
+    end
+
     // Unknown R_CTL and TYPE, one kept in order behind a long frame of its exchange
     note("unknown R_CTL and TYPE");
     mark_events();
@@ -883,18 +937,45 @@
     wait_drained();
     expect_events("miss after the aborted FCP_CMND", EV_MISS, 1);
 
-    // A full ring drops at SOF, and a ring overflow on port 1 closes the ring until it moves
-    note("full ring on port 1");
+    // A full ring drops at SOF, and a ring overflow on port 1 closes the ring until it moves.
+    // One-slot frames fill both rings exactly, so none of them may be cut.
+    note("full rings on both ports");
+    mark_events();
     drops_allowed = 1'b1;
     ready_mode = READY_LOW;
-    for (int index = 0; index < 300; index++) void'(send_data(1'b1, key[1], 3, 12));
+    for (int index = 0; index < 300; index++) begin
+      void'(send_data(1'b0, key[0], 4, 12));
+      void'(send_data(1'b1, key[1], 4, 12));
+    end
     wait_ports_idle();
     core_cycles(100);
+    // The last beat is long past here, so the drain must be under way before wait_drained looks.
     ready_mode = READY_HIGH;
+    core_cycles(40);
     wait_drained();
     read_statistics();
-    if (counter_now[EV_DROP_SOF1] + counter_now[EV_PARK_DROP1] - event_mark[EV_DROP_SOF1] - event_mark[EV_PARK_DROP1] < 20) begin
-      fail("300 frames into a held ring of 256 slots were not dropped at SOF");
+    for (int port = 0; port < 2; port++) begin
+      if (counter_now[EV_DROP_SOF0 + port] + counter_now[EV_PARK_DROP0 + port] - event_mark[EV_DROP_SOF0 + port] -
+          event_mark[EV_PARK_DROP0 + port] < 20) begin
+        fail($sformatf("300 frames into a held ring of 256 slots on port %0d were not dropped at SOF", port));
+      end
+      if (counter_now[EV_ABORT_RING0 + port] != event_mark[EV_ABORT_RING0 + port]) begin
+        fail($sformatf("one-slot frames into a full ring on port %0d counted %0d ring aborts", port,
+                       counter_now[EV_ABORT_RING0 + port] - event_mark[EV_ABORT_RING0 + port]));
+      end
+    end
+
+    // The reader is held at every word position of a slot while the ring is full, and no slot
+    // may be given back to the writer before all its words are read.
+    note("full ring with the reader held");
+    for (int words = 4; words <= 19; words++) begin
+      ready_mode = READY_LOW;
+      for (int index = 0; index < RING_SLOTS / ((words + 3) / 4) + 12; index++) void'(send_data(1'b0, key[0], words, 1));
+      wait_ports_idle();
+      core_cycles(60);
+      ready_mode = READY_HIGH;
+      core_cycles(40);
+      wait_drained();
     end
     mark_events();
     ready_mode = READY_LOW;
