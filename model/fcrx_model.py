@@ -9,6 +9,8 @@ QUEUE_EXCEPTION = 15
 SETS = 512
 WAYS = 4
 MSLOTS = 4
+STAGE_WORDS = 16                      # staging words of the scheduler
+OUTPUT_BEATS = 2                      # output register and skid buffer
 
 REASON_NONE = 0
 REASON_CRC = 1
@@ -115,8 +117,9 @@ class List:
 
 
 # MODEL
-# Frames and commands are taken in lookup order. Nothing leaves until send(),
-# which stands for fab_ready held high until the block has sent all it can.
+# Frames and commands are taken in lookup order. Nothing is scheduled until
+# send(). The scheduler takes list heads into its output stage whatever
+# fab_ready is, and only the stage waits for fab_ready.
 class Fcrx:
 
     def __init__(self, queues=8):
@@ -130,6 +133,7 @@ class Fcrx:
         self.auto_retires = []
         self.counters = dict.fromkeys(EVENTS, 0)
         self.queue_frames = dict.fromkeys(list(range(queues)) + [QUEUE_EXCEPTION], 0)
+        self.stage = []
         self.output = []
         self.key_items = {}
         self.frames = 0
@@ -328,20 +332,27 @@ class Fcrx:
         self.run_auto_retires()
 
     # SCHEDULER
+    # An internal marker needs no beat, so it is reported, and its park list
+    # spliced, as soon as it is taken from the head of its list.
     def emit(self, item):
         item.position = self.key_items.get(item.key, 0)
         self.key_items[item.key] = item.position + 1
         self.output.append(item)
 
-    def send_marker(self, number, slot):
+    def take_marker(self, number, slot):
         state = self.slots[slot]
         assert state is not None and not state.marker_left
-        state.marker_left = True
         if state.kind == FW_MIGRATE:
-            self.counters["EV_TX_MARKER"] += 1
-            self.emit(Output("marker", number, state.key, 0, slot))
+            self.stage.append((number, slot, None))
         else:
+            state.marker_left = True
             self.splice(slot)
+
+    def send_marker(self, number, slot):
+        state = self.slots[slot]
+        state.marker_left = True
+        self.counters["EV_TX_MARKER"] += 1
+        self.emit(Output("marker", number, state.key, 0, slot))
 
     def send_frame(self, number, frame):
         reason = next((r for r in REASON_ORDER if r in frame.reasons), REASON_NONE)
@@ -352,9 +363,7 @@ class Fcrx:
             self.counters["EV_TX_EXCEPTION"] += 1
         self.emit(Output("frame", queue, frame.key, reason, 0, frame.number))
 
-    def send(self):
-        if not self.ready:
-            return
+    def schedule(self):
         moved = True
         while moved:
             moved = False
@@ -362,17 +371,40 @@ class Fcrx:
                 if queue.head_markers:
                     slot = min(queue.head_markers)
                     queue.head_markers.discard(slot)
-                    self.send_marker(number, slot)
+                    self.take_marker(number, slot)
                     moved = True
                 elif queue.items:
                     frame = queue.items.pop(0)
                     queue.head_markers = set(frame.markers)
-                    self.send_frame(number, frame)
+                    self.stage.append((number, None, frame))
                     moved = True
+
+    def send(self):
+        self.schedule()
+        if not self.ready:
+            return
+        for number, slot, frame in self.stage:
+            if frame is None:
+                self.send_marker(number, slot)
+            else:
+                self.send_frame(number, frame)
+        self.stage = []
 
     def set_ready(self, ready):
         self.ready = ready
         self.send()
+
+    # Staging words taken by the items that wait behind the output register
+    # and the skid buffer.
+    def stage_words(self):
+        beats = []
+        for _, _, frame in self.stage:
+            if frame is None:
+                beats.append(2)
+            else:
+                words = (frame.length + 7) // 8
+                beats.extend([2] * (words // 2) + [1] * (words % 2))
+        return sum(beats[OUTPUT_BEATS:])
 
     def counter_values(self):
         return [self.counters[name] & 0xFFFFFFFF for name in EVENTS]
@@ -478,6 +510,29 @@ def check_install_and_retire():
            "retire keeps order")
 
 
+def check_internal_marker_without_ready():
+    model = Fcrx()
+    model.set_ready(False)
+    model.frame(0, 0x6, 0x6, RCTL_FCP_DATA, TYPE_FCP)
+    model.send()
+    error, _ = model.install(0x6, 0x6, 4)
+    model.send()
+    expect(not error, "install")
+    _, result = model.read(0x6, 0x6)
+    expect((result >> 6) & 3 == STATE_ACTIVE and (result >> 8) & 15 == 4, "install spliced with fab_ready low")
+    error, _ = model.migrate(0x6, 0x6, 5)
+    model.send()
+    expect(not error, "migrate of the installed entry")
+    expect(model.drain_ack(0), "acknowledge while the marker beat waits for fab_ready")
+    model.frame(1, 0x6, 0x6, RCTL_FCP_DATA, TYPE_FCP)
+    model.set_ready(True)
+    expect(not model.drain_ack(0), "acknowledge after the marker beat")
+    model.send()
+    items = frames_of(model, make_key(0x6, 0x6))
+    expect([(i.kind, i.queue) for i in items] == [("frame", 15), ("marker", 4), ("frame", 5)],
+           "order across the install and the migration")
+
+
 def check_automatic_retire():
     model = Fcrx()
     model.frame(0, 0x7, 0x7, RCTL_FCP_CMND, TYPE_FCP, 64, crc_ok=False)
@@ -493,7 +548,7 @@ def check_automatic_retire():
 
 def selftest():
     checks = [check_allocation_and_order, check_set_full, check_markers,
-              check_install_and_retire, check_automatic_retire]
+              check_install_and_retire, check_internal_marker_without_ready, check_automatic_retire]
     for check in checks:
         check()
         print(f"pass {check.__name__}")
