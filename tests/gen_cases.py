@@ -40,7 +40,10 @@ class Case:
         self.frame_lines = {}
         self.seen = 0
 
+    # The block takes only what fits into its output stage while fab_ready is
+    # low. A case that held more would depend on when the stage fills.
     def collect_markers(self):
+        assert self.model.stage_words() <= fm.STAGE_WORDS, f"{self.name}: output stage overfilled"
         for item in self.model.output[self.seen:]:
             if item.kind == "marker":
                 self.lines.append(line(KIND_MARKER, item.key, item.slot, queue=item.queue,
@@ -175,7 +178,7 @@ def migrate():
 
 
 def install_retire():
-    case = Case("install_retire", "install behind misses, retire with queued and parked frames")
+    case = Case("install_retire", "install behind misses, a migration held by its marker beat, retire")
     case.ready(False)
     case.frame(0, 0x040000, 0x0020, DATA)
     case.frame(1, 0x040000, 0x0020, XFER_RDY)
@@ -183,8 +186,11 @@ def install_retire():
     case.frame(0, 0x040000, 0x0020, DATA)
     case.frame(1, 0x040000, 0x0020, UNKNOWN)
     case.drain_ack(0, refused=True)
-    case.command(fm.FW_MIGRATE, 0x040000, 0x0020, 3, refused=True)
+    case.command(fm.FW_MIGRATE, 0x040000, 0x0020, 3)
+    case.drain_ack(0, refused=True)
+    case.frame(0, 0x040000, 0x0020, DATA)
     case.ready(True)
+    case.drain_ack(0)
     case.frame(0, 0x040000, 0x0020, DATA)
 
     case.ready(False)
