@@ -45,11 +45,18 @@ proc cell_area {} {
     return [list $cells $macros [expr {100.0 * ($cells + $macros) / $core_area}]]
 }
 
-# Extracted with the kit's rules, nominal at both corners.
+# Extracted with the kit's rules. Sign-off spreads the nominal capacitance by 12% to
+# its slow and fast corners, and the repair after routing must see the same slack, so
+# each corner reads a copy of the SPEF with its capacitance unit scaled.
 proc read_extracted {name} {
     extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
     write_spef $::flow_dir/$name.spef
-    read_spef $::flow_dir/$name.spef
+    set spef [read_file $::flow_dir/$name.spef]
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        write_file $::flow_dir/${name}_$corner.spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
+        read_spef -corner $corner $::flow_dir/${name}_$corner.spef
+    }
+    unset spef
 }
 
 # SRAM CLOCK ADVANCE
@@ -127,6 +134,12 @@ proc read_file {path} {
     set text [read $channel]
     close $channel
     return $text
+}
+
+proc write_file {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
 }
 
 # Overflow over the adjusted capacity, summed over the congested gcell edges.

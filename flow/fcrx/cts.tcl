@@ -168,9 +168,12 @@ foreach clock {clk_mac clk_reg} {
 # TIMING REPAIR
 # Hold is repaired with 0.1 ns in hand, because the SRAMs' hold at their address, data
 # and enable pins is met only narrowly otherwise.
+# Setup is repaired 0.15 ns past zero, because sign-off times the slow corner with 12%
+# more wire capacitance than these estimates, which cost the longest paths about that.
 set hold_margin 0.1
+set setup_margin 0.15
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION

@@ -23,6 +23,8 @@ estimate_parasitics -placement
 report_stage 3_place_global
 
 # REPAIR AND LEGALIZATION
+# Every port gets a buffer of its own, so no port drives or loads the logic directly.
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 check_placement

@@ -39,9 +39,10 @@ report_corners 5_1_grt $overflow
 # left on them. Hold is repaired with the same margin as after the tree, because the
 # routed clock wires move the arrivals at the port registers.
 set hold_margin 0.1
+set setup_margin 0.15
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
