@@ -63,11 +63,13 @@ report_corners 5_2_droute $overflow [drt::detailed_route_num_drvs]
 # REPAIR ON ROUTED WIRES
 # Some small drivers end up on long detours in detailed routing, which no estimate
 # showed. They are sized up on the extracted wires, and only the nets of the cells that
-# changed are routed again. Hold keeps a smaller margin here, since the wires are known.
+# changed are routed again. Hold keeps a smaller margin here, since the wires are known,
+# and setup keeps 0.05 ns for the detours of the second detailed route.
 set routed_hold_margin 0.03
+set routed_setup_margin 0.05
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 check_placement
