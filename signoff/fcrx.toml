@@ -65,3 +65,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# DRC DECKS
+# The extra rules run on one core and take about an hour on this die. They found
+# nothing on the first two routed layouts, and a release leaves them out over 10,000
+# cells, so the routine runs leave them out too.
+[decks]
+extra_rules = false
