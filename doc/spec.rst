@@ -6,8 +6,8 @@ its Fibre Channel header, finds the processor core that owns the frame's
 exchange and passes the frame to the on-chip fabric on one 128-bit stream.
 Every frame is tagged for one of ``QUEUES`` core queues (8 in this design) or
 for the exception queue. The block is one flat level, ``fcrx``, in IHP SG13G2
-at 115 MHz, with nine SRAM macros and about 31,000 standard-cell instances
-(estimate).
+at 115 MHz, with nine SRAM macros. Its measured size is given under
+`Size`_, and its RTL is frozen (see `RTL freeze`_).
 
 The block keeps three rules at all times:
 
@@ -390,6 +390,26 @@ free. It is dropped when the entry has gone, and a retire splice of the
 entry cancels it, so that it cannot retire a later allocation of the same
 key.
 
+Output stage and internal markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output stage is the output register, the skid buffer and the 16 staging
+words. The scheduler takes list heads into it whatever ``fab_ready`` is, and
+only the stage waits for the fabric. An internal marker has no beat, so it
+is reported, and its install or retire spliced, as soon as it is taken from its
+list's head. An install or retire on an empty list therefore completes with
+``fab_ready`` low just as it does with ``fab_ready`` high.
+
+Taking any head, an internal marker included, needs room in the stage. A
+head is taken only while at most 14 staging words are in use and the
+reader's two-entry job queue has a free entry. With the stage full and
+``fab_ready`` low, an internal marker on an empty list waits until the
+fabric takes beats again.
+
+The reference model brought this rule out. A first model that held internal
+markers while ``fab_ready`` was low disagreed with the block on two vector
+files, and the model was corrected to take heads as the block does.
+
 Frame store and reorder buffer
 ------------------------------
 
@@ -634,6 +654,10 @@ The block has two modes. In ``func`` the three clocks run as above. In
 in both modes at ``slow_1p08V_125C`` (setup and hold, 5% OCV) and
 ``fast_1p32V_m40C`` (hold). ``typ_1p20V_25C`` is used for power.
 
+The block is one level with no hardened partitions inside it. There is no
+timing across a hierarchy, so a flat timing check across levels does not
+apply.
+
 Scan and clock gating
 ---------------------
 
@@ -659,26 +683,28 @@ Outline
 Utilization is the standard-cell area at the floorplan (after scan
 replacement, before clock-tree and repair buffers) plus the macro area,
 divided by the core area less the part of the keep-out that lies in the
-core. We size the outline from an estimated 0.62 mm2 of cells at 53%:
+core. The outline was frozen with the RTL, from the floorplan's own count of
+1,254,723 um2 of standard cells on the freeze netlist (``r03_first_route``,
+``r05_frozen_signoff``), at 53%:
 
 * macros: 8 x 784.48 x 191.34 um + 416.64 x 191.34 um = 1,200,819 +
   79,720 = 1,280,539 um2
-* cells and macros: 620,000 + 1,280,539 = 1,900,539 um2
-* core less keep-out: 1,900,539 / 0.53 = 3,585,923 um2
+* cells and macros: 1,254,723 + 1,280,539 = 2,535,262 um2
+* core less keep-out: 2,535,262 / 0.53 = 4,783,513 um2
 * keep-out in the core: (250 - 10.08) x (250 - 11.34) = 57,259 um2
-* core: 3,585,923 + 57,259 = 3,643,182 um2
-* at 1.6:1, width sqrt(3,643,182 x 1.6) = 2,414.4 um and height 1,509.0 um
+* core: 4,783,513 + 57,259 = 4,840,772 um2
+* at 1.6:1, width sqrt(4,840,772 x 1.6) = 2,783.0 um and height 1,739.4 um
 
-Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 5,030
-sites by 400 rows, 2,414.40 x 1,512.00 um, and the utilization is
-1,900,539 / (3,650,573 - 57,259) = 52.9%. The die adds 10.08 um (21 sites)
-east and west and 11.34 um (3 rows) north and south, 2,434.56 x 1,534.68 um.
-Subtracting the whole keep-out instead gives a core of 2,416 x 1,510 um, a
-0.1% difference. The outline is recomputed from the first synthesis count
-and frozen at RTL freeze.
+Rounded up to whole sites (0.48 um) and rows (3.78 um), the core is 5,798
+sites by 461 rows, 2,783.04 x 1,742.58 um, and the utilization is
+2,535,262 / (4,849,670 - 57,259) = 52.9%. The die adds 10.08 um (21 sites)
+east and west and 11.34 um (3 rows) north and south, 2,803.20 x 1,765.26 um.
+The floorplan computes this outline from the netlist, and the flow's setup
+now holds it fixed. The first cut of 2,434 x 1,534 um rested on an estimated
+0.62 mm2 of cells, about half the measured area.
 
 The keep-out is the 250 x 250 um square at the northeast die corner (x from
-2,184.56 um, y from 1,284.68 um). It holds no cells, pins, routing or power
+2,553.20 um, y from 1,515.26 um). It holds no cells, pins, routing or power
 straps.
 
 Macro array
@@ -690,12 +716,13 @@ because the macros block Metal1 to Metal4, each row faces a channel with its
 pin edge. The 512x32 descriptor RAM is placed 40 um east of bank 1 in the first
 row.
 
-The width left beside the two columns (765.44 um) is shared 36% to the west
-region and 64% to the east region, because the east region also holds the
-descriptor RAM. The height left beside the four rows and their channels
-(346.64 um) is shared 64% to the south band and 36% to the north band.
+The width left beside the two columns (1,133.60 um) is shared about 36% to
+the west region and 64% to the east region, because the east region also
+holds the descriptor RAM. The height left beside the four rows and their
+channels (577.22 um) is shared 64% to the south band and 36% to the north
+band.
 
-.. list-table:: Macro placement (die coordinates of the lower-left corner, um)
+.. list-table:: Macro placement in the frozen floorplan (die coordinates of the lower-left corner, um)
    :header-rows: 1
    :widths: 24 30 12 12 10 12
 
@@ -707,56 +734,56 @@ descriptor RAM. The height left beside the four rows and their channels
      - Pins
    * - frame store bank 0
      - ``g_frame[0].u_bank.u_macro``
-     - 285.60
-     - 234.36
+     - 418.98
+     - 381.78
      - MX
      - north
    * - frame store bank 1
      - ``g_frame[1].u_bank.u_macro``
-     - 1,150.08
-     - 234.36
+     - 1,283.46
+     - 381.78
      - R180
      - north
    * - descriptor RAM
      - ``u_desc.u_macro``
-     - 1,974.56
-     - 234.36
+     - 2,107.62
+     - 381.78
      - MX
      - north
    * - frame store bank 2
      - ``g_frame[2].u_bank.u_macro``
-     - 285.60
-     - 625.70
+     - 418.98
+     - 773.12
      - R0
      - south
    * - frame store bank 3
      - ``g_frame[3].u_bank.u_macro``
-     - 1,150.08
-     - 625.70
+     - 1,283.46
+     - 773.12
      - MY
      - south
    * - owner way 0
      - ``g_owner[0].u_way.u_macro``
-     - 285.60
-     - 837.04
+     - 418.98
+     - 984.46
      - MX
      - north
    * - owner way 1
      - ``g_owner[1].u_way.u_macro``
-     - 1,150.08
-     - 837.04
+     - 1,283.46
+     - 984.46
      - R180
      - north
    * - owner way 2
      - ``g_owner[2].u_way.u_macro``
-     - 285.60
-     - 1,208.38
+     - 418.98
+     - 1,355.80
      - R0
      - south
    * - owner way 3
      - ``g_owner[3].u_way.u_macro``
-     - 1,150.08
-     - 1,208.38
+     - 1,283.46
+     - 1,355.80
      - MY
      - south
 
@@ -770,7 +797,7 @@ From the south, the core holds:
      - Height (um)
      - Contents
    * - south band
-     - 223.02
+     - 370.44
      - register port, statistics counters, reset synchronizers, clock entry
    * - banks 0 and 1, descriptor RAM
      - 191.34
@@ -795,11 +822,11 @@ From the south, the core holds:
      - 191.34
      -
    * - north band
-     - 123.62
+     - 206.78
      - lookup arbiter, header queues, migration control
 
-The west region (275.52 um wide) holds the port logic. The east region is
-489.92 um wide. The east strips are mirrored left to right (R180 and MY).
+The west region (408.90 um wide) holds the port logic. The east region is
+725.18 um wide. The east strips are mirrored left to right (R180 and MY).
 The high data bits, which hold an entry's tag and state, then sit next to
 the centre channel in both columns, where the compare logic is. The
 descriptor RAM stays unrotated (MX). Its vertical Metal4 supply pins then
@@ -853,7 +880,7 @@ the south or the west end.
    * - east
      - Metal3
      - ``fab_*`` between the middle of the first macro row and the middle of
-       the second (y = 330 to 721 um), beside the frame-store channel. None
+       the second (y = 477 to 869 um), beside the frame-store channel. None
        in the 250 um below the northeast corner
    * - south
      - Metal2
@@ -867,9 +894,13 @@ the south or the west end.
 Clock trees
 -----------
 
-The core tree is rooted at ``clk_core`` on the south edge. The nine SRAM clock
-pins are taken from an earlier level of the tree, about 0.6 ns ahead of the
-mean of the register clock pins at the slow corner.
+The core tree is rooted at ``clk_core`` on the south edge, with at most
+eight sinks on each net. The nine SRAM clock pins hang on a small tree of
+their own, with a branch buffer in each of the two channels and a leaf
+buffer for each column. It is tapped from an earlier level of the core tree,
+chosen so that the SRAMs see the clock about 0.6 ns ahead of the mean of the
+register clock pins at the slow corner. In the frozen layout the advance is
+about 0.70 ns (``r05_frozen_signoff``).
 
 * The read path has the SRAM's clock-to-data time (6.48 ns at the slow
   corner, 6.80 ns with 5% OCV), the uncertainty (0.261 ns) and the capture
@@ -886,7 +917,25 @@ mean of the register clock pins at the slow corner.
 
 The MAC tree is rooted at ``clk_mac`` on the west edge and stays in the west
 region. The register tree is rooted at ``clk_reg`` and stays in the south
-band.
+band. Both are much shallower than the core tree. In shift mode one tester
+clock drives all three clock ports, so the MAC and register trees are
+delayed at their roots with buffers until their mean arrival at the slow
+corner is within half a buffer of the core tree's mean. Without the delay,
+shift-mode hold missed by 0.90 ns and the port skew was 1.26 ns
+(``r03_first_route``).
+
+Timing repair
+~~~~~~~~~~~~~
+
+Sign-off times the slow corner with 12% more wire capacitance than the
+nominal extraction, and the fast corner with 12% less. Before routing the
+wires are only estimated at nominal capacitance, so setup is repaired to
+0.15 ns past zero. After detailed routing the flow repairs on the extracted
+wires with the same 12% spread, and setup keeps 0.05 ns past zero for the
+detours of the second detailed route. Hold is repaired with 0.1 ns in hand
+before routing and 0.03 ns after. Hold cells take about 1% of the cell
+area in the frozen layout (``r05_frozen_signoff``), against the
+limit of 8%.
 
 Power grid
 ----------
@@ -914,13 +963,19 @@ Power grid
      - straps over the whole core, joined to the Metal1 rails through via
        stacks and to the Metal5 straps. They are the block's supply pins
 
-The Metal1 rails run parallel to Metal5 and cannot be tied to it, so the
-rails feed straight up to TopMetal1. Outside the SRAMs Metal5 is left to
-signals. Most of a 512x64 strip's ``VDD!`` pins (64 of 68) cover only the
-39 um next to its pin edge, and the 20 um pitch puts at least two straps over
-them. ``VDD!`` and
-``VDDARRAY!`` both connect to ``VDD``. Signals use Metal1 to Metal5 only,
-and TopMetal2 is left to the chip. No strap enters the keep-out.
+The grid as built differs from the first plan, which had Metal5 straps over
+the whole core. The Metal1 rails and Metal5 both run east to west, so the
+grid builder could not tie the rails to Metal5 straps. The rails are
+therefore fed straight from the TopMetal1 straps through via stacks, Metal5
+straps are kept over the SRAMs, where they cross the macros' vertical Metal4
+supply pins, and the rest of Metal5 carries signals. Most of a 512x64
+strip's ``VDD!`` pins (64 of 68) cover only the 39 um next to its pin edge,
+and the 20 um pitch puts at least two straps over them. ``VDD!`` and
+``VDDARRAY!`` both connect to ``VDD``.
+
+The supply pins are on TopMetal1. Signals are routed on Metal2 to Metal5,
+with Metal1 used only for pin access. Nothing of the block is on TopMetal2,
+which is left to the chip, and no strap enters the keep-out.
 
 IR budget
 ~~~~~~~~~
@@ -937,22 +992,49 @@ to be measured from the workload's activity):
 
 This is about 92 mA on each rail. The block is fed along its TopMetal1 pins,
 so the drop is in the lower layers. Even if the chip fed the straps only at
-their ends, a 2.2 um TopMetal1 strap 1,512 um long (14.4 ohm) carrying 1/40
-of the current would drop 2.3 mA x 14.4 ohm / 8 = 4.1 mV. A Metal1 rail
+their ends, a 2.2 um TopMetal1 strap 1,743 um long (16.6 ohm) carrying 1/46
+of the current would drop 2.0 mA x 16.6 ohm / 8 = 4.2 mV. A Metal1 rail
 between two straps and the via stacks add well under 1 mV. A frame-store
 bank (about 8 mA) is fed from TopMetal1 through at least two Metal5 straps
 per net and their crossings with its Metal4 pins, about 1 mV. The estimate
 is therefore below 7 mV of the 36 mV, and the grid is sized by current
 density and routing room rather than by IR drop.
 
-Size parameter
---------------
+Size
+----
 
-``QUEUES`` sets the number of core queues (planned 8, accepted 4 to 12). It
-sizes the core lists and their frame counts, the comparator tree that picks
-the least-loaded queue, the ``QUEUE_FRAMES`` counters and the scheduler's
-round robin. It does not change the memories or the throughput. Each queue costs an estimated 350
-instances (about 100 flops).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Run
+   * - first full synthesis
+     - 65,070
+     - 11,949
+     - ``r01_first_synthesis``
+   * - synthesis at RTL freeze
+     - 62,423
+     - 12,304
+     - ``r05_frozen_signoff``
+   * - routed layout at RTL freeze, without fill
+     - 79,497 instances, 9 of them macros
+     -
+     - ``r05_frozen_signoff``
+
+The block is about twice the first estimate of 31,000 instances. The cause
+is state held in registers, not the queue count. Most registers sit in the
+reorder buffer and scheduler (list state, the 16-word staging window, the
+write queues and the release map) and in the receive ports (the FIFO
+entries, and the header records with their first two words).
+
+``QUEUES`` sets the number of core queues (8, accepted 4 to 12). It sizes the
+core lists and their frame counts, the comparator tree that picks the
+least-loaded queue, the ``QUEUE_FRAMES`` counters and the scheduler's round
+robin. It does not change the memories or the throughput. We synthesized one
+later RTL at both ends and the middle of the range (``r01_first_synthesis``):
 
 .. list-table::
    :header-rows: 1
@@ -960,24 +1042,53 @@ instances (about 100 flops).
 
    * - ``QUEUES``
      - Lists
-     - Instances
-     - Source
+     - Cells
+     - Registers
    * - 4
      - 9
-     - about 29,600
-     - estimate
+     - 72,476
+     - 11,990
    * - 8
      - 13
-     - about 31,000
-     - estimate
+     - 77,750
+     - 12,649
    * - 12
      - 17
-     - about 32,400
-     - estimate
-   * - 8
-     - 13
-     - not measured yet
-     - first synthesis
+     - 84,160
+     - 13,298
+
+Each queue costs about 1,400 cells and 165 registers. With four queues the
+block would still be more than twice the estimate. ``QUEUES`` stays at 8,
+because the output interface and the requirements ask for eight core queues.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7b4fe2b, and the files under ``rtl/`` have not
+changed since. A later change to the RTL needs a reason from a report, a
+review or a failing test.
+
+At freeze the testbench gives the coverage and mutant counts below in
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Measure
+     - Result
+   * - line coverage
+     - 99.1%
+   * - branch coverage
+     - 97.1%
+   * - mutants caught, general draw
+     - 23 of 30
+   * - mutants caught, control draw
+     - 20 of 20
+
+The general draw needs 26 caught, and the shortfall stands as an open item
+of sign-off. The seven surviving mutants change no frame, tag, count or
+register value.
 
 Protocol models
 ---------------
