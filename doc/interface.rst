@@ -876,10 +876,10 @@ Install or retire while ``fab_ready`` is low
    is, and an internal marker needs no beat. An install or retire whose
    internal marker lands on an empty list therefore splices at once, as it
    does with ``fab_ready`` high. Later frames of the key then go to the new
-   owner's queue after an install and miss after a retire. Only while the
-   output stage is full does the internal marker wait for the fabric, and
-   frames of the key park meanwhile. The exchange's order is kept either
-   way.
+   owner's queue after an install. After a retire they miss, or allocate
+   as an FCP_CMND. Only while the output stage is full does the internal
+   marker wait for the fabric, and frames of the key park meanwhile. The
+   exchange's order is kept either way.
 
 Second command on a moving entry
    Migrate, install or retire of an entry that is migrating, installing or
