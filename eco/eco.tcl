@@ -258,7 +258,17 @@ proc reroute {touched_insts extra_nets} {
 
 # FIRST ROUND: BANNED CELLS
 # Buffers and inverters take the next drive, which is one site wider and has the same
-# pins. Delay cells are taken out, and hold is repaired again with allowed cells.
+# pins. Delay cells are taken out, and hold is repaired again with allowed cells. A delay
+# cell on a port's net becomes a buffer instead, since it is that port's buffer.
+proc on_port {inst} {
+    foreach name [signal_nets $inst] {
+        if {[llength [[[ord::get_db_block] findNet $name] getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set before [snapshot]
 if {$routed} {
     global_route -start_incremental
@@ -273,12 +283,15 @@ foreach inst [banned_instances] {
     if {[dict exists $larger $name]} {
         $inst swapMaster [$db findMaster [dict get $larger $name]]
         incr resized
+    } elseif {[on_port $inst]} {
+        $inst swapMaster [$db findMaster sg13g2_buf_2]
+        incr resized
     } else {
         lappend delay_cells [$inst getName]
         lappend merged_nets {*}[signal_nets $inst]
     }
 }
-puts "eco: $resized buffers and inverters resized, [llength $delay_cells] delay cells to remove"
+puts "eco: $resized cells resized, [llength $delay_cells] delay cells to remove"
 # An empty list would make remove_buffers take out every buffer, the clock tree too.
 if {[llength $delay_cells] > 0} {
     remove_buffers {*}$delay_cells
