@@ -43,18 +43,21 @@ frozen routed database (``ECO_START``, by default ``build/flow/6_final.odb``) in
 then does the following:
 
 - It reads the updated Liberty at the slow and fast corners, extracts the start with the
-  updated rules and reads the parasitics at each corner with sign-off's spread.
-- It removes the fill and opens an incremental global route.
-- Every placed cell but the banned ones is locked. Each ``sg13g2_buf_1`` becomes
-  ``sg13g2_buf_2`` and each ``sg13g2_inv_1`` becomes ``sg13g2_inv_2`` in place. These
-  have the same pins and are one site wider, so they stay where the row has room.
-- The delay cells are removed, and hold is repaired again to 0.1 ns with the banned
-  cells barred. Slew and capacitance are repaired first, and setup is repaired if it
-  misses.
-- Resized and new cells are freed, legalized and the other cells unlocked again.
-- The nets of touched cells, of the removed delay cells and of every cell within 3 um of
-  a touched cell lose their wires. The global route is updated, the detailed router
-  routes them again and the fill goes back with the masters it had.
+  updated rules and reads the parasitics at each corner with sign-off's spread. The
+  fill is removed.
+- In the first round every placed cell but the banned ones is locked. Each
+  ``sg13g2_buf_1`` becomes ``sg13g2_buf_2`` and each ``sg13g2_inv_1`` becomes
+  ``sg13g2_inv_2`` in place. These have the same pins and are one site wider, so they
+  stay where the row has room. The delay cells are removed. Slew and load are repaired
+  with a tenth of each limit in hand, hold is repaired to 0.1 ns with the banned cells
+  barred, and setup is repaired if it misses.
+- Resized and new cells are freed and legalized, and the other cells unlocked again.
+  The nets of touched cells, of the removed delay cells and of every cell within 3 um of
+  a touched cell lose their wires, the global route is updated incrementally and the
+  detailed router routes them again.
+- In the second round the new wires are extracted, and hold, slew and load are repaired
+  once more in the same way, since the route moves wire capacitance. The fill then goes
+  back with the masters it had.
 - It writes ``fcrx_eco.odb``, ``fcrx_eco.def``, ``fcrx_eco.v`` and ``fcrx_eco.rpt``,
   streams ``fcrx_eco.gds`` with the same script as the frozen GDS, and fails if a
   banned cell or a router violation remains, or a macro, pin or the die outline has
@@ -95,36 +98,42 @@ and hold slack at the fast corner is the figure to watch.
 Status
 ------
 
-The frozen flow does not yet write a routed database, so the stage has run on two
-earlier databases of this design instead.
+We ran the stage on a frozen database built while the flow was still being closed
+(``build/flow/6_final.odb``, whose own report gave a setup WNS of -0.754 ns at the slow
+corner on the kit's views). The stage took 18 minutes on 4 threads. Sign-off's
+``frozen``, ``slack`` and ``electrical`` checks then ran on both databases, the frozen
+one with ``signoff/fcrx.toml`` and the ECO with ``signoff/fcrx_eco.toml``.
 
-- The placed database ``build/flow/3_place.odb`` (``make eco ECO_START=...``). The start
-  is not routed, so the stage skips extraction, repair and routing, and times with
-  placement estimates and the updated layer RC.
-- A routed copy of the same placement, made for this test by a global and a detailed
-  route without a clock tree (clean after a second detailed route). The stage ran its
-  whole routed path on it. The clocks were propagated over their unbuffered nets, so
-  the timing and hold repair on this copy mean nothing, and its hold buffers and moves
-  are far beyond what a frozen design with a tree will need.
+=====================================  ===============  ===============
+Figure                                 Frozen start     After the ECO
+=====================================  ===============  ===============
+Delay cells (sd1, sd2, sd3)            260, 244, 270    0
+``sg13g2_buf_1``                       10,463           0
+``sg13g2_inv_1``                       12,718           0
+Delay cells turned into port buffers                    176
+Hold buffers added (two rounds)                         3,240
+Other repair buffers added                              680
+Hold cell area (limit 8%)              1.14%            2.39%
+Router and antenna violations          0, 0             0, 0
+Average and largest move                                0.7, 62.0 um
+Sign-off ``frozen``                                     pass
+Setup, func, slow                      -1.255 ns        -1.590 ns
+Hold, func, fast                       pass             -0.011 ns (1)
+Hold, shift, slow                      -0.808 ns        -0.928 ns
+Output hold, shift, slow               -0.784 ns        -0.870 ns
+Slew and capacitance                   pass             pass
+Ports without a buffer                 114              89
+=====================================  ===============  ===============
 
-==================================  =============  =====================
-Figure                              Placed start   Routed test start
-==================================  =============  =====================
-``sg13g2_buf_1`` before, after      10,359, 0      10,359, 0
-``sg13g2_inv_1`` before, after      14,224, 0      14,224, 0
-Delay cells before, after           0, 0           0, 0
-Cells added (hold and repair)       0              19,511
-Nets routed again                                  89,957
-Router violations after the ECO                    0
-Antenna violations after the ECO                   0
-Average and largest move            0.2, 18.9 um   23.6, 310.9 um
-Sign-off ``frozen`` check                          pass (5 of 5 items)
-Hold cell area (limit 8%)           0%             12.2%, fails
-==================================  =============  =====================
+- With the delay cells removed, 716 endpoints missed hold by up to 41 ps, and the two
+  rounds of hold repair closed all but one (a scan data input of an owner-table read
+  register, 11 ps short at the fast corner).
+- Setup, shift-mode hold and the unbuffered ports fail on the frozen design already.
+  They must be closed there first, since the ECO repairs only what the release breaks.
+  The release's slower wires add about 0.3 ns to the setup miss.
 
 Not yet run or not yet done:
 
-- The stage on the real frozen database, with its clock tree, hold fixes and fill.
-  Removing delay cells, and putting fill back, have not been exercised on this design.
-- ``make eco-signoff`` as a whole. Of sign-off, only ``frozen`` has run, on the routed
-  test start.
+- ``make eco-signoff`` as a whole, on a frozen database that passes sign-off. Until
+  then equivalence with the frozen synthesized netlist, DRC and LVS of the ECO are
+  unproven.
