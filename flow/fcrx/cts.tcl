@@ -183,5 +183,24 @@ global_connect
 
 estimate_parasitics -placement
 report_corners 4_cts
+
+# SHIFT MODE HOLD
+# In shift mode one tester clock drives all three trees, so the paths between the
+# domains, which the functional constraints leave without a hold check, are timed. The
+# trees are balanced at the slow corner only, and the core tree's wires make it slower
+# than the others at the fast corner, so these paths get hold buffers in shift mode.
+# Setting the mode drops the functional constraints, so this comes after the report;
+# the next stage reads them again. The margin covers the routed wires, which no later
+# repair times in shift mode.
+set shift_hold_margin 0.2
+set_mode shift
+read_sdc constraints/fcrx_shift.sdc
+repair_timing -hold -hold_margin $shift_hold_margin
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+puts [format "4_cts: shift hold %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
 save_stage 4_cts
 puts "4_cts: wall [expr {[clock seconds] - $start}] s"
