@@ -325,6 +325,13 @@ if {$routed} {
     lock_placed {}
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
     repair_timing -hold -hold_margin $hold_margin
+
+    # Shift mode times the paths between the clock domains, whose hold buffers were
+    # delay cells, so they are repaired again in that mode. Setting the mode drops the
+    # functional constraints, so the reports below are of shift mode.
+    set_mode shift
+    read_sdc constraints/fcrx_shift.sdc
+    repair_timing -hold -hold_margin $hold_margin
     set touched [legalize $before]
     puts "eco: [llength $touched] instances resized, moved or added in the second round"
     reroute $touched {}
