@@ -1,0 +1,18 @@
+name,figure,value
+fcrx,bench_frame_interval_cycles,2
+fcrx,bench_steer_latency_cycles,8
+fcrx,bench_workload_frames,1379
+fcrx,bench_workload_words_per_cycle,1.669
+fcrx,cell_area_um2,1.48413e+06
+fcrx,core_area_um2,4.84967e+06
+fcrx,die_area_um2,4.94838e+06
+fcrx,excepted_endpoints,3262
+fcrx,exceptions,14
+fcrx,hold_slack_ns,0.09415
+fcrx,max_delays_ns,8
+fcrx,period_ns,8.695
+fcrx,power_mw,85.6806
+fcrx,setup_slack_ns,0.27724
+fcrx,synth_cells,62414
+fcrx,timed_endpoints,75550
+fcrx,wire_length_um,6.63384e+06
