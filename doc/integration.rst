@@ -193,7 +193,8 @@ estimates the block's current and drop in its section on the IR budget.
    * - Block drop limit, each rail
      - 3% (36 mV at 1.20 V)
    * - Block drop measured
-     - to be measured
+     - 1.1 mV (0.095%) at 85.7 mW on the workload, typical corner, fed at
+       the TopMetal1 pins (run r05)
    * - Share of the chip budget
      - to be agreed
 

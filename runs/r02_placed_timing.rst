@@ -1,6 +1,11 @@
 r02: placed timing of the reorder buffer and scheduler
 ======================================================
 
+.. image:: r02_layout.png
+   :width: 640
+
+The placement of the frozen RTL, drawn after the run that closed its timing.
+
 The first timing-driven placement of the full netlist, with scan flops, clock
 gates, 5% OCV and the setup uncertainty in, missed the core clock by 2.48 ns
 (TNS -7,302 ns) at ``slow_1p08V_125C``. A later RTL of the reorder buffer

@@ -1,0 +1,76 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at ``slow_1p08V_125C``
+for setup and at both corners for hold, in ns. Overflow is global-route
+overflow over the reduced layer capacities, DRC the router's markers, and
+area the standard-cell area without fill. The record of each run says what
+it showed and what followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 9 9 9 9 8 14
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - 50e9067
+     - synthesis
+     - -2.34 (estimate)
+     - -5,923 (estimate)
+     - 
+     - 
+     - 
+     - 1,083,545
+   * - r02
+     - 0ce3e5f
+     - placement
+     - -2.48
+     - -7,302
+     - -0.63
+     - 
+     - 
+     - 
+   * - r02
+     - 7b4fe2b
+     - placement
+     - +0.33
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - r03
+     - d3b5dae
+     - routed, GDS, sign-off
+     - -0.203
+     - -18.3
+     - +0.076
+     - 6,311
+     - 0
+     - 1,474,919
+   * - r04
+     - 7b4fe2b
+     - routed, GDS, sign-off
+     - +0.040 (flow), -0.138 (sign-off)
+     - -0.138 (sign-off)
+     - +0.066
+     - 6,247
+     - 0
+     - 1,381,764
+   * - r05
+     - 0bb027a
+     - routed, GDS, sign-off
+     - +0.277 (sign-off)
+     - 0
+     - +0.094
+     - 5,458
+     - 0
+     - 1,484,127
