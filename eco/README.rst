@@ -78,9 +78,8 @@ Checking it
   rules. Its ``[frozen]`` table compares the ECO with the frozen DEF and keeps the
   logic, ports, pin shapes, pin order and outline. Placement is not kept, because a
   cell that grows may move. Equivalence is proved against the frozen synthesized
-  netlist. Its modes, macros, crossings and scan entries repeat those of
-  ``signoff/fcrx.toml``, which it cannot include because both name their own files, so
-  a change there must be made here too.
+  netlist. Its modes, macros, crossings, scan entries and decks come from
+  ``signoff/fcrx_common.toml``, which the frozen configuration includes too.
 
 Hold risk
 ---------
@@ -98,42 +97,30 @@ and hold slack at the fast corner is the figure to watch.
 Status
 ------
 
-We ran the stage on a frozen database built while the flow was still being closed
-(``build/flow/6_final.odb``, whose own report gave a setup WNS of -0.754 ns at the slow
-corner on the kit's views). The stage took 18 minutes on 4 threads. Sign-off's
-``frozen``, ``slack`` and ``electrical`` checks then ran on both databases, the frozen
-one with ``signoff/fcrx.toml`` and the ECO with ``signoff/fcrx_eco.toml``.
+The stage ran on the frozen database of run r05 in about 70 seconds on 6 threads,
+and the whole sign-off then ran on the ECO database with ``signoff/fcrx_eco.toml``
+(run r06).
 
-=====================================  ===============  ===============
-Figure                                 Frozen start     After the ECO
-=====================================  ===============  ===============
-Delay cells (sd1, sd2, sd3)            260, 244, 270    0
-``sg13g2_buf_1``                       10,463           0
-``sg13g2_inv_1``                       12,718           0
-Delay cells turned into port buffers                    176
-Hold buffers added (two rounds)                         3,240
-Other repair buffers added                              680
-Hold cell area (limit 8%)              1.14%            2.39%
-Router and antenna violations          0, 0             0, 0
-Average and largest move                                0.7, 62.0 um
-Sign-off ``frozen``                                     pass
-Setup, func, slow                      -1.255 ns        -1.590 ns
-Hold, func, fast                       pass             -0.011 ns (1)
-Hold, shift, slow                      -0.808 ns        -0.928 ns
-Output hold, shift, slow               -0.784 ns        -0.870 ns
-Slew and capacitance                   pass             pass
-Ports without a buffer                 114              89
-=====================================  ===============  ===============
+=====================================  ===============  ======================
+Figure                                 Frozen (r05)     ECO (r06)
+=====================================  ===============  ======================
+Delay cells (sd1, sd2, sd3)            2,170, 660, 690  0
+``sg13g2_buf_1``                       14,354           0
+``sg13g2_inv_1``                       9,886            0
+Cells resized, added, removed                           24,378, 4,242, 3,382
+Hold cell area (limit 8%)              6.50%            6.14%
+Setup, func, slow                      +0.277 ns        +0.198 ns
+Hold, worst (shift, fast)              +0.143 ns        +0.029 ns
+Static IR drop                         0.095%           0.101%
+Power, workload, typical               85.7 mW          88.3 mW
+Router and DRC violations              0, 0             0, 0
+=====================================  ===============  ======================
 
-- With the delay cells removed, 716 endpoints missed hold by up to 41 ps, and the two
-  rounds of hold repair closed all but one (a scan data input of an owner-table read
-  register, 11 ps short at the fast corner).
-- Setup, shift-mode hold and the unbuffered ports fail on the frozen design already.
-  They must be closed there first, since the ECO repairs only what the release breaks.
-  The release's slower wires add about 0.3 ns to the setup miss.
-
-Not yet run or not yet done:
-
-- ``make eco-signoff`` as a whole, on a frozen database that passes sign-off. Until
-  then equivalence with the frozen synthesized netlist, DRC and LVS of the ECO are
-  unproven.
+- The delay cells carried most of the frozen design's shift-mode hold, so the
+  second round repairs hold in shift mode too, with allowed cells only.
+- Sign-off's ``frozen`` check passes: logic, ports, pin shapes, pin order and
+  outline are those of the frozen design. Equivalence with the synthesized netlist
+  and with the RTL, DRC and LVS pass. Every check passes but the general mutant draw,
+  which is a property of the unchanged RTL and bench and stays open as in the frozen
+  design.
+- The extra DRC rules were not run on the ECO database.

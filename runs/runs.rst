@@ -74,3 +74,12 @@ it showed and what followed.
      - 5,458
      - 0
      - 1,484,127
+   * - r06
+     - 7b2ecb3
+     - ECO routed, GDS, sign-off
+     - +0.198
+     - 0
+     - +0.029
+     - 
+     - 0
+     - 1,516,352
