@@ -106,3 +106,8 @@ max = 2.0
 [[goal]]
 figure = "bench_max_steer_latency_cycles"
 max = 9
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 4948377
