@@ -3,9 +3,8 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SCRIPTS := flow/fcrx/handoff.tcl flow/fcrx/setup.tcl flow/fcrx/corners.tcl $(CONSTRAINTS)
 
-# The hand-off sessions run on four threads pinned to these cores.
-HANDOFF_CPUS ?= 8-11
-HANDOFF_LAYOUT = HANDOFF_THREADS=4 taskset -c $(HANDOFF_CPUS) $(LAYOUT)
+HANDOFF_THREADS := 4
+HANDOFF_LAYOUT = HANDOFF_THREADS=$(HANDOFF_THREADS) $(LAYOUT)
 
 handoff_views = $(addprefix $(1)/fcrx,.gds .v .lef .pins $(HANDOFF_MODES:%=_%.sdc) \
     $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib))
