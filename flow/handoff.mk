@@ -11,7 +11,7 @@ handoff_views = $(addprefix $(1)/fcrx,.gds .v .lef .pins $(HANDOFF_MODES:%=_%.sd
 FROZEN_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/frozen)
 ECO_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/eco)
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-eco handoff-compare
 handoff: $(FROZEN_VIEWS)
 handoff-eco: $(ECO_VIEWS)
 
@@ -62,3 +62,43 @@ $(FROZEN_VIEWS) &: $(HANDOFF_DIR)/frozen/views.stamp
 
 $(ECO_VIEWS) &: $(HANDOFF_DIR)/eco/views.stamp
 	$(call write_views,$(ECO_DIR)/fcrx_eco,$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
+
+# ECO AGAINST FROZEN
+# The ECO reroutes nets up to the pins, so the antenna areas in its abstract may change.
+# Any other change to the abstract, or any change to the pin order, fails. The full
+# differences stay in the compare folder.
+COMPARE_DIR := $(HANDOFF_DIR)/compare
+pin_antenna = awk '/^  PIN /{pin = $$2} /ANTENNA/{$$1 = $$1; print pin, $$0}' $(1)
+
+handoff-compare: $(addprefix $(HANDOFF_DIR)/frozen/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/eco/fcrx,.lef .pins)
+	@mkdir -p $(COMPARE_DIR)
+	@grep -v -e ANTENNA -e '^#' $(HANDOFF_DIR)/frozen/fcrx.lef > $(COMPARE_DIR)/frozen_shapes.lef
+	@grep -v -e ANTENNA -e '^#' $(HANDOFF_DIR)/eco/fcrx.lef > $(COMPARE_DIR)/eco_shapes.lef
+	@$(call pin_antenna,$(HANDOFF_DIR)/frozen/fcrx.lef) > $(COMPARE_DIR)/frozen_antenna.txt
+	@$(call pin_antenna,$(HANDOFF_DIR)/eco/fcrx.lef) > $(COMPARE_DIR)/eco_antenna.txt
+	@diff $(HANDOFF_DIR)/frozen/fcrx.pins $(HANDOFF_DIR)/eco/fcrx.pins > $(COMPARE_DIR)/pins.diff; \
+	    if [ $$? -eq 0 ]; then \
+	        echo "handoff-compare: fcrx.pins equal, $$(($$(wc -l < $(HANDOFF_DIR)/eco/fcrx.pins) - 1)) signal pins"; \
+	    else \
+	        echo "handoff-compare: fcrx.pins differ"; cat $(COMPARE_DIR)/pins.diff; \
+	    fi
+	@diff $(COMPARE_DIR)/frozen_shapes.lef $(COMPARE_DIR)/eco_shapes.lef > $(COMPARE_DIR)/shapes.diff; \
+	    if [ $$? -eq 0 ]; then \
+	        echo "handoff-compare: fcrx.lef equal in outline, pins, layers and obstructions"; \
+	    else \
+	        echo "handoff-compare: fcrx.lef differs outside the antenna areas"; grep '^[<>]' $(COMPARE_DIR)/shapes.diff; \
+	    fi
+	@diff $(COMPARE_DIR)/frozen_antenna.txt $(COMPARE_DIR)/eco_antenna.txt > $(COMPARE_DIR)/antenna.diff; \
+	    if [ $$? -eq 0 ]; then \
+	        echo "handoff-compare: fcrx.lef equal in antenna areas"; \
+	    else \
+	        echo "handoff-compare: fcrx.lef differs in antenna areas on" \
+	            "$$(grep '^[<>]' $(COMPARE_DIR)/antenna.diff | awk '{print $$2}' | sort -u | wc -l) pins," \
+	            "$$(grep -c '^[<>]' $(COMPARE_DIR)/antenna.diff) lines, the first of them:"; \
+	        grep '^[<>]' $(COMPARE_DIR)/antenna.diff | sort -s -k2,2 | head -12; \
+	        echo "handoff-compare: every antenna line in $(COMPARE_DIR)/antenna.diff"; \
+	    fi
+	@cmp -s $(HANDOFF_DIR)/frozen/fcrx.pins $(HANDOFF_DIR)/eco/fcrx.pins \
+	    || { echo "handoff-compare: FAIL, the pin order changed"; exit 1; }
+	@cmp -s $(COMPARE_DIR)/frozen_shapes.lef $(COMPARE_DIR)/eco_shapes.lef \
+	    || { echo "handoff-compare: FAIL, the abstract changed outside its antenna areas"; exit 1; }
