@@ -5,10 +5,13 @@ Fanlight-FCRX is placed in the chip as one hard block, ``fcrx``. It is a
 rectangle of 2,803.20 x 1,765.26 um with a 250 x 250 um keep-out at its
 northeast corner, where the chip places its process and temperature monitor.
 The block has three asynchronous clocks, one supply pair on TopMetal1 and
-signal pins on three edges. We hand over two databases. The frozen database
-is the design as signed off on the kit that was current at RTL freeze, and
-the ECO database is the same design after the late kit update. The chip
-takes the ECO database.
+signal pins on three edges.
+
+We hand over two databases. The frozen database is the design as routed and
+checked on the kit that was current at RTL freeze (run r05). The ECO
+database is the same design after the late kit update (run r06). The chip
+takes the ECO database, and these notes describe how it replaces the frozen
+one in the chip floorplan.
 
 Hand-off views
 --------------
@@ -16,85 +19,216 @@ Hand-off views
 ``make handoff`` writes the views of the frozen routed database to
 ``build/handoff/frozen/``, and ``make handoff-eco`` writes those of the ECO
 database to ``build/handoff/eco/``. Each target first brings its database up
-to date. From a routed database the views take about a minute on four cores.
-Every view is written from the database itself, so a view never mixes two
-layouts.
+to date. Every view of a set is written from that set's database, so a set
+never mixes two layouts. The chip must take all its views from one set. A
+frozen timing view with the ECO GDS, or the reverse, times wires and cells
+that are not in the layout.
+
+Frozen database
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 30 12 22 36
 
-   * - View
-     - File
-     - Contents
-   * - Layout
-     - ``fcrx.gds``
+   * - File
+     - Corner or mode
+     - From
+     - Rests on
+   * - ``build/handoff/frozen/fcrx.gds``
+     -
+     - ``build/flow/6_final.gds`` (r05), ``make handoff``
      - the routed block with the kit's cell and SRAM layouts merged in
-   * - Netlist
-     - ``fcrx.v``
+   * - ``build/handoff/frozen/fcrx.v``
+     -
+     - ``build/flow/6_final.v`` (r05), ``make handoff``
      - the routed netlist, with fill and antenna cells and without supply
        ports
-   * - Abstract
-     - ``fcrx.lef``
-     - outline, signal pins on the edges, supply pins on TopMetal1 and
-       obstructions on Metal1 to Metal5
-   * - Pin order
-     - ``fcrx.pins``
-     - every signal pin by edge and in order, with its layer and centre
-   * - Constraints
-     - ``fcrx_func.sdc``, ``fcrx_shift.sdc``
-     - each mode as sign-off reads it, written out as plain SDC
-   * - Parasitics
-     - ``fcrx_<corner>.spef``
-     - the routed wires at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``
-   * - Timing views
-     - ``fcrx_<corner>.lib``
-     - one Liberty cell ``fcrx`` for each of the three corners, in the
-       functional mode
+   * - ``build/handoff/frozen/fcrx.lef``
+     -
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - outline and pins of the database, obstructions on Metal1 to Metal5
+       over the die less the keep-out, pin antenna areas of the frozen wires
+   * - ``build/handoff/frozen/fcrx.pins``
+     -
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - the pin shapes of the database, sorted by edge
+   * - ``build/handoff/frozen/fcrx_func.sdc``
+     - ``func``
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - the committed functional constraints, read on the routed block with
+       propagated trees at the slow and fast corners and written as plain SDC
+   * - ``build/handoff/frozen/fcrx_shift.sdc``
+     - ``shift``
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - the committed shift constraints, written in the same way
+   * - ``build/handoff/frozen/fcrx_slow_1p08V_125C.spef``
+     - ``slow_1p08V_125C``
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - one nominal extraction with the kit's rules, spread to the corner by
+       the same 12% capacitance scaling that sign-off applies (x1.12)
+   * - ``build/handoff/frozen/fcrx_typ_1p20V_25C.spef``
+     - ``typ_1p20V_25C``
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - the nominal extraction itself
+   * - ``build/handoff/frozen/fcrx_fast_1p32V_m40C.spef``
+     - ``fast_1p32V_m40C``
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - the nominal extraction, spread by the same 12% (x0.88)
+   * - ``build/handoff/frozen/fcrx_slow_1p08V_125C.lib``
+     - ``slow_1p08V_125C``
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - the kit's cell and SRAM Liberty at that corner and its SPEF, timing
+       model written from the functional constraints, one corner a session
+   * - ``build/handoff/frozen/fcrx_typ_1p20V_25C.lib``
+     - ``typ_1p20V_25C``
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - the same, at the typical corner
+   * - ``build/handoff/frozen/fcrx_fast_1p32V_m40C.lib``
+     - ``fast_1p32V_m40C``
+     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - the same, at the fast corner, with the SRAMs' -55 C view
 
-Notes on how the views are made:
+ECO database
+~~~~~~~~~~~~
 
-* The SDC files are written by the timer after it has read the committed
-  constraints on the routed block, with the clock trees propagated and the
-  slow and fast corners loaded. We hand over these files rather than the
-  committed ones, because the committed files call the sign-off helper that
-  places each port budget against the mean clock arrival at the block's
-  registers. The written files hold the result as a plain ``-reference_pin``
-  on one register near that mean, so any SDC reader can take them.
-* The parasitics are extracted with the kit's rules, as in the flow. The
-  slow and fast files carry the 12% capacitance spread that sign-off applies
-  to its max and min RC corners, in their ``*C_UNIT`` line. The typical file
-  is nominal.
-* Each timing view is written in a session with only its own corner loaded.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 22 36
+
+   * - File
+     - Corner or mode
+     - From
+     - Rests on
+   * - ``build/handoff/eco/fcrx.gds``
+     -
+     - ``build/eco/fcrx_eco.gds`` (r06), ``make handoff-eco``
+     - the ECO layout with the kit's cell and SRAM layouts merged in, and no
+       banned cell
+   * - ``build/handoff/eco/fcrx.v``
+     -
+     - ``build/eco/fcrx_eco.v`` (r06), ``make handoff-eco``
+     - the ECO netlist, with fill and antenna cells and without supply ports
+   * - ``build/handoff/eco/fcrx.lef``
+     -
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the same outline, pins and obstructions as the frozen abstract, pin
+       antenna areas of the ECO wires
+   * - ``build/handoff/eco/fcrx.pins``
+     -
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the pin shapes of the database, sorted by edge
+   * - ``build/handoff/eco/fcrx_func.sdc``
+     - ``func``
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the committed functional constraints, read on the ECO layout with the
+       updated kit's Liberty, so the reference registers differ from the
+       frozen set's
+   * - ``build/handoff/eco/fcrx_shift.sdc``
+     - ``shift``
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the committed shift constraints, written in the same way
+   * - ``build/handoff/eco/fcrx_slow_1p08V_125C.spef``
+     - ``slow_1p08V_125C``
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - one nominal extraction with the updated rules, whose Metal1 to Metal5
+       capacitance is 10% higher (written by ``eco/kit_update.py``), spread
+       by the same 12% as sign-off (x1.12)
+   * - ``build/handoff/eco/fcrx_typ_1p20V_25C.spef``
+     - ``typ_1p20V_25C``
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the nominal extraction with the updated rules
+   * - ``build/handoff/eco/fcrx_fast_1p32V_m40C.spef``
+     - ``fast_1p32V_m40C``
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the nominal extraction with the updated rules, spread by 12% (x0.88)
+   * - ``build/handoff/eco/fcrx_slow_1p08V_125C.lib``
+     - ``slow_1p08V_125C``
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the updated kit's cell Liberty (``build/kit_update/``) and the kit's
+       SRAM Liberty with the ECO SPEF, written from the functional
+       constraints, one corner a session
+   * - ``build/handoff/eco/fcrx_typ_1p20V_25C.lib``
+     - ``typ_1p20V_25C``
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the same, at the typical corner
+   * - ``build/handoff/eco/fcrx_fast_1p32V_m40C.lib``
+     - ``fast_1p32V_m40C``
+     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - the same, at the fast corner, with the SRAMs' -55 C view
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The committed constraints call the sign-off helper that places each port
+  budget against the mean clock arrival at the block's registers. The
+  written SDC files hold the result as a plain ``-reference_pin`` on one
+  register near that mean, so any SDC reader can take them.
+* Each timing view is written in a session that loads only that corner.
   With several corners loaded, the fast view would get the slow
-  clock-to-output. The views are written from a copy of the functional SDC
-  without its ``set_driving_cell`` lines, because the model would otherwise
-  count the clock port's driver into every arc.
-* The timing views leave out the block's own clock-to-clock exceptions. These
-  concern paths inside the block, and the timer warns that a view may be
-  slightly tight because of them.
+  clock-to-output. In the frozen slow, typical and fast views ``fab_valid``
+  rises 2.55, 1.59 and 1.04 ns after ``clk_core`` for an ideal clock edge and
+  the smallest load (r05).
+* The views are written from a copy of the functional SDC without its
+  ``set_driving_cell`` lines, which name the slow library and would count
+  the clock port's driver into every arc. The copy keeps the 5% OCV derates.
+* The timing views leave out the exceptions between the block's clocks.
+  These concern paths inside the block, and the timer warns that a view may
+  be slightly tight because of them.
 * Shift mode has no timing view. The chip can time it flat, from the
   netlist, the parasitics and ``fcrx_shift.sdc``.
 
+The ECO in the chip floorplan
+-----------------------------
+
+The ECO replaces and adds cells and reroutes their nets. It keeps the logic,
+the macros, the pins and the outline, so the ECO abstract drops into the
+frozen block's place without a change to the chip floorplan. What changes for
+the chip is timing, power and the pins' antenna areas.
+
 Outline and keep-out
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The die is 2,803.20 x 1,765.26 um, with its origin at the southwest corner.
 The keep-out covers x from 2,553.20 um and y from 1,515.26 um to the northeast
-corner. It holds no cells, pins, wires or straps of the block on any layer.
-The abstract leaves it free on every layer, and its ``OVERLAP`` shapes give
-the L-shaped outline, so the chip's placer can put the monitor there. Below
-TopMetal1 the monitor's routing can reach the keep-out only from the north or
-the east, because the block blocks Metal1 to Metal5 on its other two sides.
+corner. In the block's database it carries a placement blockage and an
+obstruction on every routing layer, so it holds no cells, pins, wires or
+straps of the block. The abstract leaves it free on every layer, and its
+``OVERLAP`` shapes give the L-shaped outline, so the chip's placer can put
+the monitor there. Below TopMetal1 the monitor's routing can reach the
+keep-out only from the north or the east, because the block blocks Metal1 to
+Metal5 on its other two sides.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Layer
+     - In the block
+     - For the chip over the block
+   * - Metal1 to Metal4
+     - cell rails, signals, SRAM pins
+     - blocked
+   * - Metal5
+     - signals, supply straps over the SRAMs
+     - blocked
+   * - TopMetal1
+     - supply straps, which are the supply pins
+     - free between the straps
+   * - TopMetal2
+     - not used
+     - free
 
 Pins
-----
+~~~~
 
 The pins are placed in groups, each in the order of its bus bits from bit 0.
-``fcrx.pins`` of each database is the reference. It lists the west and east
-edges from south to north and the south edge from west to east. The north
-edge has no pins. The groups of the frozen database are:
+``fcrx.pins`` lists the west and east edges from south to north and the south
+edge from west to east. The north edge has no pins. The west and east pins
+stand 0.84 um apart and the south pins 0.96 um. There are 420 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -142,90 +276,122 @@ edge has no pins. The groups of the frozen database are:
      - Metal3
      - y 497.3 to 627.5
 
-The west and east pins stand 0.84 um apart and the south pins 0.96 um. There
-are 420 signal pins in all. The ECO keeps every pin in place, and sign-off of
-the ECO database compares them with the frozen database.
-
-Layers
-------
+``make handoff-compare`` compares the ECO abstract and pin order with the
+frozen ones. It fails on any change of pin order, and on any change to the
+abstract other than the pin antenna areas. On the databases of r05 and r06:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 44 38
+   :widths: 30 70
 
-   * - Layer
-     - In the block
-     - For the chip over the block
-   * - Metal1 to Metal4
-     - cell rails, signals, SRAM pins
-     - blocked
-   * - Metal5
-     - signals, supply straps over the SRAMs
-     - blocked
-   * - TopMetal1
-     - supply straps, which are the supply pins
-     - the pins only, free between the straps
-   * - TopMetal2
-     - not used
-     - free
+   * - View
+     - ECO against frozen
+   * - ``fcrx.pins``
+     - equal, 420 signal pins
+   * - ``fcrx.lef``, outline, pins, layers, obstructions
+     - equal
+   * - ``fcrx.lef``, pin antenna areas
+     - differ on 413 pins (4,777 lines), because the ECO rerouted nets up to
+       the pins
 
-Power hookup
-------------
+Sign-off of the ECO database also compared its ports, pin shapes, pin order
+and outline with the frozen DEF and found no change (r06).
 
-``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um wide, one pair
-every 60 um across the core. They run the core height, and the pairs east of
-x = 2,553.20 um stop below the keep-out. The SRAMs' ``VDD!`` and
-``VDDARRAY!`` are joined to ``VDD`` inside the block. The chip connects the
-straps from TopMetal2 stripes that cross them, with TopVia2 where they
-meet.
+Power
+~~~~~
 
-The block's own static drop limit is 3% per rail, from the TopMetal1 pins to
-the cells. The chip's drop above the pins adds to it, so the block's share of
-the chip's budget must be agreed with chip integration. The specification
-estimates the block's current and drop in its section on the IR budget.
+``VDD`` and ``VSS`` are vertical TopMetal1 straps, 2.2 um wide, one pair every
+60 um across the core, with 46 ``VDD`` and 48 ``VSS`` pin shapes. They run the
+core height, and the straps east of x = 2,553.20 um stop below the keep-out.
+The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block.
+The chip connects the straps from TopMetal2 stripes that cross them, with
+TopVia2 where they meet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Figure
-     - Value
-   * - Block drop limit, each rail
-     - 3% (36 mV at 1.20 V)
-   * - Block drop measured
-     - 1.1 mV (0.095%) at 85.7 mW on the workload, typical corner, fed at
-       the TopMetal1 pins (run r05)
-   * - Share of the chip budget
-     - to be agreed
+     - Frozen (r05)
+     - ECO (r06)
+   * - Power on the workload, ``typ_1p20V_25C``
+     - 85.7 mW
+     - 88.3 mW
+   * - Current on each rail at 1.20 V
+     - 71 mA
+     - 74 mA
+   * - Static drop on ``VDD``
+     - 1.14 mV (0.095%)
+     - 1.21 mV (0.101%)
+   * - Static drop on ``VSS``
+     - 0.76 mV (0.064%)
+     - 0.74 mV (0.062%)
+
+The drops are measured from the TopMetal1 pins to the cells, with ideal
+supplies along every pin shape. The static drop limit is 3% of 1.20 V
+(36 mV) on each rail. The chip's drop above the pins adds to the block's, so
+the limit is shared between the two levels. We take 0.5% (6 mV) for the
+block and leave 2.5% (30 mV) for the chip, from its supplies to the block's
+pins. The share is derived from the ECO figures:
+
+* 1.21 mV measured with ideal pins (r06)
+* the drop along a strap where the chip feeds it only near its ends, which the
+  measurement leaves out. One strap carries 74 mA / 46 = 1.6 mA, and a
+  uniformly loaded 2.2 um TopMetal1 strap of 1,743 um (16.6 ohm, from the
+  specification, section IR budget) fed at both ends drops
+  1.6 mA x 16.6 ohm / 8 = 3.3 mV at its middle
+* together 4.5 mV, rounded up to 6 mV
+
+Sign-off of the block alone holds it to the whole 3%, because it is judged
+with ideal pins. The chip must hold its grid to the 2.5%.
 
 Clocks and resets
------------------
+~~~~~~~~~~~~~~~~~
 
 The three clocks are mutually asynchronous. Every signal that crosses between
-them goes through a synchronizer inside the block, so the chip needs no
-phase relation between them.
+them goes through a synchronizer inside the block, so the chip needs no phase
+relation between them. Port budgets count from the mean clock arrival at the
+block's port registers, which the ECO moves. The table gives that mean as
+sign-off measured it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 14 12 30 11 11 11 11
 
    * - Clock port
      - Frequency
      - Ports timed to it
+     - Frozen slow (r05)
+     - ECO slow (r06)
+     - Frozen fast (r05)
+     - ECO fast (r06)
    * - ``clk_core``
      - 115 MHz
      - ``fab_*``, ``scan_en`` in the functional mode, chains 0 to 5
+     - 2.088 ns
+     - 2.206 ns
+     - 0.953 ns
+     - 1.002 ns
    * - ``clk_mac``
      - 106.25 MHz
      - ``mac0_*``, ``mac1_*``, chain 6
+     - 1.952 ns
+     - 1.971 ns
+     - 0.828 ns
+     - 0.833 ns
    * - ``clk_reg``
      - 50 MHz
      - ``reg_*``, chain 7
+     - 2.051 ns
+     - 2.055 ns
+     - 0.873 ns
+     - 0.875 ns
 
-Each timing view gives the insertion delay of each clock tree as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The chip's tree
-must allow for that delay at each clock port, so that its own registers meet
-the block's at the budgets below.
+The ECO moves the ``clk_core`` mean later by 0.118 ns at the slow corner and
+0.049 ns at the fast corner. The chip's tree must be balanced again to the
+ECO figures, or its port paths timed again with the ECO views. Each timing
+view also gives each tree's insertion delay as its ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs.
 
 The resets are active low. Each is asserted asynchronously and released
 through the synchronizer of its own domain. A reset must stay low for at
@@ -255,13 +421,19 @@ scan shift, the tester drives all three clock ports with the 25 MHz shift
 clock, holds ``test_mode`` at 1 and raises ``scan_en`` while it shifts. The
 eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
 
-Port timing budgets
--------------------
+Shift mode times the paths between the domains, because one clock drives all
+three trees. The ECO's worst shift-mode hold is such a path, from
+``u_regs.hold_wdata[29]`` on ``clk_reg`` to ``u_regs.scratch[29]`` on
+``clk_core``, with 0.029 ns of slack at the fast corner (r06). The frozen
+database's worst was 0.143 ns (r05). The chip must therefore deliver the
+shift clock to ``clk_core`` no more than 0.029 ns after ``clk_reg`` at the
+fast corner, or time shift mode flat and mend the paths.
 
-Each budget counts from the mean clock arrival at the block's registers, not
-from the clock port. Every input is driven by ``sg13g2_buf_2`` and every
-output carries 20 fF in the constraints. The minimum delay is 0 ns on every
-port.
+Port timing budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every input is driven by ``sg13g2_buf_2`` and every output carries 20 fF in
+the constraints. The minimum delay is 0 ns on all ports.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +468,8 @@ port.
      - 25% of the period
      - 25% of the period
 
-The chip must meet its own side of each budget:
+Each delay counts from the mean clock arrival in the table above, not from
+the clock port. The chip must meet its side of each budget:
 
 * An input must reach the block's pin no later than its input delay after the
   clock edge at the block's registers, and must not change before that edge.
@@ -307,45 +480,94 @@ The chip must meet its own side of each budget:
   load on each output no more than 20 fF, or the block's side must be timed
   again with the chip's values.
 
-The reset ports have no budget. Their assertion is bounded to 8 ns inside
-the block, and their release is synchronized.
+The reset ports have no budget. Their assertion is bounded to 8 ns inside the
+block, and their release is synchronized.
 
-Late kit update
----------------
+Crossings
+~~~~~~~~~
 
-The kit's late release bans the delay-gate cells and the smallest buffers and
-inverters, and raises the wire capacitance of Metal1 to Metal5 by 10%. We
-apply it as an ECO on the routed frozen database. The ECO replaces and adds
-cells and reroutes their nets, and it keeps the logic, the macros, the pins
-and the outline.
+Every crossing between the block's clocks lies inside the block. Sign-off
+checked each of them against the entries below (r05, r06).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 16 44 40
 
-   * - View
-     - In the ECO set
-   * - GDS, netlist
-     - the ECO database, without any banned cell
-   * - Abstract, pin order
-     - same outline, pins and obstructions as the frozen set, with pin
-       antenna values of the ECO wires
-   * - Parasitics
-     - extracted with the updated extraction rules
-   * - Timing views
-     - from the updated cell Liberty and those parasitics
-   * - Constraints
-     - the same committed constraints, written out on the ECO layout, so
-       the reference registers can differ from the frozen set's
+   * - Kind
+     - Start
+     - Why it is safe
+   * - reset, functional mode
+     - ``rst_core_n``, ``rst_mac_n``, ``rst_reg_n``
+     - asserted asynchronously, released through the reset synchronizer of
+       its own domain
+   * - reset, shift mode
+     - ``rst_core_n``, ``rst_mac_n``, ``rst_reg_n``
+     - the synchronizers pass the ports straight to the flops, and the
+       tester holds them still while it shifts
+   * - synchronizer
+     - ``u_rx_port0.u_fifo.write_gray``, ``u_rx_port1.u_fifo.write_gray``,
+       ``u_regs.request``, ``u_regs.core_ack``, ``u_regs.core_busy``,
+       ``u_xlookup.sweep_busy``
+     - Gray-coded FIFO write pointers, register handshake and status levels,
+       each through a two-stage synchronizer
+   * - carried reset
+     - ``u_core_reset_sync.stage2``, ``u_regs.settle[0]``,
+       ``u_rx_port0.u_fifo.write_alive``, ``u_rx_port1.u_fifo.write_alive``
+     - released in the other domain through that domain's own reset
+       synchronizer
+   * - qualified
+     - ``u_rx_port0.u_fifo.g_entry[*].value``,
+       ``u_rx_port1.u_fifo.g_entry[*].value``
+     - each word is written one MAC edge before the Gray pointer that
+       announces it
+   * - qualified
+     - ``u_regs.hold_addr``, ``u_regs.hold_wdata``, ``u_regs.hold_write``
+     - held from the request until the acknowledge returns
+   * - qualified
+     - ``u_regs.result_data``, ``u_regs.result_error``
+     - held until the request drops, captured after the synchronized
+       acknowledge
 
-The chip must take every view from one set. A frozen timing view with the ECO
-GDS, or the reverse, times wires and cells that are not in the layout.
+The chip must not retime any of these crossings. In a flat chip run these
+flops keep their places, with no retiming, merging or duplication and no
+logic added between the stages of a synchronizer, and the ``set_max_delay``
+bounds and hold false paths between the block's clocks in ``fcrx_func.sdc``
+stay in force. At the ports, the chip must not pass a reset through a flop
+of another clock, and must drive and capture each data port on the clock that
+the table above gives it.
+
+Checks on the chip side
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Antennas at the pins. The abstract carries each pin's antenna areas from
+  the block's wires (``ANTENNAPARTIALMETALAREA``,
+  ``ANTENNAPARTIALCUTAREA``, ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), and
+  the ECO's differ from the frozen ones on 413 pins. The chip's router must
+  read the ECO abstract. The block's check found no antenna violation
+  (r05, r06), but it sees none of the chip's wires, so the nets into the
+  block must also be checked in the merged chip GDS.
+* Analog routing in the keep-out. The monitor's wires may use all layers
+  inside the keep-out and TopMetal2 over the block. The block's Metal1 to
+  Metal5 obstructions end at the keep-out's west and south edges, and its
+  TopMetal1 straps east of x = 2,553.20 um end 1.64 um below it, so spacing
+  there is seen only in the merged GDS. Wires on TopMetal2 over the block
+  cross the TopMetal1 supply straps.
+* The ECO's Liberty against the updated kit. The ECO views rest on copies of
+  the installed kit that ``eco/kit_update.py`` writes to
+  ``build/kit_update/``. They mark ``sg13g2_dlygate4sd1_1``,
+  ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` and
+  ``sg13g2_inv_1`` as ``dont_use`` and raise the Metal1 to Metal5 capacitance
+  of the extraction rules by 10%. Once the foundry's release is installed,
+  the chip must compare its Liberty and extraction rules with these copies.
+  If they differ, the ECO and its views must be made again
+  (``make kit-update eco handoff-eco``).
+* Shift clock skew between ``clk_reg`` and ``clk_core``, as given above.
 
 Sign-off status
 ---------------
 
-**Not final.** The sign-off status of both databases, with the figures of
-the last sign-off run, is kept in the README. These notes repeat none of
-those figures, since they change with each run. Until the README reports
-sign-off at every level, the views are for floorplan and integration work
-and not for tape-out.
+Neither database is signed off. Sign-off of the frozen database (r05) and of
+the ECO database (r06) each gave SIGNOFF OPEN, with every check passed except
+the general mutant draw of the testbench (23 of 30 mutants caught, 26
+needed). The README keeps the current status. Until it reports sign-off, the
+views are for floorplan and integration work and not for tape-out.
