@@ -3,7 +3,7 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/fcrx.toml
 JOBS ?= 8
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
