@@ -546,6 +546,69 @@ edge. The latency run sweeps the MAC phase over a whole core period in 64
 steps or more and prints the largest count as ``FIGURE
 steer_latency_cycles``, which must be 9 or less.
 
+Departure under contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame longer than its header is complete only at its EOF word, so its
+count starts at the first core edge after the MAC edge that samples the EOF
+word. A frame of *w* words takes *b* = ceil(*w* / 2) beats. Its first beat
+comes from the words held with its link and leaves at edge 8. The other
+beats come from the frame-store reader. The second beat leaves at edge 13,
+five registers later (fetch state, bank address, macro, read register and
+output register), and the rest follow one per cycle, so the last beat leaves
+at edge 11 + *b*. This holds for a header-only frame (*b* = 2) and for a
+lone frame of five words or more. A frame of four words can finish its
+lookup after its EOF and leave at edge 7.
+
+When two frames are complete at about the same time, the one granted first
+keeps this timing. The other one's first beat leaves in the cycle after the
+first frame's last beat, and its beats follow one per cycle. The order comes
+from the lookup and from the completions:
+
+* Two header-only frames whose SOFs are sampled at one MAC edge are granted
+  in lookup order. The header queues take turns, so either port may be
+  first.
+* Two frames of equal length, six words or more, whose EOFs are sampled at
+  one MAC edge, become complete one cycle apart, because the two pending
+  completions are written port 0 first. Port 0's frame leaves first, unless
+  both frames are in one list and port 1's frame was linked ahead of it.
+  Port 1's frame then leaves first, at edge 9.
+
+.. list-table:: First and last beat of each frame (*b* beats per frame)
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Frames
+     - Count from
+     - Leaves first
+     - Leaves second
+   * - one frame of five words or more
+     - EOF word
+     - 8 to 11 + *b*
+     -
+   * - two header-only frames, SOFs at one MAC edge
+     - last header word
+     - 8 to 13 (looked up first)
+     - 14 to 15
+   * - two frames of *w* >= 6 words, SOFs at one MAC edge, two queues
+     - EOF word
+     - 8 to 11 + *b* (port 0)
+     - 12 + *b* to 11 + 2\ *b* (port 1)
+   * - as above, one queue, port 0's frame linked first
+     - EOF word
+     - 8 to 11 + *b* (port 0)
+     - 12 + *b* to 11 + 2\ *b* (port 1)
+   * - as above, one queue, port 1's frame linked first
+     - EOF word
+     - 9 to 12 + *b* (port 1)
+     - 13 + *b* to 12 + 2\ *b* (port 0)
+
+The latency run checks every row at each of its 64 phase steps, with the
+queues of the two frames rotated over the eight core queues and the
+exception queue. A miss of either port's first synchronizer stage moves
+these edges in silicon. Simulation never misses, so the bench expects them
+exactly.
+
 Clocks
 ------
 

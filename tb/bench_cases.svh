@@ -364,7 +364,7 @@
   localparam int LATENCY_STEPS = 64;
   localparam int LATENCY_LIMIT = 9;
 
-  task automatic send_at_phase(int id, int step);
+  task automatic send_at_phase(int id, int step, int partner = -1);
     realtime now;
     realtime sample;
     realtime phase;
@@ -381,8 +381,8 @@
     if (shift < 0.0) shift += core_edge_step;
     mac_stretch = shift;
     @(negedge clk_mac);
-    frames[id].measure = 1'b1;
     mac_queue[frames[id].port].push_back(id);
+    if (partner >= 0) mac_queue[frames[partner].port].push_back(partner);
   endtask
 
   // The last header words must have met the core clock at every step of its period.
@@ -402,16 +402,111 @@
     if (missing > 0) fail($sformatf("the MAC phase sweep missed %0d of %0d steps of the core period", missing, LATENCY_STEPS));
   endfunction
 
+  // DEPARTURE UNDER CONTENTION
+  // Edges are counted as for the steering latency, from the frame's last header word or from
+  // its EOF word. Queue number queue_count stands for the exception queue.
+  bit [39:0] queue_keys [MAX_QUEUES + 1];
+
+  function automatic int lone_length(int step);
+    case (step % 6)
+      0: return 5;
+      1: return 9;
+      2: return 16;
+      3: return 33;
+      4: return 100;
+      default: return MOST_WORDS;
+    endcase
+  endfunction
+
+  function automatic int pair_length(int step);
+    case (step % 6)
+      0: return 6;
+      1: return 7;
+      2: return 8;
+      3: return 12;
+      4: return 20;
+      default: return 41;
+    endcase
+  endfunction
+
+  function automatic int beats_of(int id);
+    return (frames[id].words + 1) / 2;
+  endfunction
+
+  function automatic void expect_departure(string name, int id, longint origin, int first, int last);
+    int seen_first = int'(frames[id].delivered_cycle - origin);
+    int seen_last = int'(frames[id].final_cycle - origin);
+
+    if (!frames[id].delivered || seen_first != first || seen_last != last) begin
+      fail($sformatf("%s: %s left at edges %0d to %0d, expected %0d to %0d", name, frame_name(id), seen_first,
+                     seen_last, first, last));
+    end
+  endfunction
+
+  task automatic send_departure_pair(int first, int second, int step);
+    send_at_phase(first, step, second);
+    wait_delivered(first, 2000);
+    wait_delivered(second, 2000);
+    core_cycles(12);
+  endtask
+
+  task automatic departure_cases(int step);
+    int        id;
+    int        partner;
+    int        leader;
+    int        words;
+    longint    origin;
+
+    // Lone frame of five words or more
+    id = make_frame(bit'(step % 2), queue_keys[step % (queue_count + 1)], RCTL_FCP_DATA, lone_length(step));
+    send_at_phase(id, step);
+    wait_delivered(id, 2000);
+    core_cycles(12);
+    expect_departure("lone frame", id, frames[id].eof_cycle, 8, 11 + beats_of(id));
+
+    // Header-only frames on both ports, in either lookup order
+    id = make_frame(1'b0, queue_keys[step % (queue_count + 1)], RCTL_FCP_DATA, 3);
+    partner = make_frame(1'b1, queue_keys[(step + 4) % (queue_count + 1)], RCTL_FCP_DATA, 3);
+    send_departure_pair(id, partner, step);
+    leader = (frames[partner].delivered_cycle < frames[id].delivered_cycle) ? partner : id;
+    origin = frames[id].header_cycle;
+    expect_departure("header-only pair, first", leader, origin, 8, 13);
+    expect_departure("header-only pair, second", leader == id ? partner : id, origin, 14, 15);
+
+    // Equal frames with their EOFs at one edge, on two queues
+    words = pair_length(step);
+    id = make_frame(1'b0, queue_keys[step % (queue_count + 1)], RCTL_FCP_DATA, words);
+    partner = make_frame(1'b1, queue_keys[(step + 5) % (queue_count + 1)], RCTL_FCP_DATA, words);
+    send_departure_pair(id, partner, step);
+    origin = frames[id].eof_cycle;
+    if (frames[partner].eof_cycle != origin) fail("EOFs of a pair sampled at different edges");
+    expect_departure("equal pair, port 0", id, origin, 8, 11 + beats_of(id));
+    expect_departure("equal pair, port 1", partner, origin, 12 + beats_of(id), 11 + 2 * beats_of(id));
+
+    // Equal frames on one queue leave in link order
+    id = make_frame(1'b0, queue_keys[(step + 2) % (queue_count + 1)], RCTL_FCP_DATA, words);
+    partner = make_frame(1'b1, queue_keys[(step + 2) % (queue_count + 1)], RCTL_FCP_DATA, words);
+    send_departure_pair(id, partner, step);
+    origin = frames[id].eof_cycle;
+    if (frames[id].delivered_cycle < frames[partner].delivered_cycle) begin
+      expect_departure("one queue, port 0 linked first", id, origin, 8, 11 + beats_of(id));
+      expect_departure("one queue, port 1 behind", partner, origin, 12 + beats_of(id), 11 + 2 * beats_of(id));
+    end else begin
+      expect_departure("one queue, port 1 linked first", partner, origin, 9, 12 + beats_of(id));
+      expect_departure("one queue, port 0 behind", id, origin, 13 + beats_of(id), 12 + 2 * beats_of(id));
+    end
+  endtask
+
   task automatic run_latency();
-    bit [39:0] hit_keys [2];
-    int        worst_step = -1;
+    int worst_step = -1;
 
     run_limit_ns = 4.0e5;
     power_up();
-    hit_keys[0] = fresh_key();
-    hit_keys[1] = fresh_key();
-    install(hit_keys[0], 1);
-    install(hit_keys[1], queue_count - 1);
+    for (int queue = 0; queue < queue_count; queue++) begin
+      queue_keys[queue] = fresh_key();
+      install(queue_keys[queue], queue);
+    end
+    queue_keys[queue_count] = fresh_key();
     wait_quiet(50);
 
     for (int step = 0; step < LATENCY_STEPS; step++) begin
@@ -420,15 +515,17 @@
         int largest_before = latency_largest;
 
         case (kind)
-          0: id = make_frame(1'b0, hit_keys[0], RCTL_FCP_DATA, 3);
-          1: id = make_frame(1'b1, hit_keys[1], RCTL_FCP_XFER_RDY, 3);
+          0: id = make_frame(1'b0, queue_keys[1], RCTL_FCP_DATA, 3);
+          1: id = make_frame(1'b1, queue_keys[queue_count - 1], RCTL_FCP_XFER_RDY, 3);
           default: id = make_frame(bit'(step % 2), fresh_key(), RCTL_FCP_CMND, 3);
         endcase
+        frames[id].measure = 1'b1;
         send_at_phase(id, step);
         wait_delivered(id, 2000);
         core_cycles(12);
         if (latency_largest > largest_before && latency_largest > LATENCY_LIMIT) worst_step = step;
       end
+      departure_cases(step);
     end
     wait_drained();
     check_all_delivered();

@@ -200,6 +200,7 @@
     end
     frames[id].delivered = 1'b1;
     frames[id].delivered_cycle = capture_cycle;
+    frames[id].final_cycle = core_cycle;
     frames[id].delivered_queue = queue;
     delivered_frames++;
     delivered_words += frames[id].words;

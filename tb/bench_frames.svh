@@ -39,7 +39,9 @@
     realtime    header_phase;                  // after the last core edge, for the latency sweep
     int         epoch;                         // FCP_CMNDs of the key that could allocate, up to this frame
     longint     header_cycle;
+    longint     eof_cycle;                     // first core edge after the EOF word, as header_cycle
     longint     delivered_cycle;
+    longint     final_cycle;                   // last beat accepted
     int         delivered_queue;
   } frame_t;
 
@@ -254,7 +256,9 @@
     frames[id].header_time = 0.0;
     frames[id].header_phase = 0.0;
     frames[id].header_cycle = 0;
+    frames[id].eof_cycle = 0;
     frames[id].delivered_cycle = 0;
+    frames[id].final_cycle = 0;
     frames[id].delivered_queue = -1;
     expect_tags(id);
     return id;

@@ -60,7 +60,10 @@
       if (index == 0) begin
         frames[id].sof_time = $realtime;
       end
-      if (index == count - 1) frames[id].eof_time = $realtime;
+      if (index == count - 1) begin
+        frames[id].eof_time = $realtime;
+        frames[id].eof_cycle = core_cycle + 1;
+      end
       if (index == 2) begin
         frames[id].header_time = $realtime;
         frames[id].header_phase = $realtime - core_edge_time;
