@@ -391,6 +391,22 @@ Fabric stream
 * ``fab_queue`` and ``fab_error`` are the same on all beats of a frame,
   because a frame is only sent once it is complete.
 
+The outputs other than ``fab_valid`` change only when a new beat is offered.
+Between beats they keep the last beat, so they are defined in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outputs
+     - While ``fab_valid`` is low
+     - While ``rst_core_n`` is low
+   * - ``fab_data``, ``fab_keep``, ``fab_first``, ``fab_last``,
+       ``fab_queue``, ``fab_marker``, ``fab_error``
+     - the last beat offered, or 0 when no beat has been offered since the
+       core reset
+     - 0
+
 Beat format
 ~~~~~~~~~~~
 
@@ -483,6 +499,21 @@ The register port uses a four-phase handshake on ``clk_reg``.
 #. The block drops ``reg_ack``, and ``reg_rdata`` and ``reg_error`` return
    to zero with it. The host may raise the next request in the cycle after
    it sees ``reg_ack`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Output
+     - While ``reg_ack`` is high
+     - While ``reg_ack`` is low, ``rst_reg_n`` low included
+   * - ``reg_rdata``
+     - the value read, 0 for a refused read and for every write, command
+       included
+     - 0
+   * - ``reg_error``
+     - 1 when the access or command is refused
+     - 0
 
 Every access crosses into the core domain and back. When the core is out
 of reset, a register read or write is answered within 16 ``clk_reg``

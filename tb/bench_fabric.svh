@@ -57,6 +57,9 @@
   logic [127:0] previous_data;
   logic [15:0] previous_keep;
   logic [9:0]  previous_tags;
+  logic [127:0] idle_data = '0;                // last beat offered, zero after a core reset
+  logic [15:0] idle_keep = '0;
+  logic [9:0]  idle_tags = '0;
   int          delivered_frames = 0;
   int          delivered_markers = 0;
   longint      delivered_words = 0;
@@ -91,6 +94,17 @@
       if (!rst_core_n && !previous_reset_n && fab_valid) begin
         fail("fab_valid high while the core is in reset");
       end
+      if (!rst_core_n && !previous_reset_n &&
+          (fab_data !== '0 || fab_keep !== '0 || {fab_first, fab_last, fab_marker, fab_queue, fab_error} !== '0)) begin
+        fail("fabric outputs not zero while the core is in reset");
+      end
+      if (rst_core_n && previous_reset_n && fab_valid === 1'b0 &&
+          (fab_data !== idle_data || fab_keep !== idle_keep ||
+           {fab_first, fab_last, fab_marker, fab_queue, fab_error} !== idle_tags)) begin
+        fail($sformatf("fabric outputs moved while fab_valid was low: data %032h keep %04h tags %03h, last beat %032h %04h %03h",
+                       fab_data, fab_keep, {fab_first, fab_last, fab_marker, fab_queue, fab_error}, idle_data,
+                       idle_keep, idle_tags));
+      end
       if (rst_core_n && previous_reset_n && previous_valid && !previous_ready) begin
         if (!fab_valid) begin
           fail("fab_valid dropped before the beat was accepted");
@@ -108,6 +122,15 @@
       end
     end
 
+    if (!rst_core_n) begin
+      idle_data = '0;
+      idle_keep = '0;
+      idle_tags = '0;
+    end else if (fab_valid === 1'b1) begin
+      idle_data = fab_data;
+      idle_keep = fab_keep;
+      idle_tags = {fab_first, fab_last, fab_marker, fab_queue, fab_error};
+    end
     previous_valid = fab_valid === 1'b1;
     previous_ready = fab_ready;
     previous_reset_n = rst_core_n;

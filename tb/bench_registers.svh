@@ -71,6 +71,9 @@
       host_read_data = reg_rdata;
       host_error = reg_error === 1'b1;
       if (waited >= ACCESS_CYCLES) fail($sformatf("no acknowledge for register %03h", host_address));
+      if (host_write_request && !host_reset && reg_rdata !== 32'h0) begin
+        fail($sformatf("write of register %03h answered with read data %08h", host_address, reg_rdata));
+      end
       if (verbose) begin
         $display("BENCH %0.3f ns: register %03h %s %08h%s after %0d cycles", $realtime, host_address,
                  host_write_request ? "write" : "read ", host_write_request ? host_data : host_read_data,
@@ -131,9 +134,9 @@
       if (reg_ack === 1'b1 && reg_ack_seen && (reg_rdata !== reg_rdata_seen || reg_error !== reg_error_seen)) begin
         fail("register read data or error changed while reg_ack was high");
       end
-      if (reg_ack === 1'b0 && !reg_ack_seen && (reg_rdata !== 32'h0 || reg_error !== 1'b0)) begin
-        fail($sformatf("reg_rdata %08h and reg_error %b without reg_ack", reg_rdata, reg_error));
-      end
+    end
+    if (checking && reg_ack !== 1'b1 && (reg_rdata !== 32'h0 || reg_error !== 1'b0)) begin
+      fail($sformatf("reg_rdata %08h and reg_error %b without reg_ack", reg_rdata, reg_error));
     end
     if (checking && !rst_reg_n && reg_reset_seen === 1'b0 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0 || reg_error !== 1'b0)) begin
       fail("register outputs not low while the register port is in reset");
