@@ -228,7 +228,11 @@ there.
   sent to the exception queue with reason 1.
 * At line rate the MAC leaves at least four idle cycles between frames. The
   block also handles frames with no gap, including an SOF in the cycle
-  after an EOF.
+  after an EOF. A one-word frame, or a frame cut by an SOF, needs one more
+  core cycle for its abort beat. A port takes that cycle only while its CDC
+  FIFO holds no second word, and otherwise drops the frame that starts with
+  the SOF word and counts it in ``EV_DROP_SOF``. Which of the two outcomes a
+  frame gets depends on the phase of the two clocks.
 
 Inside a frame ``macN_valid`` may be low for at most 15 consecutive cycles
 (141 ns). This is the longest gap allowed. When 16 consecutive edges sample
@@ -245,11 +249,14 @@ Frames that break the rules are handled as follows.
    * - Case
      - Outcome
    * - SOF while a frame is open
-     - the open frame is aborted, the new frame starts
+     - the open frame is aborted, and the new frame starts, or is dropped at
+       SOF when another word waits behind the SOF word
    * - idle time-out inside a frame
      - the frame is aborted, beats are discarded until the next SOF
    * - EOF before the third word (also SOF and EOF on one beat)
-     - the frame is aborted and does not allocate an entry
+     - the frame is aborted and does not allocate an entry. A frame with
+       SOF and EOF on one beat is dropped at SOF instead when another word
+       waits behind it
    * - beat without SOF while no frame is open
      - discarded, not counted
    * - more than 267 words
@@ -693,7 +700,8 @@ counts at most one event per core cycle, from one source.
      - frames admitted at SOF on port 0, port 1
    * - 2, 3
      - ``EV_DROP_SOF0``, ``1``
-     - frames dropped at SOF for want of a ring slot or header entry
+     - frames dropped at SOF for want of a FIFO cycle, or of a ring slot
+       or header entry while no park list holds a frame of the port
    * - 4, 5
      - ``EV_ABORT_RING0``, ``1``
      - frames aborted after admission because their ring filled
@@ -706,7 +714,8 @@ counts at most one event per core cycle, from one source.
      - admitted frames that ended with ``macN_crc_ok`` low
    * - 10, 11
      - ``EV_PARK_DROP0``, ``1``
-     - frames dropped at SOF while a park list holds a frame of the port
+     - frames dropped at SOF for want of a ring slot or header entry while
+       a park list holds a frame of the port
    * - 12
      - ``EV_UNKNOWN``
      - lookups of frames outside the steered list

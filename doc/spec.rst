@@ -81,8 +81,8 @@ extra MAC stage would push the steering latency past 9 cycles in some
 phases of the two clocks. The pointers are Gray-coded and cross through
 two-flop synchronizers.
 
-The core side pops the FIFO in every cycle in which it is not empty. This
-bounds the occupancy:
+The core side pops the FIFO in every cycle in which it is not empty, but for
+the one-cycle holds described below. This bounds the occupancy:
 
 * A word written at MAC edge *w* is sampled by the first synchronizer stage
   at the first core edge after *w*, or one edge later if that stage goes
@@ -98,9 +98,21 @@ The MAC side has no full flag, since a full flag would take 7 to 8 MAC
 cycles to come back across the crossing. An assertion checks the occupancy
 bound in all simulations. The pop does not wait for a bank of the frame
 store, because each frame writer queues up to four words (see `Frame store
-and reorder buffer`_). The one exception is an SOF inside an open frame,
-which stays in the FIFO for one cycle while the abort of the open frame goes
-out.
+and reorder buffer`_).
+
+Two cases need a beat of their own and hold a word in the FIFO for one
+cycle. An SOF inside an open frame waits while the abort of the open frame
+goes out, and the word after a one-word frame waits for that frame's abort
+beat. The core clock is only 8% faster than the MAC clock, so a run of such
+frames with no gap between them would overrun the FIFO. The parser
+therefore holds a word only while the FIFO shows no second word behind it.
+Otherwise it pops the SOF word at once. A cut frame still gets its abort
+beat in that cycle, and the new frame is dropped whole and counted in
+``EV_DROP_SOF``. A one-word frame is dropped at its SOF in the same way
+instead of being admitted and aborted. With this rule the parser never sees
+more than two words, and the bound above holds. At line rate the MAC leaves
+idle cycles between frames, so these drops occur only on frames that follow
+each other with no gap.
 
 Parser and admission
 ~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ module fcrx_cdc_fifo #(
   input  logic             read,
   output logic             empty,
   output logic [WIDTH-1:0] read_data,
+  output logic             word_behind,        // a second word is visible behind read_data
   output logic             writer_up
 );
 
@@ -110,10 +111,11 @@ module fcrx_cdc_fifo #(
     end
   end
 
-  // OCCUPANCY CHECK
-  // The reader pops in every cycle in which it sees a word, so no more than
-  // four words are ever visible to it. Three more can sit in the synchronizer,
-  // which keeps the writer off unread entries without a full flag.
+  // OCCUPANCY
+  // The reader skips a word for one cycle only while no second word is
+  // visible, so no more than two words are visible to it in steady state and
+  // four at most. Three more can sit in the synchronizer, which keeps the
+  // writer off unread entries without a full flag.
   logic [3:0] write_bin_sync;
   logic [3:0] occupancy;
 
@@ -123,12 +125,13 @@ module fcrx_cdc_fifo #(
   assign write_bin_sync[0] = write_bin_sync[1] ^ write_gray_sync[0];
 
   assign occupancy = write_bin_sync - read_bin;
+  assign word_behind = writer_up && occupancy > 4'd1;
 
   // Both checks wait for writer_up, which is low in reset and unknown before it.
-  assert property (@(posedge clk_read) writer_up !== 1'b1 || occupancy <= 4'(MAX_OCCUPANCY))
+  assert property (@(posedge clk_read) disable iff (!rst_read_n) writer_up !== 1'b1 || occupancy <= 4'(MAX_OCCUPANCY))
     else $error("fcrx_cdc_fifo: %0d words waiting", occupancy);
 
-  assert property (@(posedge clk_read) writer_up !== 1'b1 || !(read && empty))
+  assert property (@(posedge clk_read) disable iff (!rst_read_n) writer_up !== 1'b1 || !(read && empty))
     else $error("fcrx_cdc_fifo: read while empty");
 
 endmodule

@@ -12,6 +12,7 @@ module fcrx_hdr_parser
   // CDC FIFO
   input  logic              word_valid,
   input  fcrx_mac_word_t    word,
+  input  logic              word_behind,
   output logic              word_read,
 
   // FRAME RING
@@ -54,12 +55,19 @@ module fcrx_hdr_parser
 
   // FRAME CONTROL
   // An SOF inside an admitted frame stays in the FIFO for one cycle while the
-  // abort beat goes out, and so does the word after a one-word frame.
+  // abort beat goes out, and so does the word after a one-word frame. The core
+  // clock is only 8% faster than the MAC clock, so a run of such frames would
+  // overrun the FIFO. The cycle is therefore taken only while no other word
+  // waits. Otherwise the SOF word is read at once, its frame is dropped and
+  // counted as a drop at SOF, and a cut frame still gets its abort beat.
   logic sof_in_frame;
+  logic cut_drop;
+  logic short_drop;
   logic hold;
   logic admit_try;
   logic admit;
   logic refuse;
+  logic refuse_room;
   logic in_frame;
   logic too_short;
   logic abort;
@@ -71,14 +79,17 @@ module fcrx_hdr_parser
   logic push;
 
   assign sof_in_frame = word_valid && word_sof && state == FRAME_OPEN;
-  assign hold = sof_in_frame || state == FRAME_CUT;
+  assign cut_drop = sof_in_frame && word_behind;
+  assign hold = (sof_in_frame && !word_behind) || state == FRAME_CUT;
   assign word_read = word_valid && !hold;
 
   assign admit_try = word_read && word_sof && (state == FRAME_IDLE || state == FRAME_DROP);
-  assign admit = admit_try && ring_space && hdr_free;
-  assign refuse = admit_try && !(ring_space && hdr_free);
+  assign short_drop = admit_try && word_eof && word_behind;
+  assign refuse_room = admit_try && !short_drop && !(ring_space && hdr_free);
+  assign admit = admit_try && !short_drop && ring_space && hdr_free;
+  assign refuse = short_drop || refuse_room;
 
-  assign in_frame = word_read && !word_mark && state == FRAME_OPEN;
+  assign in_frame = word_read && !word_mark && !word_sof && state == FRAME_OPEN;
   assign too_short = in_frame && word_eof && header_count == 2'd1;
   assign normal = in_frame && !too_short;
   assign normal_end = normal && word_eof;
@@ -106,7 +117,9 @@ module fcrx_hdr_parser
     end else begin
       case (state)
         FRAME_OPEN: begin
-          if (abort || normal_end) begin
+          if (cut_drop) begin
+            state <= word_eof ? FRAME_IDLE : FRAME_DROP;
+          end else if (abort || normal_end) begin
             state <= FRAME_IDLE;
           end
         end
@@ -172,8 +185,8 @@ module fcrx_hdr_parser
     end else begin
       events <= '0;
       events[EV_RX_FRAME0 + PORT] <= admit;
-      events[EV_DROP_SOF0 + PORT] <= refuse && !ring_park_held;
-      events[EV_PARK_DROP0 + PORT] <= refuse && ring_park_held;
+      events[EV_DROP_SOF0 + PORT] <= (refuse_room && !ring_park_held) || short_drop || cut_drop;
+      events[EV_PARK_DROP0 + PORT] <= refuse_room && ring_park_held;
       events[EV_ABORT_OPEN0 + PORT] <= abort;
     end
   end

@@ -149,12 +149,12 @@ module fcrx_migrate
 
     // SLOT CHECKS
     marker_for_busy_slot : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !marker_here || (busy[slot] && marker_internal == (kind[slot] != STATE_MIGRATING))
     );
 
     claim_of_free_slot : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !claim_here || !busy[slot]
     );
   end

@@ -1351,55 +1351,55 @@ module fcrx_rob
   // ASSERTIONS
   for (genvar p = 0; p < 2; p++) begin : g_port_checks
     write_queue_room : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !(write_push[p] && write_count[p] == 3'(WRITE_DEPTH) && !write_pop[p])
     );
 
     one_frame_end_per_cycle : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !(write_pop_second[p] && write_queue[p][1].finish)
     );
 
     done_queue_room : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !(done_push[p] && done_count[p] == 4'(DONE_DEPTH))
     );
 
     one_pending_completion : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !(emit[p] && open_linked[p] && pending_valid[p] && !(completion_go && completion_port == 1'(p)))
     );
 
     admitted_with_space : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !(admitted[p] && ring_full[p])
     );
   end
 
   for (genvar i = 0; i < LISTS; i++) begin : g_list_checks
     gated_list_unchanged : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       touch[i] || lists_next[i] == lists[i]
     );
 
     list_inside_ring : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !lists[i].filled || !lists[i].single || lists[i].head == lists[i].tail
     );
   end
 
   link_queue_room : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !(link_valid && !link_taken && link_count == 2'(LINK_DEPTH))
   );
 
   retire_queue_room : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !(retire_push && retire_count == 3'(RETIRE_DEPTH))
   );
 
   frame_in_own_ring : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !(link_go && current.op == LINK_FRAME && current.slot[8] != current.port)
   );
 

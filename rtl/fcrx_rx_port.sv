@@ -107,6 +107,7 @@ module fcrx_rx_port
   // CLOCK CROSSING
   logic           fifo_empty;
   logic           fifo_read;
+  logic           fifo_behind;
   logic           writer_up;
   fcrx_mac_word_t read_word;
 
@@ -123,6 +124,7 @@ module fcrx_rx_port
     .read        (fifo_read),
     .empty       (fifo_empty),
     .read_data   (read_word),
+    .word_behind (fifo_behind),
     .writer_up   (writer_up)
   );
 
@@ -136,6 +138,7 @@ module fcrx_rx_port
     .writer_up      (writer_up),
     .word_valid     (!fifo_empty),
     .word           (read_word),
+    .word_behind    (fifo_behind),
     .word_read      (fifo_read),
     .ring_space     (ring_space),
     .ring_slot      (ring_slot),

@@ -703,7 +703,7 @@ module fcrx_sched
 
   // ASSERTIONS
   bypass_with_reader_idle : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !(bypass && fetch_busy && fetch_remaining != '0)
   );
 

@@ -807,22 +807,22 @@ module fcrx_xlookup
 
   // LOOP CHECKS
   one_way_per_key : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !s2_valid || (hit_way & (hit_way - 4'd1)) == 4'd0
   );
 
   splice_finds_entry : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !(s2_valid && s2.op == OP_SPLICE) || (hit && !hit_active)
   );
 
   no_lookup_in_sweep : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !sweep_busy || (!issue && !s1_valid && !s2_valid)
   );
 
   no_read_under_write : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !s2_valid || !issue
   );
 
