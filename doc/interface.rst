@@ -280,6 +280,15 @@ link. Otherwise the whole frame is dropped and counted in
 that port. At line rate no frame is dropped at SOF unless a parked frame
 holds the ring past its deadline (`Drain acknowledge deadline`_).
 
+A dropped frame is counted there and nowhere else, whether it ends with its
+EOF, an idle time-out, the next SOF or a MAC reset. The frame after it is
+judged at its own SOF.
+
+The lookup takes one header every two core cycles. One port cannot offer
+headers and abort records faster than that, even with no gap between its
+frames. While the other port and the firmware commands are idle, a port
+therefore never finds its header queue full.
+
 Frame header
 ------------
 

@@ -901,6 +901,125 @@
     end
   endtask
 
+  // BLOCK ACCOUNTING
+  // Each check reads the counters once and starts the next block from that reading.
+  int block_first = 0;
+  int block_sent = 0;
+
+  function automatic void block_restart();
+    event_mark = counter_now;
+    block_first = frame_count;
+    block_sent = delivered_frames;
+  endfunction
+
+  task automatic block_start();
+    read_statistics();
+    block_restart();
+  endtask
+
+  function automatic int moved(int event_number);
+    return counter_now[event_number] - event_mark[event_number];
+  endfunction
+
+  task automatic block_check(string name, bit good_may_drop, int drops = -1);
+    wait_ports_idle();
+    core_cycles(100);
+    wait_drained();
+    read_statistics();
+    for (int port = 0; port < 2; port++) begin
+      int offered_here = 0;
+      int good = 0;
+      int delivered_here = 0;
+      int admitted = moved(EV_RX_FRAME0 + port);
+      int dropped = moved(EV_DROP_SOF0 + port);
+      int aborted = moved(EV_ABORT_OPEN0 + port);
+
+      for (int id = block_first; id < frame_count; id++) begin
+        if (frames[id].port == port && frames[id].admitted_surely) begin
+          offered_here++;
+          if (!frames[id].doomed && frames[id].cut == 0 && frames[id].words >= 3) good++;
+          if (frames[id].delivered) delivered_here++;
+        end
+      end
+      if (admitted + dropped != offered_here) begin
+        fail($sformatf("%s, port %0d: %0d frames offered, %0d admitted and %0d dropped at SOF", name, port,
+                       offered_here, admitted, dropped));
+      end
+      if (admitted != delivered_here + aborted) begin
+        fail($sformatf("%s, port %0d: %0d frames admitted, %0d delivered and %0d aborted while open", name, port,
+                       admitted, delivered_here, aborted));
+      end
+      if (moved(EV_PARK_DROP0 + port) != 0 || moved(EV_ABORT_RING0 + port) != 0) begin
+        fail($sformatf("%s, port %0d: %0d park drops and %0d ring aborts", name, port, moved(EV_PARK_DROP0 + port),
+                       moved(EV_ABORT_RING0 + port)));
+      end
+      if (aborted > offered_here - good) begin
+        fail($sformatf("%s, port %0d: %0d frames aborted while open, but only %0d were short or cut", name, port,
+                       aborted, offered_here - good));
+      end
+      if (!good_may_drop && delivered_here != good) begin
+        fail($sformatf("%s, port %0d: %0d of %0d well-formed frames delivered", name, port, delivered_here, good));
+      end
+      if (drops >= 0 && offered_here > 0 && dropped != drops) begin
+        fail($sformatf("%s, port %0d: %0d frames dropped at SOF, expected %0d", name, port, dropped, drops));
+      end
+      if (verbose) begin
+        note($sformatf("%s, port %0d: %0d offered, %0d admitted, %0d dropped, %0d aborted, %0d delivered", name, port,
+                       offered_here, admitted, dropped, aborted, delivered_here));
+      end
+    end
+    if (moved(EV_TX_FRAME) != delivered_frames - block_sent) begin
+      fail($sformatf("%s: %0d frames delivered, %0d counted as sent", name, delivered_frames - block_sent,
+                     moved(EV_TX_FRAME)));
+    end
+    if (moved(EV_TX_ABORTED) != moved(EV_ABORT_OPEN0) + moved(EV_ABORT_OPEN1)) begin
+      fail($sformatf("%s: %0d aborted frames popped, %0d aborted while open", name, moved(EV_TX_ABORTED),
+                     moved(EV_ABORT_OPEN0) + moved(EV_ABORT_OPEN1)));
+    end
+    block_restart();
+  endtask
+
+  // NO-GAP RUNS
+  // Whether a short or cut frame is aborted or dropped at SOF depends on the phase of the clocks.
+  task automatic no_gap_runs(bit [39:0] key [8]);
+    int cuts [4] = '{1, 2, 3, 5};
+
+    block_start();
+    for (int ports = 1; ports <= 2; ports++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        string name;
+        string where = "port 0";
+
+        if (ports == 2) where = "both ports";
+        drops_allowed = ports == 2;
+        wait_ports_idle();
+        @(negedge clk_mac);
+        for (int index = 0; index < 100; index++) begin
+          for (int port = 0; port < ports; port++) begin
+            int id;
+
+            case (kind)
+              0: id = send_data(bit'(port), key[port], 1, 0);
+              5: id = send_data(bit'(port), key[port], (index % 3 == 0) ? 1 : 4, 0);
+              default: begin
+                id = send_data(bit'(port), key[port], cuts[kind - 1] + 3, 0);
+                frames[id].cut = cuts[kind - 1];
+              end
+            endcase
+            if (frames[id].words < 3 || frames[id].cut > 0) frames[id].doomed = 1'b1;
+          end
+        end
+        case (kind)
+          0: name = "one-word frames";
+          5: name = "one-word frames between four-word frames";
+          default: name = $sformatf("frames cut by an SOF after word %0d", cuts[kind - 1]);
+        endcase
+        block_check($sformatf("%s with no gap on %s", name, where), ports == 2);
+      end
+    end
+    drops_allowed = 1'b0;
+  endtask
+
   task automatic run_errors();
     bit [39:0] key [8];
     bit [39:0] same_set [6];
@@ -908,7 +1027,7 @@
     int        ids [$];
     bit [8:0]  set;
 
-    run_limit_ns = 1.0e6;
+    run_limit_ns = 1.5e6;
     power_up();
     for (int index = 0; index < 8; index++) key[index] = fresh_key();
     install(key[0], 3);
@@ -1186,6 +1305,31 @@
     for (int index = 0; index < 4; index++) void'(send_data(1'b0, key[1], 3 + 5 * index));
     wait_drained();
     expect_events("open abort after the silence on port 1", EV_ABORT_OPEN1, 1);
+
+    note("short and cut frames with no gap");
+    no_gap_runs(key);
+
+    note("drops at SOF ended by EOF, idle time-out, SOF and MAC reset");
+    for (int ending = 0; ending < 4; ending++) drop_then_frame(ending, bit'(ending % 2), key[ending % 2]);
+
+    note("short frames with no gap and pauses on both ports");
+    block_start();
+    drops_allowed = 1'b1;
+    wait_ports_idle();
+    @(negedge clk_mac);
+    for (int index = 0; index < 150; index++) begin
+      for (int port = 0; port < 2; port++) begin
+        int paused = send_data(bit'(port), key[port], random_range(1, 5), 0);
+
+        if (frames[paused].words < 3) frames[paused].doomed = 1'b1;
+        if (frames[paused].words > 1 && chance(40)) begin
+          frames[paused].pause_at = random_range(0, frames[paused].words - 2);
+          frames[paused].pause_cycles = random_range(1, 15);
+        end
+      end
+    end
+    drops_allowed = 1'b0;
+    block_check("short frames with no gap and pauses", 1'b1);
 
     // An acknowledge before the marker has left is refused, and the order holds
     note("early acknowledge with the fabric held");
@@ -1607,6 +1751,164 @@
     wait_drained(100);
   endtask
 
+  // DROPS THAT END EACH WAY
+  // The fabric is held until the dropped SOF has been judged, so that the ring is full for it and
+  // has room again for the frame behind it.
+  task automatic drop_then_frame(int ending, bit port, bit [39:0] key);
+    string   names [4] = '{"EOF", "idle time-out", "SOF", "MAC reset"};
+    int      dropped;
+    int      next;
+
+    ready_mode = READY_LOW;
+    drops_allowed = 1'b1;
+    for (int index = 0; index < RING_SLOTS + 24; index++) void'(send_data(port, key, 3, 0));
+    drops_allowed = 1'b0;
+    wait_port_idle(port);
+    core_cycles(60);
+    block_start();
+
+    dropped = send_data(port, key, 60, (ending == 1) ? 16 : 0);
+    frames[dropped].doomed = 1'b1;
+    if (ending != 0) frames[dropped].cut = (ending == 1) ? 20 : 40;
+    next = make_frame(port, key, RCTL_FCP_DATA, 5);
+    if (ending != 3) mac_queue[port].push_back(next);
+    while (frames[dropped].sof_time == 0.0) @(posedge clk_mac);
+    core_cycles(12);
+    ready_mode = READY_HIGH;
+
+    // The reset falls after the last word of the dropped frame, and the next SOF is sampled at the
+    // third MAC edge after the release.
+    if (ending == 3) begin
+      while (frames[dropped].eof_time == 0.0) @(posedge clk_mac);
+      #(2.0);
+      fork
+        begin
+          rst_mac_n = 1'b0;
+          #(MAC_RESET_NS);
+          rst_mac_n = 1'b1;
+        end
+        queue_at_edge(next, $realtime + MAC_RESET_NS, 3);
+      join
+    end
+    wait_delivered(next);
+    if (ending == 1 && (frames[next].sof_time - frames[dropped].eof_time - 17.0 * mac_period) ** 2 > 1.0) begin
+      fail("frame behind the idle time-out was not sampled at the 17th edge after the cut");
+    end
+    block_check($sformatf("drop at SOF ended by %s on port %0d", names[ending], port), 1'b0, 1);
+  endtask
+
+  // Queue a frame on an idle port so that its SOF is sampled at the given MAC edge after a release.
+  // The driver takes a frame at the edge before the one that samples its SOF.
+  task automatic queue_at_edge(int id, realtime release_at, int edge_number);
+    @(posedge clk_mac);
+    while ($realtime + real'(3 - edge_number) * mac_period < release_at) @(posedge clk_mac);
+    @(negedge clk_mac);
+    mac_queue[frames[id].port].push_back(id);
+    while (frames[id].sof_time == 0.0) @(posedge clk_mac);
+    if (frames[id].sof_time <= release_at + real'(edge_number - 1) * mac_period ||
+        frames[id].sof_time > release_at + real'(edge_number) * mac_period) begin
+      fail($sformatf("%s sampled %0.3f ns after the release, not at edge %0d", frame_name(id),
+                     frames[id].sof_time - release_at, edge_number));
+    end
+  endtask
+
+  // RESETS IN TRAFFIC
+  // A long frame is under way on each port when the chosen resets fall together at their minimum
+  // lengths. Frames are queued so that their SOF is sampled at the first MAC edge after a release,
+  // and a register access is raised in the first clk_reg cycle after the last release. The resets
+  // fall just after a clk_reg edge, placed so that the last release comes 1 ns after one.
+  task automatic reset_in_traffic(bit mac, bit core, bit register, bit [39:0] key, int queue);
+    string     name = "";
+    int        open_frame [2];
+    int        first;
+    int        other = -1;
+    int        behind = -1;
+    real       last_length = (core || register) ? CORE_RESET_NS : MAC_RESET_NS;
+    realtime   asserted;
+    bit [31:0] scratch = 32'h5C0F_0000 + 32'({mac, core, register});
+    bit [31:0] value;
+
+    if (mac) name = {name, " MAC"};
+    if (core) name = {name, " core"};
+    if (register) name = {name, " register"};
+    name = $sformatf("reset of%s in traffic", name);
+    note(name);
+    wait_ports_idle();
+    reg_write_value(ADDR_SCRATCH, scratch);
+    if (!core) block_start();
+
+    // Open frames, and the frames that follow the releases
+    open_frame[0] = make_frame(1'b0, key, RCTL_FCP_DATA, mac ? 60 : 30);
+    open_frame[1] = make_frame(1'b1, key, RCTL_FCP_DATA, mac ? 60 : 100);
+    for (int port = 0; port < 2; port++) begin
+      frames[open_frame[port]].gap = 0;
+      if (mac) begin
+        frames[open_frame[port]].cut = 30;
+        frames[open_frame[port]].doomed = 1'b1;
+      end
+    end
+    first = make_frame(1'b0, key, RCTL_FCP_DATA, 3);
+    frames[first].gap = 0;
+    if (!core) behind = make_frame(1'b0, key, RCTL_FCP_DATA, 4);
+    if (mac) other = make_frame(1'b1, key, RCTL_FCP_DATA, 5);
+    if (mac && core) frames[other].doomed = 1'b1;
+    send_together(open_frame[0], open_frame[1]);
+    while (frames[open_frame[0]].eof_time == 0.0) @(posedge clk_mac);
+    @(posedge clk_reg);
+    #(1.0 + 20.0 * $ceil(last_length / 20.0) - last_length);
+
+    // An SOF sampled while a reset reaches the ports, or at the first two edges after a MAC
+    // reset, is discarded and not counted.
+    if (mac || core) begin
+      frames[first].optional = 1'b1;
+      frames[first].doomed = 1'b1;
+    end
+    if (core) begin
+      for (int id = checked_from; id < frame_count; id++) begin
+        if (!frames[id].delivered) excuse_frame(id, 1'b0);
+      end
+      port_open[0] = 1'b0;
+      port_open[1] = 1'b0;
+    end
+
+    asserted = $realtime;
+    fork
+      if (mac) begin
+        rst_mac_n = 1'b0;
+        #(MAC_RESET_NS);
+        rst_mac_n = 1'b1;
+      end
+      if (core) begin
+        rst_core_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_core_n = 1'b1;
+      end
+      if (register) begin
+        rst_reg_n = 1'b0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+      begin
+        queue_at_edge(first, asserted + (mac ? MAC_RESET_NS : last_length), 1);
+        if (behind >= 0) mac_queue[0].push_back(behind);
+      end
+      if (other >= 0) queue_at_edge(other, asserted + (core ? CORE_RESET_NS : MAC_RESET_NS), core ? 1 : 3);
+      begin
+        #(last_length);
+        reg_read(core ? ADDR_STATUS : ADDR_SCRATCH, value);
+        if (core && !value[0]) fail($sformatf("%s: STATUS %08h in the first access, the sweep should be running", name, value));
+        if (!core && value != scratch) fail($sformatf("%s: SCRATCH reads %08h in the first access", name, value));
+      end
+    join
+
+    if (core) begin
+      after_core_reset();
+      install(key, queue);
+    end else begin
+      block_check(name, 1'b0, 0);
+    end
+  endtask
+
   task automatic run_reset();
     bit [39:0] key [6];
     bit [31:0] value;
@@ -1751,6 +2053,13 @@
     id = send_data(1'b0, key[3], 40);
     void'(send_data(1'b1, key[4], 3));
     wait_drained();
+
+    // Each reset alone and all three together in traffic
+    reset_in_traffic(1'b1, 1'b0, 1'b0, key[3], 4);
+    reset_in_traffic(1'b0, 1'b0, 1'b1, key[3], 4);
+    reset_in_traffic(1'b0, 1'b1, 1'b0, key[3], 4);
+    reset_in_traffic(1'b1, 1'b1, 1'b1, key[3], 4);
+    install(key[4], 5);
 
     // Test mode: the reset synchronizers pass the reset ports straight through. Only the resets
     // are judged there, since the open clock gates leave the counters free.
