@@ -986,7 +986,7 @@
 
     block_start();
     for (int ports = 1; ports <= 2; ports++) begin
-      for (int kind = 0; kind < 6; kind++) begin
+      for (int kind = 0; kind < 7; kind++) begin
         string name;
         string where = "port 0";
 
@@ -1001,6 +1001,10 @@
             case (kind)
               0: id = send_data(bit'(port), key[port], 1, 0);
               5: id = send_data(bit'(port), key[port], (index % 3 == 0) ? 1 : 4, 0);
+              6: begin
+                id = send_data(bit'(port), key[port], (index % 2 == 0) ? 5 : 1, 0);
+                if (index % 2 == 0) frames[id].cut = 2;
+              end
               default: begin
                 id = send_data(bit'(port), key[port], cuts[kind - 1] + 3, 0);
                 frames[id].cut = cuts[kind - 1];
@@ -1012,6 +1016,7 @@
         case (kind)
           0: name = "one-word frames";
           5: name = "one-word frames between four-word frames";
+          6: name = "frames cut by a one-word frame after word 2";
           default: name = $sformatf("frames cut by an SOF after word %0d", cuts[kind - 1]);
         endcase
         block_check($sformatf("%s with no gap on %s", name, where), ports == 2);
