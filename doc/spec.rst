@@ -1008,9 +1008,11 @@ wires are only estimated at nominal capacitance, so setup is repaired to
 0.15 ns past zero. After detailed routing the flow repairs on the extracted
 wires with the same 12% spread, and setup keeps 0.05 ns past zero for the
 detours of the second detailed route. Hold is repaired with 0.1 ns in hand
-before routing and 0.03 ns after. Hold cells take about 1% of the cell
-area in the frozen layout (``r05_frozen_signoff``), against the
-limit of 8%.
+before routing and 0.03 ns after. Hold cells took 6.50% of the cell area in
+the frozen layout of ``r05_frozen_signoff``, against the limit of 8%. Most of
+them came from the shift-mode repair of the clock tree stage, whose 0.2 ns
+margin pads scan chain hops that already meet hold
+(``r07_mutant_closure``, section Hold cells by endpoint class).
 
 Power grid
 ----------
@@ -1055,10 +1057,13 @@ which is left to the chip, and no strap enters the keep-out.
 IR budget
 ~~~~~~~~~
 
-The static drop on each rail must stay within 3% of 1.20 V, or 36 mV, from
-the TopMetal1 pins to the cells. The chip's own drop above the pins is not
-part of this budget. Power is about 110 mW at the typical corner (estimate,
-to be measured from the workload's activity):
+The static drop on each rail must stay within 3% of 1.20 V, or 36 mV. The
+chip's drop above the block's TopMetal1 pins adds to the block's own, so the
+limit is shared. We take 0.5% (6 mV) for the block, from its pins to the
+cells, and leave 2.5% to the chip (see the integration notes, section
+Power). Sign-off of the block alone judges it against the whole 3% with
+ideal supplies at the pins. Power was estimated at about 110 mW at the
+typical corner before layout:
 
 * SRAMs about 56 mW, from the datasheets' 91.4 and 47.6 uW/MHz at the
   line-rate access counts (3.64 bank, 1.32 owner-table and 0.69 descriptor
@@ -1073,7 +1078,9 @@ between two straps and the via stacks add well under 1 mV. A frame-store
 bank (about 8 mA) is fed from TopMetal1 through at least two Metal5 straps
 per net and their crossings with its Metal4 pins, about 1 mV. The estimate
 is therefore below 7 mV of the 36 mV, and the grid is sized by current
-density and routing room rather than by IR drop.
+density and routing room rather than by IR drop. On the workload's activity
+the frozen layout of ``r05_frozen_signoff`` drew 85.7 mW and dropped 1.1 mV
+(0.095%) on ``VDD``.
 
 Size
 ----
@@ -1139,12 +1146,17 @@ because the output interface and the requirements ask for eight core queues.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7b4fe2b, and the files under ``rtl/`` have not
-changed since. A later change to the RTL needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit 7b4fe2b. A later change to the RTL needs a
+reason from a report, a review or a failing test, and one has followed. At
+commit 7c647a7 the parser stopped holding a FIFO word for an abort beat while
+a second word waits, because a bench case with one-word and cut frames sent
+with no gap overran the CDC FIFO (``r07_mutant_closure``). The same commit
+disables the RTL's assertions while their domain is in reset. The outline
+did not change.
 
-At freeze the testbench gives the coverage and mutant counts below in
-sign-off.
+At freeze the testbench gave the coverage and mutant counts below in
+sign-off. The figures after the fix and the new bench cases are in
+``r07_mutant_closure``.
 
 .. list-table::
    :header-rows: 1
@@ -1162,8 +1174,7 @@ sign-off.
      - 20 of 20
 
 The general draw needs 26 caught, and the shortfall stands as an open item
-of sign-off. The seven surviving mutants change no frame, tag, count or
-register value.
+of sign-off.
 
 Protocol models
 ---------------
