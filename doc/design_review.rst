@@ -55,7 +55,9 @@ records.
        with a free ring slot and header entry, and is dropped whole and
        counted otherwise.
      - ``overload`` passes: 2.0 cycles per frame with mixed owners (goal at
-       most 2.0), delivered plus counted equals offered
+       most 2.0), delivered plus counted equals offered. ``errors`` passes
+       with one-word and cut frames sent with no gap on one and both ports
+       (``r07_mutant_closure``)
    * - R4
      - ``rst_mac_n`` alone zeroes the write pointer while the read pointer
        stays. The core then reads stale entries and sends a frame twice. A
@@ -65,7 +67,10 @@ records.
        sides are out of reset, the MAC side discards until an SOF after the
        core is ready, open frames aborted and counted, minimum reset lengths
        derived.
-     - ``reset`` passes
+     - ``reset`` passes, with each reset alone and all three together at
+       their minimum lengths while frames are open on both ports, and a
+       frame and a register access in the first cycle after each release
+       (cases added in ``r07_mutant_closure``)
    * - R5
      - Pair forwarding fed only the tag compare. Two FCP_CMNDs of one set
        with one free way both took that way and the first exchange was
@@ -182,3 +187,11 @@ per edge, the port budgets, the SRAM read path, the owner-table loop, the
 hold area with the early SRAM clock and the static IR drop. The outline was
 later sized again from the measured cell area, as the specification
 derives.
+
+One more fault was found after RTL freeze, by a bench case and not by a
+review. One-word frames, or frames cut by the next SOF, sent with no gap
+overran the CDC FIFO, because each needed one more core cycle for its abort
+beat. The parser now takes that cycle only while no second word waits, and
+drops the next frame at its SOF otherwise (``r07_mutant_closure``). It
+changes the parser's behaviour under that input only, so the plan was not
+reviewed again.

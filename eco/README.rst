@@ -97,7 +97,7 @@ and hold slack at the fast corner is the figure to watch.
 Status
 ------
 
-The stage ran on the frozen database of run r05 in about 70 seconds on 6 threads,
+The stage ran on the frozen database of run r05 in about 70 seconds on 4 threads,
 and the whole sign-off then ran on the ECO database with ``signoff/fcrx_eco.toml``
 (run r06).
 
