@@ -8,8 +8,9 @@ The block has three asynchronous clocks, one supply pair on TopMetal1 and
 signal pins on three edges.
 
 We hand over two databases. The frozen database is the design as routed and
-checked on the kit that was current at RTL freeze (run r05). The ECO
-database is the same design after the late kit update (run r06). The chip
+checked on the kit that was current at RTL freeze (run r07). The ECO
+database is the same design after the late kit update (run r07). Their
+hand-off views and the comparison between them come from run r08. The chip
 takes the ECO database, and these notes describe how it replaces the frozen
 one in the chip floorplan.
 
@@ -37,56 +38,56 @@ Frozen database
      - Rests on
    * - ``build/handoff/frozen/fcrx.gds``
      -
-     - ``build/flow/6_final.gds`` (r05), ``make handoff``
+     - ``build/flow/6_final.gds`` (r07), ``make handoff``
      - the routed block with the kit's cell and SRAM layouts merged in
    * - ``build/handoff/frozen/fcrx.v``
      -
-     - ``build/flow/6_final.v`` (r05), ``make handoff``
+     - ``build/flow/6_final.v`` (r07), ``make handoff``
      - the routed netlist, with fill and antenna cells and without supply
        ports
    * - ``build/handoff/frozen/fcrx.lef``
      -
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - outline and pins of the database, obstructions on Metal1 to Metal5
        over the die less the keep-out, pin antenna areas of the frozen wires
    * - ``build/handoff/frozen/fcrx.pins``
      -
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - the pin shapes of the database, sorted by edge
    * - ``build/handoff/frozen/fcrx_func.sdc``
      - ``func``
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - the committed functional constraints, read on the routed block with
        propagated trees at the slow and fast corners and written as plain SDC
    * - ``build/handoff/frozen/fcrx_shift.sdc``
      - ``shift``
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - the committed shift constraints, written in the same way
    * - ``build/handoff/frozen/fcrx_slow_1p08V_125C.spef``
      - ``slow_1p08V_125C``
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - one nominal extraction with the kit's rules, spread to the corner by
        the same 12% capacitance scaling that sign-off applies (x1.12)
    * - ``build/handoff/frozen/fcrx_typ_1p20V_25C.spef``
      - ``typ_1p20V_25C``
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - the nominal extraction itself
    * - ``build/handoff/frozen/fcrx_fast_1p32V_m40C.spef``
      - ``fast_1p32V_m40C``
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - the nominal extraction, spread by the same 12% (x0.88)
    * - ``build/handoff/frozen/fcrx_slow_1p08V_125C.lib``
      - ``slow_1p08V_125C``
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - the kit's cell and SRAM Liberty at that corner and its SPEF, timing
        model written from the functional constraints, one corner a session
    * - ``build/handoff/frozen/fcrx_typ_1p20V_25C.lib``
      - ``typ_1p20V_25C``
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - the same, at the typical corner
    * - ``build/handoff/frozen/fcrx_fast_1p32V_m40C.lib``
      - ``fast_1p32V_m40C``
-     - ``build/flow/6_final.odb`` (r05), ``make handoff``
+     - ``build/flow/6_final.odb`` (r07), ``make handoff``
      - the same, at the fast corner, with the SRAMs' -55 C view
 
 ECO database
@@ -102,59 +103,59 @@ ECO database
      - Rests on
    * - ``build/handoff/eco/fcrx.gds``
      -
-     - ``build/eco/fcrx_eco.gds`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.gds`` (r07), ``make handoff-eco``
      - the ECO layout with the kit's cell and SRAM layouts merged in, and no
        banned cell
    * - ``build/handoff/eco/fcrx.v``
      -
-     - ``build/eco/fcrx_eco.v`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.v`` (r07), ``make handoff-eco``
      - the ECO netlist, with fill and antenna cells and without supply ports
    * - ``build/handoff/eco/fcrx.lef``
      -
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the same outline, pins and obstructions as the frozen abstract, pin
        antenna areas of the ECO wires
    * - ``build/handoff/eco/fcrx.pins``
      -
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the pin shapes of the database, sorted by edge
    * - ``build/handoff/eco/fcrx_func.sdc``
      - ``func``
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the committed functional constraints, read on the ECO layout with the
        updated kit's Liberty, so the reference registers differ from the
        frozen set's
    * - ``build/handoff/eco/fcrx_shift.sdc``
      - ``shift``
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the committed shift constraints, written in the same way
    * - ``build/handoff/eco/fcrx_slow_1p08V_125C.spef``
      - ``slow_1p08V_125C``
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - one nominal extraction with the updated rules, whose Metal1 to Metal5
        capacitance is 10% higher (written by ``eco/kit_update.py``), spread
        by the same 12% as sign-off (x1.12)
    * - ``build/handoff/eco/fcrx_typ_1p20V_25C.spef``
      - ``typ_1p20V_25C``
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the nominal extraction with the updated rules
    * - ``build/handoff/eco/fcrx_fast_1p32V_m40C.spef``
      - ``fast_1p32V_m40C``
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the nominal extraction with the updated rules, spread by 12% (x0.88)
    * - ``build/handoff/eco/fcrx_slow_1p08V_125C.lib``
      - ``slow_1p08V_125C``
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the updated kit's cell Liberty (``build/kit_update/``) and the kit's
        SRAM Liberty with the ECO SPEF, written from the functional
        constraints, one corner a session
    * - ``build/handoff/eco/fcrx_typ_1p20V_25C.lib``
      - ``typ_1p20V_25C``
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the same, at the typical corner
    * - ``build/handoff/eco/fcrx_fast_1p32V_m40C.lib``
      - ``fast_1p32V_m40C``
-     - ``build/eco/fcrx_eco.odb`` (r06), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
      - the same, at the fast corner, with the SRAMs' -55 C view
 
 How the views are made
@@ -167,8 +168,8 @@ How the views are made
 * Each timing view is written in a session that loads only that corner.
   With several corners loaded, the fast view would get the slow
   clock-to-output. In the frozen slow, typical and fast views ``fab_valid``
-  rises 2.55, 1.59 and 1.04 ns after ``clk_core`` for an ideal clock edge and
-  the smallest load (r05).
+  rises 2.53, 1.57 and 1.03 ns after ``clk_core`` for an ideal clock edge and
+  the smallest load (r08).
 * The views are written from a copy of the functional SDC without its
   ``set_driving_cell`` lines, which name the slow library and would count
   the clock port's driver into every arc. The copy keeps the 5% OCV derates.
@@ -228,7 +229,8 @@ Pins
 The pins are placed in groups, each in the order of its bus bits from bit 0.
 ``fcrx.pins`` lists the west and east edges from south to north and the south
 edge from west to east. The north edge has no pins. The west and east pins
-stand 0.84 um apart and the south pins 0.96 um. There are 420 signal pins.
+stand 0.84 um apart and the south pins 0.96 um. There are 420 signal pins,
+and the spans below are those of the r08 views.
 
 .. list-table::
    :header-rows: 1
@@ -242,21 +244,21 @@ stand 0.84 um apart and the south pins 0.96 um. There are 420 signal pins.
      - ``mac0_valid``, ``mac0_data``, ``mac0_keep``, ``mac0_sof``,
        ``mac0_eof``, ``mac0_crc_ok``
      - Metal3
-     - y 632.5 to 698.9
+     - y 598.9 to 665.3
    * - west
      - ``clk_mac``, ``rst_mac_n``
      - Metal3
-     - y 847.6 to 848.4
+     - y 862.7 to 863.5
    * - west
      - ``mac1_valid``, ``mac1_data``, ``mac1_keep``, ``mac1_sof``,
        ``mac1_eof``, ``mac1_crc_ok``
      - Metal3
-     - y 953.4 to 1,019.8
+     - y 999.6 to 1,066.0
    * - south
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
        ``reg_ack``, ``reg_rdata``, ``reg_error``
      - Metal2
-     - x 505.9 to 581.8
+     - x 672.0 to 747.8
    * - south
      - ``clk_reg``, ``rst_reg_n``
      - Metal2
@@ -268,17 +270,17 @@ stand 0.84 um apart and the south pins 0.96 um. There are 420 signal pins.
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - Metal2
-     - x 1,675.2 to 1,691.5
+     - x 1,629.1 to 1,645.4
    * - east
      - ``fab_valid``, ``fab_ready``, ``fab_data``, ``fab_keep``,
        ``fab_first``, ``fab_last``, ``fab_queue``, ``fab_marker``,
        ``fab_error``
      - Metal3
-     - y 497.3 to 627.5
+     - y 529.2 to 659.4
 
 ``make handoff-compare`` compares the ECO abstract and pin order with the
 frozen ones. It fails on any change of pin order, and on any change to the
-abstract other than the pin antenna areas. On the databases of r05 and r06:
+abstract other than the pin antenna areas. On the views of r08:
 
 .. list-table::
    :header-rows: 1
@@ -291,11 +293,11 @@ abstract other than the pin antenna areas. On the databases of r05 and r06:
    * - ``fcrx.lef``, outline, pins, layers, obstructions
      - equal
    * - ``fcrx.lef``, pin antenna areas
-     - differ on 413 pins (4,777 lines), because the ECO rerouted nets up to
+     - differ on 405 pins (4,758 lines), because the ECO rerouted nets up to
        the pins
 
 Sign-off of the ECO database also compared its ports, pin shapes, pin order
-and outline with the frozen DEF and found no change (r06).
+and outline with the frozen DEF and found no change (r07).
 
 Power
 ~~~~~
@@ -312,20 +314,20 @@ TopVia2 where they meet.
    :widths: 40 30 30
 
    * - Figure
-     - Frozen (r05)
-     - ECO (r06)
+     - Frozen (r07)
+     - ECO (r07)
    * - Power on the workload, ``typ_1p20V_25C``
-     - 85.7 mW
-     - 88.3 mW
+     - 84.9 mW
+     - 87.7 mW
    * - Current on each rail at 1.20 V
      - 71 mA
-     - 74 mA
+     - 73 mA
    * - Static drop on ``VDD``
-     - 1.14 mV (0.095%)
-     - 1.21 mV (0.101%)
+     - 0.719 mV (0.060%)
+     - 0.816 mV (0.068%)
    * - Static drop on ``VSS``
-     - 0.76 mV (0.064%)
-     - 0.74 mV (0.062%)
+     - 0.661 mV (0.055%)
+     - 0.695 mV (0.058%)
 
 The drops are measured from the TopMetal1 pins to the cells, with ideal
 supplies along every pin shape. The static drop limit is 3% of 1.20 V
@@ -334,13 +336,13 @@ the limit is shared between the two levels. We take 0.5% (6 mV) for the
 block and leave 2.5% (30 mV) for the chip, from its supplies to the block's
 pins. The share is derived from the ECO figures:
 
-* 1.21 mV measured with ideal pins (r06)
+* 0.816 mV measured with ideal pins (r07)
 * the drop along a strap where the chip feeds it only near its ends, which the
-  measurement leaves out. One strap carries 74 mA / 46 = 1.6 mA, and a
+  measurement leaves out. One strap carries 73 mA / 46 = 1.6 mA, and a
   uniformly loaded 2.2 um TopMetal1 strap of 1,743 um (16.6 ohm, from the
   specification, section IR budget) fed at both ends drops
   1.6 mA x 16.6 ohm / 8 = 3.3 mV at its middle
-* together 4.5 mV, rounded up to 6 mV
+* together 4.1 mV, rounded up to 6 mV
 
 Sign-off of the block alone holds it to the whole 3%, because it is judged
 with ideal pins. The chip must hold its grid to the 2.5%.
@@ -361,34 +363,34 @@ sign-off measured it.
    * - Clock port
      - Frequency
      - Ports timed to it
-     - Frozen slow (r05)
-     - ECO slow (r06)
-     - Frozen fast (r05)
-     - ECO fast (r06)
+     - Frozen slow (r07)
+     - ECO slow (r07)
+     - Frozen fast (r07)
+     - ECO fast (r07)
    * - ``clk_core``
      - 115 MHz
      - ``fab_*``, ``scan_en`` in the functional mode, chains 0 to 5
-     - 2.088 ns
-     - 2.206 ns
-     - 0.953 ns
-     - 1.002 ns
+     - 2.023 ns
+     - 2.111 ns
+     - 0.889 ns
+     - 0.934 ns
    * - ``clk_mac``
      - 106.25 MHz
      - ``mac0_*``, ``mac1_*``, chain 6
-     - 1.952 ns
-     - 1.971 ns
-     - 0.828 ns
-     - 0.833 ns
+     - 1.918 ns
+     - 1.939 ns
+     - 0.816 ns
+     - 0.822 ns
    * - ``clk_reg``
      - 50 MHz
      - ``reg_*``, chain 7
-     - 2.051 ns
-     - 2.055 ns
-     - 0.873 ns
-     - 0.875 ns
+     - 2.010 ns
+     - 2.020 ns
+     - 0.856 ns
+     - 0.860 ns
 
-The ECO moves the ``clk_core`` mean later by 0.118 ns at the slow corner and
-0.049 ns at the fast corner. The chip's tree must be balanced again to the
+The ECO moves the ``clk_core`` mean later by 0.088 ns at the slow corner and
+0.044 ns at the fast corner. The chip's tree must be balanced again to the
 ECO figures, or its port paths timed again with the ECO views. Each timing
 view also gives each tree's insertion delay as its ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs.
@@ -423,11 +425,12 @@ eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
 
 Shift mode times the paths between the domains, because one clock drives all
 three trees. The ECO's worst shift-mode hold is such a path, from
-``u_regs.hold_wdata[29]`` on ``clk_reg`` to ``u_regs.scratch[29]`` on
-``clk_core``, with 0.029 ns of slack at the fast corner (r06). The frozen
-database's worst was 0.143 ns (r05). The chip must therefore deliver the
-shift clock to ``clk_core`` no more than 0.029 ns after ``clk_reg`` at the
-fast corner, or time shift mode flat and mend the paths.
+``u_rx_port1.u_fifo.g_entry[4].value[33]`` on ``clk_mac`` to
+``u_rx_port1.u_parser.g_entry[3].first_value[33]`` on ``clk_core``, with
+0.044 ns of slack at the fast corner (r07). The frozen database's worst was
+0.124 ns (r07). The chip must therefore deliver the shift clock to
+``clk_core`` no more than 0.044 ns after ``clk_mac`` at the fast corner, or
+time shift mode flat and mend the paths.
 
 Port timing budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -487,7 +490,7 @@ Crossings
 ~~~~~~~~~
 
 Every crossing between the block's clocks lies inside the block. Sign-off
-checked each of them against the entries below (r05, r06).
+checked each of them against the entries below (r07).
 
 .. list-table::
    :header-rows: 1
@@ -542,9 +545,9 @@ Checks on the chip side
 * Antennas at the pins. The abstract carries each pin's antenna areas from
   the block's wires (``ANTENNAPARTIALMETALAREA``,
   ``ANTENNAPARTIALCUTAREA``, ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), and
-  the ECO's differ from the frozen ones on 413 pins. The chip's router must
-  read the ECO abstract. The block's check found no antenna violation
-  (r05, r06), but it sees none of the chip's wires, so the nets into the
+  the ECO's differ from the frozen ones on 405 pins (r08). The chip's router
+  must read the ECO abstract. The block's check found no antenna violation
+  (r07), but it sees none of the chip's wires, so the nets into the
   block must also be checked in the merged chip GDS.
 * Analog routing in the keep-out. The monitor's wires may use all layers
   inside the keep-out and TopMetal2 over the block. The block's Metal1 to
@@ -561,13 +564,17 @@ Checks on the chip side
   the chip must compare its Liberty and extraction rules with these copies.
   If they differ, the ECO and its views must be made again
   (``make kit-update eco handoff-eco``).
-* Shift clock skew between ``clk_reg`` and ``clk_core``, as given above.
+* Shift clock skew between ``clk_mac`` and ``clk_core``, as given above.
 
 Sign-off status
 ---------------
 
-Neither database is signed off. Sign-off of the frozen database (r05) and of
-the ECO database (r06) each gave SIGNOFF OPEN, with every check passed except
-the general mutant draw of the testbench (23 of 30 mutants caught, 26
-needed). The README keeps the current status. Until it reports sign-off, the
+Neither database is signed off. Sign-off of the frozen and ECO databases
+(r07) gave these results, with every check passed except the general mutant
+draw of the testbench (25 of 30 mutants caught, 26 needed)::
+
+   SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+
+The README keeps the current status. Until it reports sign-off, the
 views are for floorplan and integration work and not for tape-out.
