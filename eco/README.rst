@@ -97,22 +97,25 @@ and hold slack at the fast corner is the figure to watch.
 Status
 ------
 
-The stage ran on the frozen database of run r05 in about 70 seconds on 4 threads,
-and the whole sign-off then ran on the ECO database with ``signoff/fcrx_eco.toml``
-(run r06).
+The release figures come from the clean-checkout build of run r08, in which the
+stage ran on the frozen database of run r07 in about 75 seconds on 4 threads, and
+the whole sign-off then ran on the ECO database with ``signoff/fcrx_eco.toml``.
+The figures of runs r05 and r06, before the RTL fix of commit 7c647a7, stand in
+their records.
 
 =====================================  ===============  ======================
-Figure                                 Frozen (r05)     ECO (r06)
+Figure                                 Frozen (r07)     ECO (r07, r08)
 =====================================  ===============  ======================
-Delay cells (sd1, sd2, sd3)            2,170, 660, 690  0
-``sg13g2_buf_1``                       14,354           0
-``sg13g2_inv_1``                       9,886            0
-Cells resized, added, removed                           24,378, 4,242, 3,382
-Hold cell area (limit 8%)              6.50%            6.14%
-Setup, func, slow                      +0.277 ns        +0.198 ns
-Hold, worst (shift, fast)              +0.143 ns        +0.029 ns
-Static IR drop                         0.095%           0.101%
-Power, workload, typical               85.7 mW          88.3 mW
+Delay cells (sd1, sd2, sd3)            2,107, 571, 512  0
+``sg13g2_buf_1``                       13,988           0
+``sg13g2_inv_1``                       10,299           0
+Cells resized, added, removed                           24,469, 4,762, 3,008
+Hold cell area (limit 8%)              5.99%            6.18%
+Setup, func, slow                      +0.606 ns        +0.382 ns
+Hold, worst                            +0.111 ns        +0.044 ns
+                                       (func, fast)     (shift, fast)
+Static IR drop                         0.060%           0.068%
+Power, workload, typical               84.9 mW          87.7 mW
 Router and DRC violations              0, 0             0, 0
 =====================================  ===============  ======================
 
