@@ -1105,6 +1105,10 @@ Size
      - 79,497 instances, 9 of them macros
      -
      - ``r05_frozen_signoff``
+   * - synthesis after the FIFO fix (commit 7c647a7)
+     - 62,092
+     - 12,304
+     - ``r07_mutant_closure``
 
 The block is about twice the first estimate of 31,000 instances. The cause
 is state held in registers, not the queue count. Most registers sit in the
