@@ -83,3 +83,30 @@ it showed and what followed.
      - 
      - 0
      - 1,516,352
+   * - r07
+     - b5ad54b
+     - routed, GDS, sign-off (RTL 7c647a7)
+     - +0.606
+     - 0
+     - +0.111
+     - 6,605
+     - 0
+     - 1,464,112
+   * - r07
+     - b5ad54b
+     - ECO routed, GDS, sign-off
+     - +0.382
+     - 0
+     - +0.044
+     - 
+     - 0
+     - 1,506,527
+   * - r08
+     - b5ad54b
+     - release build from a clean checkout, hand-off views, release sign-off
+     - +0.606 (frozen), +0.382 (ECO)
+     - 0
+     - +0.111, +0.044
+     - 
+     - 0
+     - 1,464,112, 1,506,527

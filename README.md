@@ -19,51 +19,71 @@ are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures are from the sign-off of the frozen layout (run r05, commit 0bb027a,
-RTL frozen at commit 7b4fe2b) unless another run is named.
+Figures are from the sign-off of the frozen layout in run r07 (release build
+of commit b5ad54b from a clean checkout, RTL of commit 7c647a7) unless another
+run is named.
 
 | target | specification | measured |
 |---|---|---|
 | core clock | 115 MHz (8.695 ns) | met at 8.695 ns |
-| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.277 ns (func), +18.4 ns (shift) |
-| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.094 ns (func, fast), +0.143 ns (shift, fast) |
+| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.606 ns (func), +20.1 ns (shift) |
+| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.111 ns (func, fast), +0.124 ns (shift, fast) |
 | MAC inputs | 4.2 ns input delay | constrained; sign-off `sdc` and `slack` pass |
 | fabric stream | 4.35 ns output and `fab_ready` input delay | constrained; `sdc` and `slack` pass |
 | register port | 8 ns input and output delay | constrained; `sdc` and `slack` pass |
-| starting utilization | 53% | 52.9% at the floorplan, 57.0% routed |
-| outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner | 2,803.20 x 1,765.26 um (1.59:1), keep-out empty |
-| static IR drop | 3% per rail | 0.095% (1.1 mV), fed at the block's TopMetal1 pins |
-| hold buffers | under 8% of cell area | 6.50% (own check) |
-| steering latency | at most 9 cycles | 8 cycles over 64 MAC phase steps (bench) |
+| starting utilization | 53% | 52.9% at the floorplan, 56.6% routed |
+| outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze | 2,803.20 x 1,765.26 um (1.59:1, 4,948,377 um2), keep-out empty |
+| static IR drop | 3% per rail | 0.060% (0.72 mV), fed at the block's TopMetal1 pins |
+| hold buffers | under 8% of cell area | 5.99% (own check) |
+| steering latency | at most 9 cycles | 8 cycles over 64 MAC phase steps, and exact departure edges under contention (bench) |
 | frame interval under overload | at most 2.0 cycles | 2.0 cycles, mixed owners and one owner (bench) |
-| size | about 31,000 instances (estimate) | 62,414 cells at synthesis, 86,668 placed (see doc/spec.rst, Size) |
-| power | | 85.7 mW on the workload at the typical corner |
-| late kit update (ECO) | no banned cell, every target again, equivalence, no macro, pin or outline change | no banned cell (27,760 replaced), setup +0.198 ns, hold +0.029 ns, IR 0.101%, hold cells 6.14%, equivalence and `frozen` (logic, pins, pin order, outline) pass (r06) |
-
+| size | about 31,000 instances (estimate) | 62,092 cells at synthesis, 84,978 placed (see doc/spec.rst, Size) |
+| power | | 84.9 mW on the workload at the typical corner |
+| late kit update (ECO) | no banned cell, every target again, equivalence, no macro, pin or outline change | no banned cell (27,477 replaced), setup +0.382 ns, hold +0.044 ns, IR 0.068%, hold cells 6.18%, equivalence and `frozen` (logic, pins, pin order, outline) pass (r07) |
 
 ## Status
 
-- **Frozen design: not signed off.** `make signoff` on the frozen layout gives
-  SIGNOFF OPEN. Every check of the command passes (timing in both modes at
-  every corner, DRC, LVS, IR drop, power, equivalence with the RTL and the
-  synthesized netlist, crossings, gate-level simulation, coverage of 98.7% of
-  lines and 96.6% of branches) except the general mutant draw, where the bench
-  catches 23 of 30 mutants against the 26 that are needed. The seven survivors
-  are explained in `signoff/pending`; the control draw catches 20 of 20.
-- The extra DRC rules were run on two earlier routed layouts (r03, r04) and
-  found nothing. The routine runs leave them out, as a release of this size
-  does.
-- The RTL is frozen at commit 7b4fe2b, and the outline is fixed from the
-  starting utilization.
+- **Frozen design: not signed off.** `make signoff` from a clean checkout
+  gives SIGNOFF OPEN. Every check of the command passes (timing in both modes
+  at every corner, DRC, LVS, IR drop, power, equivalence with the RTL and the
+  synthesized netlist, crossings, gate-level simulation, coverage of
+  98.7% of lines and 96.6% of branches, the outline goal) except the
+  general mutant draw, where the bench catches 25 of 30 mutants against the
+  26 that are needed. The control draw catches 20 of 20. Three attempts at
+  better tests raised the count from 23 (run r07). The five survivors left
+  every output unchanged in all runs, and the argument that no input reaches
+  a difference stands in `runs/r07_mutant_closure.rst`. They are listed in
+  `signoff/pending`.
 - **ECO database (late kit update): not signed off for the same reason.**
   `signoff/fcrx_eco.toml` passes every check but the same general mutant
   draw, including `frozen`, equivalence, DRC and LVS on the updated kit views.
   The ECO is `eco/eco.tcl` on the frozen database, and `eco/README.rst`
   describes it.
+- The RTL was frozen at commit 7b4fe2b. One change followed, at 7c647a7, for
+  a failing bench case: one-word and cut frames sent with no gap overran the
+  CDC FIFO. The outline did not change.
+- The release sign-off (`signoff run --release`), which allows no open row,
+  gives SIGNOFF FAIL on both configurations (28 and 29 checks passed), failed
+  only by the same mutant draw (r08).
+- The extra DRC rules were run on two earlier routed layouts (r03, r04) and
+  found nothing. The routine runs leave them out, as a release of this size
+  does.
 - The design is about twice the specification's size estimate. The cause is
   register-heavy state, not the queue count (r01).
-- Open items stand in `signoff/pending`.
 
+## Release 1.0
+
+The release figures come from commit b5ad54b, built from a clean checkout
+with an empty home folder and an empty `build/` on a machine with 15 cores,
+with the layout stages on 8 threads, the hand-off sessions on 4 and
+`signoff` with 8 jobs (run r08). `make ci` took 9 minutes, and
+`make signoff handoff handoff-eco handoff-compare` 47 minutes. Neither
+database is signed off, because of the one open row above. The hand-off views
+of both databases are written by `make handoff` (`build/handoff/frozen/`) and
+`make handoff-eco` (`build/handoff/eco/`), and `make handoff-compare` holds the
+ECO's abstract and pin order to the frozen ones. doc/integration.rst lists
+every view and what the chip needs to take the ECO database in place of the
+frozen one.
 
 ## Building
 
@@ -79,6 +99,8 @@ Magic, and four tools for synthesis, layout, simulation and equivalence that
 | `make final gds` | the frozen layout to a routed database and GDS |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, SDC, SPEF and Liberty of the frozen database |
 | `make eco handoff-eco` | the late kit update on the frozen database, and its views |
+| `make handoff-compare` | compares the ECO's abstract LEF and pin order with the frozen ones, and fails on a changed pin or shape |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, with `signoff` and the project's own checks (outside CI) |
 | `make checks` | the project's own checks: four-state reset run, scan shift through every chain, hold-buffer area |
+| `make hold-classes` | reruns the clock tree stage and splits the hold cells by endpoint class (a diagnosis, r07) |
 | `make model` | the two Murphi models of the migration protocol and the lookup pipeline (outside CI) |
