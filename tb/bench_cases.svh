@@ -2035,12 +2035,14 @@
       int waited = 0;
 
       // Reset when port 0 has written a chosen number of words, modulo 16, since the last reset.
+      // The count is read at the falling edge, once the driver has counted the word of the
+      // rising edge.
       mac_cycles(20);
+      @(negedge clk_mac);
       while ((beats_sent(0) - beats_at_reset[0]) % 16 != step % 16 && waited < 400) begin
-        @(posedge clk_mac);
+        @(negedge clk_mac);
         waited++;
       end
-      @(negedge clk_mac);
       #(1.0 + 0.37 * real'(step % 8));
       residues[(beats_sent(0) - beats_at_reset[0]) % 16]++;
       pulse_mac_reset(MAC_RESET_NS, third_edge);
