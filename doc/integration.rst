@@ -10,7 +10,9 @@ signal pins on three edges.
 We hand over two databases. The frozen database is the design as routed and
 checked on the kit that was current at RTL freeze (run r07). The ECO
 database is the same design after the late kit update (run r07). Their
-hand-off views and the comparison between them come from run r08. The chip
+hand-off views and the comparison between them come from run r08, and the
+release build of run r09 wrote the same views (byte for byte, the GDS time
+stamps aside). The chip
 takes the ECO database, and these notes describe how it replaces the frozen
 one in the chip floorplan.
 

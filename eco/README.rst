@@ -97,14 +97,15 @@ and hold slack at the fast corner is the figure to watch.
 Status
 ------
 
-The release figures come from the clean-checkout build of run r08, in which the
+The release figures come from the clean-checkout builds of runs r08 and r09,
+which gave the same databases. In each, the
 stage ran on the frozen database of run r07 in about 75 seconds on 4 threads, and
 the whole sign-off then ran on the ECO database with ``signoff/fcrx_eco.toml``.
 The figures of runs r05 and r06, before the RTL fix of commit 7c647a7, stand in
 their records.
 
 =====================================  ===============  ======================
-Figure                                 Frozen (r07)     ECO (r07, r08)
+Figure                                 Frozen (r07)     ECO (r07 to r09)
 =====================================  ===============  ======================
 Delay cells (sd1, sd2, sd3)            2,107, 571, 512  0
 ``sg13g2_buf_1``                       13,988           0
@@ -126,4 +127,4 @@ Router and DRC violations              0, 0             0, 0
   and with the RTL, DRC and LVS pass. Every check passes but the general mutant draw,
   which is a property of the unchanged RTL and bench and stays open as in the frozen
   design.
-- The extra DRC rules were not run on the ECO database.
+- The kit's extra DRC rules found no marker on the ECO database's GDS (r09).

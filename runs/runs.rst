@@ -110,3 +110,12 @@ it showed and what followed.
      - 
      - 0
      - 1,464,112, 1,506,527
+   * - r09
+     - ff44306
+     - release build after the bench census fix, release sign-off, extra DRC rules
+     - +0.606 (frozen), +0.382 (ECO)
+     - 0
+     - +0.111, +0.044
+     - 6,605
+     - 0
+     - 1,464,112, 1,506,527

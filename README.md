@@ -19,9 +19,10 @@ are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures are from the sign-off of the frozen layout in run r07 (release build
-of commit b5ad54b from a clean checkout, RTL of commit 7c647a7) unless another
-run is named.
+Figures are from the sign-off of the frozen layout in run r09 (release build
+of commit ff44306 from a clean checkout, RTL of commit 7c647a7) unless another
+run is named. That build repeated the layout of run r07 exactly, with the same
+figures.
 
 | target | specification | measured |
 |---|---|---|
@@ -39,7 +40,7 @@ run is named.
 | frame interval under overload | at most 2.0 cycles | 2.0 cycles, mixed owners and one owner (bench) |
 | size | about 31,000 instances (estimate) | 62,092 cells at synthesis, 84,978 placed (see doc/spec.rst, Size) |
 | power | | 84.9 mW on the workload at the typical corner |
-| late kit update (ECO) | no banned cell, every target again, equivalence, no macro, pin or outline change | no banned cell (27,477 replaced), setup +0.382 ns, hold +0.044 ns, IR 0.068%, hold cells 6.18%, equivalence and `frozen` (logic, pins, pin order, outline) pass (r07) |
+| late kit update (ECO) | no banned cell, every target again, equivalence, no macro, pin or outline change | no banned cell (27,477 replaced), setup +0.382 ns, hold +0.044 ns, IR 0.068%, hold cells 6.18%, equivalence and `frozen` (logic, pins, pin order, outline) pass (r09) |
 
 ## Status
 
@@ -64,20 +65,30 @@ run is named.
   CDC FIFO. The outline did not change.
 - The release sign-off (`signoff run --release`), which allows no open row,
   gives SIGNOFF FAIL on both configurations (28 and 29 checks passed), failed
-  only by the same mutant draw (r08).
-- The extra DRC rules were run on two earlier routed layouts (r03, r04) and
-  found nothing. The routine runs leave them out, as a release of this size
-  does.
+  only by the same mutant draw (r09).
+- The kit's extra DRC rules (862 rules in place of 590) found no marker on
+  the frozen and ECO GDS of the release build (r09). The routine runs leave
+  them out, as a release of this size does, because they take two hours.
+  The kit's density rules, which need fill, were not run.
+- Runs of the bench from a random start state (`+verilator+rand+reset+2`)
+  still stop on one RTL assertion with some simulator seeds. The simulator
+  applies an asynchronous reset only on its falling edge, which a reset
+  synchronizer that starts at 0 never gives, so registers behind a closed
+  clock gate keep their random values. We take it as a property of the
+  simulation (r07). Sign-off's gate-level runs from random
+  starts pass.
 - The design is about twice the specification's size estimate. The cause is
   register-heavy state, not the queue count (r01).
 
 ## Release 1.0
 
-The release figures come from commit b5ad54b, built from a clean checkout
+The release figures come from commit ff44306, built from a clean checkout
 with an empty home folder and an empty `build/` on a machine with 15 cores,
 with the layout stages on 8 threads, the hand-off sessions on 4 and
-`signoff` with 8 jobs (run r08). `make ci` took 9 minutes, and
-`make signoff handoff handoff-eco handoff-compare` 47 minutes. Neither
+`signoff` with 8 jobs (run r09). `make signoff handoff handoff-eco
+handoff-compare` took 51 minutes, and each release sign-off 25 minutes. The
+earlier build of commit b5ad54b (run r08), which differs only in one bench
+case, gave the same layout and views, and there `make ci` took 9 minutes. Neither
 database is signed off, because of the one open row above. The hand-off views
 of both databases are written by `make handoff` (`build/handoff/frozen/`) and
 `make handoff-eco` (`build/handoff/eco/`), and `make handoff-compare` holds the
