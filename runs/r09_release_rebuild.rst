@@ -138,7 +138,12 @@ Not run, or still open
 ----------------------
 
 - The general mutant draw stays at 25 of 30 and is open in both
-  configurations. The census fix did not change it.
+  configurations. The census fix did not change it. We also ran the draw
+  once with ``patience = 15`` in a scratch copy of the configuration, to give
+  sign-off's proof more time on the five survivors. The proofs still ran with
+  their CPU limit of 20 s (``prlimit --cpu=20`` in each proof's command file),
+  so the setting does not reach them, and the result was the same 25 of 30.
+  The configuration was left as it was.
 - Runs from a random start state (``+verilator+rand+reset+2``, simulator
   seeds 7, 8 and 11 of 1 to 16) still stop on the assertion
   ``list_inside_ring``, as described in ``r07_mutant_closure``.
