@@ -11,6 +11,7 @@ include flow/route.mk
 include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include tests/formal/formal.mk
 
 # FUNCTION CHECKS
 .PHONY: function
