@@ -83,9 +83,9 @@ MARKER_ASSUMPTION = """
 
 # Search hints for the bounded searches at the lookup level (never in a proof): the
 # lookup sweeps its table for 512 cycles after a reset and takes no command meanwhile,
-# so the search keeps the reset high after the first cycle and sends no header, retire
-# or test traffic, and the link is always taken. A trace found under the hints is a
-# trace at the level's inputs all the same.
+# so the search keeps the reset high after the first cycle, sends no header, retire or
+# test traffic, takes every link and reads an empty owner table. A trace found under
+# the hints is a trace at the level's inputs all the same.
 SEARCH_HINTS = """
   always_comb begin
     if (!first) begin
@@ -94,6 +94,7 @@ SEARCH_HINTS = """
       assume (hdr_valid == '0);
       assume (!retire_valid);
       assume (link_ready);
+      assume (owner_read_data == '0);
     end
   end
 """
