@@ -119,3 +119,12 @@ it showed and what followed.
      - 6,605
      - 0
      - 1,464,112, 1,506,527
+   * - r10
+     - 26d3d8a, 0a8ec17
+     - miter proofs of the five mutant survivors (no layout; the figures of r09 stand)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

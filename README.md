@@ -51,10 +51,23 @@ figures.
   98.7% of lines and 96.6% of branches, the outline goal) except the
   general mutant draw, where the bench catches 25 of 30 mutants against the
   26 that are needed. The control draw catches 20 of 20. Three attempts at
-  better tests raised the count from 23 (run r07). The five survivors left
-  every output unchanged in all runs, and the argument that no input reaches
-  a difference stands in `runs/r07_mutant_closure.rst`. They are listed in
-  `signoff/pending`.
+  better tests raised the count from 23 (run r07). The open row is
+  `fcrx:mutants:all` in `signoff/pending`, and its reason starts with `tool:`:
+  the command's own proof of the five survivors stops at 20 s of CPU each and
+  left them undecided (r09).
+- **What stands in for the command's proof of the survivors** is the
+  project's own miter proofs, `make mutant-proofs` (run r10, commits 26d3d8a
+  and 0a8ec17, SymbiYosys). Each compares every output of the smallest level
+  that holds the change with an unchanged copy, in every cycle from the reset
+  state. Two survivors are **proved** to change no output:
+  `fcrx_rob.sv:268` and `fcrx_sched.sv:586`. `fcrx_migrate.sv:68` is proved
+  only under an assumption at the lookup's marker inputs, which rests on an
+  RTL assertion seen in the bench; with free inputs the lookup shows a
+  difference at cycle 519, so it stays **argued**. The proofs of
+  `fcrx_sram_512x32.sv:37` and `fcrx_rob.sv:381` were **undecided** at their
+  one-hour limit, and both stay argued as in `runs/r07_mutant_closure.rst`.
+  Each harness was seen to fail on a mutant that the bench catches. The
+  proofs do not make the draw pass: only SIGNOFF PASS signs the design off.
 - **ECO database (late kit update): not signed off for the same reason.**
   `signoff/fcrx_eco.toml` passes every check but the same general mutant
   draw, including `frozen`, equivalence, DRC and LVS on the updated kit views.
@@ -100,7 +113,7 @@ frozen one.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Yosys, Verilator, KLayout and
-Magic, and four tools for synthesis, layout, simulation and equivalence that
+Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for synthesis, layout, simulation and equivalence that
 [tools/README.rst](tools/README.rst) names with their versions and steps.
 `build/` holds every result and is never committed.
 
@@ -114,4 +127,5 @@ Magic, and four tools for synthesis, layout, simulation and equivalence that
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, with `signoff` and the project's own checks (outside CI) |
 | `make checks` | the project's own checks: four-state reset run, scan shift through every chain, hold-buffer area |
 | `make hold-classes` | reruns the clock tree stage and splits the hold cells by endpoint class (a diagnosis, r07) |
+| `make mutant-proofs` | the miter proofs of the five mutant survivors and the runs that show each harness can fail (outside CI, up to an hour per proof, four side by side; run r10) |
 | `make model` | the two Murphi models of the migration protocol and the lookup pipeline (outside CI) |
