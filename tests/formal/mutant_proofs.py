@@ -177,6 +177,16 @@ CASES = {
         macro_read_data=32,
         engine=PROOF_ENGINE, depth=None, state_lemmas=True, divergent=["u_desc.read_data"], lemmas=DESC_LEMMAS, single=True,
     ),
+    "sram32_37_scorr": dict(
+        # The read registers differ at most in a reset cycle and the cycle after it, so
+        # signal correspondence with a 2-cycle induction may merge the rest.
+        level="fcrx_desc_rob",
+        extra=["tests/formal/fcrx_desc_rob.sv", "tests/formal/sram_cut.sv"],
+        mutant="as sram32_37, outputs only, signal correspondence by 2-cycle induction",
+        patch="mutant_sram32_37.patch",
+        macro_read_data=32,
+        engine="abc &get -n; &scorr -c -F 2; &put; pdr", depth=None, state_lemmas=False,
+    ),
     "sched_586": dict(
         level="fcrx_sched",
         mutant="rtl/fcrx_sched.sv:586: u_rob.u_sched.fetch_remaining is never reset",
