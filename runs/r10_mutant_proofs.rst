@@ -110,6 +110,14 @@ wall time); the summary is ``build/formal/summary.txt``.
        registers equal except in a reset cycle or the cycle after one
      - ``abc pdr`` on the one assertion
      - **undecided**: time limit of 3,600 s reached at frame 8 (3,641 s CPU).
+   * - ``fcrx_sram_512x32.sv:37``, second attempt (``sram32_37_scorr``,
+       commit 7533411)
+     - the descriptor pair
+     - outputs only
+     - ``abc &scorr -c -F 2`` then ``pdr``
+     - **undecided**: time limit of 3,600 s reached (3,640 s CPU). Signal
+       correspondence with a 2-cycle induction took about 16 minutes and left
+       outputs for ``pdr``, which was at frame 10 when it stopped.
    * - ``fcrx_rob.sv:381``
      - ``fcrx_rob``
      - outputs, every register equal but the write queue and
@@ -156,8 +164,9 @@ marker for any slot, so such a proof cannot hold without a model of the memory
 contents.
 
 The summary of the run (``build/formal/summary.txt``; the two lookup-level rows
-from the repeat at 0a8ec17; the first run's free-input search had stopped at its
-limit at cycle 515, undecided)::
+from the repeat at 0a8ec17, where the first run's free-input search had stopped at
+its limit at cycle 515, undecided; the row ``sram32_37_scorr`` from commit
+7533411)::
 
    migrate_68             FAIL      expected FAIL cpu   1320 s  wall   1315 s  events_equal@519 fw_done_equal@519 fw_ready_equal@519 fw_rsp_equal@519 trace 520 cycles
    migrate_68_assumed     PASS      expected PASS cpu     56 s  wall     52 s  
@@ -170,14 +179,15 @@ limit at cycle 515, undecided)::
    sched_586_bad          FAIL      expected FAIL cpu    123 s  wall    109 s  bank_wanted_equal@3 read_address_equal@3 read_enable_equal@3 trace 4 cycles
    sram32_37              UNDECIDED expected PASS cpu   3641 s  wall   3604 s  
    sram32_37_bad          FAIL      expected FAIL cpu    559 s  wall    518 s  desc_address_equal@4 desc_enable_equal@4 desc_write_data_equal@4 desc_write_equal@4 desc_write_mask_equal@4 trace 5 cycles
+   sram32_37_scorr        UNDECIDED expected PASS cpu   3640 s  wall   3604 s  
 
 What was not proved
 -------------------
 
 - ``fcrx_migrate.sv:68``: proved only under the marker assumption, which rests
   on a bench assertion. The survivor stays argued.
-- ``fcrx_sram_512x32.sv:37`` and ``fcrx_rob.sv:381``: no answer within the
-  hour, so each stays argued as in r07. The lemmas were not shown to be wrong:
+- ``fcrx_sram_512x32.sv:37`` (two attempts) and ``fcrx_rob.sv:381``: no
+  answer within the hour, so each stays argued as in r07. The lemmas were not shown to be wrong:
   no counterexample to them was found, and ``pdr`` was still adding clauses
   when it stopped. A lemma that was wrong would show as a counterexample, not as
   a proof, since every lemma is asserted.

@@ -120,7 +120,7 @@ it showed and what followed.
      - 0
      - 1,464,112, 1,506,527
    * - r10
-     - 26d3d8a, 0a8ec17
+     - 26d3d8a, 0a8ec17, 7533411
      - miter proofs of the five mutant survivors (no layout; the figures of r09 stand)
      - 
      - 

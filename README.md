@@ -56,16 +56,16 @@ figures.
   the command's own proof of the five survivors stops at 20 s of CPU each and
   left them undecided (r09).
 - **What stands in for the command's proof of the survivors** is the
-  project's own miter proofs, `make mutant-proofs` (run r10, commits 26d3d8a
-  and 0a8ec17, SymbiYosys). Each compares every output of the smallest level
+  project's own miter proofs, `make mutant-proofs` (run r10, commits 26d3d8a,
+  0a8ec17 and 7533411, SymbiYosys). Each compares every output of the smallest level
   that holds the change with an unchanged copy, in every cycle from the reset
   state. Two survivors are **proved** to change no output:
   `fcrx_rob.sv:268` and `fcrx_sched.sv:586`. `fcrx_migrate.sv:68` is proved
   only under an assumption at the lookup's marker inputs, which rests on an
   RTL assertion seen in the bench; with free inputs the lookup shows a
   difference at cycle 519, so it stays **argued**. The proofs of
-  `fcrx_sram_512x32.sv:37` and `fcrx_rob.sv:381` were **undecided** at their
-  one-hour limit, and both stay argued as in `runs/r07_mutant_closure.rst`.
+  `fcrx_sram_512x32.sv:37` (two attempts) and `fcrx_rob.sv:381` were
+  **undecided** at their one-hour limit, and both stay argued as in `runs/r07_mutant_closure.rst`.
   Each harness was seen to fail on a mutant that the bench catches. The
   proofs do not make the draw pass: only SIGNOFF PASS signs the design off.
 - **ECO database (late kit update): not signed off for the same reason.**
