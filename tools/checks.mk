@@ -84,40 +84,15 @@ scan-negative:
 	@echo "scan-negative: failed as expected"
 
 # HOLD CELL AREA
+# The requirement is 8% of the cell area. Release 1.1 holds both databases to 2%.
+HOLD_AREA_LIMIT ?= 2.0
 .PHONY: hold-area hold-area-negative
 hold-area:
 	@test -f "$(CHECK_DEF)" || { echo "hold area: no DEF '$(CHECK_DEF)'"; exit 1; }
-	python3 scripts/check_hold_area.py $(CHECK_DEF)
+	python3 scripts/check_hold_area.py --limit $(HOLD_AREA_LIMIT) $(CHECK_DEF)
 
 hold-area-negative:
 	@mkdir -p $(CHECKS_DIR)
 	! python3 scripts/check_hold_area.py tests/cases/hold_area_bad.def > $(CHECKS_DIR)/hold_area_bad.log 2>&1
 	@grep "hold area: FAIL" $(CHECKS_DIR)/hold_area_bad.log
 	@echo "hold-area-negative: failed as expected"
-
-# HOLD CELLS BY ENDPOINT CLASS
-# A copy of the clock tree stage records, around each hold repair, the endpoints under
-# its margin and the cells that it adds, by class. The copy runs on four threads into a
-# folder of its own, and fails unless its repair figures equal those of the flow's log.
-HOLD_CLASSES_DIR := $(BUILD)/hold_classes
-HOLD_CLASSES_CPUS ?= 0-3
-HOLD_HOOK := source scripts\/hold_classes.tcl
-
-.PHONY: hold-classes
-hold-classes:
-	@test -f $(FLOW_DIR)/3_place.odb || { echo "hold classes: no $(FLOW_DIR)/3_place.odb"; exit 1; }
-	@test -f $(FLOW_DIR)/4_cts.log || { echo "hold classes: no $(FLOW_DIR)/4_cts.log to compare with"; exit 1; }
-	mkdir -p $(HOLD_CLASSES_DIR)
-	ln -sf $(abspath $(FLOW_DIR)/3_place.odb) $(HOLD_CLASSES_DIR)/3_place.odb
-	sed -e 's/^set_thread_count .*/set_thread_count 4/' \
-	    -e 's/^repair_timing -hold -hold_margin \$$hold_margin$$/set hold_step func\nset hold_step_margin $$hold_margin\n$(HOLD_HOOK)\n&\n$(HOLD_HOOK)/' \
-	    -e 's/^repair_timing -hold -hold_margin \$$shift_hold_margin$$/set hold_step shift\nset hold_step_margin $$shift_hold_margin\n$(HOLD_HOOK)\n&\n$(HOLD_HOOK)/' \
-	    flow/fcrx/cts.tcl > $(HOLD_CLASSES_DIR)/cts.tcl
-	test $$(grep -c "^source scripts/hold_classes.tcl" $(HOLD_CLASSES_DIR)/cts.tcl) -eq 4
-	FLOW_DIR=$(HOLD_CLASSES_DIR) taskset -c $(HOLD_CLASSES_CPUS) $(subst -threads 8,-threads 4,$(LAYOUT)) \
-	    -log $(HOLD_CLASSES_DIR)/4_cts.log $(HOLD_CLASSES_DIR)/cts.tcl > /dev/null \
-	    || { tail -20 $(HOLD_CLASSES_DIR)/4_cts.log; exit 1; }
-	grep -E "RSZ-00(46|32)" $(FLOW_DIR)/4_cts.log > $(HOLD_CLASSES_DIR)/flow_repairs.txt
-	grep -E "RSZ-00(46|32)" $(HOLD_CLASSES_DIR)/4_cts.log > $(HOLD_CLASSES_DIR)/repairs.txt
-	diff $(HOLD_CLASSES_DIR)/flow_repairs.txt $(HOLD_CLASSES_DIR)/repairs.txt
-	@grep "^hold classes:" $(HOLD_CLASSES_DIR)/4_cts.log
