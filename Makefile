@@ -43,3 +43,15 @@ signoff: signoff-frozen eco-signoff
 signoff-frozen: final gds
 	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx
 	$(MAKE) checks hold-area
+
+# HOLD CELLS BY ENDPOINT CLASS
+# The hold cells of the final frozen and ECO layouts, charged to the endpoints that they
+# serve. HOLD_CLASSES_MORE adds other layouts to the table as LABEL=DEF.
+HOLD_CLASSES_DIR := $(BUILD)/hold_classes
+HOLD_CLASSES_MORE ?=
+
+.PHONY: hold-classes
+hold-classes: $(FLOW_DIR)/6_final.def $(ECO_DIR)/fcrx_eco.def
+	@mkdir -p $(HOLD_CLASSES_DIR)
+	set -o pipefail; python3 scripts/hold_cells_by_class.py $(HOLD_CLASSES_MORE) frozen=$(FLOW_DIR)/6_final.def \
+	    eco=$(ECO_DIR)/fcrx_eco.def --tsv $(HOLD_CLASSES_DIR) | tee $(HOLD_CLASSES_DIR)/classes.txt

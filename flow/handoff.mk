@@ -63,42 +63,59 @@ $(FROZEN_VIEWS) &: $(HANDOFF_DIR)/frozen/views.stamp
 $(ECO_VIEWS) &: $(HANDOFF_DIR)/eco/views.stamp
 	$(call write_views,$(ECO_DIR)/fcrx_eco,$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
 
-# ECO AGAINST FROZEN
-# The ECO reroutes nets up to the pins, so the antenna areas in its abstract may change.
+# COMPARES OF VIEWS
+# The ECO reroutes nets up to the pins, so the antenna areas of an abstract may change.
 # Any other change to the abstract, or any change to the pin order, fails. The full
 # differences stay in the compare folder.
-COMPARE_DIR := $(HANDOFF_DIR)/compare
+# $(1) reference views, $(2) compared views, $(3) compare folder
 pin_antenna = awk '/^  PIN /{pin = $$2} /ANTENNA/{$$1 = $$1; print pin, $$0}' $(1)
 
-handoff-compare: $(addprefix $(HANDOFF_DIR)/frozen/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/eco/fcrx,.lef .pins)
-	@mkdir -p $(COMPARE_DIR)
-	@grep -v -e ANTENNA -e '^#' $(HANDOFF_DIR)/frozen/fcrx.lef > $(COMPARE_DIR)/frozen_shapes.lef
-	@grep -v -e ANTENNA -e '^#' $(HANDOFF_DIR)/eco/fcrx.lef > $(COMPARE_DIR)/eco_shapes.lef
-	@$(call pin_antenna,$(HANDOFF_DIR)/frozen/fcrx.lef) > $(COMPARE_DIR)/frozen_antenna.txt
-	@$(call pin_antenna,$(HANDOFF_DIR)/eco/fcrx.lef) > $(COMPARE_DIR)/eco_antenna.txt
-	@diff $(HANDOFF_DIR)/frozen/fcrx.pins $(HANDOFF_DIR)/eco/fcrx.pins > $(COMPARE_DIR)/pins.diff; \
+define compare_views
+	@mkdir -p $(3)
+	@grep -v -e ANTENNA -e '^#' $(1)/fcrx.lef > $(3)/reference_shapes.lef
+	@grep -v -e ANTENNA -e '^#' $(2)/fcrx.lef > $(3)/compared_shapes.lef
+	@$(call pin_antenna,$(1)/fcrx.lef) > $(3)/reference_antenna.txt
+	@$(call pin_antenna,$(2)/fcrx.lef) > $(3)/compared_antenna.txt
+	@echo "handoff-compare: $(2) against $(1)"
+	@diff $(1)/fcrx.pins $(2)/fcrx.pins > $(3)/pins.diff; \
 	    if [ $$? -eq 0 ]; then \
-	        echo "handoff-compare: fcrx.pins equal, $$(($$(wc -l < $(HANDOFF_DIR)/eco/fcrx.pins) - 1)) signal pins"; \
+	        echo "handoff-compare: fcrx.pins equal, $$(($$(wc -l < $(2)/fcrx.pins) - 1)) signal pins"; \
 	    else \
-	        echo "handoff-compare: fcrx.pins differ"; cat $(COMPARE_DIR)/pins.diff; \
+	        echo "handoff-compare: fcrx.pins differ"; cat $(3)/pins.diff; \
 	    fi
-	@diff $(COMPARE_DIR)/frozen_shapes.lef $(COMPARE_DIR)/eco_shapes.lef > $(COMPARE_DIR)/shapes.diff; \
+	@diff $(3)/reference_shapes.lef $(3)/compared_shapes.lef > $(3)/shapes.diff; \
 	    if [ $$? -eq 0 ]; then \
 	        echo "handoff-compare: fcrx.lef equal in outline, pins, layers and obstructions"; \
 	    else \
-	        echo "handoff-compare: fcrx.lef differs outside the antenna areas"; grep '^[<>]' $(COMPARE_DIR)/shapes.diff; \
+	        echo "handoff-compare: fcrx.lef differs outside the antenna areas"; grep '^[<>]' $(3)/shapes.diff; \
 	    fi
-	@diff $(COMPARE_DIR)/frozen_antenna.txt $(COMPARE_DIR)/eco_antenna.txt > $(COMPARE_DIR)/antenna.diff; \
+	@diff $(3)/reference_antenna.txt $(3)/compared_antenna.txt > $(3)/antenna.diff; \
 	    if [ $$? -eq 0 ]; then \
 	        echo "handoff-compare: fcrx.lef equal in antenna areas"; \
 	    else \
 	        echo "handoff-compare: fcrx.lef differs in antenna areas on" \
-	            "$$(grep '^[<>]' $(COMPARE_DIR)/antenna.diff | awk '{print $$2}' | sort -u | wc -l) pins," \
-	            "$$(grep -c '^[<>]' $(COMPARE_DIR)/antenna.diff) lines, the first of them:"; \
-	        grep '^[<>]' $(COMPARE_DIR)/antenna.diff | sort -s -k2,2 | head -12; \
-	        echo "handoff-compare: every antenna line in $(COMPARE_DIR)/antenna.diff"; \
+	            "$$(grep '^[<>]' $(3)/antenna.diff | awk '{print $$2}' | sort -u | wc -l) pins," \
+	            "$$(grep -c '^[<>]' $(3)/antenna.diff) lines, the first of them:"; \
+	        grep '^[<>]' $(3)/antenna.diff | sort -s -k2,2 | head -12; \
+	        echo "handoff-compare: every antenna line in $(3)/antenna.diff"; \
 	    fi
-	@cmp -s $(HANDOFF_DIR)/frozen/fcrx.pins $(HANDOFF_DIR)/eco/fcrx.pins \
+	@cmp -s $(1)/fcrx.pins $(2)/fcrx.pins \
 	    || { echo "handoff-compare: FAIL, the pin order changed"; exit 1; }
-	@cmp -s $(COMPARE_DIR)/frozen_shapes.lef $(COMPARE_DIR)/eco_shapes.lef \
+	@cmp -s $(3)/reference_shapes.lef $(3)/compared_shapes.lef \
 	    || { echo "handoff-compare: FAIL, the abstract changed outside its antenna areas"; exit 1; }
+endef
+
+COMPARE_DIR := $(HANDOFF_DIR)/compare
+
+# ECO AGAINST FROZEN
+handoff-compare: $(addprefix $(HANDOFF_DIR)/frozen/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/eco/fcrx,.lef .pins)
+	$(call compare_views,$(HANDOFF_DIR)/frozen,$(HANDOFF_DIR)/eco,$(COMPARE_DIR))
+
+# AGAINST AN EARLIER RELEASE
+# RELEASE_VIEWS names the hand-off folder of an earlier build, with frozen/ and eco/ in it.
+.PHONY: handoff-compare-release
+handoff-compare-release: handoff-compare-release-frozen handoff-compare-release-eco
+
+handoff-compare-release-%: $(addprefix $(HANDOFF_DIR)/%/fcrx,.lef .pins)
+	@test -n "$(RELEASE_VIEWS)" || { echo "handoff-compare-release: give RELEASE_VIEWS"; exit 1; }
+	$(call compare_views,$(RELEASE_VIEWS)/$*,$(HANDOFF_DIR)/$*,$(COMPARE_DIR)/release_$*)

@@ -34,7 +34,7 @@ clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 8 -max_skew 
 # read again once the tree's wires are estimated.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/fcrx_func.sdc
+read_mode_constraints func
 
 # SRAM CLOCK TREE
 # Each channel gets a branch buffer between its outer pins, and a leaf buffer in the
@@ -148,7 +148,9 @@ puts [format "sram clock: tap on level %d, net %s, branches %s" $level [$tap get
 # In shift mode the tester drives the three clock ports with one clock, so the paths
 # between the domains and the port budgets need the MAC and register trees to reach
 # their registers when the core tree does. Each gets buffers at its root until its mean
-# arrival at the slow corner is within half a buffer of the core's.
+# arrival at the slow corner is within half a buffer of the core's. The routing stage
+# trims the count on the extracted wires at both corners, because the placement
+# estimate puts the core tree's mean up to 0.07 ns off the extracted one.
 set core_arrival [mean_clock_arrival clk_core slow]
 foreach clock {clk_mac clk_reg} {
     set gap [expr {$core_arrival - [mean_clock_arrival $clock slow]}]
@@ -166,8 +168,8 @@ foreach clock {clk_mac clk_reg} {
 }
 
 # TIMING REPAIR
-# Hold is repaired with 0.1 ns in hand, because the SRAMs' hold at their address, data
-# and enable pins is met only narrowly otherwise.
+# Hold is repaired with 0.1 ns in hand, which covers the largest loss of hold slack from
+# here to sign-off, at the SRAM data pins.
 # Setup is repaired 0.15 ns past zero, because sign-off times the slow corner with 12%
 # more wire capacitance than these estimates, which cost the longest paths about that.
 set hold_margin 0.1
@@ -184,22 +186,15 @@ global_connect
 estimate_parasitics -placement
 report_corners 4_cts
 
-# SHIFT MODE HOLD
-# In shift mode one tester clock drives all three trees, so the paths between the
-# domains, which the functional constraints leave without a hold check, are timed. The
-# trees are balanced at the slow corner only, and the core tree's wires make it slower
-# than the others at the fast corner, so these paths get hold buffers in shift mode.
-# Setting the mode drops the functional constraints, so this comes after the report;
-# the next stage reads them again. The margin covers the routed wires, which no later
-# repair times in shift mode.
-set shift_hold_margin 0.2
+# HOLD BY ENDPOINT
+# Shift mode is not repaired here. Its hold is repaired on the routed wires, where both
+# modes are timed together, and is only recorded here for the margins. Setting the mode
+# drops the functional constraints, so this comes after the report.
+write_hold_endpoints 4_cts {func slow slow func fast fast}
 set_mode shift
-read_sdc constraints/fcrx_shift.sdc
-repair_timing -hold -hold_margin $shift_hold_margin
-detailed_placement
-check_placement
-global_connect
+read_mode_constraints shift
 estimate_parasitics -placement
+write_hold_endpoints 4_cts_shift {shift slow slow shift fast fast}
 puts [format "4_cts: shift hold %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
 save_stage 4_cts

@@ -22,9 +22,12 @@ read_extracted 6_final
 # CONSTRAINTS
 # Read after extraction, so the port budgets count from the routed clock arrivals.
 set ::clock_tree_built 1
-read_sdc constraints/fcrx_func.sdc
+set_mode func
+read_mode_constraints func
+add_shift_scenes 6_final
 regexp {routing overflow\s+(\S+)} [read_file $flow_dir/5_route.rpt] -> overflow
 report_corners 6_final $overflow "$markers, antenna nets $antennas"
+write_hold_endpoints 6_final {func slow slow func fast fast shift slow shift_slow shift fast shift_fast}
 
 # GDS
 # The kit's cell and SRAM layouts are read where they lie. The SRAMs' bit-cell kit

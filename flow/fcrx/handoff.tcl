@@ -38,6 +38,7 @@ if {$step eq "layout"} {
 
     # Sign-off spreads the nominal extraction by 12% of capacitance to its slow and fast
     # corners. The views take the same spread, so they time as sign-off does.
+    restore_via_resistance
     extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
     write_spef $out/${design}_typ_1p20V_25C.spef
     set spef [read_file $out/${design}_typ_1p20V_25C.spef]

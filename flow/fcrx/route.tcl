@@ -12,7 +12,8 @@ source $platform/setRC.tcl
 # SDC is read, so the wires are estimated first.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/fcrx_func.sdc
+set_mode func
+read_mode_constraints func
 
 # GLOBAL ROUTE
 # Capacity is cut most on Metal2, whose crowding slows detailed routing most, and
@@ -48,6 +49,8 @@ detailed_placement
 check_placement
 global_route -end_incremental
 set overflow [routing_overflow $congestion_report]
+estimate_parasitics -global_routing
+write_hold_endpoints 5_1_grt {func slow slow func fast fast}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -58,19 +61,70 @@ global_connect
 detailed_route -output_drc $flow_dir/5_route_drc.rpt
 
 read_extracted 5_2_droute
+add_shift_scenes 5_2_droute
 report_corners 5_2_droute $overflow [drt::detailed_route_num_drvs]
+write_hold_endpoints 5_2_droute {func slow slow func fast fast shift slow shift_slow shift fast shift_fast}
 
 # REPAIR ON ROUTED WIRES
 # Some small drivers end up on long detours in detailed routing, which no estimate
 # showed. They are sized up on the extracted wires, and only the nets of the cells that
-# changed are routed again. Hold keeps a smaller margin here, since the wires are known,
-# and setup keeps 0.05 ns for the detours of the second detailed route.
+# changed are routed again. Setup keeps 0.05 ns for the detours of the second detailed
+# route. Hold is repaired in both modes at once, because the shift scenes are timed
+# beside the functional ones. Its margin is smaller here, since the extraction is
+# sign-off's own but for the wires that the repair itself adds.
 set routed_hold_margin 0.03
 set routed_setup_margin 0.05
 global_route -start_incremental
+
+# ROUTED BALANCE
+# The root delays of the MAC and register trees are trimmed on the extracted wires, where
+# the core tree's mean is known at both corners. A buffer is added at the root, or the
+# first one taken off, while that narrows the larger of the two gaps to the core mean.
+proc first_delay_buffer {clock} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+        if {[string match ${clock}_delay* [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc add_delay_buffer {clock} {
+    insert_buffer -net $clock -buffer_cell sg13g2_buf_4 -buffer_name ${clock}_delay -net_name ${clock}_delay
+}
+
+foreach clock {clk_mac clk_reg} {
+    set gaps [balance_gaps $clock]
+    set added 0
+    while {true} {
+        set buffer [add_delay_buffer $clock]
+        set next [balance_gaps $clock]
+        if {[worst_gap $next] >= [worst_gap $gaps]} {
+            remove_buffers [get_full_name $buffer]
+            break
+        }
+        set gaps $next
+        incr added
+    }
+    set removed 0
+    while {$added == 0 && [set buffer [first_delay_buffer $clock]] ne "NULL"} {
+        remove_buffers [$buffer getName]
+        set next [balance_gaps $clock]
+        if {[worst_gap $next] >= [worst_gap $gaps]} {
+            add_delay_buffer $clock
+            break
+        }
+        set gaps $next
+        incr removed
+    }
+    puts [format "routed balance: %s %d buffers added, %d taken off, %+.3f ns slow and %+.3f ns fast from the core mean" \
+        $clock $added $removed {*}[lmap gap [balance_gaps $clock] { expr {-$gap} }]]
+}
+
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
+write_hold_endpoints 5_3_repair {func slow slow func fast fast shift slow shift_slow shift fast shift_fast}
 detailed_placement
 check_placement
 global_route -end_incremental
