@@ -56,7 +56,7 @@ $(ECO_DIR)/fcrx_eco.def $(ECO_DIR)/fcrx_eco.v $(ECO_DIR)/fcrx_eco.gds: $(ECO_DIR
 # must keep failing.
 eco-signoff: $(ECO_DIR)/fcrx_eco.def $(ECO_DIR)/fcrx_eco.gds eco-check-cases
 	python3 scripts/check_banned_cells.py $(ECO_DIR)/fcrx_eco.def
-	python3 scripts/check_hold_area.py $(ECO_DIR)/fcrx_eco.def
+	python3 scripts/check_hold_area.py --limit $(HOLD_AREA_LIMIT) $(ECO_DIR)/fcrx_eco.def
 	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx_eco
 
 eco-check-cases:

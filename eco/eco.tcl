@@ -103,7 +103,24 @@ foreach net [$block getNets] {
 # PARASITICS
 # A routed start is extracted with the updated rules. Sign-off spreads the kit's nominal
 # rules by 12% to its max and min RC corners, and each corner here gets the same spread.
+# The updated RC script sets every via to a tenth of its resistance in the technology
+# LEF, for the estimates. Extraction takes the LEF's values again, as sign-off's does.
+proc restore_via_resistance {} {
+    set tech [ord::get_db_tech]
+    set layer NULL
+    set channel [open $::platform/lef/sg13g2_tech.lef]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^LAYER (\S+)} $line -> name]} {
+            set layer [$tech findLayer $name]
+        } elseif {[regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms] && $layer ne "NULL" && [$layer getType] eq "CUT"} {
+            $layer setResistance $ohms
+        }
+    }
+    close $channel
+}
+
 proc read_extracted {name} {
+    restore_via_resistance
     extract_parasitics -ext_model_file $::kit_update/IHP_rcx_patterns.rules
     write_spef $::eco_dir/${name}_nominal.spef
     set channel [open $::eco_dir/${name}_nominal.spef]
@@ -128,8 +145,15 @@ proc report_slack {report} {
     }
 }
 
+# Sign-off times every path with 5% on-chip variation, so the repairs take it too.
+proc read_mode_constraints {mode} {
+    read_sdc constraints/fcrx_$mode.sdc
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+}
+
 set ::clock_tree_built $routed
-read_sdc constraints/fcrx_func.sdc
+read_mode_constraints func
 source $kit_update/setRC.tcl
 if {$routed} {
     read_extracted start
@@ -297,10 +321,11 @@ if {[llength $delay_cells] > 0} {
     remove_buffers {*}$delay_cells
 }
 
-# Hold is repaired to 0.1 ns, the margin that hold into the kit's SRAMs needs here. Slew
-# and load keep a tenth of their limits in hand for the wires that the route will move.
-# The clock tree exists only on a routed start, so an earlier database is not repaired.
-set hold_margin 0.1
+# Hold is repaired to 0.03 ns, the margin of the frozen flow's repair on routed wires,
+# which times the same derates on the same extraction. Slew and load keep a tenth of
+# their limits in hand for the wires that the route will move. The clock tree exists
+# only on a routed start, so an earlier database is not repaired.
+set hold_margin 0.03
 set limit_margin 10
 if {$routed} {
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
@@ -326,11 +351,11 @@ if {$routed} {
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
     repair_timing -hold -hold_margin $hold_margin
 
-    # Shift mode times the paths between the clock domains, whose hold buffers were
-    # delay cells, so they are repaired again in that mode. Setting the mode drops the
+    # Shift mode times the paths between the clock domains, and some of the delay cells
+    # taken out in the first round served it, so it is repaired again in that mode. Setting the mode drops the
     # functional constraints, so the reports below are of shift mode.
     set_mode shift
-    read_sdc constraints/fcrx_shift.sdc
+    read_mode_constraints shift
     repair_timing -hold -hold_margin $hold_margin
     set touched [legalize $before]
     puts "eco: [llength $touched] instances resized, moved or added in the second round"
