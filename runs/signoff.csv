@@ -3,33 +3,33 @@ fcrx,bench_frame_interval_cycles,2
 fcrx,bench_steer_latency_cycles,8
 fcrx,bench_workload_frames,1379
 fcrx,bench_workload_words_per_cycle,1.669
-fcrx,cell_area_um2,1.46411e+06
+fcrx,cell_area_um2,1.38726e+06
 fcrx,core_area_um2,4.84967e+06
 fcrx,die_area_um2,4.94838e+06
 fcrx,excepted_endpoints,3262
 fcrx,exceptions,14
-fcrx,hold_slack_ns,0.111303
+fcrx,hold_slack_ns,0.100481
 fcrx,max_delays_ns,8
 fcrx,period_ns,8.695
-fcrx,power_mw,84.9315
-fcrx,setup_slack_ns,0.605811
+fcrx,power_mw,84.5751
+fcrx,setup_slack_ns,0.81839
 fcrx,synth_cells,62092
 fcrx,timed_endpoints,75550
-fcrx,wire_length_um,6.29972e+06
+fcrx,wire_length_um,6.21261e+06
 fcrx_eco,bench_frame_interval_cycles,2
 fcrx_eco,bench_steer_latency_cycles,8
 fcrx_eco,bench_workload_frames,1379
 fcrx_eco,bench_workload_words_per_cycle,1.669
-fcrx_eco,cell_area_um2,1.50653e+06
+fcrx_eco,cell_area_um2,1.43234e+06
 fcrx_eco,core_area_um2,4.84967e+06
 fcrx_eco,die_area_um2,4.94838e+06
 fcrx_eco,excepted_endpoints,3262
 fcrx_eco,exceptions,14
-fcrx_eco,hold_slack_ns,0.044074
+fcrx_eco,hold_slack_ns,0.063588
 fcrx_eco,max_delays_ns,8
 fcrx_eco,period_ns,8.695
-fcrx_eco,power_mw,87.6763
-fcrx_eco,setup_slack_ns,0.381704
+fcrx_eco,power_mw,87.0038
+fcrx_eco,setup_slack_ns,0.432572
 fcrx_eco,synth_cells,62092
 fcrx_eco,timed_endpoints,75550
-fcrx_eco,wire_length_um,6.37167e+06
+fcrx_eco,wire_length_um,6.22619e+06
