@@ -8,11 +8,11 @@ The block has three asynchronous clocks, one supply pair on TopMetal1 and
 signal pins on three edges.
 
 We hand over two databases. The frozen database is the design as routed and
-checked on the kit that was current at RTL freeze (run r07). The ECO
-database is the same design after the late kit update (run r07). Their
-hand-off views and the comparison between them come from run r08, and the
-release build of run r09 wrote the same views (byte for byte, the GDS time
-stamps aside). The chip
+checked on the kit that was current at RTL freeze. The ECO database is the
+same design after the late kit update. Both are those of release 1.1 (run
+r11), which has the RTL, constraints, outline, macros and pins of release
+1.0 (run r09) and about a fifth of its hold cells. Its hand-off views and the
+comparisons below come from the clean-checkout build of run r11. The chip
 takes the ECO database, and these notes describe how it replaces the frozen
 one in the chip floorplan.
 
@@ -40,56 +40,56 @@ Frozen database
      - Rests on
    * - ``build/handoff/frozen/fcrx.gds``
      -
-     - ``build/flow/6_final.gds`` (r07), ``make handoff``
+     - ``build/flow/6_final.gds`` (r11), ``make handoff``
      - the routed block with the kit's cell and SRAM layouts merged in
    * - ``build/handoff/frozen/fcrx.v``
      -
-     - ``build/flow/6_final.v`` (r07), ``make handoff``
+     - ``build/flow/6_final.v`` (r11), ``make handoff``
      - the routed netlist, with fill and antenna cells and without supply
        ports
    * - ``build/handoff/frozen/fcrx.lef``
      -
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - outline and pins of the database, obstructions on Metal1 to Metal5
        over the die less the keep-out, pin antenna areas of the frozen wires
    * - ``build/handoff/frozen/fcrx.pins``
      -
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - the pin shapes of the database, sorted by edge
    * - ``build/handoff/frozen/fcrx_func.sdc``
      - ``func``
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - the committed functional constraints, read on the routed block with
        propagated trees at the slow and fast corners and written as plain SDC
    * - ``build/handoff/frozen/fcrx_shift.sdc``
      - ``shift``
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - the committed shift constraints, written in the same way
    * - ``build/handoff/frozen/fcrx_slow_1p08V_125C.spef``
      - ``slow_1p08V_125C``
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - one nominal extraction with the kit's rules, spread to the corner by
        the same 12% capacitance scaling that sign-off applies (x1.12)
    * - ``build/handoff/frozen/fcrx_typ_1p20V_25C.spef``
      - ``typ_1p20V_25C``
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - the nominal extraction itself
    * - ``build/handoff/frozen/fcrx_fast_1p32V_m40C.spef``
      - ``fast_1p32V_m40C``
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - the nominal extraction, spread by the same 12% (x0.88)
    * - ``build/handoff/frozen/fcrx_slow_1p08V_125C.lib``
      - ``slow_1p08V_125C``
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - the kit's cell and SRAM Liberty at that corner and its SPEF, timing
        model written from the functional constraints, one corner a session
    * - ``build/handoff/frozen/fcrx_typ_1p20V_25C.lib``
      - ``typ_1p20V_25C``
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - the same, at the typical corner
    * - ``build/handoff/frozen/fcrx_fast_1p32V_m40C.lib``
      - ``fast_1p32V_m40C``
-     - ``build/flow/6_final.odb`` (r07), ``make handoff``
+     - ``build/flow/6_final.odb`` (r11), ``make handoff``
      - the same, at the fast corner, with the SRAMs' -55 C view
 
 ECO database
@@ -105,59 +105,59 @@ ECO database
      - Rests on
    * - ``build/handoff/eco/fcrx.gds``
      -
-     - ``build/eco/fcrx_eco.gds`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.gds`` (r11), ``make handoff-eco``
      - the ECO layout with the kit's cell and SRAM layouts merged in, and no
        banned cell
    * - ``build/handoff/eco/fcrx.v``
      -
-     - ``build/eco/fcrx_eco.v`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.v`` (r11), ``make handoff-eco``
      - the ECO netlist, with fill and antenna cells and without supply ports
    * - ``build/handoff/eco/fcrx.lef``
      -
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the same outline, pins and obstructions as the frozen abstract, pin
        antenna areas of the ECO wires
    * - ``build/handoff/eco/fcrx.pins``
      -
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the pin shapes of the database, sorted by edge
    * - ``build/handoff/eco/fcrx_func.sdc``
      - ``func``
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the committed functional constraints, read on the ECO layout with the
        updated kit's Liberty, so the reference registers differ from the
        frozen set's
    * - ``build/handoff/eco/fcrx_shift.sdc``
      - ``shift``
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the committed shift constraints, written in the same way
    * - ``build/handoff/eco/fcrx_slow_1p08V_125C.spef``
      - ``slow_1p08V_125C``
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - one nominal extraction with the updated rules, whose Metal1 to Metal5
        capacitance is 10% higher (written by ``eco/kit_update.py``), spread
        by the same 12% as sign-off (x1.12)
    * - ``build/handoff/eco/fcrx_typ_1p20V_25C.spef``
      - ``typ_1p20V_25C``
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the nominal extraction with the updated rules
    * - ``build/handoff/eco/fcrx_fast_1p32V_m40C.spef``
      - ``fast_1p32V_m40C``
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the nominal extraction with the updated rules, spread by 12% (x0.88)
    * - ``build/handoff/eco/fcrx_slow_1p08V_125C.lib``
      - ``slow_1p08V_125C``
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the updated kit's cell Liberty (``build/kit_update/``) and the kit's
        SRAM Liberty with the ECO SPEF, written from the functional
        constraints, one corner a session
    * - ``build/handoff/eco/fcrx_typ_1p20V_25C.lib``
      - ``typ_1p20V_25C``
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the same, at the typical corner
    * - ``build/handoff/eco/fcrx_fast_1p32V_m40C.lib``
      - ``fast_1p32V_m40C``
-     - ``build/eco/fcrx_eco.odb`` (r07), ``make handoff-eco``
+     - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the same, at the fast corner, with the SRAMs' -55 C view
 
 How the views are made
@@ -170,8 +170,12 @@ How the views are made
 * Each timing view is written in a session that loads only that corner.
   With several corners loaded, the fast view would get the slow
   clock-to-output. In the frozen slow, typical and fast views ``fab_valid``
-  rises 2.53, 1.57 and 1.03 ns after ``clk_core`` for an ideal clock edge and
-  the smallest load (r08).
+  rises 2.60, 1.65 and 1.12 ns after ``clk_core`` for an ideal clock edge and
+  the smallest load (r11). Release 1.0's views gave 2.53, 1.57 and 1.03 ns,
+  because their extraction took the platform's via resistance.
+* The extraction takes the via resistance of the kit's technology LEF, as
+  sign-off's does, in place of the tenth of it that the platform's RC
+  script sets for estimates.
 * The views are written from a copy of the functional SDC without its
   ``set_driving_cell`` lines, which name the slow library and would count
   the clock port's driver into every arc. The copy keeps the 5% OCV derates.
@@ -232,7 +236,8 @@ The pins are placed in groups, each in the order of its bus bits from bit 0.
 ``fcrx.pins`` lists the west and east edges from south to north and the south
 edge from west to east. The north edge has no pins. The west and east pins
 stand 0.84 um apart and the south pins 0.96 um. There are 420 signal pins,
-and the spans below are those of the r08 views.
+and the spans below are those of the r11 views, whose pins and pin order
+equal release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +287,7 @@ and the spans below are those of the r08 views.
 
 ``make handoff-compare`` compares the ECO abstract and pin order with the
 frozen ones. It fails on any change of pin order, and on any change to the
-abstract other than the pin antenna areas. On the views of r08:
+abstract other than the pin antenna areas. On the views of r11:
 
 .. list-table::
    :header-rows: 1
@@ -295,11 +300,17 @@ abstract other than the pin antenna areas. On the views of r08:
    * - ``fcrx.lef``, outline, pins, layers, obstructions
      - equal
    * - ``fcrx.lef``, pin antenna areas
-     - differ on 405 pins (4,758 lines), because the ECO rerouted nets up to
+     - differ on 408 pins (4,611 lines), because the ECO rerouted nets up to
        the pins
 
+``make handoff-compare-release`` holds both sets to an earlier build's in the
+same way. Against release 1.0 (the views of run r09), both release 1.1 sets
+have equal pins and pin order and an equal abstract outside the antenna
+areas, which differ on 295 pins for the frozen set and 403 for the ECO set,
+because the layout was routed again.
+
 Sign-off of the ECO database also compared its ports, pin shapes, pin order
-and outline with the frozen DEF and found no change (r07).
+and outline with the frozen DEF and found no change (r11).
 
 Power
 ~~~~~
@@ -316,20 +327,20 @@ TopVia2 where they meet.
    :widths: 40 30 30
 
    * - Figure
-     - Frozen (r07)
-     - ECO (r07)
+     - Frozen (r11)
+     - ECO (r11)
    * - Power on the workload, ``typ_1p20V_25C``
-     - 84.9 mW
-     - 87.7 mW
+     - 84.6 mW
+     - 87.0 mW
    * - Current on each rail at 1.20 V
-     - 71 mA
+     - 70 mA
      - 73 mA
    * - Static drop on ``VDD``
-     - 0.719 mV (0.060%)
-     - 0.816 mV (0.068%)
+     - 0.720 mV (0.060%)
+     - 0.757 mV (0.063%)
    * - Static drop on ``VSS``
-     - 0.661 mV (0.055%)
-     - 0.695 mV (0.058%)
+     - 0.658 mV (0.055%)
+     - 0.679 mV (0.057%)
 
 The drops are measured from the TopMetal1 pins to the cells, with ideal
 supplies along every pin shape. The static drop limit is 3% of 1.20 V
@@ -338,7 +349,7 @@ the limit is shared between the two levels. We take 0.5% (6 mV) for the
 block and leave 2.5% (30 mV) for the chip, from its supplies to the block's
 pins. The share is derived from the ECO figures:
 
-* 0.816 mV measured with ideal pins (r07)
+* 0.757 mV measured with ideal pins (r11)
 * the drop along a strap where the chip feeds it only near its ends, which the
   measurement leaves out. One strap carries 73 mA / 46 = 1.6 mA, and a
   uniformly loaded 2.2 um TopMetal1 strap of 1,743 um (16.6 ohm, from the
@@ -365,34 +376,34 @@ sign-off measured it.
    * - Clock port
      - Frequency
      - Ports timed to it
-     - Frozen slow (r07)
-     - ECO slow (r07)
-     - Frozen fast (r07)
-     - ECO fast (r07)
+     - Frozen slow (r11)
+     - ECO slow (r11)
+     - Frozen fast (r11)
+     - ECO fast (r11)
    * - ``clk_core``
      - 115 MHz
      - ``fab_*``, ``scan_en`` in the functional mode, chains 0 to 5
-     - 2.023 ns
-     - 2.111 ns
-     - 0.889 ns
-     - 0.934 ns
+     - 2.019 ns
+     - 2.075 ns
+     - 0.887 ns
+     - 0.896 ns
    * - ``clk_mac``
      - 106.25 MHz
      - ``mac0_*``, ``mac1_*``, chain 6
-     - 1.918 ns
-     - 1.939 ns
-     - 0.816 ns
-     - 0.822 ns
+     - 2.041 ns
+     - 2.065 ns
+     - 0.868 ns
+     - 0.875 ns
    * - ``clk_reg``
      - 50 MHz
      - ``reg_*``, chain 7
-     - 2.010 ns
-     - 2.020 ns
-     - 0.856 ns
-     - 0.860 ns
+     - 2.009 ns
+     - 2.019 ns
+     - 0.855 ns
+     - 0.857 ns
 
-The ECO moves the ``clk_core`` mean later by 0.088 ns at the slow corner and
-0.044 ns at the fast corner. The chip's tree must be balanced again to the
+The ECO moves the ``clk_core`` mean later by 0.056 ns at the slow corner and
+0.009 ns at the fast corner. The chip's tree must be balanced again to the
 ECO figures, or its port paths timed again with the ECO views. Each timing
 view also gives each tree's insertion delay as its ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs.
@@ -426,12 +437,11 @@ clock, holds ``test_mode`` at 1 and raises ``scan_en`` while it shifts. The
 eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
 
 Shift mode times the paths between the domains, because one clock drives all
-three trees. The ECO's worst shift-mode hold is such a path, from
-``u_rx_port1.u_fifo.g_entry[4].value[33]`` on ``clk_mac`` to
-``u_rx_port1.u_parser.g_entry[3].first_value[33]`` on ``clk_core``, with
-0.044 ns of slack at the fast corner (r07). The frozen database's worst was
-0.124 ns (r07). The chip must therefore deliver the shift clock to
-``clk_core`` no more than 0.044 ns after ``clk_mac`` at the fast corner, or
+three trees. The ECO's worst shift-mode hold between two trees is from
+``u_rx_port1.u_fifo.g_entry[6].value[34]`` on ``clk_mac`` into the parser on
+``clk_core``, with 0.103 ns of slack at the fast corner, and the frozen
+database's is 0.127 ns (r11). The chip must therefore deliver the shift clock
+to ``clk_core`` no more than 0.103 ns after ``clk_mac`` at the fast corner, or
 time shift mode flat and mend the paths.
 
 Port timing budgets
@@ -492,7 +502,7 @@ Crossings
 ~~~~~~~~~
 
 Every crossing between the block's clocks lies inside the block. Sign-off
-checked each of them against the entries below (r07).
+checked each of them against the entries below (r07, and again in r11).
 
 .. list-table::
    :header-rows: 1
@@ -547,9 +557,9 @@ Checks on the chip side
 * Antennas at the pins. The abstract carries each pin's antenna areas from
   the block's wires (``ANTENNAPARTIALMETALAREA``,
   ``ANTENNAPARTIALCUTAREA``, ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), and
-  the ECO's differ from the frozen ones on 405 pins (r08). The chip's router
+  the ECO's differ from the frozen ones on 408 pins (r11). The chip's router
   must read the ECO abstract. The block's check found no antenna violation
-  (r07), but it sees none of the chip's wires, so the nets into the
+  (r11), but it sees none of the chip's wires, so the nets into the
   block must also be checked in the merged chip GDS.
 * Analog routing in the keep-out. The monitor's wires may use all layers
   inside the keep-out and TopMetal2 over the block. The block's Metal1 to
@@ -572,11 +582,14 @@ Sign-off status
 ---------------
 
 Neither database is signed off. Sign-off of the frozen and ECO databases
-(r07) gave these results, with every check passed except the general mutant
+(r11) gave these results, with every check passed except the general mutant
 draw of the testbench (25 of 30 mutants caught, 26 needed)::
 
    SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+
+These lines are from the clean-checkout build, where the ``lock`` check had
+no locked copies to compare with. In the working build it passed.
 
 The README keeps the current status. Until it reports sign-off, the
 views are for floorplan and integration work and not for tape-out.

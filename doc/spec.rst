@@ -975,7 +975,7 @@ their own, with a branch buffer in each of the two channels and a leaf
 buffer for each column. It is tapped from an earlier level of the core tree,
 chosen so that the SRAMs see the clock about 0.6 ns ahead of the mean of the
 register clock pins at the slow corner. In the frozen layout the advance is
-about 0.70 ns (``r05_frozen_signoff``).
+about 0.72 ns (``r11_hold_recovery``).
 
 * The read path has the SRAM's clock-to-data time (6.48 ns at the slow
   corner, 6.80 ns with 5% OCV), the uncertainty (0.261 ns) and the capture
@@ -994,25 +994,103 @@ The MAC tree is rooted at ``clk_mac`` on the west edge and stays in the west
 region. The register tree is rooted at ``clk_reg`` and stays in the south
 band. Both are much shallower than the core tree. In shift mode one tester
 clock drives all three clock ports, so the MAC and register trees are
-delayed at their roots with buffers until their mean arrival at the slow
-corner is within half a buffer of the core tree's mean. Without the delay,
-shift-mode hold missed by 0.90 ns and the port skew was 1.26 ns
-(``r03_first_route``).
+delayed at their roots with buffers until they reach their registers when
+the core tree does. Without the delay, shift-mode hold missed by 0.90 ns and
+the port skew was 1.26 ns (``r03_first_route``).
+
+* The clock tree stage adds buffers until each tree's mean arrival at the
+  slow corner is within half a buffer of the core tree's mean, on the
+  placement estimate.
+* After detailed routing the count is trimmed on the extracted wires. A
+  buffer is added at a root, or the first one taken off, while that narrows
+  the larger of the tree's two gaps to the core mean at the slow and the
+  fast corner. The placement estimate puts the core tree's mean up to
+  0.07 ns off the extracted one, so the count is decided there.
+* A root buffer's delay falls more from the slow to the fast corner than
+  the core tree's, whose path has the most wire, so buffers alone can not
+  close both gaps. In ``r11_hold_recovery`` the MAC tree ends 0.023 ns
+  behind the core mean at the slow corner and 0.019 ns ahead at the fast
+  one, and the register tree 0.010 ns and 0.032 ns ahead. One more buffer
+  at the register root would put it about 0.1 ns behind at the slow corner.
+  The hold repair on routed wires covers what the gaps leave, in both
+  modes.
 
 Timing repair
 ~~~~~~~~~~~~~
 
 Sign-off times the slow corner with 12% more wire capacitance than the
-nominal extraction, and the fast corner with 12% less. Before routing the
-wires are only estimated at nominal capacitance, so setup is repaired to
-0.15 ns past zero. After detailed routing the flow repairs on the extracted
-wires with the same 12% spread, and setup keeps 0.05 ns past zero for the
-detours of the second detailed route. Hold is repaired with 0.1 ns in hand
-before routing and 0.03 ns after. Hold cells took 6.50% of the cell area in
-the frozen layout of ``r05_frozen_signoff``, against the limit of 8%. Most of
-them came from the shift-mode repair of the clock tree stage, whose 0.2 ns
-margin pads scan chain hops that already meet hold
-(``r07_mutant_closure``, section Hold cells by endpoint class).
+nominal extraction and the fast corner with 12% less, every path with 5%
+on-chip variation, and the vias with the resistance of the technology LEF.
+The flow's timing after the clock tree takes the same derates, and its
+extraction the same spread and via resistance. The platform's own RC script
+sets the vias to a tenth of the LEF's resistance for the estimates; with
+that value in the extraction the deep leaves of the core tree arrived about
+0.1 ns early at the fast corner, and the flow read the paths between the
+trees up to 0.1 ns better than sign-off did.
+
+Setup is repaired to 0.15 ns past zero before routing, because the
+estimates leave out the 12% of capacitance at the slow corner, and to
+0.05 ns on the routed wires for the detours of the second detailed route.
+Hold is repaired in the functional mode at placement and on the global
+routes, and in both modes at once on the routed wires, where the shift
+scenes are timed beside the functional ones. No stage before routing
+repairs shift mode.
+
+Each margin covers the loss of hold slack from its stage to sign-off.
+``make hold-margins`` compares each stage's hold slack by endpoint with
+sign-off's for the same endpoint and mode, over the endpoints under 0.3 ns
+at the stage. The figures are those of ``r11_hold_recovery``, at the fast
+corner, where hold binds (loss in ns, positive is lost):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - mode
+     - p99 loss
+     - largest loss
+     - margin
+   * - placement
+     - functional
+     - 0.024
+     - 0.110
+     - 0.1
+   * - placement
+     - shift
+     - 0.073
+     - 0.100
+     - none
+   * - global route
+     - functional
+     - 0.023
+     - 0.137
+     - 0.1
+   * - detailed route
+     - functional
+     - -0.001
+     - 0.008
+     - 0.03
+   * - detailed route
+     - shift
+     - 0.022
+     - 0.026
+     - 0.03
+
+* On the routed wires the largest loss is 0.026 ns, so 0.03 ns covers
+  every endpoint. After that repair and the second detailed route the
+  flow's hold slack is within 0.005 ns of sign-off's at every endpoint.
+* Before routing the largest losses are at the SRAM data pins, whose
+  clock the routed tree moves, and 0.1 ns covers them at placement. The
+  0.137 ns at global route falls on the same pins and is met by the routed
+  repair.
+* A shift-mode repair at placement would need about 0.1 ns, and its padding
+  of chain hops that meet hold took 5.1% of the cell area in
+  ``r07_mutant_closure``. The routed repair meets every shift-mode endpoint
+  instead.
+
+Hold cells took 1.16% of the cell area in the frozen layout and 1.83% in the
+ECO layout of ``r11_hold_recovery``, against 5.99% and 6.18% in release 1.0
+and the limit of 8%.
 
 Power grid
 ----------

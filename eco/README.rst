@@ -43,21 +43,24 @@ frozen routed database (``ECO_START``, by default ``build/flow/6_final.odb``) in
 then does the following:
 
 - It reads the updated Liberty at the slow and fast corners, extracts the start with the
-  updated rules and reads the parasitics at each corner with sign-off's spread. The
-  fill is removed.
+  updated rules and the technology LEF's via resistance, and reads the parasitics at
+  each corner with sign-off's spread. Timing takes sign-off's 5% on-chip variation.
+  The fill is removed.
 - In the first round every placed cell but the banned ones is locked. Each
   ``sg13g2_buf_1`` becomes ``sg13g2_buf_2`` and each ``sg13g2_inv_1`` becomes
   ``sg13g2_inv_2`` in place. These have the same pins and are one site wider, so they
   stay where the row has room. The delay cells are removed. Slew and load are repaired
-  with a tenth of each limit in hand, hold is repaired to 0.1 ns with the banned cells
-  barred, and setup is repaired if it misses.
+  with a tenth of each limit in hand, hold is repaired to 0.03 ns with the banned cells
+  barred, and setup is repaired if it misses. 0.03 ns is the frozen flow's margin on
+  routed wires, where its hold slack came within 0.03 ns of sign-off's at every
+  endpoint (run r11).
 - Resized and new cells are freed and legalized, and the other cells unlocked again.
   The nets of touched cells, of the removed delay cells and of every cell within 3 um of
   a touched cell lose their wires, the global route is updated incrementally and the
   detailed router routes them again.
 - In the second round the new wires are extracted, and hold, slew and load are repaired
-  once more in the same way, since the route moves wire capacitance. The fill then goes
-  back with the masters it had.
+  once more in the same way, since the route moves wire capacitance, and hold again in
+  shift mode. The fill then goes back with the masters it had.
 - It writes ``fcrx_eco.odb``, ``fcrx_eco.def``, ``fcrx_eco.v`` and ``fcrx_eco.rpt``,
   streams ``fcrx_eco.gds`` with the same script as the frozen GDS, and fails if a
   banned cell or a router violation remains, or a macro, pin or the die outline has
@@ -72,7 +75,8 @@ Checking it
 - ``scripts/check_banned_cells.py`` fails on any instance of a banned cell in the ECO
   DEF. It fails on ``tests/cases/banned_cells_bad.def`` (three banned instances), which
   ``make eco-check-cases`` confirms on every sign-off run.
-- ``scripts/check_hold_area.py`` holds the hold cells to 8% of the cell area.
+- ``scripts/check_hold_area.py`` holds the hold cells to 2% of the cell area, the
+  target of release 1.1 (the requirement is 8%).
 - The sign-off configuration includes the locked limits, so every target of the
   frozen design applies unchanged. Its corners take the updated Liberty and extraction
   rules. Its ``[frozen]`` table compares the ECO with the frozen DEF and keeps the
@@ -91,40 +95,40 @@ buffers, with more area, more wire and more places to find in the rows. The rele
 also adds 10% to every wire's capacitance. That costs setup at the slow corner, and it
 can move hold either way, since the clock wires slow down too. We keep the frozen hold
 fixes few for this reason: the SRAM clocks are taken early from the tree and the hold
-cells are held under 8% of the cell area. The hold-area check runs again on the ECO,
+cells are held under 2% of the cell area. The hold-area check runs again on the ECO,
 and hold slack at the fast corner is the figure to watch.
 
 Status
 ------
 
-The release figures come from the clean-checkout builds of runs r08 and r09,
-which gave the same databases. In each, the
-stage ran on the frozen database of run r07 in about 75 seconds on 4 threads, and
-the whole sign-off then ran on the ECO database with ``signoff/fcrx_eco.toml``.
-The figures of runs r05 and r06, before the RTL fix of commit 7c647a7, stand in
-their records.
+The figures of release 1.1 come from run r11. The stage ran on the frozen
+database of that run in about 7 minutes on 4 threads, and the whole sign-off
+then ran on the ECO database with ``signoff/fcrx_eco.toml``. Release 1.0's
+figures (runs r07 to r09) are given beside them.
 
-=====================================  ===============  ======================
-Figure                                 Frozen (r07)     ECO (r07 to r09)
-=====================================  ===============  ======================
-Delay cells (sd1, sd2, sd3)            2,107, 571, 512  0
-``sg13g2_buf_1``                       13,988           0
-``sg13g2_inv_1``                       10,299           0
-Cells resized, added, removed                           24,469, 4,762, 3,008
-Hold cell area (limit 8%)              5.99%            6.18%
-Setup, func, slow                      +0.606 ns        +0.382 ns
-Hold, worst                            +0.111 ns        +0.044 ns
-                                       (func, fast)     (shift, fast)
-Static IR drop                         0.060%           0.068%
-Power, workload, typical               84.9 mW          87.7 mW
-Router and DRC violations              0, 0             0, 0
-=====================================  ===============  ======================
+=====================================  ===============  ===============  ==============
+Figure                                 Frozen (r11)     ECO (r11)        ECO (r09)
+=====================================  ===============  ===============  ==============
+Delay cells (sd1, sd2, sd3)            238, 216, 169    0                0
+``sg13g2_buf_1``                       9,211            0                0
+``sg13g2_inv_1``                       10,259           0                0
+Hold cells, share of cell area         1.16%            1.83%            6.18%
+Setup, func, slow                      +0.818 ns        +0.433 ns        +0.382 ns
+Hold, worst                            +0.100 ns        +0.064 ns        +0.044 ns
+Static IR drop                         0.060%           0.063%           0.068%
+Power, workload, typical               84.6 mW          87.0 mW          87.7 mW
+Router and DRC violations              0, 0             0, 0             0, 0
+=====================================  ===============  ===============  ==============
 
-- The delay cells carried most of the frozen design's shift-mode hold, so the
-  second round repairs hold in shift mode too, with allowed cells only.
+- The frozen layout's worst hold, and the ECO's, is at an SRAM data pin
+  (``A_DIN``) at the fast corner, equal in both modes to 0.001 ns.
+- The stage replaced 20,093 banned instances: 19,568 buffers and inverters
+  took the next drive in place and 525 delay cells were removed. Hold was
+  repaired again with 1,913 buffers in the two rounds.
 - Sign-off's ``frozen`` check passes: logic, ports, pin shapes, pin order and
   outline are those of the frozen design. Equivalence with the synthesized netlist
   and with the RTL, DRC and LVS pass. Every check passes but the general mutant draw,
   which is a property of the unchanged RTL and bench and stays open as in the frozen
   design.
-- The kit's extra DRC rules found no marker on the ECO database's GDS (r09).
+- The kit's extra DRC rules were run on release 1.0's ECO GDS (r09) and not on
+  this one.

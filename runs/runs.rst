@@ -128,3 +128,12 @@ it showed and what followed.
      - 
      - 
      - 
+   * - r11
+     - 22644a6, 0874caa
+     - release 1.1: shift-mode hold on routed wires, sign-off's via resistance and OCV in the flow, routed tree balance, ECO again, clean-checkout build
+     - +0.818 (frozen), +0.433 (ECO)
+     - 0
+     - +0.100, +0.064
+     - 8,790
+     - 0
+     - 1,387,263, 1,432,340

@@ -19,28 +19,26 @@ are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures are from the sign-off of the frozen layout in run r09 (release build
-of commit ff44306 from a clean checkout, RTL of commit 7c647a7) unless another
-run is named. That build repeated the layout of run r07 exactly, with the same
-figures.
+Figures are from the sign-off of the frozen layout of release 1.1 in run
+r11 (commit 22644a6, RTL of commit 7c647a7) unless another run is named.
 
 | target | specification | measured |
 |---|---|---|
 | core clock | 115 MHz (8.695 ns) | met at 8.695 ns |
-| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.606 ns (func), +20.1 ns (shift) |
-| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.111 ns (func, fast), +0.124 ns (shift, fast) |
+| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.818 ns (func), +19.7 ns (shift) |
+| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.100 ns (func, fast), +0.101 ns (shift, fast) |
 | MAC inputs | 4.2 ns input delay | constrained; sign-off `sdc` and `slack` pass |
 | fabric stream | 4.35 ns output and `fab_ready` input delay | constrained; `sdc` and `slack` pass |
 | register port | 8 ns input and output delay | constrained; `sdc` and `slack` pass |
-| starting utilization | 53% | 52.9% at the floorplan, 56.6% routed |
+| starting utilization | 53% | 52.9% at the floorplan, 55.7% routed |
 | outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze | 2,803.20 x 1,765.26 um (1.59:1, 4,948,377 um2), keep-out empty |
 | static IR drop | 3% per rail | 0.060% (0.72 mV), fed at the block's TopMetal1 pins |
-| hold buffers | under 8% of cell area | 5.99% (own check) |
+| hold buffers | under 8% of cell area (release 1.1: under 2%) | 1.16% (own check; 5.99% in release 1.0) |
 | steering latency | at most 9 cycles | 8 cycles over 64 MAC phase steps, and exact departure edges under contention (bench) |
 | frame interval under overload | at most 2.0 cycles | 2.0 cycles, mixed owners and one owner (bench) |
-| size | about 31,000 instances (estimate) | 62,092 cells at synthesis, 84,978 placed (see doc/spec.rst, Size) |
-| power | | 84.9 mW on the workload at the typical corner |
-| late kit update (ECO) | no banned cell, every target again, equivalence, no macro, pin or outline change | no banned cell (27,477 replaced), setup +0.382 ns, hold +0.044 ns, IR 0.068%, hold cells 6.18%, equivalence and `frozen` (logic, pins, pin order, outline) pass (r09) |
+| size | about 31,000 instances (estimate) | 62,092 cells at synthesis, 77,176 placed (see doc/spec.rst, Size) |
+| power | | 84.6 mW on the workload at the typical corner (84.9 mW in release 1.0) |
+| late kit update (ECO) | no banned cell, every target again, equivalence, no macro, pin or outline change | no banned cell (20,093 replaced), setup +0.433 ns, hold +0.064 ns, IR 0.063%, hold cells 1.83%, 87.0 mW, equivalence and `frozen` (logic, pins, pin order, outline) pass |
 
 ## Status
 
@@ -68,6 +66,18 @@ figures.
   **undecided** at their one-hour limit, and both stay argued as in `runs/r07_mutant_closure.rst`.
   Each harness was seen to fail on a mutant that the bench catches. The
   proofs do not make the draw pass: only SIGNOFF PASS signs the design off.
+- **Release 1.1 (run r11) recovered hold area and power** with the same RTL,
+  bench, constraints, outline, macros and pins. Shift-mode hold is repaired
+  on the routed wires with both modes timed at both corners, in place of a
+  0.2 ns repair at placement. The flow's extraction takes the technology
+  LEF's via resistance, which the platform's RC script had cut to a tenth,
+  and its timing takes sign-off's 5% OCV, so its routed hold slack is within
+  0.03 ns of sign-off's. Hold cells fell from 5.99% to 1.16% of the cell area
+  on the frozen database and from 6.18% to 1.83% on the ECO database, and
+  power from 84.9 to 84.6 mW and from 87.7 to 87.0 mW. The synchronizer
+  first stages still need 27 hold cells, and the register tree's mean gap to
+  the core tree is 0.032 ns at the fast corner against 0.010 ns at the slow
+  one (`runs/r11_hold_recovery.rst`).
 - **ECO database (late kit update): not signed off for the same reason.**
   `signoff/fcrx_eco.toml` passes every check but the same general mutant
   draw, including `frozen`, equivalence, DRC and LVS on the updated kit views.
@@ -77,10 +87,12 @@ figures.
   a failing bench case: one-word and cut frames sent with no gap overran the
   CDC FIFO. The outline did not change.
 - The release sign-off (`signoff run --release`), which allows no open row,
-  gives SIGNOFF FAIL on both configurations (28 and 29 checks passed), failed
-  only by the same mutant draw (r09).
+  gave SIGNOFF FAIL on both configurations of release 1.0 (28 and 29 checks
+  passed), failed only by the same mutant draw (r09). It was not run on
+  release 1.1.
 - The kit's extra DRC rules (862 rules in place of 590) found no marker on
-  the frozen and ECO GDS of the release build (r09). The routine runs leave
+  the frozen and ECO GDS of release 1.0 (r09), and were not run on release
+  1.1. The routine runs leave
   them out, as a release of this size does, because they take two hours.
   The kit's density rules, which need fill, were not run.
 - Runs of the bench from a random start state (`+verilator+rand+reset+2`)
@@ -92,6 +104,21 @@ figures.
   starts pass.
 - The design is about twice the specification's size estimate. The cause is
   register-heavy state, not the queue count (r01).
+
+## Release 1.1
+
+Release 1.1 has the RTL, bench, constraints, outline, macros and pins of
+release 1.0 and less hold area (run r11). Its figures come from commit
+0874caa, built from a clean checkout with an empty home folder and an empty
+`build/` on 15 cores. The build gave the same netlist and DEFs as the
+working build whose sign-off wrote `runs/signoff.csv`. Its frozen part took
+40 minutes; the ECO's sign-off was cut off by a full disk and ran again in
+20. `make handoff-compare-release` holds the new views to release 1.0's:
+pins, pin order and the abstracts outside the antenna areas are equal. The
+timing views give clock-to-output about 0.08 ns later than release 1.0's,
+because their extraction now takes the kit's via resistance, so the chip
+must take the new views. Neither database is signed off, for the same
+mutant row.
 
 ## Release 1.0
 
@@ -125,7 +152,9 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 | `make eco handoff-eco` | the late kit update on the frozen database, and its views |
 | `make handoff-compare` | compares the ECO's abstract LEF and pin order with the frozen ones, and fails on a changed pin or shape |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, with `signoff` and the project's own checks (outside CI) |
-| `make checks` | the project's own checks: four-state reset run, scan shift through every chain, hold-buffer area |
-| `make hold-classes` | reruns the clock tree stage and splits the hold cells by endpoint class (a diagnosis, r07) |
+| `make checks` | the project's own checks: four-state reset run, scan shift through every chain, hold-buffer area (under 2%) |
+| `make hold-classes` | the hold cells of the final frozen and ECO layouts by the endpoint class that they serve |
+| `make hold-margins` | each stage's hold slack by endpoint against sign-off's, after `make signoff` (doc/spec.rst, Timing repair) |
+| `make handoff-compare-release RELEASE_VIEWS=DIR` | holds the abstracts and pin order of both databases to those of an earlier build's hand-off folder |
 | `make mutant-proofs` | the miter proofs of the five mutant survivors and the runs that show each harness can fail (outside CI, up to an hour per proof, four side by side; run r10) |
 | `make model` | the two Murphi models of the migration protocol and the lookup pipeline (outside CI) |
