@@ -22,4 +22,21 @@ $(BUILD)/flow/eq_place/pass: $(BUILD)/flow/3_place.v tools/eqcheck/job.yaml $(EQ
 	rm -f $@
 	$(EQUIV_RUN) $< $(BUILD)/flow/1_synth_stages $(@D) scan $(DESIGN_FILES)
 	touch $@
+
+# ECO RESYNTHESIS AND PROOF
+# A functional ECO resynthesizes its patched sources with the frozen settings.
+# Words: the output folder, then the sources in elaboration order.
+define synthesize
+	mkdir -p $(1)
+	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) > $(1)/1_synth.log 2>&1 \
+	    || { tail -20 $(1)/1_synth.log; exit 1; }
+endef
+
+# Words: the stitched netlist, the synthesis stages, the work folder, then the sources.
+define prove_scan_netlist
+	rm -f $(3)/pass
+	$(EQUIV_RUN) $(1) $(2) $(3) scan $(4)
+	touch $(3)/pass
+endef
+
 include tools/checks.mk
