@@ -4,7 +4,7 @@
    logic [39:0]          retire_key;
    logic [10:0]          retire_entry;
    logic                 retire_ready;
-+  logic [1:0]           retire_room;
++  logic [2:0]           retire_claims;
 +  logic                 retire_drop;
 +  logic [39:0]          retire_drop_key;
    logic                 marker_valid;
@@ -14,7 +14,7 @@
      .retire_key       (retire_key),
      .retire_entry     (retire_entry),
      .retire_ready     (retire_ready),
-+    .retire_room      (retire_room),
++    .retire_claims    (retire_claims),
 +    .retire_drop      (retire_drop),
 +    .retire_drop_key  (retire_drop_key),
      .marker_valid     (marker_valid),
@@ -24,7 +24,7 @@
      .retire_key      (retire_key),
      .retire_entry    (retire_entry),
      .retire_ready    (retire_ready),
-+    .retire_room     (retire_room),
++    .retire_claims   (retire_claims),
 +    .retire_drop     (retire_drop),
 +    .retire_drop_key (retire_drop_key),
      .marker_valid    (marker_valid),
@@ -36,20 +36,19 @@
    output logic [39:0]            retire_key,
    output logic [10:0]            retire_entry,
    input  logic                   retire_ready,
-+  output logic [1:0]             retire_room,
++  output logic [2:0]             retire_claims,
 +  input  logic                   retire_drop,
 +  input  logic [39:0]            retire_drop_key,
    output logic                   marker_valid,
    output logic [1:0]             marker_slot,
    output logic                   marker_internal,
-@@ -1261,15 +1264,44 @@
+@@ -1261,15 +1264,42 @@
    end
  
    // RETIRE REQUESTS
 +  // A retire splice drops every queued retire of its key. A dropped retire is pointed at
 +  // the neighbouring set, which can never hold its key, so its lookup finds nothing.
 +  logic [RETIRE_DEPTH-1:0][50:0] retire_kept;
-+  logic [2:0]          retire_claims;
 +
 +  always_comb begin
 +    for (int e = 0; e < RETIRE_DEPTH; e++) begin
@@ -61,8 +60,8 @@
 +  end
 +
 +  // Claims on the retire queue: its requests, and the allocating frames linked or waiting
-+  // to link that may still end in a retire. One place stays free for the frame at the head
-+  // of the link queue.
++  // to link that may still end in a retire. The lookup keeps them under the queue's depth,
++  // so that one place stays free for the frame at the head of the link queue.
 +  always_comb begin
 +    retire_claims = retire_count;
 +    for (int p = 0; p < 2; p++) begin
@@ -71,7 +70,6 @@
 +    for (int i = 0; i < LINK_DEPTH; i++) begin
 +      retire_claims = retire_claims + 3'(link_count > 2'(i) && link_queue[i].alloc);
 +    end
-+    retire_room = retire_claims >= 3'(RETIRE_DEPTH - 1) ? 2'd0 : 2'(3'(RETIRE_DEPTH - 1) - retire_claims);
 +  end
 +
    always_ff @(posedge clk or negedge rst_n) begin
@@ -88,7 +86,7 @@
          end
        end
        if (retire_push) begin
-@@ -1281,7 +1313,7 @@
+@@ -1281,7 +1311,7 @@
  
    assign retire_valid = retire_count != 3'd0;
    assign retire_key = retire_queue[0][50:11];
@@ -97,7 +95,7 @@
  
    // OUTPUT SCHEDULER
    logic [EVENTS-1:0] sched_events;
-@@ -1398,6 +1430,11 @@
+@@ -1398,6 +1428,11 @@
      !(retire_push && retire_count == 3'(RETIRE_DEPTH))
    );
  
@@ -115,7 +113,7 @@
    input  logic [39:0]            retire_key,
    input  logic [10:0]            retire_entry,
    output logic                   retire_ready,
-+  input  logic [1:0]             retire_room,       // allocating frames that may still start
++  input  logic [2:0]             retire_claims,     // retire requests and allocating frames in the reorder buffer
 +  output logic                   retire_drop,
 +  output logic [39:0]            retire_drop_key,
    input  logic                   marker_valid,
@@ -135,18 +133,20 @@
  
    // MIGRATION SLOTS
    logic        free_valid;
-@@ -407,12 +413,20 @@
+@@ -407,12 +413,22 @@
    logic    prefer_port1;
    logic    issue;
    lookup_t issue_lookup;
-+  logic [1:0] allocating;
++  logic [2:0] allocating;
 +  logic    retire_hold;
 +
 +  // Every frame that allocates may end in an automatic retire. Headers wait while the
 +  // retire queue has no room for one more beyond those already under way, so that a link
-+  // never waits for the queue. Control lookups go on, since they drain it.
-+  assign allocating = 2'(s1_valid && s1.allocate) + 2'(s2_valid && s2.allocate) + 2'(link_valid && link.alloc);
-+  assign retire_hold = allocating >= retire_room;
++  // never waits for the queue. Control lookups go on, since they drain it. The hold is
++  // registered, so it also counts the header issued in its cycle, and frames that leave
++  // are seen one cycle late.
++  assign allocating = 3'(s1_valid && s1.allocate) + 3'(s2_valid && s2.allocate) + 3'(link_valid && link.alloc)
++                      + 3'(issue_header && header_lookup[header_port].allocate);
  
    assign issue_open = !sweep_busy && link_ready && !s2_valid;
    assign control_request = splice_valid || fw_issue || (retire_pending && !retire_wait);
@@ -157,3 +157,13 @@
    assign header_port = hdr_valid[1] && (!hdr_valid[0] || prefer_port1);
    assign hdr_ready[0] = issue_header && !header_port;
    assign hdr_ready[1] = issue_header && header_port;
+@@ -427,7 +443,9 @@
+       prefer_port1 <= 1'b0;
+       s1_valid <= 1'b0;
+       s2_valid <= 1'b0;
++      retire_hold <= 1'b0;
+     end else begin
++      retire_hold <= retire_claims + allocating >= 3'd3;
+       if (issue_header) begin
+         prefer_port1 <= !header_port;
+       end
