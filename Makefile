@@ -11,6 +11,7 @@ include flow/route.mk
 include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include eco/retire.mk
 include tests/formal/formal.mk
 
 # FUNCTION CHECKS
@@ -35,10 +36,10 @@ doc/fcrx_layout.png: $(FLOW_DIR)/6_final.def flow/lib/picture.tcl
 	DEF=$< PNG=$@ WIDTH=640 $(PICTURE) flow/lib/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the ECO included, then the command and
+# Every level from a clean checkout to GDS, both ECOs included, then the command and
 # the project's own checks. Run with -k to see every failure at once.
 .PHONY: signoff signoff-frozen
-signoff: signoff-frozen eco-signoff
+signoff: signoff-frozen eco-signoff eco-retire-signoff
 
 signoff-frozen: final gds
 	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx
