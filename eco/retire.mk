@@ -30,7 +30,7 @@ $(ECO_RETIRE_DIR)/patch.stamp: eco/retire/netlist_patch.py $(ECO_RETIRE_SYNTH_DI
 	$(content_stamp)
 
 $(ECO_RETIRE_DIR)/retire.stamp: $(ECO_RETIRE_START) $(ECO_RETIRE_PATCH) $(KIT_VIEWS) eco/retire/eco_retire.tcl \
-        eco/banned_cells.txt flow/fcrx/setup.tcl flow/fcrx/corners.tcl flow/lib/stage.tcl $(CONSTRAINTS) \
+        eco/banned_cells.txt flow/fcrx/setup.tcl flow/fcrx/corners.tcl flow/lib/stage.tcl flow/lib/scan.tcl $(CONSTRAINTS) \
         $(ECO_TOOL_SETTINGS) FORCE
 	$(content_stamp)
 

@@ -10,10 +10,12 @@ handoff_views = $(addprefix $(1)/fcrx,.gds .v .lef .pins $(HANDOFF_MODES:%=_%.sd
     $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_CORNERS:%=_%.lib))
 FROZEN_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/frozen)
 ECO_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/eco)
+RETIRE_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/eco_retire)
 
-.PHONY: handoff handoff-eco handoff-compare
+.PHONY: handoff handoff-eco handoff-eco-retire handoff-compare handoff-compare-retire
 handoff: $(FROZEN_VIEWS)
 handoff-eco: $(ECO_VIEWS)
+handoff-eco-retire: $(RETIRE_VIEWS)
 
 # CONTENT STAMPS
 $(HANDOFF_DIR)/%/views.stamp: FORCE
@@ -29,6 +31,8 @@ $(HANDOFF_DIR)/frozen/views.stamp: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.g
 .SECONDEXPANSION:
 $(HANDOFF_DIR)/eco/views.stamp: $$(ECO_DIR)/fcrx_eco.odb $$(ECO_DIR)/fcrx_eco.gds $$(ECO_DIR)/fcrx_eco.v \
     $$(KIT_VIEWS) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/eco_retire/views.stamp: $$(ECO_RETIRE_DIR)/fcrx_eco_retire.odb $$(ECO_RETIRE_DIR)/fcrx_eco_retire.gds \
+    $$(ECO_RETIRE_DIR)/fcrx_eco_retire.v $$(KIT_VIEWS) $(HANDOFF_SCRIPTS)
 
 # VIEWS
 # One session writes the parasitics, abstract and pin order, then one for each mode
@@ -62,6 +66,9 @@ $(FROZEN_VIEWS) &: $(HANDOFF_DIR)/frozen/views.stamp
 
 $(ECO_VIEWS) &: $(HANDOFF_DIR)/eco/views.stamp
 	$(call write_views,$(ECO_DIR)/fcrx_eco,$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
+
+$(RETIRE_VIEWS) &: $(HANDOFF_DIR)/eco_retire/views.stamp
+	$(call write_views,$(ECO_RETIRE_DIR)/fcrx_eco_retire,$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
 
 # COMPARES OF VIEWS
 # The ECO reroutes nets up to the pins, so the antenna areas of an abstract may change.
@@ -110,6 +117,12 @@ COMPARE_DIR := $(HANDOFF_DIR)/compare
 # ECO AGAINST FROZEN
 handoff-compare: $(addprefix $(HANDOFF_DIR)/frozen/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/eco/fcrx,.lef .pins)
 	$(call compare_views,$(HANDOFF_DIR)/frozen,$(HANDOFF_DIR)/eco,$(COMPARE_DIR))
+
+# RETIRE ECO AGAINST THE LATE-KIT ECO
+# The retire ECO replaces the late-kit database in the chip, so its abstract and pins
+# must be those of that database's views.
+handoff-compare-retire: $(addprefix $(HANDOFF_DIR)/eco/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/eco_retire/fcrx,.lef .pins)
+	$(call compare_views,$(HANDOFF_DIR)/eco,$(HANDOFF_DIR)/eco_retire,$(COMPARE_DIR)/retire)
 
 # AGAINST AN EARLIER RELEASE
 # RELEASE_VIEWS names the hand-off folder of an earlier build, with frozen/ and eco/ in it.
