@@ -21,9 +21,10 @@ function:
 
 # CONTINUOUS INTEGRATION
 # The flow through global placement, its floorplan and scan check, the early
-# constraint check on the placed database, and equivalence of its netlist.
+# constraint check on the placed database, and equivalence of its netlist, with the
+# bench and coverage of the retire ECO's patched RTL.
 .PHONY: ci floorplan-check early
-ci: function place floorplan-check early equivalence
+ci: function function-retire place floorplan-check early equivalence
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl

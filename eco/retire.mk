@@ -13,6 +13,7 @@ ECO_RETIRE_MACRO_LIBERTY := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_I
 ECO_RETIRE_NETLIST_PATCH := $(addprefix $(ECO_RETIRE_DIR)/,patch.json patch.v patch.rpt)
 
 .PHONY: eco-retire-source eco-retire-patch eco-retire-equivalence eco-retire eco-retire-signoff eco-retire-checks
+.PHONY: function-retire
 eco-retire-source: $(ECO_RETIRE_SOURCES)
 eco-retire-patch: $(ECO_RETIRE_PATCH)
 eco-retire-equivalence: $(ECO_RETIRE_DIR)/equivalence/pass
@@ -53,6 +54,10 @@ $(ECO_RETIRE_DIR)/design.json: design.json $(ECO_RETIRE_DIR)/src.stamp
 	    bench["plusargs"].append("+test=retire"); \
 	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	    design.json $(ECO_RETIRE_DIR)/src $@
+
+# The function checks of the patched RTL and bench, for CI.
+function-retire: $(ECO_RETIRE_DIR)/design.json $(ECO_RETIRE_SOURCES)
+	signoff run $(ECO_RETIRE_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench,coverage --out $(BUILD)/signoff/function_retire
 
 # RESYNTHESIS
 $(ECO_RETIRE_SYNTH_DIR)/1_synth.v: $(ECO_RETIRE_DIR)/synth.stamp
@@ -99,8 +104,26 @@ $(ECO_RETIRE_DIR)/fcrx_eco_retire.def $(ECO_RETIRE_DIR)/fcrx_eco_retire.v $(ECO_
 eco-retire-signoff: eco-retire-checks $(ECO_RETIRE_DIR)/design.json $(ECO_RETIRE_SYNTH_DIR)/1_synth.v
 	signoff run $(ECO_RETIRE_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx_eco_retire
 
-eco-retire-checks: $(ECO_RETIRE_DIR)/fcrx_eco_retire.def $(ECO_RETIRE_DIR)/fcrx_eco_retire.v eco-check-cases
+eco-retire-checks: $(ECO_RETIRE_DIR)/fcrx_eco_retire.def $(ECO_RETIRE_DIR)/fcrx_eco_retire.v \
+        $(ECO_RETIRE_DIR)/equivalence/pass eco-check-cases
 	python3 scripts/check_banned_cells.py $(ECO_RETIRE_DIR)/fcrx_eco_retire.def
 	python3 scripts/check_hold_area.py --limit $(HOLD_AREA_LIMIT) $(ECO_RETIRE_DIR)/fcrx_eco_retire.def
 	$(MAKE) xcheck-netlist scan-check XCHECK_NETLIST=$(ECO_RETIRE_DIR)/fcrx_eco_retire.v \
 	    SCAN_NETLIST=$(ECO_RETIRE_DIR)/fcrx_eco_retire.v SCAN_LOG=$(ECO_RETIRE_DIR)/fcrx_eco_retire.log
+
+# CHANGED CELLS AND PICTURE
+ECO_RETIRE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(ECO_RETIRE_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+.PHONY: eco-retire-picture
+eco-retire-picture: $(ECO_RETIRE_DIR)/fcrx_eco_retire.png
+
+$(ECO_RETIRE_DIR)/changed_cells.txt $(ECO_RETIRE_DIR)/added_cells.txt &: $(ECO_DIR)/fcrx_eco.def \
+        $(ECO_RETIRE_DIR)/fcrx_eco_retire.def eco/retire/changed_cells.py
+	python3 eco/retire/changed_cells.py $(ECO_DIR)/fcrx_eco.def $(ECO_RETIRE_DIR)/fcrx_eco_retire.def \
+	    --added $(ECO_RETIRE_DIR)/added_cells.txt > $(ECO_RETIRE_DIR)/changed_cells.txt
+
+$(ECO_RETIRE_DIR)/fcrx_eco_retire.png: $(ECO_RETIRE_DIR)/fcrx_eco_retire.def $(ECO_RETIRE_DIR)/added_cells.txt \
+        eco/retire/picture.py
+	python3 eco/retire/picture.py $< $@ --mark $(ECO_RETIRE_DIR)/added_cells.txt --lef $(ECO_RETIRE_LEF)
