@@ -33,3 +33,20 @@ fcrx_eco,setup_slack_ns,0.432572
 fcrx_eco,synth_cells,62092
 fcrx_eco,timed_endpoints,75550
 fcrx_eco,wire_length_um,6.22619e+06
+fcrx_eco_retire,bench_frame_interval_cycles,2
+fcrx_eco_retire,bench_steer_latency_cycles,8
+fcrx_eco_retire,bench_workload_frames,1379
+fcrx_eco_retire,bench_workload_words_per_cycle,1.669
+fcrx_eco_retire,cell_area_um2,1.43826e+06
+fcrx_eco_retire,core_area_um2,4.84967e+06
+fcrx_eco_retire,die_area_um2,4.94838e+06
+fcrx_eco_retire,excepted_endpoints,3262
+fcrx_eco_retire,exceptions,14
+fcrx_eco_retire,hold_slack_ns,0.063998
+fcrx_eco_retire,max_delays_ns,8
+fcrx_eco_retire,period_ns,8.695
+fcrx_eco_retire,power_mw,87.0556
+fcrx_eco_retire,setup_slack_ns,0.239876
+fcrx_eco_retire,synth_cells,62960
+fcrx_eco_retire,timed_endpoints,75556
+fcrx_eco_retire,wire_length_um,6.33576e+06
