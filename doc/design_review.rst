@@ -8,6 +8,16 @@ could show with a failing case. A second review of the plan found three
 more cases (S1 to S3). Every fix below is in the specification and the
 interface document.
 
+Rows F1 to F3 are faults found after release 1.1 by a reading of the RTL
+against the specification and the interface document, each shown by a bench
+case that fails on the frozen RTL. The frozen and late-kit databases of
+releases 1.0 and 1.1 contain all three. They are fixed in the RTL and bench
+patch of ``eco/retire``, which the late-kit database of release 1.2 carries
+as a functional ECO (run ``r12_retire_eco``). The patched bench adds the
+runs ``retire_full``, ``retire_race``, ``retire_stale`` and ``retire``, which
+runs the other three in turn and is the twelfth run of that database's
+sign-off.
+
 Bench runs are selected with ``+test=NAME``. All eleven runs pass on the
 frozen RTL (``workload``, ``overload``, ``overload_one``, ``latency``,
 ``migrate``, ``park``, ``reset``, ``errors``, ``registers``, ``model`` and
@@ -178,6 +188,38 @@ records.
        refused with ``reg_error``. An automatic retire waits until the entry
        is active and a slot is free.
      - Message model passes. ``migrate`` passes
+   * - F1
+     - With every migration slot busy, an automatic retire waits for a
+       slot and three more fill the retire queue. The link of the next
+       FCP_CMND that allocates then waits for room in that queue, no lookup
+       issues again, and a drain acknowledge is never answered, so only a
+       core reset brings the block back.
+     - serious
+     - Header issue waits while the retire queue has no room for one more
+       request beyond the allocating frames under way, so that a link never
+       waits for the queue. Operations still issue and drain it.
+     - ``retire_full`` (and ``retire``) fails on the frozen RTL and passes
+       on the patched RTL and on the release 1.2 database
+   * - F2
+     - An automatic retire taken in the cycle in which the previous
+       retire's splice ends is cancelled by that splice and lost. Its entry
+       stays active and leaks a way, and later frames of its key go to the
+       failed exchange's core.
+     - serious
+     - A retire splice cancels the retire in the lookup only while one is
+       pending.
+     - ``retire_race`` (and ``retire``) fails on the frozen RTL (3 of 144
+       steps) and passes on the patched RTL and on the release 1.2
+       database
+   * - F3
+     - A queued automatic retire survives a retire command's splice of its
+       entry, and later retires a new exchange of the same key, whose
+       frames then go to the exception queue.
+     - serious
+     - A retire splice cancels every automatic retire of its key, the ones
+       still queued in the reorder buffer included.
+     - ``retire_stale`` (and ``retire``) fails on the frozen RTL and passes
+       on the patched RTL and on the release 1.2 database
 
 The reviewers also recomputed and found sound the line-rate loads (0.264,
 3.64, 0.914, 0.53 and 0.69, 0.924), the uncertainties, the paired read and

@@ -7,14 +7,19 @@ northeast corner, where the chip places its process and temperature monitor.
 The block has three asynchronous clocks, one supply pair on TopMetal1 and
 signal pins on three edges.
 
-We hand over two databases. The frozen database is the design as routed and
-checked on the kit that was current at RTL freeze. The ECO database is the
-same design after the late kit update. Both are those of release 1.1 (run
-r11), which has the RTL, constraints, outline, macros and pins of release
-1.0 (run r09) and about a fifth of its hold cells. Its hand-off views and the
-comparisons below come from the clean-checkout build of run r11. The chip
-takes the ECO database, and these notes describe how it replaces the frozen
-one in the chip floorplan.
+We hand over three databases. The frozen database is the design as routed
+and checked on the kit that was current at RTL freeze. The ECO database is
+the same design after the late kit update. Both are those of release 1.1
+(run r11), which has the RTL, constraints, outline, macros and pins of
+release 1.0 (run r09) and about a fifth of its hold cells, and both rebuild
+unchanged in release 1.2. The retire ECO database of release 1.2 (run
+``r12_retire_eco``) is the ECO database with three faults of the automatic
+retire path fixed by a functional ECO. It replaces the ECO database, and the
+chip takes it. The frozen and ECO databases contain the three faults (see
+`Retire ECO database`_). The hand-off views and the comparisons of the
+frozen and ECO sets come from the clean-checkout build of run r11. These
+notes describe how the ECO databases replace the frozen one in the chip
+floorplan.
 
 Hand-off views
 --------------
@@ -159,6 +164,36 @@ ECO database
      - ``fast_1p32V_m40C``
      - ``build/eco/fcrx_eco.odb`` (r11), ``make handoff-eco``
      - the same, at the fast corner, with the SRAMs' -55 C view
+
+Retire ECO database
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-eco-retire`` writes the same twelve views of
+``build/eco_retire/fcrx_eco_retire.odb`` to ``build/handoff/eco_retire/``, in
+the same way and with the same updated kit views as the ECO set. The
+databases of releases 1.0 and 1.1 can stop every lookup until ``rst_core_n``
+falls when automatic retires fill their queue while every migration slot is
+busy, can lose an automatic retire, and can retire a new exchange of a key
+with a stale one. The specification and the interface document give the
+rules of the fix, and the ECO notes in ``eco/README.rst`` the method.
+
+``make handoff-compare-retire`` compares the abstract and pin order with the
+ECO set of the same build, whose views equal those of release 1.1. The pin
+file and the abstract are equal, antenna areas included (r12). What the chip
+sees change:
+
+* The netlist. 613 cells are added and 58 removed, and one flop,
+  ``u_xlookup.retire_hold``, is new. It is stitched into the chain of
+  ``scan_out[4]``, which is now 1,817 flops long (1,816 before), so the
+  tester's pattern for that chain grows by one bit. The other chains keep
+  their lengths and every scan port stays where it was.
+* The timing views. The minimum period of ``clk_core`` in the slow view rises
+  from 8.32 to 8.57 ns (the period is 8.695 ns), because the new path into
+  the hold flop is the block's worst. ``scan_out[4]`` leaves up to 0.19 ns
+  later at the slow corner. Every other arc of the three views moves by less
+  than 0.03 ns (r12).
+* The parasitics of the rerouted nets, in all three SPEF files.
+* The GDS, with the new cells and wires on every layer up to Metal5.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -581,15 +616,18 @@ Checks on the chip side
 Sign-off status
 ---------------
 
-Neither database is signed off. Sign-off of the frozen and ECO databases
-(r11) gave these results, with every check passed except the general mutant
-draw of the testbench (25 of 30 mutants caught, 26 needed)::
+No database is signed off. Sign-off of the three databases gave these
+results, with every check passed except the general mutant draw of the
+testbench (25 of 30 mutants caught, 26 needed), on the frozen RTL and bench
+for the first two and on the patched ones for the third::
 
    SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
 
-These lines are from the clean-checkout build, where the ``lock`` check had
-no locked copies to compare with. In the working build it passed.
+The first two lines are from the clean-checkout build of run r12, where the
+``lock`` check had no locked copies to compare with. The third is from the
+working build of run r12, whose run wrote the record.
 
 The README keeps the current status. Until it reports sign-off, the
 views are for floorplan and integration work and not for tape-out.

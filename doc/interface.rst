@@ -935,6 +935,27 @@ Second command on a moving entry
    retiring is refused. An automatic retire waits until the entry is active
    and a slot is free. A firmware command issued meanwhile may go first.
 
+Automatic retires while every migration slot is busy
+   Up to four automatic retires wait in the block. While they and the
+   FCP_CMNDs still arriving fill that room, header lookups wait, and frames
+   may be dropped at SOF and counted. Firmware commands are still answered
+   within the bound of `Register port`_, and the retires complete as slots
+   become free.
+
+Retire command against a queued automatic retire of the key
+   The command's retire splice cancels the automatic retire, which then
+   changes nothing. A later FCP_CMND of the key creates a new entry that
+   keeps its owner.
+
+Automatic retire taken as a retire splice of another key ends
+   Both retires are carried out. A retire splice cancels only automatic
+   retires of its own key.
+
+The last three cases hold for the late-kit database of release 1.2. The
+databases of releases 1.0 and 1.1 can stop in the first case until
+``rst_core_n`` falls, and in the other two can retire a new exchange of the
+key or leave the entry of a failed FCP_CMND active.
+
 Scan
 ----
 

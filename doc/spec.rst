@@ -312,6 +312,18 @@ written at the write edge, so the second lookup of a pair already sees a
 slot taken by the first. The pipeline model shows that the slots stay
 consistent even without the one-operation rule.
 
+Every FCP_CMND that allocates may end in an automatic retire, and the
+reorder buffer queues up to four retire requests. The claims on that queue
+are its requests and every allocating frame under way (in the lookup
+pipeline, the link register or the link queue, open, or waiting for its
+completion). Headers wait while the claims of the previous cycle, with the
+header issued in it, reach three. One place thus stays free for the frame at
+the head of the link queue, which never waits for the retire queue. The hold
+is a register, so a claim that ends is seen one cycle late. Operations are
+not held, because they drain the queue. Headers that wait fill their
+queues, and frames that arrive meanwhile are dropped at SOF and counted. This rule is in the late-kit database of release
+1.2 only (see `RTL freeze`_).
+
 A lookup that changes nothing (a hit on an active entry, a miss, a refused
 command) writes nothing, and nothing is forwarded from it. After a lone
 lookup that reads at *t*, the next read may come at *t* + 1 or at *t* + 3,
@@ -398,9 +410,15 @@ refused (the outcome of every command is listed in the interface document).
 A second migration of a moving exchange would take a second slot while the
 entry can name only one, and its park lists would lose their order. An
 automatic retire waits until its entry is active again and until a slot is
-free. It is dropped when the entry has gone, and a retire splice of the
-entry cancels it, so that it cannot retire a later allocation of the same
-key.
+free. It is dropped when the entry has gone. A retire splice cancels every
+automatic retire of its key, the one waiting in the lookup and those still
+queued in the reorder buffer, in the cycle in which the splice ends, so that
+none can retire a later allocation of the key. A queued retire that was
+cancelled still takes one lookup, aimed at a set that cannot hold its key,
+and changes nothing. A retire taken in the cycle in which a retire splice of
+another key ends is kept. In the databases of releases 1.0 and 1.1 only the
+retire waiting in the lookup is cancelled, and a retire taken in that cycle
+is lost (see `RTL freeze`_).
 
 Output stage and internal markers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1235,6 +1253,29 @@ a second word waits, because a bench case with one-word and cut frames sent
 with no gap overran the CDC FIFO (``r07_mutant_closure``). The same commit
 disables the RTL's assertions while their domain is in reset. The outline
 did not change.
+
+After release 1.1, a reading of the RTL against this document and the
+interface document traced three faults in the automatic retire path, and a
+bench case for each failed on the frozen RTL:
+
+* A full retire queue held an allocating frame's link, so no lookup issued
+  again and a drain acknowledge was never answered (``retire_full``).
+* A retire taken in the cycle in which the previous retire's splice ended
+  was cancelled with it and lost, so its entry stayed active
+  (``retire_race``).
+* A retire splice cancelled only the retire waiting in the lookup, so a
+  queued retire of the same key later retired a new exchange of that key
+  (``retire_stale``).
+
+The frozen RTL and its databases stay as they are, and the frozen and
+late-kit databases of releases 1.0 and 1.1 contain all three faults. The fix
+is a patch to the RTL and the bench (``eco/retire``), made as a functional
+ECO of the late-kit database, which the database of release 1.2 replaces
+(run ``r12_retire_eco``). The patched RTL follows the rules of `Lookup
+pipeline and owner-table loop`_ and `Install and retire`_.
+On the patched RTL and bench, sign-off's coverage is 98.9% of lines and
+96.8% of branches, and the general mutant draw catches 25 of 30, as on the
+frozen RTL.
 
 At freeze the testbench gave the coverage and mutant counts below in
 sign-off. The figures after the fix and the new bench cases are in

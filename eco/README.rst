@@ -132,3 +132,101 @@ Router and DRC violations              0, 0             0, 0             0, 0
   design.
 - The kit's extra DRC rules were run on release 1.0's ECO GDS (r09) and not on
   this one.
+
+Retire ECO
+==========
+
+Release 1.2 fixes three faults of the automatic retire path as a functional ECO of the
+late-kit database (``build/eco/fcrx_eco.odb``), which the chip takes. The frozen RTL,
+bench, constraints and scripts stay as they are, so ``make`` still rebuilds the frozen
+and late-kit databases of release 1.1, and the fix lives in two patches:
+
+- ``eco/retire/rtl.patch`` changes ``fcrx.sv``, ``fcrx_xlookup.sv`` and ``fcrx_rob.sv``.
+  The specification gives the rules that it adds (header hold for the retire queue,
+  cancel of queued and pending retires at a retire splice).
+- ``eco/retire/bench.patch`` adds ``tb/bench_retire.svh`` and the runs
+  ``retire_full``, ``retire_race``, ``retire_stale`` and ``retire`` (all three in
+  turn). No existing check changes.
+
+Steps
+-----
+
+``make eco-retire`` runs these steps, each redone only when the content of its inputs
+changes:
+
+#. The patches are applied to a copy of the sources in ``build/eco_retire/src/``, and
+   ``build/eco_retire/design.json`` names the copy and adds the ``retire`` run.
+#. The copy is synthesized with the frozen synthesis script into
+   ``build/eco_retire/synth/``.
+#. ``eco/retire/netlist_patch.py`` compares the new netlist with the frozen synthesized
+   one at every flop input, clock-gate enable, SRAM input and output port, with the
+   registers, SRAM outputs and ports of both cut and paired by name. Gate names of two
+   synthesis runs do not match, and random simulation cannot see changes behind the
+   40-bit key compares, so each endpoint is decided by SAT. The cones of the endpoints
+   that changed are copied from the new netlist into the late-kit database's netlist.
+   A copy stops at a net proved equal to one that the database already has. Banned
+   masters take the next drive, and logic left without loads is removed. The result is
+   ``patch.json`` and a patched netlist, ``patch.v``.
+#. ``make eco-retire-equivalence`` proves ``patch.v`` equal to the patched RTL with
+   ``scan_en`` held at 0.
+#. ``eco/retire/eco_retire.tcl`` applies the patch to the routed database in three
+   sessions (patch, repair, finish), each of which saves its database.
+
+The layout stage works on the routed database like the late-kit ECO:
+
+- **Patch.** Fill is removed and the patch applied: nets and cells are created, the
+  changed endpoint pins move to their new cones, and the cells left without loads are
+  deleted. The base has no spare cells, so this is an all-layer ECO. Each new cell is
+  put at the mean of the pins that it connects, the new flop beside its reference, and
+  only new cells are legalized while every start cell is locked. The new flop takes
+  its reference's clock leaf, reset and scan enable nets, and is spliced into the
+  chain just ahead of it, so the eight chains keep their ports. Setup is repaired on
+  the placement estimate, the wires of every net whose pins changed are removed, and
+  the global route is updated incrementally before the detailed router routes them.
+- **Repair.** The new wires are extracted with the updated rules and the LEF's via
+  resistance, and both modes are timed at the slow and fast corners with sign-off's
+  OCV. Hold is repaired to 0.03 ns and setup where it misses, with the banned cells
+  barred and every unchanged net held, and the repair cells are routed in the same way.
+- **Finish.** Fill goes back, the chains are traced from each ``scan_out`` to its
+  ``scan_in`` (the stage fails on a broken chain or a length it did not expect), and the
+  database, DEF, netlist and GDS are written. The stage fails on a banned cell, a router
+  or antenna marker, or a moved macro, pin or outline.
+
+``make eco-retire-signoff`` runs the banned-cell and hold-area checks, the four-state
+reset run and the scan shift on the new netlist (with the chain lengths that the stage
+traced), and then sign-off with ``signoff/fcrx_eco_retire.toml``. That configuration
+takes the locked limits and the updated kit views. Its design file is the generated
+copy, so ``rtl``, ``bench``, ``gatesim``, coverage and mutants use the patched RTL
+and bench, and ``equiv`` compares with the resynthesized netlist. Its ``[frozen]``
+table keeps the ports, pin shapes, pin order and outline of the late-kit database.
+``make eco-retire-picture`` draws the database with the added cells marked.
+
+Status
+------
+
+The figures come from run r12, on the late-kit database of release 1.1, which
+rebuilds unchanged. The stage took about 2 minutes on 4 threads, and the whole
+sign-off with ``signoff/fcrx_eco_retire.toml`` then ran on the new database.
+
+=====================================  ===================  ===================
+Figure                                 Late-kit ECO (r11)   Retire ECO (r12)
+=====================================  ===================  ===================
+Cells added, removed, moved            (start)              613, 58, 0
+Nets rerouted (sign-off's count)       (start)              1,459
+Setup, func, slow                      +0.433 ns            +0.240 ns
+Hold, worst (fast, both modes)         +0.064 ns            +0.064 ns
+Hold cells, share of cell area         1.83%                1.82%
+Static IR drop                         0.063%               0.063%
+Power, workload, typical               87.0 mW              87.1 mW
+Scan chain of ``scan_out[4]``          1,816 flops          1,817 flops
+Router and DRC violations              0, 0                 0, 0
+=====================================  ===================  ===================
+
+- Sign-off's ``frozen`` check passes with the ports, pin shapes, pin order and
+  outline of the late-kit database. ``equiv`` passes against the resynthesized
+  patched netlist and ``rtl`` against the patched RTL. Every check passes but
+  the general mutant draw, which catches 25 of 30 on the patched RTL and bench,
+  the same survivors as before.
+- The worst setup path is a changed one, into the new flop, through two copied
+  cells at synthesis size on long wires, which the repair buffered but did not
+  resize.

@@ -137,3 +137,12 @@ it showed and what followed.
      - 8,790
      - 0
      - 1,387,263, 1,432,340
+   * - r12
+     - 4e9f9f2, d57b431, a746db8
+     - release 1.2: three retire faults shown by bench cases and fixed by a functional ECO of the late-kit database (retire ECO database, routed, signed off but for the mutant row); frozen and late-kit databases rebuilt unchanged
+     - +0.240 (retire ECO)
+     - 0
+     - +0.200, +0.064
+     - 
+     - 0
+     - 1,438,257

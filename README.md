@@ -20,7 +20,8 @@ are in [runs/](runs/runs.rst).
 ## Targets and results
 
 Figures are from the sign-off of the frozen layout of release 1.1 in run
-r11 (commit 22644a6, RTL of commit 7c647a7) unless another run is named.
+r11 (commit 22644a6, RTL of commit 7c647a7) unless another run is named. Release 1.2
+rebuilds that layout and the late-kit ECO unchanged (run r12).
 
 | target | specification | measured |
 |---|---|---|
@@ -39,6 +40,7 @@ r11 (commit 22644a6, RTL of commit 7c647a7) unless another run is named.
 | size | about 31,000 instances (estimate) | 62,092 cells at synthesis, 77,176 placed (see doc/spec.rst, Size) |
 | power | | 84.6 mW on the workload at the typical corner (84.9 mW in release 1.0) |
 | late kit update (ECO) | no banned cell, every target again, equivalence, no macro, pin or outline change | no banned cell (20,093 replaced), setup +0.433 ns, hold +0.064 ns, IR 0.063%, hold cells 1.83%, 87.0 mW, equivalence and `frozen` (logic, pins, pin order, outline) pass |
+| retire ECO on the late-kit database (release 1.2, run r12) | the three retire faults fixed, every target again, no banned cell, `equiv` and `rtl` pass, no port, pin or outline change | the three retire cases fail on the frozen RTL and pass on the patched RTL and the routed netlist; setup +0.240 ns (func, slow), hold +0.064 ns (fast), IR 0.063%, hold cells 1.82%, 87.1 mW, 613 cells added, 58 removed, none moved, `equiv`, `rtl` and `frozen` (ports, pins, pin order, outline) pass |
 
 ## Status
 
@@ -78,6 +80,13 @@ r11 (commit 22644a6, RTL of commit 7c647a7) unless another run is named.
   first stages still need 27 hold cells, and the register tree's mean gap to
   the core tree is 0.032 ns at the fast corner against 0.010 ns at the slow
   one (`runs/r11_hold_recovery.rst`).
+- **Retire ECO database (release 1.2): not signed off for the same reason.**
+  `signoff/fcrx_eco_retire.toml` passes every check but the general mutant
+  draw (25 of 30 on the patched RTL and bench, the same five survivors; row
+  `fcrx_eco_retire:mutants:all`), including `frozen`, `equiv` against the
+  resynthesized patched netlist, `rtl` against the patched RTL, DRC, LVS and
+  IR. It is the database that the chip takes. The frozen and late-kit
+  databases of releases 1.0 and 1.1 contain the three retire faults.
 - **ECO database (late kit update): not signed off for the same reason.**
   `signoff/fcrx_eco.toml` passes every check but the same general mutant
   draw, including `frozen`, equivalence, DRC and LVS on the updated kit views.
@@ -89,7 +98,7 @@ r11 (commit 22644a6, RTL of commit 7c647a7) unless another run is named.
 - The release sign-off (`signoff run --release`), which allows no open row,
   gave SIGNOFF FAIL on both configurations of release 1.0 (28 and 29 checks
   passed), failed only by the same mutant draw (r09). It was not run on
-  release 1.1.
+  releases 1.1 and 1.2.
 - The kit's extra DRC rules (862 rules in place of 590) found no marker on
   the frozen and ECO GDS of release 1.0 (r09), and were not run on release
   1.1. The routine runs leave
@@ -104,6 +113,29 @@ r11 (commit 22644a6, RTL of commit 7c647a7) unless another run is named.
   starts pass.
 - The design is about twice the specification's size estimate. The cause is
   register-heavy state, not the queue count (r01).
+
+## Release 1.2
+
+Release 1.2 fixes three faults of the automatic retire path, found after
+release 1.1 by a reading of the RTL against the documents and shown by bench
+cases that fail on the frozen RTL (run r12, `runs/r12_retire_eco.rst`):
+
+- a full retire queue held an allocating frame's link, so no lookup issued
+  again and a drain acknowledge was never answered until a core reset;
+- a retire taken in the cycle in which a retire splice ended was lost, and its
+  entry stayed active;
+- a queued retire survived a retire splice of its key and later retired a new
+  exchange of that key.
+
+The frozen and late-kit databases of releases 1.0 and 1.1 contain all three,
+and rebuild unchanged. The fix is a patch to the RTL and the bench
+(`eco/retire/`), applied to a copy and carried into the late-kit database as a
+functional ECO (`make eco-retire`, described in `eco/README.rst`). The retire
+ECO database replaces the late-kit one in the chip, with the same pins and
+abstract, one more flop in the chain of `scan_out[4]` and new timing views
+(doc/integration.rst). Its figures come from commit a746db8, whose working
+build wrote the database's row of `runs/signoff.csv`. Not signed off, for the
+mutant row alone.
 
 ## Release 1.1
 
@@ -146,12 +178,16 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants by `signoff`, the flow through global placement, the floorplan and scan check, `signoff --early` on the placed database, and equivalence of the placed netlist with the RTL |
+| `make ci` | the test command: lock, design, bench, coverage and mutants by `signoff`, bench and coverage of the retire ECO's patched RTL, the flow through global placement, the floorplan and scan check, `signoff --early` on the placed database, and equivalence of the placed netlist with the RTL |
 | `make final gds` | the frozen layout to a routed database and GDS |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, SDC, SPEF and Liberty of the frozen database |
 | `make eco handoff-eco` | the late kit update on the frozen database, and its views |
 | `make handoff-compare` | compares the ECO's abstract LEF and pin order with the frozen ones, and fails on a changed pin or shape |
-| `make signoff` | every level from a clean checkout to GDS, the ECO included, with `signoff` and the project's own checks (outside CI) |
+| `make eco-retire handoff-eco-retire` | the retire ECO on the late-kit database (patched copy, resynthesis, netlist patch, layout stage), and its views |
+| `make eco-retire-equivalence` | proves the retire ECO's patched netlist equal to the patched RTL |
+| `make handoff-compare-retire` | compares the retire ECO's abstract LEF and pin order with the late-kit ones |
+| `make eco-retire-picture` | the retire ECO database with its added cells marked, and the cells added and removed |
+| `make signoff` | every level from a clean checkout to GDS, both ECOs included, with `signoff` and the project's own checks (outside CI) |
 | `make checks` | the project's own checks: four-state reset run, scan shift through every chain, hold-buffer area (under 2%) |
 | `make hold-classes` | the hold cells of the final frozen and ECO layouts by the endpoint class that they serve |
 | `make hold-margins` | each stage's hold slack by endpoint against sign-off's, after `make signoff` (doc/spec.rst, Timing repair) |
