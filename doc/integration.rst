@@ -623,11 +623,10 @@ for the first two and on the patched ones for the third::
 
    SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
 
-The first two lines are from the clean-checkout build of run r12, where the
-``lock`` check had no locked copies to compare with. The third is from the
-working build of run r12, whose run wrote the record.
+These lines are from the clean-checkout build of run r12, where the ``lock``
+check had no locked copies to compare with. In the working build it passed.
 
 The README keeps the current status. Until it reports sign-off, the
 views are for floorplan and integration work and not for tape-out.

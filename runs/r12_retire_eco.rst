@@ -261,6 +261,19 @@ The five survivors of the general draw are those of release 1.1, at the same
 places (``fcrx_rob.sv`` 381 and 268 moved to 384 and 271). The row
 ``fcrx_eco_retire:mutants:all`` in ``signoff/pending`` holds it open.
 
+Extra DRC rules
+---------------
+
+The routine runs leave the kit's extra rules out. We ran ``signoff run --only
+drc`` once on the retire ECO's GDS, the one that the chip takes, with a scratch
+copy of the configuration that differs only in ``extra_rules = true``. It
+checked 862 rules in 52 minutes and found no marker::
+
+   PASS  drc          3 of 3 items passed, 3116 s
+
+The frozen and late-kit GDS of this release, which equal release 1.1's, were
+not run with these rules.
+
 Hand-off views
 --------------
 
@@ -278,14 +291,27 @@ three views moves by less than 0.03 ns.
 Release build
 -------------
 
-The frozen and late-kit databases of commit 6089ded rebuilt from a clean checkout
-with an empty home folder and build folder in 53 minutes, sign-off and hand-off
-views included. The netlists and DEFs equal the working build's of release 1.1,
-and the GDS files differ only in the dates of their records. Both sign-offs gave
-their release 1.1 verdicts::
+Commit a746db8 was built from a clean checkout with an empty home folder and
+build folder on 15 cores, with ``make -k signoff handoff handoff-eco
+handoff-eco-retire handoff-compare handoff-compare-retire eco-retire-picture``,
+in 80 minutes. The frozen and late-kit netlists and DEFs equal those of the
+release 1.1 build, and their GDS files differ only in the dates of their
+records, which an earlier clean build of commit 6089ded had shown as well. The
+resynthesized netlist, the patch, the patched netlist and the retire ECO's
+DEF, netlist, picture and hand-off views equal the working build's. The proof
+of the patched netlist, the own checks and the three sign-offs gave::
 
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+   hold area: PASS, 1.82% is within 2%
+   SCAN PASS: 8 chains, 3762 shift cycles
    SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+
+The ``record`` check passed on all three against the committed
+``runs/signoff.csv``, whose retire row the working build's run wrote. The
+``lock`` check had no locked copies to compare with in the clean checkout. It
+passed in the working build.
 
 Not checked
 -----------

@@ -100,8 +100,9 @@ rebuilds that layout and the late-kit ECO unchanged (run r12).
   passed), failed only by the same mutant draw (r09). It was not run on
   releases 1.1 and 1.2.
 - The kit's extra DRC rules (862 rules in place of 590) found no marker on
-  the frozen and ECO GDS of release 1.0 (r09), and were not run on release
-  1.1. The routine runs leave
+  the frozen and ECO GDS of release 1.0 (r09) and on the retire ECO GDS of
+  release 1.2, which the chip takes (r12, 52 minutes). They were not run on
+  the frozen and late-kit GDS of releases 1.1 and 1.2. The routine runs leave
   them out, as a release of this size does, because they take two hours.
   The kit's density rules, which need fill, were not run.
 - Runs of the bench from a random start state (`+verilator+rand+reset+2`)
@@ -134,8 +135,12 @@ functional ECO (`make eco-retire`, described in `eco/README.rst`). The retire
 ECO database replaces the late-kit one in the chip, with the same pins and
 abstract, one more flop in the chain of `scan_out[4]` and new timing views
 (doc/integration.rst). Its figures come from commit a746db8, whose working
-build wrote the database's row of `runs/signoff.csv`. Not signed off, for the
-mutant row alone.
+build wrote the database's row of `runs/signoff.csv`. A clean checkout of that
+commit, with an empty home folder and `build/`, ran `make -k signoff handoff
+handoff-eco handoff-eco-retire handoff-compare handoff-compare-retire` in 80
+minutes on 15 cores and gave the same netlists, DEFs and views, and the same
+verdicts: SIGNOFF OPEN on all three configurations, for the mutant row alone.
+The kit's extra DRC rules found no marker on the retire ECO's GDS.
 
 ## Release 1.1
 
