@@ -12,7 +12,7 @@ Rows F1 to F3 are faults found after release 1.1 by a reading of the RTL
 against the specification and the interface document, each shown by a bench
 case that fails on the frozen RTL. The frozen and late-kit databases of
 releases 1.0 and 1.1 contain all three. They are fixed in the RTL and bench
-patch of ``eco/retire``, which the late-kit database of release 1.2 carries
+patch of ``eco/retire``, which the retire ECO database of release 1.2 carries
 as a functional ECO (run ``r12_retire_eco``). The patched bench adds the
 runs ``retire_full``, ``retire_race``, ``retire_stale`` and ``retire``, which
 runs the other three in turn and is the twelfth run of that database's

@@ -951,7 +951,7 @@ Automatic retire taken as a retire splice of another key ends
    Both retires are carried out. A retire splice cancels only automatic
    retires of its own key.
 
-The last three cases hold for the late-kit database of release 1.2. The
+The last three cases hold for the retire ECO database of release 1.2. The
 databases of releases 1.0 and 1.1 can stop in the first case until
 ``rst_core_n`` falls, and in the other two can retire a new exchange of the
 key or leave the entry of a failed FCP_CMND active.

@@ -321,8 +321,9 @@ header issued in it, reach three. One place thus stays free for the frame at
 the head of the link queue, which never waits for the retire queue. The hold
 is a register, so a claim that ends is seen one cycle late. Operations are
 not held, because they drain the queue. Headers that wait fill their
-queues, and frames that arrive meanwhile are dropped at SOF and counted. This rule is in the late-kit database of release
-1.2 only (see `RTL freeze`_).
+queues, and frames that arrive meanwhile are dropped at SOF and counted.
+Only the retire ECO database of release 1.2 has this rule (see `RTL
+freeze`_).
 
 A lookup that changes nothing (a hit on an active entry, a miss, a refused
 command) writes nothing, and nothing is forwarded from it. After a lone
@@ -1270,9 +1271,11 @@ bench case for each failed on the frozen RTL:
 The frozen RTL and its databases stay as they are, and the frozen and
 late-kit databases of releases 1.0 and 1.1 contain all three faults. The fix
 is a patch to the RTL and the bench (``eco/retire``), made as a functional
-ECO of the late-kit database, which the database of release 1.2 replaces
-(run ``r12_retire_eco``). The patched RTL follows the rules of `Lookup
-pipeline and owner-table loop`_ and `Install and retire`_.
+ECO of the late-kit database. Its result, the retire ECO database of release
+1.2, replaces the late-kit database in the chip (run ``r12_retire_eco``). The
+patched RTL follows the rules of `Lookup pipeline and owner-table loop`_ and
+`Install and retire`_.
+
 On the patched RTL and bench, sign-off's coverage is 98.9% of lines and
 96.8% of branches, and the general mutant draw catches 25 of 30, as on the
 frozen RTL.
