@@ -55,8 +55,9 @@ $(ECO_RETIRE_DIR)/design.json: design.json $(ECO_RETIRE_DIR)/src.stamp
 	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	    design.json $(ECO_RETIRE_DIR)/src $@
 
-# The function checks of the patched RTL and bench, for CI.
-function-retire: $(ECO_RETIRE_DIR)/design.json $(ECO_RETIRE_SOURCES)
+# The function checks of the patched RTL and bench, for CI. The configuration names
+# the updated kit views, so they are written first.
+function-retire: $(ECO_RETIRE_DIR)/design.json $(ECO_RETIRE_SOURCES) $(KIT_VIEWS)
 	signoff run $(ECO_RETIRE_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench,coverage --out $(BUILD)/signoff/function_retire
 
 # RESYNTHESIS
