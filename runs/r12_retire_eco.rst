@@ -313,6 +313,15 @@ The ``record`` check passed on all three against the committed
 ``lock`` check had no locked copies to compare with in the clean checkout. It
 passed in the working build.
 
+CI
+--
+
+``make ci`` now also runs the bench and coverage of the patched RTL
+(``make function-retire``). Its first run on a fresh clone stopped there,
+because the configuration names the updated kit views and nothing had
+written them yet. With the views as a prerequisite (commit 54c6c38) it
+passed on a fresh clone with an empty home folder in 12 minutes.
+
 Not checked
 -----------
 

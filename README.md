@@ -140,7 +140,9 @@ commit, with an empty home folder and `build/`, ran `make -k signoff handoff
 handoff-eco handoff-eco-retire handoff-compare handoff-compare-retire` in 80
 minutes on 15 cores and gave the same netlists, DEFs and views, and the same
 verdicts: SIGNOFF OPEN on all three configurations, for the mutant row alone.
-The kit's extra DRC rules found no marker on the retire ECO's GDS.
+The kit's extra DRC rules found no marker on the retire ECO's GDS. `make
+ci`, which now also runs the bench and coverage of the patched RTL, passed
+on a fresh clone of 54c6c38 with an empty home folder in 12 minutes.
 
 ## Release 1.1
 
