@@ -1,0 +1,132 @@
+Fanlight-FCRX releases
+======================
+
+Each release of the block is a set of databases with their hand-off views, built
+by ``make`` from one commit. A later release keeps the databases of the earlier
+ones and rebuilds them unchanged, so the chip can compare any two. The run
+records in ``runs/`` hold the figures, and ``runs/signoff.csv`` the sign-off
+figures of the working build that each release recorded.
+
+Release 1.2
+-----------
+
+Release 1.2 fixes three faults of the automatic retire path, found after
+release 1.1 by a reading of the RTL against the documents and shown by bench
+cases that fail on the frozen RTL (run r12, ``runs/r12_retire_eco.rst``):
+
+- a full retire queue held an allocating frame's link, so no lookup issued
+  again and a drain acknowledge was never answered until a core reset
+- a retire taken in the cycle in which a retire splice ended was lost, and its
+  entry stayed active
+- a queued retire survived a retire splice of its key and later retired a new
+  exchange of that key
+
+The frozen and late-kit databases of releases 1.0 and 1.1 contain all three,
+and rebuild unchanged. The fix is a patch to the RTL and the bench
+(``eco/retire/``), applied to a copy and carried into the late-kit database as
+a functional ECO (``make eco-retire``, described in ``eco/README.rst``). The
+retire ECO database replaces the late-kit one in the chip, with the same pins
+and abstract, one more flop in the chain of ``scan_out[4]`` and new timing
+views (``doc/integration.rst``).
+
+Its figures come from commit a746db8, whose working build wrote the database's
+row of ``runs/signoff.csv``. A clean checkout of that commit, with an empty
+home folder and ``build/``, ran ``make -k signoff handoff handoff-eco
+handoff-eco-retire handoff-compare handoff-compare-retire`` in 80 minutes on
+15 cores and gave the same netlists, DEFs and views, and the same verdicts:
+SIGNOFF OPEN on all three configurations, for the mutant row alone. The kit's
+extra DRC rules found no marker on the retire ECO's GDS in 52 minutes. ``make
+ci``, which from this release also runs the bench and coverage of the patched
+RTL, passed on a fresh clone of 54c6c38 with an empty home folder in 12
+minutes.
+
+Release 1.1
+-----------
+
+Release 1.1 has the RTL, bench, constraints, outline, macros and pins of
+release 1.0 and less hold area (run r11, ``runs/r11_hold_recovery.rst``).
+Shift-mode hold is repaired on the routed wires with both modes timed at both
+corners, in place of a 0.2 ns repair at placement. The flow's extraction takes
+the technology LEF's via resistance, which the platform's RC script had cut to
+a tenth, and its timing takes sign-off's 5% OCV, so its routed hold slack is
+within 0.03 ns of sign-off's. Hold cells fell from 5.99% to 1.16% of the cell
+area on the frozen database and from 6.18% to 1.83% on the ECO database, and
+power from 84.9 to 84.6 mW and from 87.7 to 87.0 mW. The synchronizer first
+stages still need 27 hold cells, and the register tree's mean gap to the core
+tree is 0.032 ns at the fast corner against 0.010 ns at the slow one.
+
+Its figures come from commit 0874caa, built from a clean checkout with an
+empty home folder and an empty ``build/`` on 15 cores. The build gave the same
+netlist and DEFs as the working build whose sign-off wrote
+``runs/signoff.csv``. Its frozen part took 40 minutes. The ECO's sign-off was
+cut off by a full disk and ran again in 20. ``make handoff-compare-release``
+holds the new views to release 1.0's: pins, pin order and the abstracts
+outside the antenna areas are equal. The timing views give clock-to-output
+about 0.08 ns later than release 1.0's, because their extraction now takes the
+kit's via resistance, so the chip must take the new views.
+
+Release 1.0
+-----------
+
+The release figures come from commit ff44306, built from a clean checkout with
+an empty home folder and an empty ``build/`` on a machine with 15 cores, with
+the layout stages on 8 threads, the hand-off sessions on 4 and ``signoff``
+with 8 jobs (run r09). ``make signoff handoff handoff-eco handoff-compare``
+took 51 minutes, and each release sign-off 25 minutes. The earlier build of
+commit b5ad54b (run r08), which differs only in one bench case, gave the same
+layout and views, and there ``make ci`` took 9 minutes. The hand-off views of
+both databases are written by ``make handoff`` (``build/handoff/frozen/``) and
+``make handoff-eco`` (``build/handoff/eco/``), and ``make handoff-compare``
+holds the ECO's abstract and pin order to the frozen ones.
+
+The RTL was frozen at commit 7b4fe2b. One change followed, at 7c647a7, for a
+failing bench case: one-word and cut frames sent with no gap overran the CDC
+FIFO. The outline did not change.
+
+Open points of every release
+----------------------------
+
+Mutant draw
+~~~~~~~~~~~
+
+Every check of the command passes on each database except the general mutant
+draw, where the bench catches 25 of 30 mutants against the 26 that are needed.
+The control draw catches 20 of 20. Three attempts at better tests raised the
+count from 23 (run r07). The command's own proof of the five survivors stops at
+its time limit and left them undecided (r09), so each configuration's row in
+``signoff/pending`` gives a reason that starts with ``tool:``.
+
+The project's own miter proofs (``make mutant-proofs``, run r10, SymbiYosys)
+stand in for the command's proof. Each compares every output of the smallest
+level that holds the change with an unchanged copy, in every cycle from the
+reset state. Two survivors are proved to change no output: ``fcrx_rob.sv:268``
+and ``fcrx_sched.sv:586``. ``fcrx_migrate.sv:68`` is proved only under an
+assumption at the lookup's marker inputs, which rests on an RTL assertion seen
+in the bench. With free inputs the lookup shows a difference at cycle 519, so
+it stays argued. The proofs of ``fcrx_sram_512x32.sv:37`` (two attempts) and
+``fcrx_rob.sv:381`` were undecided at their one-hour limit, and both stay
+argued as in ``runs/r07_mutant_closure.rst``. Each harness was seen to fail on
+a mutant that the bench catches. The proofs do not make the draw pass, and
+only SIGNOFF PASS signs a database off.
+
+Other points
+~~~~~~~~~~~~
+
+- The release sign-off (``signoff run --release``), which allows no open row,
+  gave SIGNOFF FAIL on both configurations of release 1.0 (28 and 29 checks
+  passed), failed only by the mutant draw (r09). It was not run on releases
+  1.1 and 1.2.
+- The kit's extra DRC rules (862 rules in place of 590) found no marker on the
+  frozen and ECO GDS of release 1.0 (r09) and on the retire ECO GDS of release
+  1.2 (r12). They were not run on the frozen and late-kit GDS of releases 1.1
+  and 1.2. The routine runs leave them out, as a release of this size does,
+  because they take about an hour. The kit's density rules, which need fill,
+  were not run.
+- Runs of the bench from a random start state (``+verilator+rand+reset+2``)
+  still stop on one RTL assertion with some simulator seeds. The simulator
+  applies an asynchronous reset only on its falling edge, which a reset
+  synchronizer that starts at 0 never gives, so registers behind a closed
+  clock gate keep their random values. We take it as a property of the
+  simulation (r07). Sign-off's gate-level runs from random starts pass.
+- The design is about twice the specification's size estimate. The cause is
+  register-heavy state, not the queue count (r01).
