@@ -12,6 +12,7 @@ include flow/handoff.mk
 include model/model.mk
 include eco/eco.mk
 include eco/retire.mk
+include eco/alloc.mk
 include tests/formal/formal.mk
 
 # FUNCTION CHECKS
