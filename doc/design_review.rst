@@ -18,6 +18,14 @@ runs ``retire_full``, ``retire_race``, ``retire_stale`` and ``retire``, which
 runs the other three in turn and is the twelfth run of that database's
 sign-off.
 
+Row F4 is a suspected cost of F1's fix, traced from the same reading after
+release 1.2. A bench case showed that it does not occur, so the retire logic
+stays as release 1.2 has it. The cases are in the bench patch of
+``eco/alloc``, and the spare-cell database of release 1.3, which the chip
+takes, runs them in its twelfth run ``retire_alloc`` (the three retire cases,
+then ``alloc_overload`` and ``alloc_line``), with a goal of 2.0 cycles on
+``alloc_frame_interval_cycles`` (run ``r13_spare_cells``).
+
 Bench runs are selected with ``+test=NAME``. All eleven runs pass on the
 frozen RTL (``workload``, ``overload``, ``overload_one``, ``latency``,
 ``migrate``, ``park``, ``reset``, ``errors``, ``registers``, ``model`` and
@@ -220,6 +228,29 @@ records.
        still queued in the reorder buffer included.
      - ``retire_stale`` (and ``retire``) fails on the frozen RTL and passes
        on the patched RTL and on the release 1.2 database
+   * - F4
+     - Suspected: the retire hold counts every allocating frame from header
+       issue to its completion, about eight to ten cycles for a header-only
+       frame, so with every frame an FCP_CMND of a new key the lookup would
+       issue a header every three cycles, not every two, and drop more at
+       SOF under overload.
+     - none
+     - No fix, because the case does not occur. A header-only FCP_CMND's end
+       is already written when its link reaches the reorder buffer, so the
+       frame is never open or pending, and its claim lasts four cycles
+       (issue, s1, s2, link register). At one header every two cycles the
+       claims are exactly 2 in every cycle and the hold, which needs 3, never
+       rises. The claim total only grows at a header issue and the hold
+       stops the next issue at 3, so it never exceeds 3 and the 3-bit sums
+       cannot wrap. Longer FCP_CMNDs do raise the hold but arrive more slowly
+       than the lookup rate. The margin is zero: a queued retire holds
+       header-only allocating overload while it waits, which the rule
+       intends and which was not measured.
+     - ``alloc_overload`` gives 2.0 cycles and 286 SOF drops on the frozen
+       RTL and on the patched RTL of release 1.2, and ``alloc_line`` no
+       drop on either. A copy with the hold at 2 claims fails
+       ``alloc_overload`` (2.50 cycles). ``retire_alloc`` passes on the
+       release 1.3 database
 
 The reviewers also recomputed and found sound the line-rate loads (0.264,
 3.64, 0.914, 0.53 and 0.69, 0.924), the uncertainties, the paired read and

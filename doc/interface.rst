@@ -391,6 +391,11 @@ take the tag of the list that they are spliced into, and frames spliced into
 the exception queue by a retire carry reason 5 unless a CRC error or an
 unknown type gives them 1 or 2.
 
+FCP_CMNDs that allocate are steered at the rate of other frames. With
+header-only frames on both ports and no gap, the fabric sees one frame every
+two cycles whether the frames allocate or not, and the excess is dropped at
+SOF. At line rate no FCP_CMND is dropped.
+
 Fabric stream
 -------------
 

@@ -322,8 +322,16 @@ the head of the link queue, which never waits for the retire queue. The hold
 is a register, so a claim that ends is seen one cycle late. Operations are
 not held, because they drain the queue. Headers that wait fill their
 queues, and frames that arrive meanwhile are dropped at SOF and counted.
-Only the retire ECO database of release 1.2 has this rule (see `RTL
-freeze`_).
+Only the retire ECO database of release 1.2 and the spare-cell database of
+release 1.3 have this rule (see `RTL freeze`_).
+
+A header-only FCP_CMND is complete before its link reaches the reorder
+buffer, so it is never open or pending, and its claim lasts four cycles, from
+issue to the link register. At one header every two cycles the claims are
+then 2 in every cycle, and allocating traffic keeps the interval of data
+frames. The claims only grow at a header issue, and the hold stops the next
+issue at 3, so they never exceed 3. A queued retire raises them by one and
+holds header-only allocating traffic while it waits.
 
 A lookup that changes nothing (a hit on an active entry, a miss, a refused
 command) writes nothing, and nothing is forwarded from it. After a lone
@@ -536,7 +544,10 @@ at SOF and counted, and the fabric sees one frame every two cycles. The
 lookup, the output (two beats per frame) and the descriptor RAM (two accesses
 per frame) are then fully used, and the banks carry 3 of their 4 accesses
 per cycle. The overload run prints ``FIGURE frame_interval_cycles``, which
-must be 2.0 or less.
+must be 2.0 or less. The same holds when every header is an FCP_CMND of a new
+key, which allocates. The case ``alloc_overload`` of the bench patch in
+``eco/alloc`` prints ``FIGURE alloc_frame_interval_cycles`` for it, and
+``alloc_line`` sends such FCP_CMNDs at line rate, where none may be dropped.
 
 Steering latency
 ----------------
@@ -1279,6 +1290,13 @@ patched RTL follows the rules of `Lookup pipeline and owner-table loop`_ and
 On the patched RTL and bench, sign-off's coverage is 98.9% of lines and
 96.8% of branches, and the general mutant draw catches 25 of 30, as on the
 frozen RTL.
+
+A later reading suspected that the retire hold of the fix costs throughput
+when every frame allocates. The bench cases of ``eco/alloc`` showed that it
+does not (see `Lookup pipeline and owner-table loop`_), so release 1.3 keeps
+the patched RTL of release 1.2 and adds only the cases to its bench. Its
+database adds spare cells to the retire ECO database and changes no logic
+(run ``r13_spare_cells``).
 
 At freeze the testbench gave the coverage and mutant counts below in
 sign-off. The figures after the fix and the new bench cases are in
