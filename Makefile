@@ -13,6 +13,7 @@ include model/model.mk
 include eco/eco.mk
 include eco/retire.mk
 include eco/alloc.mk
+include eco/spare.mk
 include tests/formal/formal.mk
 
 # FUNCTION CHECKS
@@ -23,9 +24,10 @@ function:
 # CONTINUOUS INTEGRATION
 # The flow through global placement, its floorplan and scan check, the early
 # constraint check on the placed database, and equivalence of its netlist, with the
-# bench and coverage of the retire ECO's patched RTL.
+# bench and coverage of the retire ECO's patched RTL, with and without the allocating
+# cases.
 .PHONY: ci floorplan-check early
-ci: function function-retire place floorplan-check early equivalence
+ci: function function-retire function-alloc place floorplan-check early equivalence
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl
@@ -38,10 +40,10 @@ doc/fcrx_layout.png: $(FLOW_DIR)/6_final.def flow/lib/picture.tcl
 	DEF=$< PNG=$@ WIDTH=640 $(PICTURE) flow/lib/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, both ECOs included, then the command and
+# Every level from a clean checkout to GDS, every ECO included, then the command and
 # the project's own checks. Run with -k to see every failure at once.
 .PHONY: signoff signoff-frozen
-signoff: signoff-frozen eco-signoff eco-retire-signoff
+signoff: signoff-frozen eco-signoff eco-retire-signoff eco-spare-signoff
 
 signoff-frozen: final gds
 	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx

@@ -11,11 +11,14 @@ handoff_views = $(addprefix $(1)/fcrx,.gds .v .lef .pins $(HANDOFF_MODES:%=_%.sd
 FROZEN_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/frozen)
 ECO_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/eco)
 RETIRE_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/eco_retire)
+SPARE_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/eco_spare)
 
-.PHONY: handoff handoff-eco handoff-eco-retire handoff-compare handoff-compare-retire
+.PHONY: handoff handoff-eco handoff-eco-retire handoff-eco-spare handoff-compare handoff-compare-retire
+.PHONY: handoff-compare-spare
 handoff: $(FROZEN_VIEWS)
 handoff-eco: $(ECO_VIEWS)
 handoff-eco-retire: $(RETIRE_VIEWS)
+handoff-eco-spare: $(SPARE_VIEWS) $(HANDOFF_DIR)/eco_spare/fcrx_spare_cells.csv
 
 # CONTENT STAMPS
 $(HANDOFF_DIR)/%/views.stamp: FORCE
@@ -33,6 +36,8 @@ $(HANDOFF_DIR)/eco/views.stamp: $$(ECO_DIR)/fcrx_eco.odb $$(ECO_DIR)/fcrx_eco.gd
     $$(KIT_VIEWS) $(HANDOFF_SCRIPTS)
 $(HANDOFF_DIR)/eco_retire/views.stamp: $$(ECO_RETIRE_DIR)/fcrx_eco_retire.odb $$(ECO_RETIRE_DIR)/fcrx_eco_retire.gds \
     $$(ECO_RETIRE_DIR)/fcrx_eco_retire.v $$(KIT_VIEWS) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/eco_spare/views.stamp: $$(ECO_SPARE_DIR)/fcrx_eco_spare.odb $$(ECO_SPARE_DIR)/fcrx_eco_spare.gds \
+    $$(ECO_SPARE_DIR)/fcrx_eco_spare.v $$(KIT_VIEWS) $(HANDOFF_SCRIPTS)
 
 # VIEWS
 # One session writes the parasitics, abstract and pin order, then one for each mode
@@ -69,6 +74,14 @@ $(ECO_VIEWS) &: $(HANDOFF_DIR)/eco/views.stamp
 
 $(RETIRE_VIEWS) &: $(HANDOFF_DIR)/eco_retire/views.stamp
 	$(call write_views,$(ECO_RETIRE_DIR)/fcrx_eco_retire,$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
+
+$(SPARE_VIEWS) &: $(HANDOFF_DIR)/eco_spare/views.stamp
+	$(call write_views,$(ECO_SPARE_DIR)/fcrx_eco_spare,$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
+
+# The spare-cell list goes with the views, for metal-only ECOs at the chip.
+$(HANDOFF_DIR)/eco_spare/fcrx_spare_cells.csv: $$(ECO_SPARE_DIR)/spare_cells.csv
+	@mkdir -p $(@D)
+	cp $< $@
 
 # COMPARES OF VIEWS
 # The ECO reroutes nets up to the pins, so the antenna areas of an abstract may change.
@@ -123,6 +136,11 @@ handoff-compare: $(addprefix $(HANDOFF_DIR)/frozen/fcrx,.lef .pins) $(addprefix 
 # must be those of that database's views.
 handoff-compare-retire: $(addprefix $(HANDOFF_DIR)/eco/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/eco_retire/fcrx,.lef .pins)
 	$(call compare_views,$(HANDOFF_DIR)/eco,$(HANDOFF_DIR)/eco_retire,$(COMPARE_DIR)/retire)
+
+# SPARE-CELL DATABASE AGAINST THE RETIRE ECO
+# The spare-cell database replaces the retire ECO database in the chip.
+handoff-compare-spare: $(addprefix $(HANDOFF_DIR)/eco_retire/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/eco_spare/fcrx,.lef .pins)
+	$(call compare_views,$(HANDOFF_DIR)/eco_retire,$(HANDOFF_DIR)/eco_spare,$(COMPARE_DIR)/spare)
 
 # AGAINST AN EARLIER RELEASE
 # RELEASE_VIEWS names the hand-off folder of an earlier build, with frozen/ and eco/ in it.
