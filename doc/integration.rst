@@ -7,19 +7,20 @@ northeast corner, where the chip places its process and temperature monitor.
 The block has three asynchronous clocks, one supply pair on TopMetal1 and
 signal pins on three edges.
 
-We hand over three databases. The frozen database is the design as routed
+We hand over four databases. The frozen database is the design as routed
 and checked on the kit that was current at RTL freeze. The ECO database is
 the same design after the late kit update. Both are those of release 1.1
 (run r11), which has the RTL, constraints, outline, macros and pins of
 release 1.0 (run r09) and about a fifth of its hold cells, and both rebuild
-unchanged in release 1.2. The retire ECO database of release 1.2 (run
+unchanged in releases 1.2 and 1.3. The retire ECO database of release 1.2 (run
 ``r12_retire_eco``) is the ECO database with three faults of the automatic
-retire path fixed by a functional ECO. It replaces the ECO database, and the
-chip takes it. The frozen and ECO databases contain the three faults (see
-`Retire ECO database`_). The hand-off views and the comparisons of the
-frozen and ECO sets come from the clean-checkout build of run r11. These
-notes describe how the ECO databases replace the frozen one in the chip
-floorplan.
+retire path fixed by a functional ECO. The frozen and ECO databases contain
+the three faults (see `Retire ECO database`_). The spare-cell database of
+release 1.3 (run ``r13_spare_cells``) is the retire ECO database with spare
+cells added and no logic changed. It replaces the retire ECO database, and the
+chip takes it. The hand-off views and the comparisons of the frozen and ECO
+sets come from the clean-checkout build of run r11. These notes describe how
+the ECO databases replace the frozen one in the chip floorplan.
 
 Hand-off views
 --------------
@@ -194,6 +195,35 @@ sees change:
   than 0.03 ns (r12).
 * The parasitics of the rerouted nets, in all three SPEF files.
 * The GDS, with the new cells and wires on every layer up to Metal5.
+
+Spare-cell database
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-eco-spare`` writes the same twelve views of
+``build/eco_spare/fcrx_eco_spare.odb`` to ``build/handoff/eco_spare/``, with the
+same updated kit views, and adds ``fcrx_spare_cells.csv``, the spare-cell list:
+each spare and tie cell with its master, the lower left corner of its place in
+um, its orientation and its cluster. A later metal-only fix names its spares
+from this list. ``eco/README.rst`` gives the mix, the spacing and the tie rule.
+The logic is that of the retire ECO database, which this database replaces.
+
+``make handoff-compare-spare`` compares the abstract and pin order with the
+retire ECO set of the same build. The pin file and the abstract are equal,
+antenna areas included (r13). What the chip sees change:
+
+* The netlist. 2,323 spare cells and 915 tie cells are added, all named
+  ``spare_*``. Every spare input is tied low and every spare output is open,
+  so no net of the retire ECO netlist changes. The spare flops join no scan
+  chain, and their clock and reset pins are tied low, so the chains, the
+  clock tree and its sinks stay as they were.
+* The timing views. The minimum period of ``clk_core`` in the slow view rises
+  from 8.57 to 8.59 ns, because new tie wires couple to two nets of the
+  block's worst path. Every other arc of the three views moves by less than
+  0.01 ns (r13).
+* The parasitics, in all three SPEF files, of the tie nets and of the 214
+  start nets whose wires the router moved by a track or so.
+* The GDS, with the spares, the tie cells and their wires, and the fill
+  around them.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -83,6 +83,69 @@ The RTL was frozen at commit 7b4fe2b. One change followed, at 7c647a7, for a
 failing bench case: one-word and cut frames sent with no gap overran the CDC
 FIFO. The outline did not change.
 
+Figures of the earlier databases
+--------------------------------
+
+The frozen layout of release 1.1 (run r11, commit 22644a6, RTL of commit 7c647a7),
+which releases 1.2 and 1.3 rebuild unchanged, with its late-kit ECO and the retire
+ECO database of release 1.2 (run r12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - target
+     - specification
+     - measured
+   * - core clock
+     - 115 MHz (8.695 ns)
+     - met at 8.695 ns
+   * - setup at ``slow_1p08V_125C``, 5% OCV, 3% uncertainty
+     - slack at least 0
+     - +0.818 ns (func), +19.7 ns (shift)
+   * - hold at slow and fast, 50 ps uncertainty
+     - slack at least 0
+     - +0.100 ns (func, fast), +0.101 ns (shift, fast)
+   * - MAC inputs
+     - 4.2 ns input delay
+     - constrained; sign-off ``sdc`` and ``slack`` pass
+   * - fabric stream
+     - 4.35 ns output and ``fab_ready`` input delay
+     - constrained; ``sdc`` and ``slack`` pass
+   * - register port
+     - 8 ns input and output delay
+     - constrained; ``sdc`` and ``slack`` pass
+   * - starting utilization
+     - 53%
+     - 52.9% at the floorplan, 55.7% routed
+   * - outline
+     - about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze
+     - 2,803.20 x 1,765.26 um (1.59:1, 4,948,377 um2), keep-out empty
+   * - static IR drop
+     - 3% per rail
+     - 0.060% (0.72 mV), fed at the block's TopMetal1 pins
+   * - hold buffers
+     - under 8% of cell area (release 1.1: under 2%)
+     - 1.16% (own check; 5.99% in release 1.0)
+   * - steering latency
+     - at most 9 cycles
+     - 8 cycles over 64 MAC phase steps, and exact departure edges under contention (bench)
+   * - frame interval under overload
+     - at most 2.0 cycles
+     - 2.0 cycles, mixed owners and one owner (bench)
+   * - size
+     - about 31,000 instances (estimate)
+     - 62,092 cells at synthesis, 77,176 placed (see doc/spec.rst, Size)
+   * - power
+     - 
+     - 84.6 mW on the workload at the typical corner (84.9 mW in release 1.0)
+   * - late kit update (ECO)
+     - no banned cell, every target again, equivalence, no macro, pin or outline change
+     - no banned cell (20,093 replaced), setup +0.433 ns, hold +0.064 ns, IR 0.063%, hold cells 1.83%, 87.0 mW, equivalence and ``frozen`` (logic, pins, pin order, outline) pass
+   * - retire ECO on the late-kit database (release 1.2, run r12)
+     - the three retire faults fixed, every target again, no banned cell, ``equiv`` and ``rtl`` pass, no port, pin or outline change
+     - the three retire cases fail on the frozen RTL and pass on the patched RTL and the routed netlist; setup +0.240 ns (func, slow), hold +0.064 ns (fast), IR 0.063%, hold cells 1.82%, 87.1 mW, 613 cells added, 58 removed, none moved, ``equiv``, ``rtl`` and ``frozen`` (ports, pins, pin order, outline) pass
+
 Open points of every release
 ----------------------------
 

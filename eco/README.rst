@@ -230,3 +230,200 @@ Router and DRC violations              0, 0                 0, 0
 - The worst setup path is a changed one, into the new flop, through two copied
   cells at synthesis size on long wires, which the repair buffered but did not
   resize.
+- Sign-off counts 1,459 nets rerouted against the stage's 1,040. The stage counts
+  the nets whose wires it took out itself: 613 new nets and 427 start nets whose pins
+  changed. ``eco/rerouted_nets.py`` finds the same 1,459 nets with different wiring
+  between the two DEFs. The other 419 are 58 nets that the patch deleted with their
+  cells, and 361 start nets whose pins did not change but whose wires the detailed
+  router moved around the new wires, 360 of them within 20 um of a new wire. A rerun
+  of the patch step that wrote a DEF after each command showed no change from the
+  incremental global route, the antenna repair or the repair step.
+
+Spare cells
+===========
+
+The retire ECO database gets 101 clusters of spare cells, so that a later fix can be
+made in the metal and via layers alone. Each cluster holds 20 small gates, a mux, one
+scan flop and one clock gate, all with their inputs tied low and their outputs open.
+The spares take sites that fill held. No cell of the retire ECO database moves, changes
+size or goes, and its logic stays as it is.
+
+Mix
+---
+
+The mix follows what the retire ECO needed. It added 613 cells to the late-kit
+database (``build/eco_retire/added_cells.txt``): a patch of 436 gates and one register,
+and 176 buffers and inverters from its repair. We count the 612 gates by the spare that
+would stand in for each of them in a metal fix. A wider gate is built from the 2-input
+spares.
+
+=========  ===========================================  =====  =====  ====================================
+Spare      Retire ECO cells it stands for               Cells  Share  Per cluster
+=========  ===========================================  =====  =====  ====================================
+INV        inv_2, inv_4, inv_8, inv_16                  148    24.2%  4 ``sg13g2_inv_2``, 1 ``sg13g2_inv_4``
+BUF        buf_2, buf_4, buf_8                          125    20.4%  3 ``sg13g2_buf_2``, 1 ``sg13g2_buf_4``
+AOI21      a21oi, a22oi, a221oi, a21o                   104    17.0%  3 ``sg13g2_a21oi_1``
+XOR2       xor2, xnor2                                  98     16.0%  3 ``sg13g2_xor2_1``
+NAND2      nand2, nand2b, nand3, nand3b, nand4, and4    84     13.7%  3 ``sg13g2_nand2_1``
+NOR2       nor2, nor2b, nor3, nor4, or2, or4            36     5.9%   1 ``sg13g2_nor2_1``
+OAI21      o21ai                                        17     2.8%   1 ``sg13g2_o21ai_1``
+MUX2       none                                         0      0      1 ``sg13g2_mux2_1``
+=========  ===========================================  =====  =====  ====================================
+
+- Each kind gets its share of 20 gates, rounded, and at least one. We keep one mux
+  although the retire ECO used none, because a fix that selects between an old and a
+  new value needs one, and it costs 18 um2.
+- The late kit bans ``sg13g2_buf_1`` and ``sg13g2_inv_1`` (``eco/banned_cells.txt``).
+  119 of the 148 inverters and 107 of the 125 buffers that the ECO added were of the
+  smallest drive left (``_2``), so each cluster has one ``_4`` of each beside them. The
+  other gates take their ``_1`` drive.
+- The retire ECO added one register, ``u_xlookup.retire_hold``, of the design's scan
+  flop with asynchronous reset (``sg13g2_sdfrbpq_1``), and no clock gate. Each cluster
+  has one such flop. The design gates its register banks with 89 ``sg13g2_slgcp_1``
+  (40 in the ports, 33 in the register port, 13 in the reorder buffer, 3 in the lookup),
+  so each cluster also has one, for a fix that adds an enabled register.
+
+A cluster is 303.0 um2 of spares and 8 to 10 tie cells (58 um2 to 73 um2).
+
+Spacing
+-------
+
+Every standard cell should lie within 150 um of a cluster centre, the mean of the
+cluster's cells. The retire ECO's legalization put its farthest new cell 158 um from
+the mean of its pins, and that ECO still met timing, so a spare at 150 um costs no more
+wire than that ECO took. The registers and clock gates of ``u_xlookup`` (with
+``u_migrate`` inside it) and ``u_rob``, found by their instance names, must lie within
+130 um. That is 1.33 times the density of clusters, because the retire fix changed
+those units and their cones span the die between the reorder buffer, the lookup and
+the owner SRAMs.
+
+The rows are 43% full on average (1,438,257 um2 of cells in 3,317,734 um2 of rows
+outside the keep-out), but beside the strips' pin edges some 50 um squares have less
+than 20% free. The plan therefore puts a centre only where these hold:
+
+- a 60 um square holds 1.5 times a cluster's area in free sites;
+- a free run of 16.8 um, the flop's width, lies within 30 um.
+
+No spare goes onto a placement blockage (the keep-out, the slot beside bank 1 and the
+soft blockages of the column channel), into a macro's 10 um halo, or within 30 um of
+a signal pin.
+
+``eco/spare/plan.py`` chooses the centres on a 10 um raster. It takes them greedily,
+each where it reaches the most cells not yet reached, on reaches 6 um short of the aim.
+Each centre then moves towards the cell that it reaches worst, and a centre is dropped
+where the others still reach every cell. Packing moves a centre to the mean of its
+cells, so a cell left beyond its reach gets a cluster of its own. The greedy pass gave
+99 centres, the moves 97, and packing added 4.
+
+Each spare takes the free site nearest its centre within 40 um, largest cells first,
+on the row's site grid and in the row's orientation. Each start wire or via on Metal2
+over a spare's footprint counts as 20 um of distance, because the router must move
+that wire to reach the spare's pins. With the cost, 185 start nets were jogged by the
+route. Without it, 832 were.
+
+Ties
+----
+
+Every input of a spare is tied to an ``sg13g2_tielo`` of its own cluster, placed beside
+the cells that it drives, with at most six inputs on one tie cell (915 in all). Outputs
+stay open.
+Each pin is tied low for these reasons:
+
+- ``RESET_B`` low holds the flop in reset with Q at 0, and ``CLK`` low means no clock
+  reaches it. The clock tree keeps exactly its sinks and loads, and the flop draws no
+  clock power.
+- ``CLK``, ``GATE`` and ``SCE`` of the clock gate low keep ``GCLK`` low.
+- ``D``, ``SCD`` and ``SCE`` of the flop and every gate input low make every spare
+  output a constant, so no spare switches. No spare joins a scan chain.
+
+A fix that uses a spare flop must connect ``RESET_B`` to its domain's reset, ``CLK`` to a
+leaf of its clock and ``SCE`` to ``scan_en``, and stitch the flop into a chain.
+
+Steps
+-----
+
+``make eco-spare`` runs these steps on the routed retire ECO database
+(``ECO_SPARE_START``), each redone only when the content of its inputs changes:
+
+#. ``eco/spare/plan.py`` reads the start's DEF and writes ``spare_plan.tsv``: the
+   clusters, each spare's master, site and orientation, and the tie of each input.
+#. The start session times the start database in both modes at the slow and fast
+   corners and takes its power at the typical corner.
+#. The spares session checks every planned site against the rows, the blockages, the
+   halos, the pin clearance and the start cells, and refuses the plan if one fails. It
+   removes only the fill under each spare, creates the spares and tie cells ``LOCKED``,
+   makes the tie nets and connects the supplies. The global route is updated
+   incrementally and the detailed router routes the new nets. No legalization runs.
+#. The finish session puts fill back into the gaps under new names
+   (``FILLER_SPARE_*``), measures the figures below and writes ``fcrx_eco_spare.odb``,
+   ``.def``, ``.v``, ``.gds`` and ``.rpt``. It fails on a start cell moved, resized or
+   removed, on fill removed where no spare stands, on a spare over a blockage or halo,
+   on a tie net without wire, and on a router marker or antenna violation.
+
+``make eco-spare-list`` writes ``spare_cells.csv`` (instance, master, lower left corner in
+um, orientation, cluster) and ``spare_clusters.csv`` (cluster, centre, cells, tie cells)
+from the final DEF. ``make eco-spare-picture`` draws ``fcrx_eco_spare.png`` with each
+cluster and its 150 um ring. ``make eco-spare-checks`` runs the banned-cell and
+hold-area checks, the four-state reset run and the scan shift on the new netlist.
+
+Status
+------
+
+The figures come from run r13, on the retire ECO database of release 1.2, which
+rebuilds unchanged. The stage took about 3 minutes on 4 threads and gives the same
+DEF and netlist on 8.
+
+=============================================  ======================  ======================
+Figure                                         Retire ECO (start)      With spares
+=============================================  ======================  ======================
+Clusters, spare cells, tie cells               (start)                 101, 2,323, 915
+Cells removed, moved, resized                  (start)                 4,530 fill only, 0, 0
+Spare area, share of the start's cell area     (start)                 37,244 um2, 2.59%
+Worst distance of a cell to a cluster centre   (start)                 214.5 um (7 cells over 150 um)
+Worst distance of a unit register              (start)                 202.9 um (2 over 130 um)
+Nets routed                                    (start)                 915 tie nets, 185 start nets jogged
+Setup, func, slow (stage, sign-off)            +0.121, +0.240 ns       +0.100, +0.219 ns
+Hold, func, fast (stage, sign-off)             +0.065, +0.064 ns       +0.066, +0.064 ns
+Setup, shift, slow (stage, sign-off)           +19.265, +19.340 ns     +19.263, +19.338 ns
+Hold, shift, fast (stage, sign-off)            +0.065, +0.064 ns       +0.066, +0.065 ns
+Spare power, typical                           (start)                 0.463 uW, all leakage
+Power, workload, typical (sign-off)            87.06 mW                87.08 mW
+Static IR drop (sign-off)                      0.063%                  0.063%
+Router markers, antenna violations             0, 0                    0, 0
+=============================================  ======================  ======================
+
+- The 7 cells beyond 150 um stand in the column channel between the strips, at
+  x 1,214 um to 1,267 um and y 945 um to 1,005 um, inside its soft blockage. Two of them
+  are the lookup's clock gates ``u_link_gate`` and ``u_stage1_gate``. No free site
+  outside the blockages lies within 150 um of them.
+- The worst setup path, from ``u_xlookup.u_migrate.request[1]`` into
+  ``u_xlookup.retire_hold``, lost 0.021 ns in the stage and in sign-off. Its wires are
+  unchanged, but two of its nets (``net29116`` and ``eco_retire_n376``, near x 1,230 um
+  and y 1,200 um) gained 1.1 fF to 1.6 fF of coupling to new tie wires beside them.
+- Most of the 185 start nets that the router touched moved by one track around a new
+  pin. Their wire grew by 93.5 um in all, at most 11.4 um on one net. The stage lists
+  them in ``changed_nets.txt``.
+- The vectorless power of the whole block at the typical corner rose from 153.110 mW
+  to 153.160 mW, and its leakage by the spares' 0.46 uW.
+- Sign-off's ``logic`` group passes with ``[frozen]`` keeping ports, pins, pin order,
+  outline, logic and placement and excepting ``spare_*``. ``equiv`` and ``rtl`` compare
+  12,305 registers, as before, because the spares drive nothing. ``structure`` lists no
+  constant output or unread input, since no spare output has a load. ``frozen``
+  counts 3,238 cells added and none removed, resized or moved (fill is not counted).
+- Sign-off's ``layout`` group passes: placement, grid, antenna, macros, routing
+  (80,856 signal nets, no open, short or violation), power and IR.
+- Sign-off counts 1,129 nets rerouted against the stage's 1,100. ``make
+  eco-spare-nets`` (``eco/rerouted_nets.py``) finds the same 1,129 nets with different
+  wiring: the 915 new tie nets, the 185 start nets of the stage's list, and 29 start
+  nets that the detailed router moved around the new wires on its own, which the stage
+  does not list because it did not take their wires out.
+- Sign-off's ``timing`` group passes: corners, parasitics, slack, clocks, electrical,
+  sdc, constrained and exceptions. The tree still has 12,314 clock pins, and no check
+  counts the spare flops, whose clock pins are held at 0. The tie nets have at most
+  six loads, under the fanout limit of 8.
+- The banned-cell and hold-area checks (1.77%), the four-state reset run and the scan
+  shift through the eight chains pass on the new netlist.
+- The whole sign-off with ``signoff/fcrx_eco_spare.toml`` passes every check but the
+  general mutant draw (25 of 30, the survivors of the retire ECO), DRC and LVS
+  included. ``gatesim`` runs the twelve runs, ``retire_alloc`` with the allocating
+  cases included, on the routed netlist.

@@ -50,3 +50,23 @@ fcrx_eco_retire,setup_slack_ns,0.239876
 fcrx_eco_retire,synth_cells,62960
 fcrx_eco_retire,timed_endpoints,75556
 fcrx_eco_retire,wire_length_um,6.33576e+06
+fcrx_eco_spare,bench_alloc_frame_interval_cycles,2
+fcrx_eco_spare,bench_alloc_line_sof_drops,0
+fcrx_eco_spare,bench_alloc_sof_drops,285
+fcrx_eco_spare,bench_frame_interval_cycles,2
+fcrx_eco_spare,bench_steer_latency_cycles,8
+fcrx_eco_spare,bench_workload_frames,1379
+fcrx_eco_spare,bench_workload_words_per_cycle,1.669
+fcrx_eco_spare,cell_area_um2,1.4755e+06
+fcrx_eco_spare,core_area_um2,4.84967e+06
+fcrx_eco_spare,die_area_um2,4.94838e+06
+fcrx_eco_spare,excepted_endpoints,3262
+fcrx_eco_spare,exceptions,14
+fcrx_eco_spare,hold_slack_ns,0.064482
+fcrx_eco_spare,max_delays_ns,8
+fcrx_eco_spare,period_ns,8.695
+fcrx_eco_spare,power_mw,87.0751
+fcrx_eco_spare,setup_slack_ns,0.218546
+fcrx_eco_spare,synth_cells,62960
+fcrx_eco_spare,timed_endpoints,75556
+fcrx_eco_spare,wire_length_um,6.3672e+06
