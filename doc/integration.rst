@@ -646,16 +646,17 @@ Checks on the chip side
 Sign-off status
 ---------------
 
-No database is signed off. Sign-off of the three databases gave these
+No database is signed off. Sign-off of the four databases gave these
 results, with every check passed except the general mutant draw of the
 testbench (25 of 30 mutants caught, 26 needed), on the frozen RTL and bench
-for the first two and on the patched ones for the third::
+for the first two and on the patched ones for the others::
 
    SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco_spare (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
 
-These lines are from the clean-checkout build of run r12, where the ``lock``
+These lines are from the clean-checkout build of run r13, where the ``lock``
 check had no locked copies to compare with. In the working build it passed.
 
 The README keeps the current status. Until it reports sign-off, the

@@ -7,6 +7,33 @@ ones and rebuilds them unchanged, so the chip can compare any two. The run
 records in ``runs/`` hold the figures, and ``runs/signoff.csv`` the sign-off
 figures of the working build that each release recorded.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL of release 1.2 and adds spare cells to the database
+that the chip takes (run r13, ``runs/r13_spare_cells.rst``).
+
+- A reading of release 1.2 suspected that its retire hold lets allocating
+  frames through only every three cycles (F4 in ``doc/design_review.rst``).
+  Bench cases of header-only FCP_CMNDs of new keys, with no gap and at line
+  rate (``eco/alloc/bench.patch``), gave 2.0 cycles and the same drops on the
+  frozen RTL and on release 1.2's, so the retire logic is unchanged and there
+  is no third functional ECO.
+- ``make eco-spare`` adds 101 clusters of spare cells, 2.59% of the cell area,
+  to the retire ECO database in sites that fill held. No start cell moves and
+  no logic changes. The spare-cell database replaces the retire ECO database
+  in the chip, and its hand-off views add the spare-cell list.
+
+Its figures come from commit 644b11c, whose working build wrote the spare-cell
+database's row of ``runs/signoff.csv``. A clean checkout of that commit, with
+an empty home folder and ``build/``, ran ``make -k signoff`` with every
+hand-off view, compare and picture in 120 minutes. The frozen, late-kit and
+retire ECO databases and their views came out equal to release 1.2's, the
+spare-cell database equal to the working build's, and all four configurations
+gave SIGNOFF OPEN for the mutant row alone. The release sign-off ran on the
+spare-cell database and failed only on that row. ``make ci`` passed on a fresh
+clone of cc18142 in 15 minutes.
+
 Release 1.2
 -----------
 
@@ -177,8 +204,9 @@ Other points
 
 - The release sign-off (``signoff run --release``), which allows no open row,
   gave SIGNOFF FAIL on both configurations of release 1.0 (28 and 29 checks
-  passed), failed only by the mutant draw (r09). It was not run on releases
-  1.1 and 1.2.
+  passed) and on the spare-cell database of release 1.3 (30 passed), failed
+  only by the mutant draw (r09, r13). It was not run on releases 1.1 and
+  1.2.
 - The kit's extra DRC rules (862 rules in place of 590) found no marker on the
   frozen and ECO GDS of release 1.0 (r09) and on the retire ECO GDS of release
   1.2 (r12). They were not run on the frozen and late-kit GDS of releases 1.1

@@ -423,6 +423,10 @@ Router markers, antenna violations             0, 0                    0, 0
   six loads, under the fanout limit of 8.
 - The banned-cell and hold-area checks (1.77%), the four-state reset run and the scan
   shift through the eight chains pass on the new netlist.
+- The site check was seen to refuse a plan with one flop moved off the site grid by
+  one database unit and one clock gate moved onto a start cell (run r13). The
+  finish step's checks for moved, resized or removed start cells and for fill removed
+  where no spare stands were not seen to fail, since no such input was made.
 - The whole sign-off with ``signoff/fcrx_eco_spare.toml`` passes every check but the
   general mutant draw (25 of 30, the survivors of the retire ECO), DRC and LVS
   included. ``gatesim`` runs the twelve runs, ``retire_alloc`` with the allocating

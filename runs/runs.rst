@@ -146,3 +146,12 @@ it showed and what followed.
      - 
      - 0
      - 1,438,257
+   * - r13
+     - 05de651, d6678ef, 644b11c
+     - release 1.3: allocating-traffic bench cases on the frozen and release 1.2 RTLs (no throughput loss, RTL unchanged); spare cells on the retire ECO database (routed, sign-off open for the mutant row alone); earlier databases rebuilt unchanged
+     - +0.219 (spare cells)
+     - 0
+     - +0.202, +0.064
+     - 
+     - 0
+     - 1,475,501

@@ -9,7 +9,7 @@ exception queue. Frames of one exchange leave in arrival order, also while
 firmware moves the exchange to another core. The block is one flat level,
 `fcrx`, in IHP SG13G2 at 115 MHz, with nine kit SRAMs.
 
-![Routed block](doc/fcrx_layout.png)
+![Spare-cell database, spare clusters in red (run r13)](runs/r13_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -19,53 +19,60 @@ are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures are from the sign-off of the frozen layout of release 1.1 in run
-r11 (commit 22644a6, RTL of commit 7c647a7) unless another run is named. Release 1.2
-rebuilds that layout and the late-kit ECO unchanged (run r12).
+The chip takes the spare-cell database of release 1.3 (run r13). Its figures
+come from the sign-off of commit 644b11c, with the updated kit views of the
+late kit release (`eco/README.rst`).
 
-| target | specification | measured |
+| target | specification | spare-cell database (r13) |
 |---|---|---|
 | core clock | 115 MHz (8.695 ns) | met at 8.695 ns |
-| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.818 ns (func), +19.7 ns (shift) |
-| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.100 ns (func, fast), +0.101 ns (shift, fast) |
-| MAC inputs | 4.2 ns input delay | constrained; sign-off `sdc` and `slack` pass |
-| fabric stream | 4.35 ns output and `fab_ready` input delay | constrained; `sdc` and `slack` pass |
-| register port | 8 ns input and output delay | constrained; `sdc` and `slack` pass |
-| starting utilization | 53% | 52.9% at the floorplan, 55.7% routed |
-| outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze | 2,803.20 x 1,765.26 um (1.59:1, 4,948,377 um2), keep-out empty |
-| static IR drop | 3% per rail | 0.060% (0.72 mV), fed at the block's TopMetal1 pins |
-| hold buffers | under 8% of cell area (release 1.1: under 2%) | 1.16% (own check; 5.99% in release 1.0) |
-| steering latency | at most 9 cycles | 8 cycles over 64 MAC phase steps, and exact departure edges under contention (bench) |
-| frame interval under overload | at most 2.0 cycles | 2.0 cycles, mixed owners and one owner (bench) |
-| size | about 31,000 instances (estimate) | 62,092 cells at synthesis, 77,176 placed (see doc/spec.rst, Size) |
-| power | | 84.6 mW on the workload at the typical corner (84.9 mW in release 1.0) |
-| late kit update (ECO) | no banned cell, every target again, equivalence, no macro, pin or outline change | no banned cell (20,093 replaced), setup +0.433 ns, hold +0.064 ns, IR 0.063%, hold cells 1.83%, 87.0 mW, equivalence and `frozen` (logic, pins, pin order, outline) pass |
-| retire ECO on the late-kit database (release 1.2, run r12) | the three retire faults fixed, every target again, no banned cell, `equiv` and `rtl` pass, no port, pin or outline change | the three retire cases fail on the frozen RTL and pass on the patched RTL and the routed netlist; setup +0.240 ns (func, slow), hold +0.064 ns (fast), IR 0.063%, hold cells 1.82%, 87.1 mW, 613 cells added, 58 removed, none moved, `equiv`, `rtl` and `frozen` (ports, pins, pin order, outline) pass |
+| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.219 ns (func), +19.34 ns (shift) |
+| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.064 ns (func, fast), +0.065 ns (shift, fast) |
+| MAC, fabric and register port budgets | 4.2, 4.35 and 8 ns | constrained; `sdc` and `slack` pass |
+| outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze | 2,803.20 x 1,765.26 um, unchanged since freeze, `frozen` passes |
+| static IR drop | 3% per rail | 0.063% |
+| hold buffers | under 8% of cell area (2% from release 1.1) | 1.77% (own check) |
+| banned cells of the late kit | none | none (own check) |
+| steering latency | at most 9 cycles | 8 cycles (bench) |
+| frame interval under overload | at most 2.0 cycles | 2.0 for data frames and for FCP_CMNDs that allocate (bench) |
+| size | about 31,000 instances (estimate) | 62,960 cells at synthesis of the patched RTL, about twice the estimate (r01) |
+| power | | 87.08 mW on the workload at the typical corner |
+| spare cells | for metal-only fixes | 101 clusters, 2,323 spares and 915 tie cells, 2.59% of the cell area |
+
+The frozen and late-kit databases (release 1.1, run r11) met the same targets
+with setup +0.818 and +0.433 ns, and the retire ECO database (release 1.2, run
+r12) with +0.240 ns. doc/releases.rst gives their figures.
 
 ## Status
 
-Figures above come from commit a746db8 (run r12) for the retire ECO database
-and from commit 0874caa (run r11) for the frozen and late-kit databases.
-
-- **No database is signed off.** `signoff` gives SIGNOFF OPEN on all three
-  configurations: every check passes except the general mutant draw, where the
-  bench catches 25 of 30 mutants against the 26 that are needed (control draw
-  20 of 20). The rows are in `signoff/pending`, with reasons that start with
-  `tool:`, because the command's own proof of the five survivors stops at its
-  time limit. The project's miter proofs stand in for it (run r10): two
-  survivors are proved to change no output, three stay argued
-  (doc/releases.rst, Mutant draw).
-- **The chip takes the retire ECO database** (`signoff/fcrx_eco_retire.toml`,
-  release 1.2). The frozen and late-kit databases rebuild unchanged and contain
-  the three retire faults that release 1.2 fixed.
-- The release sign-off (`--release`) was last run on release 1.0, and the
-  kit's extra DRC rules on the retire ECO GDS (r12). The density rules were
-  not run. doc/releases.rst lists these and the other open points.
+- **No database is signed off.** `signoff` gives SIGNOFF OPEN on all four
+  configurations: every check passes except the general mutant draw, where
+  the bench catches 25 of 30 mutants against the 26 that are needed (control
+  draw 20 of 20). The rows are in `signoff/pending`, with reasons that start
+  with `tool:`, because the command's own proof of the five survivors stops at
+  its time limit, as it still did with `signoff` 1.6d. The project's miter
+  proofs stand in for it (run r10): two survivors are proved to change no
+  output, three stay argued (doc/releases.rst, Mutant draw).
+- **The chip takes the spare-cell database** (`signoff/fcrx_eco_spare.toml`,
+  release 1.3). It has the logic of the retire ECO database of release 1.2,
+  which it replaces. The frozen and late-kit databases rebuild unchanged and
+  contain the three retire faults that release 1.2 fixed.
+- The release sign-off (`--release`), which allows no open row, ran on the
+  spare-cell database and failed on the mutant row alone (30 checks passed,
+  r13). Releases 1.1 and 1.2 did not run it.
+- The kit's extra DRC rules last passed on the retire ECO GDS (r12). Their run
+  on the spare-cell GDS had not ended when this was written (r13). The
+  density rules were not run.
 - The design is about twice the specification's size estimate, because of
   register-heavy state (r01).
 
 ## Releases
 
+- **1.3** (commit 644b11c, run r13): bench cases for allocating traffic showed
+  that release 1.2's retire hold costs no throughput, so the RTL is
+  unchanged; spare cells were added to the retire ECO database for later
+  metal-only fixes. Clean-checkout build of all four databases in 120 minutes,
+  the three earlier ones equal to release 1.2's, OPEN for the mutant row alone.
 - **1.2** (commit a746db8, run r12): three faults of the automatic retire path
   fixed by a patch to the RTL and bench, carried into the late-kit database as
   a functional ECO, one new flop. Clean-checkout build in 80 minutes, same
@@ -88,7 +95,7 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants by `signoff`, bench and coverage of the retire ECO's patched RTL, the flow through global placement, the floorplan and scan check, `signoff --early` on the placed database, and equivalence of the placed netlist with the RTL |
+| `make ci` | the test command: lock, design, bench, coverage and mutants by `signoff`, bench and coverage of the retire ECO's patched RTL with and without the allocating cases, the flow through global placement, the floorplan and scan check, `signoff --early` on the placed database, and equivalence of the placed netlist with the RTL |
 | `make final gds` | the frozen layout to a routed database and GDS |
 | `make handoff` | GDS, netlist, abstract LEF, pin order, SDC, SPEF and Liberty of the frozen database |
 | `make eco handoff-eco` | the late kit update on the frozen database, and its views |
@@ -97,7 +104,11 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 | `make eco-retire-equivalence` | proves the retire ECO's patched netlist equal to the patched RTL |
 | `make handoff-compare-retire` | compares the retire ECO's abstract LEF and pin order with the late-kit ones |
 | `make eco-retire-picture` | the retire ECO database with its added cells marked, and the cells added and removed |
-| `make signoff` | every level from a clean checkout to GDS, both ECOs included, with `signoff` and the project's own checks (outside CI) |
+| `make eco-spare handoff-eco-spare` | the spare cells on the retire ECO database, and its views with the spare-cell list |
+| `make handoff-compare-spare` | compares the spare-cell database's abstract LEF and pin order with the retire ECO's |
+| `make eco-spare-picture eco-spare-nets` | the spare-cell database with its clusters marked, and its rerouted nets by cause |
+| `make function-alloc` | design, bench and coverage of the chip's configuration, with the allocating cases |
+| `make signoff` | every level from a clean checkout to GDS, every ECO included, with `signoff` and the project's own checks (outside CI) |
 | `make checks` | the project's own checks: four-state reset run, scan shift through every chain, hold-buffer area (under 2%) |
 | `make hold-classes` | the hold cells of the final frozen and ECO layouts by the endpoint class that they serve |
 | `make hold-margins` | each stage's hold slack by endpoint against sign-off's, after `make signoff` (doc/spec.rst, Timing repair) |
