@@ -31,8 +31,9 @@ hand-off view, compare and picture in 120 minutes. The frozen, late-kit and
 retire ECO databases and their views came out equal to release 1.2's, the
 spare-cell database equal to the working build's, and all four configurations
 gave SIGNOFF OPEN for the mutant row alone. The release sign-off ran on the
-spare-cell database and failed only on that row. ``make ci`` passed on a fresh
-clone of cc18142 in 15 minutes.
+spare-cell database and failed only on that row, and the kit's extra DRC rules
+found no marker on its GDS. ``make ci`` passed on a fresh clone of cc18142 in
+15 minutes.
 
 Release 1.2
 -----------
@@ -208,9 +209,9 @@ Other points
   only by the mutant draw (r09, r13). It was not run on releases 1.1 and
   1.2.
 - The kit's extra DRC rules (862 rules in place of 590) found no marker on the
-  frozen and ECO GDS of release 1.0 (r09) and on the retire ECO GDS of release
-  1.2 (r12). They were not run on the frozen and late-kit GDS of releases 1.1
-  and 1.2. The routine runs leave them out, as a release of this size does,
+  frozen and ECO GDS of release 1.0 (r09), on the retire ECO GDS of release
+  1.2 (r12) and on the spare-cell GDS of release 1.3 (r13). They were not run
+  on the frozen and late-kit GDS of releases 1.1 to 1.3. The routine runs leave them out, as a release of this size does,
   because they take about an hour. The kit's density rules, which need fill,
   were not run.
 - Runs of the bench from a random start state (``+verilator+rand+reset+2``)

@@ -236,30 +236,34 @@ Sign-off
    SIGNOFF FAIL fcrx_eco_spare (not signed off): 29 passed; failed: mutants; not applicable: rebuilt, levels, faults, record
 
 The pending row ``fcrx_eco_spare:mutants:all`` was written while this run was
-under way, and this run gave FAIL for the mutant row. The clean-checkout build below, which had the row from its start, gave SIGNOFF
-OPEN for the same mutant row alone. ``frozen`` keeps the
-retire ECO database's ports, pin shapes, pin order, outline, logic and
-placement with ``spare_*`` excepted, and gives cells_added 3,238,
-cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 1,129 (fill
-is not counted as a cell). ``equiv`` against the resynthesized retire netlist
-and ``rtl`` against the retire patch's RTL compare the same 12,305 registers
-as before, since no spare drives anything. ``gatesim`` runs all twelve runs,
-``retire_alloc`` included, on that netlist and on the routed one. The general
-mutant draw catches 25 of 30 with the same five survivors, and the allocating
-cases catch none of them. The command's own proof of survivors still stops at
-20 s of CPU with ``signoff`` 1.6d (a ``--only mutants`` run on the retire ECO
-configuration at the start of this release gave the same count).
+under way, and this run gave FAIL for the mutant row. The clean-checkout build
+below, which had the row from its start, gave SIGNOFF OPEN for the same mutant
+row alone. ``frozen`` keeps the retire ECO database's ports, pin shapes, pin
+order, outline, logic and placement with ``spare_*`` excepted, and gives
+cells_added 3,238, cells_removed 0, cells_resized 0, cells_moved 0 and
+nets_rerouted 1,129 (fill is not counted as a cell). ``equiv`` against the
+resynthesized retire netlist and ``rtl`` against the retire patch's RTL
+compare the same 12,305 registers as before, since no spare drives anything.
+``gatesim`` runs all twelve runs, ``retire_alloc`` included, on that netlist
+and on the routed one. The general mutant draw catches 25 of 30 with the same
+five survivors, and the allocating cases catch none of them. The command's own
+proof of survivors still stops at 20 s of CPU with ``signoff`` 1.6d (a
+``--only mutants`` run on the retire ECO configuration at the start of this
+release gave the same count).
 
 Extra DRC rules
 ---------------
 
-The routine runs leave the kit's extra rules out. ``signoff run --only drc``
-with a scratch copy of the configuration that differs only in ``extra_rules =
-true`` was started on the spare-cell GDS of the working build, which equals the
-clean build's but for the dates of its records. A first attempt with two jobs
-ran the whole deck in one process and was stopped after 110 minutes of CPU,
-beside the clean build; the second, with six jobs, splits the deck into six
-parts. It had not ended when this record was written.
+The routine runs leave the kit's extra rules out. We ran ``signoff run --only
+drc`` once on the spare-cell GDS of the working build, which equals the clean
+build's but for the dates of its records, with a scratch copy of the
+configuration that differs only in ``extra_rules = true``. A first attempt
+with two jobs ran the whole deck in one process and was stopped after 110
+minutes of CPU. With six jobs the deck ran in six parts, each of which found
+no marker, in 55 minutes::
+
+   PASS  drc          3 of 3 items passed, 3291 s
+           note: density was not checked
 
 Release sign-off
 ----------------

@@ -60,9 +60,8 @@ r12) with +0.240 ns. doc/releases.rst gives their figures.
 - The release sign-off (`--release`), which allows no open row, ran on the
   spare-cell database and failed on the mutant row alone (30 checks passed,
   r13). Releases 1.1 and 1.2 did not run it.
-- The kit's extra DRC rules last passed on the retire ECO GDS (r12). Their run
-  on the spare-cell GDS had not ended when this was written (r13). The
-  density rules were not run.
+- The kit's extra DRC rules (862 in place of 590) found no marker on the
+  spare-cell GDS (r13). The density rules were not run.
 - The design is about twice the specification's size estimate, because of
   register-heavy state (r01).
 
