@@ -430,4 +430,5 @@ Router markers, antenna violations             0, 0                    0, 0
 - The whole sign-off with ``signoff/fcrx_eco_spare.toml`` passes every check but the
   general mutant draw (25 of 30, the survivors of the retire ECO), DRC and LVS
   included. ``gatesim`` runs the twelve runs, ``retire_alloc`` with the allocating
-  cases included, on the routed netlist.
+  cases included, on the routed netlist. The kit's extra DRC rules found no marker
+  on its GDS (run r13).
