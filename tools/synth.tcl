@@ -3,13 +3,15 @@ set out_dir [lindex $argv 0]
 set sources [lrange $argv 1 end]
 
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set liberty_dir [expr {[info exists env(SYNTH_LIBERTY_DIR)] ? $env(SYNTH_LIBERTY_DIR) : "$kit/sg13g2_stdcell/lib"}]
+set sdc [expr {[info exists env(SYNTH_SDC)] ? $env(SYNTH_SDC) : "constraints/fcrx_func.sdc"}]
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 
 set_thread_count 8
 
 # LIBRARIES
 # The standard cells come first, since the first file sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
@@ -34,7 +36,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/fcrx_func.sdc
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname $sdc]] $sdc
 
 # BUILD
 file mkdir $out_dir/1_synth_stages
