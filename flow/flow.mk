@@ -4,7 +4,9 @@ export FLOW_DIR
 
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-FLOW_COMMON := flow/fcrx/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAINTS)
+# A speed grade adds its settings file and timing views here.
+FLOW_INPUTS ?=
+FLOW_COMMON := flow/fcrx/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAINTS) $(FLOW_INPUTS)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: synth floorplan place picture clean-flow
@@ -23,7 +25,7 @@ $(FLOW_DIR)/%.stamp: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_DIR)/1_synth.stamp: design.json $(DESIGN_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk
+$(FLOW_DIR)/1_synth.stamp: design.json $(DESIGN_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk $(FLOW_INPUTS)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v flow/fcrx/floorplan.tcl flow/fcrx/pdn.tcl $(FLOW_COMMON)
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb flow/fcrx/place.tcl $(FLOW_COMMON)
 

@@ -1,4 +1,4 @@
-ROUTE_COMMON := flow/fcrx/setup.tcl flow/fcrx/corners.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAINTS)
+ROUTE_COMMON := flow/fcrx/setup.tcl flow/fcrx/corners.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAINTS) $(FLOW_INPUTS)
 
 .PHONY: cts route final gds
 cts: $(FLOW_DIR)/4_cts.odb

@@ -10,7 +10,7 @@ set extraction estimate
 set shift_extraction none
 
 proc read_corner_libraries {} {
-    global kit platform owner_macro descriptor_macro timing_corners
+    global kit platform owner_macro descriptor_macro timing_corners liberty_dir
     define_corners {*}[lmap {name cell_corner macro_corner} $timing_corners { set name }]
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
@@ -18,7 +18,7 @@ proc read_corner_libraries {} {
         read_lef [macro_lef $macro]
     }
     foreach {name cell_corner macro_corner} $timing_corners {
-        read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+        read_liberty -corner $name $liberty_dir/sg13g2_stdcell_$cell_corner.lib
         foreach macro [list $owner_macro $descriptor_macro] {
             read_liberty -corner $name $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
         }
@@ -26,10 +26,10 @@ proc read_corner_libraries {} {
 }
 
 proc corner_libraries {corner} {
-    global kit owner_macro descriptor_macro timing_corners
+    global kit owner_macro descriptor_macro timing_corners liberty_dir
     foreach {name cell_corner macro_corner} $timing_corners {
         if {$name eq $corner} {
-            set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+            set libraries [list $liberty_dir/sg13g2_stdcell_$cell_corner.lib]
             foreach macro [list $owner_macro $descriptor_macro] {
                 lappend libraries $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
             }
@@ -44,7 +44,7 @@ proc corner_libraries {corner} {
 # The flow's timing takes the same derates, so that its repairs see what sign-off sees
 # on the paths between the trees, whose clock paths share little.
 proc read_mode_constraints {mode} {
-    read_sdc constraints/fcrx_$mode.sdc
+    read_sdc $::constraints_dir/fcrx_$mode.sdc
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
 }
@@ -103,7 +103,7 @@ proc restore_via_resistance {} {
 proc read_extracted {name} {
     set ::extraction $name
     restore_via_resistance
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file $::rcx_rules
     write_spef $::flow_dir/$name.spef
     set spef [read_file $::flow_dir/$name.spef]
     foreach {corner scale} {slow 1.12 fast 0.88} {

@@ -5,7 +5,7 @@ set start [clock seconds]
 
 read_corner_libraries
 read_db $flow_dir/5_route.odb
-source $platform/setRC.tcl
+source $layer_rc
 
 # FINAL DATABASE
 save_stage 6_final

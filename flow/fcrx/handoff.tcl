@@ -123,7 +123,7 @@ if {$step eq "sdc"} {
     read_spef -corner fast $out/${design}_fast_1p32V_m40C.spef
 
     set ::clock_tree_built 1
-    read_sdc constraints/${design}_$mode.sdc
+    read_sdc $constraints_dir/${design}_$mode.sdc
     write_sdc $out/${design}_$mode.sdc
 }
 

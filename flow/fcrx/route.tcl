@@ -5,7 +5,7 @@ set start [clock seconds]
 
 read_corner_libraries
 read_db $flow_dir/4_cts.odb
-source $platform/setRC.tcl
+source $layer_rc
 
 # CONSTRAINTS
 # The port budgets count from the registers' mean clock arrival as it stands when the

@@ -8,6 +8,10 @@ set site CoreSite
 set corner slow_1p08V_125C
 set owner_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set descriptor_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+set liberty_dir $kit/sg13g2_stdcell/lib
+set layer_rc $platform/setRC.tcl
+set rcx_rules $platform/IHP_rcx_patterns.rules
+set constraints_dir constraints
 
 # OUTLINE
 # Frozen with the RTL. The die was sized so that 1,254,723 um2 of standard cells after
@@ -56,5 +60,11 @@ set scan_twins {
 
 # PLACEMENT
 set place_density 0.70
+
+# SPEED GRADE
+# A grade's own settings file is read over these, and names its constraints and views.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 source flow/lib/stage.tcl

@@ -6,10 +6,10 @@ proc macro_lef {macro} {
 }
 
 proc read_libraries {} {
-    global kit corner owner_macro descriptor_macro platform
+    global kit corner owner_macro descriptor_macro platform liberty_dir
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+    read_liberty $liberty_dir/sg13g2_stdcell_$corner.lib
     foreach macro [list $owner_macro $descriptor_macro] {
         read_lef [macro_lef $macro]
         read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
@@ -17,8 +17,8 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
-    read_sdc constraints/fcrx_func.sdc
-    source $::platform/setRC.tcl
+    read_sdc $::constraints_dir/fcrx_func.sdc
+    source $::layer_rc
 }
 
 proc save_stage {name} {
