@@ -14,6 +14,7 @@ include eco/eco.mk
 include eco/retire.mk
 include eco/alloc.mk
 include eco/spare.mk
+include flow/fcrx_133.mk
 include tests/formal/formal.mk
 
 # FUNCTION CHECKS
