@@ -8,7 +8,7 @@ ECO_SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
     $(ECO_SPARE_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 ECO_SPARE_SCRIPTS := eco/spare/eco_spare.tcl eco/banned_cells.txt flow/fcrx/setup.tcl flow/fcrx/corners.tcl \
-    flow/lib/stage.tcl $(CONSTRAINTS)
+    flow/lib/stage.tcl $(CONSTRAINTS) $(FLOW_INPUTS)
 
 .PHONY: eco-spare eco-spare-list eco-spare-picture eco-spare-checks eco-spare-signoff eco-spare-nets
 eco-spare: $(ECO_SPARE_DIR)/fcrx_eco_spare.odb

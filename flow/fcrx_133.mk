@@ -43,3 +43,58 @@ GRADE_MAKE = FLOW_SETTINGS=$(GRADE_SETTINGS) KIT_UPDATE_DIR=$(abspath $(KIT_UPDA
 
 grade-synth grade-place grade-cts grade-route grade-final: grade-%: $(GRADE_SOURCES) $(KIT_VIEWS)
 	$(GRADE_MAKE) $*
+
+# SPARE CELLS
+# The spare stage of the chip's database, on the grade's routed database, with the same
+# cluster mix. The plan spaces the clusters by the free sites of this layout.
+GRADE_SPARE_DIR := $(GRADE_DIR)/spare
+GRADE_FINAL := $(GRADE_SPARE_DIR)/fcrx_eco_spare
+GRADE_SPARE_MAKE = $(GRADE_MAKE) ECO_SPARE_DIR=$(GRADE_SPARE_DIR) ECO_SPARE_START=$(GRADE_FLOW_DIR)/6_final.odb \
+    CHECKS_DIR=$(GRADE_DIR)/checks
+
+.PHONY: grade-spare grade-checks grade-signoff
+grade-spare: $(GRADE_SOURCES) $(KIT_VIEWS)
+	$(GRADE_MAKE) final gds
+	$(GRADE_SPARE_MAKE) eco-spare eco-spare-list eco-spare-picture
+
+# CHECKS AND SIGN-OFF
+# Banned cells, hold area, the four-state reset run and the scan shift, with the chains
+# as placement stitched them.
+grade-checks: grade-spare eco-check-cases
+	python3 scripts/check_banned_cells.py $(GRADE_FINAL).def
+	python3 scripts/check_hold_area.py --limit $(HOLD_AREA_LIMIT) $(GRADE_FINAL).def
+	$(GRADE_SPARE_MAKE) xcheck-netlist scan-check XCHECK_NETLIST=$(GRADE_FINAL).v SCAN_NETLIST=$(GRADE_FINAL).v \
+	    SCAN_LOG=$(GRADE_FLOW_DIR)/3_place.log
+
+grade-signoff: grade-checks $(GRADE_DIR)/design.json
+	signoff run $(GRADE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fcrx_133
+
+function-grade: $(GRADE_DIR)/design.json $(GRADE_SOURCES) $(KIT_VIEWS)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench,coverage --out $(BUILD)/signoff/function_133
+
+# The grade's database is written by the flow's own make, which the spare stage runs.
+$(addprefix $(GRADE_FINAL),.odb .def .v .gds) $(GRADE_SPARE_DIR)/spare_cells.csv: grade-spare ;
+
+# HAND-OFF VIEWS
+# The grade's views are written as the chip database's are, with its own constraints.
+GRADE_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/fcrx_133)
+
+.PHONY: handoff-133 handoff-compare-133
+handoff-133: $(GRADE_VIEWS) $(HANDOFF_DIR)/fcrx_133/fcrx_spare_cells.csv
+
+$(HANDOFF_DIR)/fcrx_133/views.stamp: $(addprefix $(GRADE_FINAL),.odb .gds .v) $(KIT_VIEWS) $(HANDOFF_SCRIPTS) \
+    $(GRADE_SETTINGS) $(GRADE_CONSTRAINTS)
+
+$(GRADE_VIEWS): export FLOW_SETTINGS := $(GRADE_SETTINGS)
+$(GRADE_VIEWS): export KIT_UPDATE_DIR := $(abspath $(KIT_UPDATE_DIR))
+$(GRADE_VIEWS) &: $(HANDOFF_DIR)/fcrx_133/views.stamp
+	$(call write_views,$(GRADE_FINAL),$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
+
+$(HANDOFF_DIR)/fcrx_133/fcrx_spare_cells.csv: $(GRADE_SPARE_DIR)/spare_cells.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The grade drops into the place of the chip's database, so its pins, pin order and
+# abstract must be those of that database's views.
+handoff-compare-133: $(addprefix $(HANDOFF_DIR)/eco_spare/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/fcrx_133/fcrx,.lef .pins)
+	$(call compare_views,$(HANDOFF_DIR)/eco_spare,$(HANDOFF_DIR)/fcrx_133,$(COMPARE_DIR)/fcrx_133)

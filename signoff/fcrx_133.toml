@@ -3,7 +3,7 @@ design = "build/fcrx_133/design.json"
 
 [vars]
 flow = "build/fcrx_133/flow"
-final = "build/fcrx_133/spare/fcrx_133"
+final = "build/fcrx_133/spare/fcrx_eco_spare"
 
 [files]
 synth = "$flow/1_synth.v"

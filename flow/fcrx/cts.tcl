@@ -144,6 +144,45 @@ foreach branch $branches {
 }
 puts [format "sram clock: tap on level %d, net %s, branches %s" $level [$tap getName] $cell]
 
+# FRAME CHANNEL ADVANCE
+# A grade may give the frame-store channel an advance of its own. Its SRAM inputs keep
+# setup to spare there, while the read paths out of it and the hold of its write data
+# gain from an earlier clock. The frame branch alone is tried on each level again.
+if {[info exists frame_advance_target]} {
+    set frame_branch [$block findInst sram_clock_frame_branch]
+    set frame_pins [get_pins {g_frame*.u_macro/A_CLK u_desc.u_macro/A_CLK}]
+    proc frame_advance {pins} {
+        set sram [expr {[tcl::mathop::+ {*}[lmap pin $pins { slow_arrival $pin }]] / [llength $pins]}]
+        return [expr {[mean_clock_arrival clk_core slow] - $sram}]
+    }
+    lassign [$frame_branch getLocation] frame_x frame_y
+    set net [next_level [[$block findBTerm clk_core] getNet] [list $frame_branch] $frame_x $frame_y]
+    set level 1
+    set best {}
+    while {$net ne "NULL"} {
+        if {$net eq $tap || [llength [$net getITerms]] + 1 <= 8} {
+            hang_branches [list $frame_branch] $net
+            foreach cell $branch_cells {
+                $frame_branch swapMaster [$db findMaster $cell]
+                estimate_parasitics -placement
+                set advance [frame_advance $frame_pins]
+                puts [format "frame clock: level %d, net %s, %s, advance %.3f ns" $level [$net getName] $cell $advance]
+                if {$best eq "" || abs($advance - $frame_advance_target) < abs([lindex $best 0] - $frame_advance_target)} {
+                    set best [list $advance $net $level $cell]
+                }
+            }
+        }
+        set net [next_level $net [list $frame_branch] $frame_x $frame_y]
+        incr level
+    }
+    lassign $best advance frame_tap level cell
+    hang_branches [list $frame_branch] $frame_tap
+    $frame_branch swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    puts [format "frame clock: tap on level %d, net %s, branch %s, advance %.3f ns" $level [$frame_tap getName] $cell \
+        [frame_advance $frame_pins]]
+}
+
 # SHIFT MODE BALANCE
 # In shift mode the tester drives the three clock ports with one clock, so the paths
 # between the domains and the port budgets need the MAC and register trees to reach

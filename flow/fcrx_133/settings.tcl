@@ -5,3 +5,9 @@ set liberty_dir $kit_update
 set layer_rc $kit_update/setRC.tcl
 set rcx_rules $kit_update/IHP_rcx_patterns.rules
 set constraints_dir constraints/fcrx_133
+
+# FRAME CHANNEL ADVANCE
+# The frame-store SRAMs' inputs had over 1.7 ns of setup to spare in the first run, while
+# their read paths had 0.30 ns and their write data took 960 hold buffers at the fast
+# corner. The placement estimate read 0.15 ns less advance than the routed wires gave.
+set frame_advance_target 0.9
