@@ -72,8 +72,11 @@ grade-signoff: grade-checks $(GRADE_DIR)/design.json
 function-grade: $(GRADE_DIR)/design.json $(GRADE_SOURCES) $(KIT_VIEWS)
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench,coverage --out $(BUILD)/signoff/function_133
 
-# The grade's database is written by the flow's own make, which the spare stage runs.
+# The grade's database is written by the make that the spare stage runs, where these
+# files have rules of their own.
+ifneq ($(ECO_SPARE_DIR),$(GRADE_SPARE_DIR))
 $(addprefix $(GRADE_FINAL),.odb .def .v .gds) $(GRADE_SPARE_DIR)/spare_cells.csv: grade-spare ;
+endif
 
 # HAND-OFF VIEWS
 # The grade's views are written as the chip database's are, with its own constraints.

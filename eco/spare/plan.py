@@ -465,12 +465,21 @@ def misses():
     return sorted(far, reverse=True)
 
 
+# A second cluster at the roomy place of an earlier one would only spread over the sites
+# around it, so a miss whose place already holds one is left to the nearest cluster.
 added = 0
+reach_places = set()
+left_out = set()
 while True:
-    far = misses()
+    far = [miss for miss in misses() if miss[1] not in left_out]
     if not far:
         break
-    plan.append(pack('c%03d' % len(plan), nearest_roomy(numpy.array(far[0][1]))))
+    place = nearest_roomy(numpy.array(far[0][1]))
+    if tuple(place) in reach_places:
+        left_out.add(far[0][1])
+        continue
+    reach_places.add(tuple(place))
+    plan.append(pack('c%03d' % len(plan), place))
     added += 1
 
 # PLAN FILE
