@@ -23,6 +23,8 @@ $(GRADE_SOURCES) &: $(GRADE_DIR)/src.stamp
 	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(GRADE_DIR)/src
 	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_DIR)/src < $$patch || exit 1; done
 
+# The grade's core clock and constraints replace the block's, so the bench runs every
+# case at 7.5 ns.
 $(GRADE_DIR)/design.json: design.json $(GRADE_DIR)/src.stamp
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); source = sys.argv[2]; bench = design["bench"]; \
@@ -30,6 +32,8 @@ $(GRADE_DIR)/design.json: design.json $(GRADE_DIR)/src.stamp
 	    bench["files"] = [source + "/" + path for path in bench["files"]]; \
 	    bench["inc"] = [source + "/" + path for path in bench["inc"]]; \
 	    bench["plusargs"].append("+test=$(GRADE_TEST)"); \
+	    design["clocks"][0].update(period_ns=7.5, target_ns=7.5); \
+	    design["flow"]["sdc"] = ["constraints/fcrx_133/fcrx_func.sdc"]; \
 	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	    design.json $(GRADE_DIR)/src $@
 
