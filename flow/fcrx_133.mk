@@ -1,12 +1,20 @@
 GRADE_DIR := $(BUILD)/fcrx_133
 GRADE_CONFIG := signoff/fcrx_133.toml
 GRADE_FLOW_DIR := $(GRADE_DIR)/flow
-GRADE_SETTINGS := flow/fcrx_133/settings.tcl
+GRADE_SETTINGS := flow/fcrx_133/settings.tcl flow/fcrx_133/pins.tcl
 GRADE_CONSTRAINTS := $(sort $(wildcard constraints/fcrx_133/*.sdc constraints/fcrx_133/*.tcl)) $(CONSTRAINTS)
 GRADE_RTL_PATCHES := eco/retire/rtl.patch
 GRADE_PATCHES := $(GRADE_RTL_PATCHES) eco/retire/bench.patch eco/alloc/bench.patch
 GRADE_SOURCES := $(addprefix $(GRADE_DIR)/src/,$(DESIGN_FILES))
 GRADE_TEST := retire_alloc
+
+# PIN LIST
+# The committed list is written from the chip database's DEF. This target writes it
+# again and fails if the two differ.
+.PHONY: grade-pins
+grade-pins: $(ECO_SPARE_DIR)/fcrx_eco_spare.def scripts/pin_placement.py
+	python3 scripts/pin_placement.py $< --out $(GRADE_DIR)/pins.tcl
+	diff flow/fcrx_133/pins.tcl $(GRADE_DIR)/pins.tcl
 
 .PHONY: grade-source grade-synth grade-place grade-cts grade-route grade-final function-grade
 grade-source: $(GRADE_SOURCES) $(GRADE_DIR)/design.json
@@ -40,7 +48,7 @@ $(GRADE_DIR)/design.json: design.json $(GRADE_DIR)/src.stamp
 # FLOW
 # The grade runs the block's own flow in a folder of its own, with its constraints and
 # the updated kit views named by its settings file.
-GRADE_MAKE = FLOW_SETTINGS=$(GRADE_SETTINGS) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+GRADE_MAKE = FLOW_SETTINGS=$(firstword $(GRADE_SETTINGS)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
     SYNTH_SDC=constraints/fcrx_133/fcrx_func.sdc SYNTH_LIBERTY_DIR=$(abspath $(KIT_UPDATE_DIR)) \
     $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW_DIR) DESIGN_FILES="$(GRADE_SOURCES)" \
     CONSTRAINTS="$(GRADE_CONSTRAINTS)" FLOW_INPUTS="$(GRADE_SETTINGS) $(KIT_VIEWS)"
@@ -92,7 +100,7 @@ handoff-133: $(GRADE_VIEWS) $(HANDOFF_DIR)/fcrx_133/fcrx_spare_cells.csv
 $(HANDOFF_DIR)/fcrx_133/views.stamp: $(addprefix $(GRADE_FINAL),.odb .gds .v) $(KIT_VIEWS) $(HANDOFF_SCRIPTS) \
     $(GRADE_SETTINGS) $(GRADE_CONSTRAINTS)
 
-$(GRADE_VIEWS): export FLOW_SETTINGS := $(GRADE_SETTINGS)
+$(GRADE_VIEWS): export FLOW_SETTINGS := $(firstword $(GRADE_SETTINGS))
 $(GRADE_VIEWS): export KIT_UPDATE_DIR := $(abspath $(KIT_UPDATE_DIR))
 $(GRADE_VIEWS) &: $(HANDOFF_DIR)/fcrx_133/views.stamp
 	$(call write_views,$(GRADE_FINAL),$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))

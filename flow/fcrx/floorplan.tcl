@@ -188,6 +188,11 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -exclude right:[expr {$die_height - $keepout_size}]-$die_height \
     -exclude top:* -min_distance 4 -min_distance_in_tracks
 
+# A grade that drops into the block's place takes every signal pin from a list.
+if {[info exists pin_placement]} {
+    source $pin_placement
+}
+
 # SCAN FLOPS
 replace_scan_flops $scan_twins scan_en
 

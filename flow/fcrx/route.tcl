@@ -44,7 +44,11 @@ set setup_margin 0.15
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# A grade may leave hold to the repair on the routed wires, where the global routes
+# misjudge the arrivals at some of its leaves.
+if {![info exists global_route_hold] || $global_route_hold} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 global_route -end_incremental
