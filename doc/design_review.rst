@@ -26,6 +26,17 @@ takes, runs them in its twelfth run ``retire_alloc`` (the three retire cases,
 then ``alloc_overload`` and ``alloc_line``), with a goal of 2.0 cycles on
 ``alloc_frame_interval_cycles`` (run ``r13_spare_cells``).
 
+Rows F5 and F6 are statements of the interface document that the RTL does
+not meet, found by a reading after release 1.3 and each shown by a bench
+case. Both behaviours were kept and the documents corrected, so the RTL
+stays as release 1.3 has it. The cases are in the bench patch of
+``eco/interface``, after the allocating one. Its twelfth run
+``retire_alloc_interface`` runs the retire and allocating cases and then
+``reset_window`` and ``retire_order``. The same patch holds an assertion of
+F4's bound, which ``make eco-iface-bound`` binds into the lookup for that run
+outside sign-off, since sign-off's bench may not reach inside the design
+(run ``r14_interface``).
+
 Bench runs are selected with ``+test=NAME``. All eleven runs pass on the
 frozen RTL (``workload``, ``overload``, ``overload_one``, ``latency``,
 ``migrate``, ``park``, ``reset``, ``errors``, ``registers``, ``model`` and
@@ -250,7 +261,49 @@ records.
        RTL and on the patched RTL of release 1.2, and ``alloc_line`` no
        drop on either. A copy with the hold at 2 claims fails
        ``alloc_overload`` (2.50 cycles). ``retire_alloc`` passes on the
-       release 1.3 database
+       release 1.3 database. An assertion bound into the lookup holds the
+       claims plus allocating lookups to 3 in every run of the release 1.3
+       RTL (largest 3, in ``retire_full``) and fails on a copy with the
+       hold at 4 claims, where the lookup stops as in F1
+   * - F5
+     - An SOF word is taken at one MAC edge and ``rst_mac_n`` falls 1 ns
+       later. The reset clears the FIFO's write pointer and entries at once,
+       so the parser never reads the SOF, no counter counts the frame, and
+       the counter identity of the interface fails by one. If it falls
+       while the EOF word of a header-only frame waits in the FIFO, the
+       complete frame is aborted and counted in ``EV_ABORT_OPEN``, where the
+       interface aborted only open frames.
+     - minor
+     - No RTL change. A MAC reset is a link reset, and frames in flight are
+       lost anyway. Keeping the words would take the reset's asynchronous
+       assertion out of the MAC input path, or need new synchronizer stages
+       and an abort word in the signed-off crossing. The interface gives the
+       window (read at the third core edge after the taking edge, the fourth
+       with a metastable stage, at most 34.8 ns) and the outcome in it, and
+       the counter identity lists the loss.
+     - ``reset_window`` (and ``retire_alloc_interface``) puts the reset
+       1 ns after the taking edge, 1 ns after core edges 1, 2 and 4 and
+       0.25 ns on each side of core edge 3, after an SOF and an EOF word, at
+       eight phases, and checks each outcome and the counters. The window
+       reached 25.7 ns, under the bench's 60 ns. Passes on the frozen and
+       release 1.3 RTLs
+   * - F6
+     - An open long frame of another key holds the exception list's head. A
+       retire of exchange X is accepted, a header-only frame P of X parks
+       and is spliced behind the open frame, and a header-only FCP_CMND N of
+       X's key then allocates on a core queue. N leaves before P, where the
+       interface put P ahead of any later frame of the key.
+     - minor
+     - No RTL change. N starts a new exchange on another queue, so each
+       exchange keeps its arrival order, and no core can see the order
+       between two queues. The interface keeps P ahead of later misses of
+       the key, which join the same list, and gives the order against a new
+       exchange of the key as free.
+     - ``retire_order`` (and ``retire_alloc_interface``) checks P with
+       reason 5 after the owner's frame and before a later miss of the key,
+       N's frames in order on their queue, and nothing lost or duplicated.
+       N leaves 270 cycles before P. Passes on the frozen and release 1.3
+       RTLs
 
 The reviewers also recomputed and found sound the line-rate loads (0.264,
 3.64, 0.914, 0.53 and 0.69, 0.924), the uncertainties, the paired read and

@@ -240,6 +240,14 @@ Inside a frame ``macN_valid`` may be low for at most 15 consecutive cycles
 frame is aborted. A MAC that loses an EOF and then falls silent would
 otherwise leave the frame open at the head of its queue and block that queue.
 
+A beat that is taken crosses into the core clock through the port's FIFO.
+The parser reads it at the third ``clk_core`` edge after the ``clk_mac``
+edge that took it, or at the fourth when the first synchronizer stage goes
+metastable, which simulation never shows. The window from the taking edge
+to the read is therefore more than 2 and at most 4 core cycles (17.4 ns to
+34.8 ns), which is less than 4 MAC cycles. A MAC reset loses the beats that
+are in this window when it falls (`Resets`_).
+
 Frames that break the rules are handled as follows.
 
 .. list-table::
@@ -721,8 +729,8 @@ counts at most one event per core cycle, from one source.
      - frames aborted after admission because their ring filled
    * - 6, 7
      - ``EV_ABORT_OPEN0``, ``1``
-     - frames aborted while open (SOF before EOF, port reset, idle
-       time-out, EOF before the third word)
+     - frames aborted while open (SOF before EOF, idle time-out, EOF before
+       the third word, MAC reset before the parser has read the EOF)
    * - 8, 9
      - ``EV_CRC_ERROR0``, ``1``
      - admitted frames that ended with ``macN_crc_ok`` low
@@ -775,7 +783,8 @@ each port:
 
 * Offered frames equal ``EV_RX_FRAMEp`` + ``EV_DROP_SOFp`` +
   ``EV_PARK_DROPp``, apart from frames whose SOF came while the port was
-  discarding after a reset.
+  discarding after a reset, and frames whose SOF the parser had not read
+  when ``rst_mac_n`` fell (`Resets`_).
 * ``EV_RX_FRAME0`` + ``EV_RX_FRAME1`` equals ``EV_TX_FRAME`` +
   ``EV_TX_ABORTED``.
 * Every frame counted in ``EV_TX_ABORTED`` was counted at its abort in
@@ -828,9 +837,12 @@ No port accepts a transfer while the logic behind it is in reset.
      - While it is low
      - First cycle after it ends
    * - ``rst_mac_n``
-     - MAC beats are discarded. A frame open on either port is aborted and
-       counted in ``EV_ABORT_OPEN``. The fabric and the register port carry
-       on
+     - MAC beats are discarded, and so are the beats taken before the reset
+       that the parser has not read. A frame whose SOF the parser has read
+       and whose EOF it has not is aborted and counted in
+       ``EV_ABORT_OPEN``, even when the MAC has already sent the EOF. A
+       frame whose SOF the parser has not read is lost, and no counter
+       counts it. The fabric and the register port carry on
      - beats sampled at the first two ``clk_mac`` edges after the release
        are discarded, while the reset synchronizer releases. A frame is
        received only if its SOF is sampled at the third edge or later. A
@@ -856,6 +868,10 @@ No port accepts a transfer while the logic behind it is in reset.
        reset and idle, a few ``clk_reg`` cycles after the release, and is
        answered normally
 
+A MAC reset is a link reset, and the frames in flight on the link are lost
+with it. Only a frame whose SOF word was in the window of `MAC receive
+ports`_ when ``rst_mac_n`` fell is lost without a count.
+
 An access whose answer has not reached the register side when
 ``rst_core_n`` falls is carried out again after the core reset. A read then
 returns the value after the reset, and a command finds the owner table
@@ -867,7 +883,9 @@ Requests that meet
 Order is kept within one exchange, from its allocation or install to its
 retire. Frames of a key that missed before an FCP_CMND created its entry
 belong to no exchange, and they may leave after frames of the new one. An
-install keeps order with such frames through its internal marker.
+install keeps order with such frames through its internal marker. Frames
+of a retired exchange may also leave after frames of a new exchange of the
+key (see the retire case below).
 
 The cases below can meet on one entry, list, bank or register. Where the
 outcome depends on which request comes first, both orders are allowed and
@@ -906,8 +924,12 @@ Drain acknowledge against a parked frame being linked
 Retire against queued frames
    Frames queued for the owner before the retire are sent to the owner.
    Frames looked up after it park and are sent to the exception queue with
-   reason 5, after the owner's frames and before any later frame of the
-   key, which misses (reason 3) or creates a new entry (FCP_CMND).
+   reason 5, after the owner's frames. The splice puts them on the
+   exception list ahead of any later miss of the key (reason 3). A later
+   FCP_CMND of the key creates a new entry, starts a new exchange on a core
+   queue and is sent on its own, so its order against the parked frames is
+   free. It leaves first when an earlier frame that is still open holds the
+   exception list's head.
 
 Statistics read against its increment
    The read takes the counter's value before the edge at which it is
@@ -921,6 +943,12 @@ Both frame writers on one bank
 Frames of one exchange on both ports
    They are ordered by lookup, and which port's header is looked up first
    when both wait is free.
+
+MAC reset against beats in the port's FIFO
+   A beat that the parser has not read when ``rst_mac_n`` falls is lost, and
+   its frame is aborted or lost as `Resets`_ gives. Whether the parser reads
+   a beat before the reset depends on the phase of the clocks, within the
+   window given under `MAC receive ports`_.
 
 Access in the first cycle after a reset ends
    See `Resets`_.

@@ -409,7 +409,12 @@ fabric beat.
   already queued go to the owner. Frames looked up afterwards park. When the
   marker reaches the head, the park list is spliced into the exception list
   (its frames carry reason 5) and the entry is made invalid in the same
-  lookup slot.
+  lookup slot. Later misses of the key join the exception list behind the
+  spliced frames. A later FCP_CMND of the key allocates on a core queue and
+  is scheduled on its own, so it can leave before them while an earlier
+  frame that is still open holds the exception list's head. It starts a new
+  exchange on another queue, so each exchange keeps its order, and no core
+  can see the order between two queues.
 
 Between an internal marker's report and its splice, frames of the exchange
 go on parking.
@@ -693,11 +698,16 @@ logic behind it is in reset.
 
 What each reset does alone:
 
-* ``rst_mac_n`` clears the MAC side of both ports and, carried into the core
-  domain, the read side of both FIFOs. A frame that is open on a port is
-  aborted and counted. Headers already in the header queues, the owner
-  table, the lists, the frame store and the counters are kept. Beats are
-  discarded until the first SOF after the release.
+* ``rst_mac_n`` clears the MAC side of both ports at once, with the write
+  pointer and the entries of both FIFOs, and, carried into the core domain,
+  their read sides. Words that the parser has not read are lost with the
+  entries. These are at most the words taken in the last 4 core cycles
+  (34.8 ns), the bound of `CDC FIFO`_. A frame whose SOF the parser has
+  read and whose EOF it has not is aborted and counted, and a frame whose
+  SOF it has not read is lost without a count. Headers already in the
+  header queues, the owner table, the lists, the frame store and the
+  counters are kept. Beats are discarded until the first SOF after the
+  release.
 * ``rst_core_n`` clears all core registers: header queues, the lookup,
   migration slots, lists, rings, the output stage, the register map and all
   counters. Frames held in the block are lost. Carried into the MAC domain
@@ -710,6 +720,11 @@ What each reset does alone:
   core, it drops a register access that has not started there. A command
   already running in the lookup finishes, and its result stays in
   ``CMD_RESULT``. Frame traffic is not affected.
+
+We accept the loss at a MAC reset. A MAC reset is a link reset, and frames
+in flight on the link are lost anyway. Keeping the words would take the
+reset's asynchronous assertion out of the MAC input path, or need new
+synchronizer stages and an abort word in the crossing, which is signed off.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -1297,6 +1312,15 @@ does not (see `Lookup pipeline and owner-table loop`_), so release 1.3 keeps
 the patched RTL of release 1.2 and adds only the cases to its bench. Its
 database adds spare cells to the retire ECO database and changes no logic
 (run ``r13_spare_cells``).
+
+A reading after release 1.3 found two statements of the interface document
+that the RTL does not meet. A MAC reset loses the words that the parser has
+not read, so a frame can be lost without a count, and a complete frame can
+be aborted. A new exchange of a retired key can leave before the retired
+exchange's parked frames. The RTL stays as it is in both cases, for the
+reasons given under `Resets`_ and `Install and retire`_, and the interface
+document and this one were corrected. The cases are in the bench patch of
+``eco/interface`` (run ``r14_interface``).
 
 At freeze the testbench gave the coverage and mutant counts below in
 sign-off. The figures after the fix and the new bench cases are in
