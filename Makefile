@@ -13,6 +13,7 @@ include model/model.mk
 include eco/eco.mk
 include eco/retire.mk
 include eco/alloc.mk
+include eco/interface.mk
 include eco/spare.mk
 include flow/fcrx_133.mk
 include tests/formal/formal.mk
@@ -26,9 +27,10 @@ function:
 # The flow through global placement, its floorplan and scan check, the early
 # constraint check on the placed database, and equivalence of its netlist, with the
 # bench and coverage of the retire ECO's patched RTL, with and without the allocating
-# cases.
+# cases, and the bench of the 133 MHz grade with the interface cases and the retire
+# claim bound.
 .PHONY: ci floorplan-check early
-ci: function function-retire function-alloc place floorplan-check early equivalence
+ci: function function-retire function-alloc function-grade eco-iface-bound place floorplan-check early equivalence
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl

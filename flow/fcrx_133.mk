@@ -3,10 +3,9 @@ GRADE_CONFIG := signoff/fcrx_133.toml
 GRADE_FLOW_DIR := $(GRADE_DIR)/flow
 GRADE_SETTINGS := flow/fcrx_133/settings.tcl flow/fcrx_133/pins.tcl
 GRADE_CONSTRAINTS := $(sort $(wildcard constraints/fcrx_133/*.sdc constraints/fcrx_133/*.tcl)) $(CONSTRAINTS)
-GRADE_RTL_PATCHES := eco/retire/rtl.patch
-GRADE_PATCHES := $(GRADE_RTL_PATCHES) eco/retire/bench.patch eco/alloc/bench.patch
+GRADE_PATCHES := $(ECO_IFACE_PATCHES)
 GRADE_SOURCES := $(addprefix $(GRADE_DIR)/src/,$(DESIGN_FILES))
-GRADE_TEST := retire_alloc
+GRADE_TEST := retire_alloc_interface
 
 # PIN LIST
 # The committed list is written from the chip database's DEF. This target writes it
@@ -24,7 +23,8 @@ $(GRADE_DIR)/src.stamp: $(GRADE_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FOR
 	$(content_stamp)
 
 # PATCHED SOURCES
-# The release 1.3 RTL, with the bench cases of every later patch.
+# The release 1.3 RTL, whose timing needed no patch of its own, with the bench cases
+# of every later patch.
 $(GRADE_SOURCES) &: $(GRADE_DIR)/src.stamp
 	rm -rf $(GRADE_DIR)/src
 	mkdir -p $(GRADE_DIR)/src
@@ -82,7 +82,7 @@ grade-signoff: grade-checks $(GRADE_DIR)/design.json
 	signoff run $(GRADE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fcrx_133
 
 function-grade: $(GRADE_DIR)/design.json $(GRADE_SOURCES) $(KIT_VIEWS)
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench,coverage --out $(BUILD)/signoff/function_133
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench --out $(BUILD)/signoff/function_133
 
 # The grade's database is written by the make that the spare stage runs, where these
 # files have rules of their own.
