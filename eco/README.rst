@@ -315,6 +315,13 @@ where the others still reach every cell. Packing moves a centre to the mean of i
 cells, so a cell left beyond its reach gets a cluster of its own. The greedy pass gave
 99 centres, the moves 97, and packing added 4.
 
+A cell left beyond reach gets its cluster at the roomy place nearest to it. Where that
+place already holds a cluster added for reach, a second one would only spread over the
+sites around it, so the cell is left to the nearest cluster and the reach report shows
+it. On the 133 MHz grade's first routed database the plan without this rule added 39
+clusters at one place, with cells up to 550 um from their centre. With it the grade gets
+103 clusters, 4 of them added for reach, and the chip database's plan is unchanged.
+
 Each spare takes the free site nearest its centre within 40 um, largest cells first,
 on the row's site grid and in the row's orientation. Each start wire or via on Metal2
 over a spare's footprint counts as 20 um of distance, because the router must move
