@@ -7,7 +7,7 @@ northeast corner, where the chip places its process and temperature monitor.
 The block has three asynchronous clocks, one supply pair on TopMetal1 and
 signal pins on three edges.
 
-We hand over four databases. The frozen database is the design as routed
+We hand over five databases. The frozen database is the design as routed
 and checked on the kit that was current at RTL freeze. The ECO database is
 the same design after the late kit update. Both are those of release 1.1
 (run r11), which has the RTL, constraints, outline, macros and pins of
@@ -18,7 +18,9 @@ retire path fixed by a functional ECO. The frozen and ECO databases contain
 the three faults (see `Retire ECO database`_). The spare-cell database of
 release 1.3 (run ``r13_spare_cells``) is the retire ECO database with spare
 cells added and no logic changed. It replaces the retire ECO database, and the
-chip takes it. The hand-off views and the comparisons of the frozen and ECO
+chip takes it. The 133 MHz grade of release 1.4 (run ``r14_grade_133``) has the
+same logic, pins and outline in a layout of its own for a 7.5 ns core clock (see
+`133 MHz grade`_). The hand-off views and the comparisons of the frozen and ECO
 sets come from the clean-checkout build of run r11. These notes describe how
 the ECO databases replace the frozen one in the chip floorplan.
 
@@ -224,6 +226,65 @@ antenna areas included (r13). What the chip sees change:
   start nets whose wires the router moved by a track or so.
 * The GDS, with the spares, the tie cells and their wires, and the fill
   around them.
+
+133 MHz grade
+~~~~~~~~~~~~~
+
+``make handoff-133`` writes the same twelve views of the grade's database
+(``build/fcrx_133/spare/``) to ``build/handoff/fcrx_133/``, with the updated
+kit views and the grade's constraints, and adds its spare-cell list. The grade
+has the logic of the spare-cell database and takes its place in a chip whose
+fabric runs at 133 MHz.
+
+``make handoff-compare-133`` compares the abstract and pin order with the
+spare-cell set of the same build. The pin file is equal, and the abstract is
+equal in outline, pins, layers and obstructions. Its antenna areas differ on
+416 pins, because the wires behind the pins are new, so the chip checks its
+antennas again with the grade's abstract. What the chip sees differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Spare-cell database
+     - 133 MHz grade
+   * - ``clk_core`` period
+     - 8.695 ns
+     - 7.5 ns
+   * - fabric budget, ``fab_*`` inputs and outputs
+     - 4.35 ns
+     - 3.75 ns
+   * - MAC, register port and shift budgets
+     - 4.2 ns, 8.0 ns, 25%
+     - unchanged
+   * - minimum period of ``clk_core``, slow view
+     - 8.59 ns
+     - 7.43 ns
+   * - ``fab_*`` clock-to-output, slow view, largest table entry
+     - 4.67 ns
+     - 4.75 ns
+   * - ``fab_ready`` setup, slow view, largest table entry
+     - 1.28 ns
+     - 1.54 ns
+   * - power on the workload, typical corner
+     - 87.1 mW
+     - 93.9 mW
+   * - spare cells
+     - 101 clusters, 2,323 spares, 915 tie cells
+     - 106 clusters, 2,438 spares, 956 tie cells
+
+* The netlist, the parasitics and the GDS are new. The cell names of the
+  two netlists do not correspond, so a metal-only fix made for one database
+  does not apply to the other.
+* The spare-cell list (``fcrx_spare_cells.csv``) is the grade's own.
+* The MAC and register timing arcs move by the grade's own placement only.
+  The MAC input setup in the slow view is up to 0.68 ns smaller than in the
+  spare-cell views, and ``scan_in`` and ``scan_out`` arcs move by up to
+  0.66 ns.
+* The grade's drain acknowledge deadline is 7.6 us after the first parked
+  SOF with full-size frames (interface document, Drain acknowledge
+  deadline), where the 115 MHz block has 7.3 us.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -245,7 +245,8 @@ The parser reads it at the third ``clk_core`` edge after the ``clk_mac``
 edge that took it, or at the fourth when the first synchronizer stage goes
 metastable, which simulation never shows. The window from the taking edge
 to the read is therefore more than 2 and at most 4 core cycles (17.4 ns to
-34.8 ns), which is less than 4 MAC cycles. A MAC reset loses the beats that
+34.8 ns, and 15.0 ns to 30.0 ns in the 133 MHz grade), which is less than 4 MAC
+cycles. A MAC reset loses the beats that
 are in this window when it falls (`Resets`_).
 
 Frames that break the rules are handled as follows.
@@ -815,6 +816,10 @@ but no more, because both ports together complete two full-size frames in
 2.3 us. The acknowledge deadline is therefore 9.7 - 2.4 = 7.3 us after the
 first parked SOF with full-size frames, and 16.9 - 0.2 = 16.7 us with
 header-only frames, which take two beats each.
+
+In the 133 MHz grade the two frames take 2 x 134 cycles of 7.5 ns, or
+2.0 us, so its deadline with full-size frames is 7.6 us after the first
+parked SOF.
 
 Beyond the deadline the port loses frames, and the order of the delivered
 frames is kept. A frame that finds the ring full after its admission is

@@ -1344,6 +1344,89 @@ sign-off. The figures after the fix and the new bench cases are in
 The general draw needs 26 caught, and the shortfall stands as an open item
 of sign-off.
 
+133 MHz grade
+-------------
+
+The 133 MHz grade is the same block for chips whose fabric runs at 133 MHz.
+It has the RTL of release 1.3, the pins, pin order, outline, macros and
+keep-out of the chip's database, and a layout of its own on the late kit's
+views. Its limits are in ``signoff/fcrx_133.limits.toml``, its constraints in
+``constraints/fcrx_133`` and its flow settings in ``flow/fcrx_133``. Only the
+core clock changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 115 MHz
+     - 133 MHz
+     - Rule
+   * - ``clk_core`` period
+     - 8.695 ns
+     - 7.5 ns
+     -
+   * - setup uncertainty of ``clk_core``
+     - 0.261 ns
+     - 0.225 ns
+     - 3% of the period
+   * - fabric budget, inputs and outputs
+     - 4.35 ns
+     - 3.75 ns
+     - half the core period
+   * - bound on every crossing and reset port
+     - 8.0 ns
+     - 7.0 ns
+     - under the faster of the two periods
+   * - MAC, register and shift budgets
+     - 4.2, 8.0 ns, 25%
+     - 4.2, 8.0 ns, 25%
+     - unchanged
+
+At 7.5 ns the core clock is faster than the MAC clock by 25% instead of 8%.
+The crossing bound stays under one core period, so a Gray pointer still moves
+one bit per capture. The steering latency is counted in core edges after the
+MAC edge that takes the last header word (`Steering latency`_), so it stays 8
+cycles and 9 when the first synchronizer stage misses.
+
+Synthesis at 7.5 ns gave 63,679 cells, 1.1% more than at 8.695 ns, and its
+estimate of the layout met the period with 0.09 ns to spare. After timing-driven
+placement the worst path missed by 0.18 ns, 2.4% of the period, on the read
+paths of the SRAMs, whose clock advance the tree adds later. No RTL change
+was needed, so the grade has no RTL patch.
+
+The floorplan keeps the macro array, channels and blockages of the block.
+Three things differ, each asked for by the grade's reports
+(run ``r14_grade_133``):
+
+* The frame-store channel gets a clock advance of its own, 0.9 ns at
+  placement. The frame banks and the descriptor RAM had over 1.7 ns of setup
+  to spare at their inputs, while their read paths had 0.30 ns, and the SRAM write
+  data took 1,153 hold buffers at the fast corner, up to eight in a row on
+  banks 0 and 2. The owner channel keeps 0.6 ns, since its inputs have
+  0.32 ns of setup.
+* Every signal pin is placed where the chip's database has it, from a list
+  written from that database's DEF (``flow/fcrx_133/pins.tcl``, by
+  ``scripts/pin_placement.py``). The pin placer spreads pins within their
+  groups by the netlist, and moved 416 of them by up to 14 um.
+* Hold is repaired after the tree and on the routed wires, not on the global
+  routes. There some leaves of the core tree read up to 0.5 ns late, which the
+  routed wires do not show, and the repair padded paths that end 0.7 ns clear
+  of hold once routed. Without it the routed repair meets 15 endpoints that
+  miss by up to 0.032 ns, and the hold cells fall from 2.40% to 1.12% of the
+  cell area.
+
+The spare cells take the mix and the rules of the chip's database. Their
+spacing follows the grade's free sites, which give 106 clusters.
+
+The drain acknowledge deadline of the interface document counts the fabric
+stream's two frames in core cycles. At 7.5 ns they take 2 x 134 cycles or
+2.0 us, so the deadline with full-size frames is 9.7 - 0.1 - 2.0 = 7.6 us.
+The bench's park run, which is locked, expects port 0 to lose frames when the
+acknowledge comes 9.0 us after the parked SOF, as it does at 8.695 ns. At
+7.5 ns the port loses none there, and loses 2 and 5 frames at 12.0 and
+20.0 us, so that run fails on the grade (see ``signoff/pending``).
+
 Protocol models
 ---------------
 

@@ -319,8 +319,9 @@ A cell left beyond reach gets its cluster at the roomy place nearest to it. Wher
 place already holds a cluster added for reach, a second one would only spread over the
 sites around it, so the cell is left to the nearest cluster and the reach report shows
 it. On the 133 MHz grade's first routed database the plan without this rule added 39
-clusters at one place, with cells up to 550 um from their centre. With it the grade gets
-103 clusters, 4 of them added for reach, and the chip database's plan is unchanged.
+clusters at one place, with cells up to 550 um from their centre. With it that database
+got 103 clusters, 4 of them added for reach, and the grade's final database gets 106, 2
+of them added for reach. The chip database's plan is unchanged.
 
 Each spare takes the free site nearest its centre within 40 um, largest cells first,
 on the row's site grid and in the row's orientation. Each start wire or via on Metal2
