@@ -43,10 +43,10 @@ doc/fcrx_layout.png: $(FLOW_DIR)/6_final.def flow/lib/picture.tcl
 	DEF=$< PNG=$@ WIDTH=640 $(PICTURE) flow/lib/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, every ECO included, then the command and
-# the project's own checks. Run with -k to see every failure at once.
+# Every level from a clean checkout to GDS, every ECO and the 133 MHz grade included,
+# then the command and the project's own checks. Run with -k to see every failure at once.
 .PHONY: signoff signoff-frozen
-signoff: signoff-frozen eco-signoff eco-retire-signoff eco-spare-signoff
+signoff: signoff-frozen eco-signoff eco-retire-signoff eco-spare-signoff grade-signoff
 
 signoff-frozen: final gds
 	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx
