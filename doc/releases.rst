@@ -7,6 +7,32 @@ ones and rebuilds them unchanged, so the chip can compare any two. The run
 records in ``runs/`` hold the figures, and ``runs/signoff.csv`` the sign-off
 figures of the working build that each release recorded.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the RTL of release 1.3, corrects two statements of the
+interface document, and adds a 133 MHz grade of the block (runs r14,
+``runs/r14_interface.rst`` and ``runs/r14_grade_133.rst``).
+
+- A MAC reset loses the words that the parser has not read (F5), and a new
+  exchange of a retired key can leave before the retired exchange's parked
+  frames (F6). Both behaviours stay, the interface document gives the window
+  and the order, and the bench cases of ``eco/interface/bench.patch`` pass on
+  the frozen and release 1.3 RTLs. The same patch asserts the retire claim
+  bound of F4, which holds at 3 and fails on a copy with the hold at 4.
+- The grade (``signoff/fcrx_133.toml``) is the release 1.3 logic laid out for
+  a 7.5 ns core clock, with the chip database's pins, outline and macros. It
+  needed no RTL change. Its clock tree gives the frame store an advance of its
+  own, its pins come from the chip database's DEF, and its hold is repaired
+  after the tree and on the routed wires only. Setup +0.128 ns and hold
+  +0.070 ns in sign-off, hold cells 1.09%, 106 spare clusters.
+- The grade is not signed off. The locked bench's park run expects a loss at
+  the 115 MHz deadline, and at 7.5 ns the block loses none there, so that run
+  fails and gate-level simulation, coverage and the mutant draw fail with it.
+
+Its figures come from commit ffaf39f, whose working build wrote the grade's row
+of ``runs/signoff.csv`` and gave SIGNOFF OPEN for the park run's five rows.
+
 Release 1.3
 -----------
 

@@ -155,3 +155,12 @@ it showed and what followed.
      - 
      - 0
      - 1,475,501
+   * - r14
+     - c172881, 55929c9, ffaf39f
+     - release 1.4: MAC reset window (F5) and retire order (F6) cases on the frozen and release 1.3 RTLs, documents corrected, claim bound asserted; 133 MHz grade of the release 1.3 logic (routed, spare cells, sign-off open for the locked park run and its four consequences); earlier databases rebuilt unchanged
+     - +0.128 (grade at 7.5 ns)
+     - 0
+     - +0.277, +0.070
+     - 5,169
+     - 0
+     - 1,489,514
