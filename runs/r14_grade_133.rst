@@ -217,13 +217,23 @@ Own checks on the final database: no banned cell, hold cells 1.09%, the
 four-state reset run (1,739 core cycles, 0 unknown samples) and the scan shift
 of all eight chains (3,762 shift cycles, 0 mismatches) pass.
 
+Extra DRC rules
+---------------
+
+``signoff run --only drc`` ran once on the grade's final GDS with a scratch copy
+of the configuration that differs only in ``extra_rules = true``, with six jobs,
+so the deck ran in six parts. It found no marker::
+
+   PASS  drc          3 of 3 items passed, 3143 s
+           note: density was not checked
+
 What failed or was not checked
 ------------------------------
 
 - The grade is not signed off: the park run and its four consequences are
   open, and no mutant was drawn on the grade.
-- The kit's extra DRC rules and the release sign-off are reported in the
-  release account (``doc/releases.rst``).
+- The release sign-off is reported in the release account
+  (``doc/releases.rst``).
 - The density rules were not run.
 - The grade's hold repair leaves out the global routes because of what they
   showed on this layout. The block's flow keeps that repair.

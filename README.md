@@ -73,7 +73,8 @@ r12) with +0.240 ns. doc/releases.rst gives their figures.
   spare-cell database and failed on the mutant row alone (30 checks passed,
   r13). Releases 1.1 and 1.2 did not run it.
 - The kit's extra DRC rules (862 in place of 590) found no marker on the
-  spare-cell GDS (r13). The density rules were not run.
+  spare-cell GDS (r13) or on the grade's GDS (r14). The density rules were not
+  run.
 - The design is about twice the specification's size estimate, because of
   register-heavy state (r01).
 
