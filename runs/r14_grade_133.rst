@@ -231,7 +231,12 @@ What failed or was not checked
 ------------------------------
 
 - The grade is not signed off: the park run and its four consequences are
-  open, and no mutant was drawn on the grade.
+  open, and no mutant was drawn on the grade. A ``--only mutants`` run of a
+  scratch configuration with the same RTL and bench at 8.695 ns, where the
+  park run passes, caught 25 of 30 with the five survivors of the chip
+  database's row (``fcrx_migrate.sv:68``, ``fcrx_sram_512x32.sv:37``,
+  ``fcrx_sched.sv:586``, ``fcrx_rob.sv:384`` and ``fcrx_rob.sv:271``), so the
+  interface cases catch none of them.
 - The release sign-off is reported in the release account
   (``doc/releases.rst``).
 - The density rules were not run.
