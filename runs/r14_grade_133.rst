@@ -227,6 +227,19 @@ so the deck ran in six parts. It found no marker::
    PASS  drc          3 of 3 items passed, 3143 s
            note: density was not checked
 
+Release sign-off
+----------------
+
+``signoff run signoff/fcrx_133.toml --release``, which allows no open row, ran
+once on the grade's database of the working build. It failed on the four open
+checks alone, and ``record`` compared 23 figures with ``runs/signoff.csv``::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL fcrx_133 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+
+It ran beside the clean-checkout build, whose sign-offs of the earlier
+databases it overlapped for about 40 minutes.
+
 What failed or was not checked
 ------------------------------
 
@@ -237,8 +250,6 @@ What failed or was not checked
   database's row (``fcrx_migrate.sv:68``, ``fcrx_sram_512x32.sv:37``,
   ``fcrx_sched.sv:586``, ``fcrx_rob.sv:384`` and ``fcrx_rob.sv:271``), so the
   interface cases catch none of them.
-- The release sign-off is reported in the release account
-  (``doc/releases.rst``).
 - The density rules were not run.
 - The grade's hold repair leaves out the global routes because of what they
   showed on this layout. The block's flow keeps that repair.

@@ -71,7 +71,8 @@ r12) with +0.240 ns. doc/releases.rst gives their figures.
   contain the three retire faults that release 1.2 fixed.
 - The release sign-off (`--release`), which allows no open row, ran on the
   spare-cell database and failed on the mutant row alone (30 checks passed,
-  r13). Releases 1.1 and 1.2 did not run it.
+  r13), and on the grade, where it failed on its four open checks alone (27
+  passed, r14). Releases 1.1 and 1.2 did not run it.
 - The kit's extra DRC rules (862 in place of 590) found no marker on the
   spare-cell GDS (r13) or on the grade's GDS (r14). The density rules were not
   run.
