@@ -31,7 +31,18 @@ interface document, and adds a 133 MHz grade of the block (runs r14,
   fails and gate-level simulation, coverage and the mutant draw fail with it.
 
 Its figures come from commit ffaf39f, whose working build wrote the grade's row
-of ``runs/signoff.csv`` and gave SIGNOFF OPEN for the park run's five rows.
+of ``runs/signoff.csv`` and gave SIGNOFF OPEN for the park run's five rows. A
+clean checkout of bd1bc91, with an empty home folder and ``build/``, ran
+``make -k signoff`` with every hand-off view, compare and picture in 143
+minutes. The frozen, late-kit, retire ECO and spare-cell databases came out
+equal to release 1.3's, netlists, DEFs, spare list and views, and their GDS
+files equal but for the dates in their headers. All four gave SIGNOFF OPEN for
+the mutant row alone. The grade came out equal to the working build's, with
+SIGNOFF OPEN for its five rows and its record passed, and its pins and
+abstract equal to the spare-cell database's but for the antenna areas. The
+release sign-off of the grade failed on its open checks alone, and the kit's
+extra DRC rules found no marker on its GDS. ``make ci`` passed on a fresh
+clone of the same commit in 17 minutes, beside the clean build.
 
 Release 1.3
 -----------

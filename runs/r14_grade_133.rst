@@ -240,6 +240,30 @@ checks alone, and ``record`` compared 23 figures with ``runs/signoff.csv``::
 It ran beside the clean-checkout build, whose sign-offs of the earlier
 databases it overlapped for about 40 minutes.
 
+Clean checkout
+--------------
+
+A clean checkout of bd1bc91, with an empty home folder and ``build/``, ran ``make -k
+signoff`` with every hand-off view, compare, picture and ``make grade-pins`` in
+143 minutes::
+
+   SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco_spare (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_133 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults
+
+The synthesized and final netlists, DEFs, spare plan and list, and every
+hand-off view of the four earlier databases are byte-identical to release
+1.3's clean build (57 files). Their GDS files and GDS views differ only in the
+dates of the library and cell headers. The grade's netlists, DEFs, spare list
+and views equal the working build's. The pin list that ``make grade-pins``
+writes from the clean build's chip database equals the committed one, and
+the grade's pins and abstract equal the chip database's but for the antenna
+areas. The mutant rows of the four earlier databases were tried again with
+``signoff`` 1.6d, with the same five survivors. ``make ci`` passed on a fresh
+clone of the same commit in 17 minutes, beside the clean build.
+
 What failed or was not checked
 ------------------------------
 

@@ -87,7 +87,8 @@ r12) with +0.240 ns. doc/releases.rst gives their figures.
   frozen and release 1.3 RTLs and an assertion of the retire claim bound
   (F4); and the 133 MHz grade, a layout of the release 1.3 logic at 7.5 ns
   with its own clock advance for the frame store and the chip database's
-  pins, closed without an RTL change.
+  pins, closed without an RTL change. Clean-checkout build of all five
+  databases in 143 minutes, the four earlier ones equal to release 1.3's.
 - **1.3** (commit 644b11c, run r13): bench cases for allocating traffic showed
   that release 1.2's retire hold costs no throughput, so the RTL is
   unchanged; spare cells were added to the retire ECO database for later
