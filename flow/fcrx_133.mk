@@ -3,7 +3,7 @@ GRADE_CONFIG := signoff/fcrx_133.toml
 GRADE_FLOW_DIR := $(GRADE_DIR)/flow
 GRADE_SETTINGS := flow/fcrx_133/settings.tcl flow/fcrx_133/pins.tcl
 GRADE_CONSTRAINTS := $(sort $(wildcard constraints/fcrx_133/*.sdc constraints/fcrx_133/*.tcl)) $(CONSTRAINTS)
-GRADE_PATCHES := $(ECO_IFACE_PATCHES)
+GRADE_PATCHES := $(ECO_IFACE_PATCHES) eco/park_133/bench.patch
 GRADE_SOURCES := $(addprefix $(GRADE_DIR)/src/,$(DESIGN_FILES))
 GRADE_TEST := retire_alloc_interface
 
@@ -24,7 +24,7 @@ $(GRADE_DIR)/src.stamp: $(GRADE_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FOR
 
 # PATCHED SOURCES
 # The release 1.3 RTL, whose timing needed no patch of its own, with the bench cases
-# of every later patch.
+# of every later patch and the grade's own park run.
 $(GRADE_SOURCES) &: $(GRADE_DIR)/src.stamp
 	rm -rf $(GRADE_DIR)/src
 	mkdir -p $(GRADE_DIR)/src
