@@ -20,12 +20,11 @@ specification (133 MHz grade). The flow is the block's own, run by
 First synthesis and placement
 -----------------------------
 
-Synthesis at 7.5 ns gave 63,679 cells (sign-off counts 63,670) against
-62,960 for the same RTL at 8.695 ns, and its layout estimate met the period
-with 0.09 ns to spare::
-
-   Note: [FLOW-040] 63679 cells, 12305 of them registers, area 2395680.0; the clock of 7.50 ns is met with 0.09 ns to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-   Note: [FLOW-046] the latest path runs from u_rob.pending_valid[0]$_DFFE_PP0P_/Q to u_rob.u_sched.stage_data[680]$_DFFE_PP0P_/D
+Synthesis at 7.5 ns gave 63,679 cells (sign-off counts 63,670), 12,305 of
+them registers, against 62,960 for the same RTL at 8.695 ns. Its layout
+estimate (wires, clock tree and port buffers) met the period with 0.09 ns to
+spare, on a path from ``u_rob.pending_valid[0]`` to
+``u_rob.u_sched.stage_data[680]``.
 
 The plain path report of the mapped netlist, without the estimate, put the
 32-bit event and queue counters of ``u_regs`` worst at -1.22 ns, as the
