@@ -37,6 +37,11 @@ F4's bound, which ``make eco-iface-bound`` binds into the lookup for that run
 outside sign-off, since sign-off's bench may not reach inside the design
 (run ``r14_interface``).
 
+Row F7 is a statement of the interface document that the 133 MHz grade
+showed to be too strong, read from run ``r14_grade_133``. The interface was
+corrected, and the grade's bench takes a park run that follows it (run
+``r15_park_window``).
+
 Bench runs are selected with ``+test=NAME``. All eleven runs pass on the
 frozen RTL (``workload``, ``overload``, ``overload_one``, ``latency``,
 ``migrate``, ``park``, ``reset``, ``errors``, ``registers``, ``model`` and
@@ -304,6 +309,35 @@ records.
        N's frames in order on their queue, and nothing lost or duplicated.
        N leaves 270 cycles before P. Passes on the frozen and release 1.3
        RTLs
+   * - F7
+     - The locked ``park`` run on the 133 MHz grade sends the drain
+       acknowledge 9.0 us after the parked SOF, past the grade's 7.6 us
+       deadline, and port 0 loses no frame (run ``r14_grade_133``). The
+       interface said that the port loses frames beyond the deadline, but
+       a loss is certain only once the ring needs its 257th slot before
+       even the shortest release, at 9.7 us.
+     - minor
+     - No RTL change. The interface gives each grade a deadline, a
+       certain-loss delay derived from the fill time, the register crossing
+       and the splice (9.7 us full-size, 16.9 us header-only, both grades),
+       and a free outcome between them with order and counters kept. The
+       grade's bench takes its own park run (``eco/park_133/bench.patch``),
+       and the 115 MHz configurations keep the locked one. At 8.695 ns,
+       9.0 us lies between the 7.3 us deadline and the certain-loss delay,
+       so the locked run's 9.0 us step asserts a loss where the interface
+       leaves the outcome free. It holds at seeds 1 to 6, which each lose
+       one frame there, and every step from 8.8 us on lost a frame at every
+       seed. An acknowledge that finds the fabric stream idle is released in
+       about 0.12 us, so it loses nothing at 9.0 us, and six seeds do not
+       show that no traffic leaves the stream idle there. This stays a
+       weakness of the locked run.
+     - ``make park-window`` steps the acknowledge by 0.1 us from each
+       deadline to 12.0 us (16.7 to 19.0 us header-only), at 8.695 ns and
+       7.5 ns, seeds 1 to 6. First loss at 7.6 to 7.9 us at 8.695 ns and at
+       9.7 us at 7.5 ns with full-size frames, 16.8 us with header-only
+       frames, all inside the ranges. The grade's ``park`` passes at 7.5 ns,
+       seeds 1 to 6, and fails on a copy that asserts a loss at 9.0 us and
+       on one with the deadline at 9.7 us (``make park-133``)
 
 The reviewers also recomputed and found sound the line-rate loads (0.264,
 3.64, 0.914, 0.53 and 0.69, 0.924), the uncertainties, the paired read and

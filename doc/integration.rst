@@ -284,7 +284,9 @@ antennas again with the grade's abstract. What the chip sees differ:
   0.66 ns.
 * The grade's drain acknowledge deadline is 7.6 us after the first parked
   SOF with full-size frames (interface document, Drain acknowledge
-  deadline), where the 115 MHz block has 7.3 us.
+  deadline), where the 115 MHz block has 7.3 us. In both, a loss is certain
+  from 9.7 us (16.9 us with header-only frames), and between the deadline
+  and that delay frames may be lost or not.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~

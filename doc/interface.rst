@@ -799,8 +799,9 @@ Drain acknowledge deadline
 
 A parked frame holds its ring's retire pointer until it has been spliced
 and read out. Each ring has 256 slots of 32 bytes, and the port loses its
-first frame when 256 slots have been written since the SOF of the first
-frame parked on that port. At line rate this gives:
+first frame when it needs the 257th slot, counted from the first slot of the
+first frame parked on that port, before the reader has released that slot.
+At line rate this gives:
 
 * Full-size frames take 67 slots each, one frame every 271 MAC cycles, so
   256 slots last 256 x 271 / 67 = 1,035 MAC cycles or 9.7 us.
@@ -821,13 +822,102 @@ In the 133 MHz grade the two frames take 2 x 134 cycles of 7.5 ns, or
 2.0 us, so its deadline with full-size frames is 7.6 us after the first
 parked SOF.
 
-Beyond the deadline the port loses frames, and the order of the delivered
-frames is kept. A frame that finds the ring full after its admission is
-aborted and counted in ``EV_ABORT_RING``, and it gives back all but one of
-its slots. The ring then admits no frame until its retire pointer moves, and
-every SOF that arrives meanwhile is dropped whole and counted in
-``EV_PARK_DROP``. Header-only frames fill the ring one slot at a time and are
-lost as park drops only.
+A loss is certain once even the shortest release comes after the ring
+needs its 257th slot. The terms are:
+
+* With full-size frames the 257th slot is the 56th slot of the third frame
+  after the parked one. Its first word is taken 3 x 271 + 220 = 1,033 MAC
+  cycles (9.72 us) after the parked SOF. With header-only frames it is the
+  SOF of the 256th frame after the parked one, taken 1,792 MAC cycles
+  (16.86 us) after it.
+* That word reaches the ring at most 9 core cycles later. The port's FIFO
+  crossing and the parser take up to 8 (52 to 64 ns were measured), and a
+  metastable synchronizer stage adds one.
+* The shortest release is 14 core cycles from the register clock edge that
+  takes the acknowledge's write request: two synchronizer edges, three to
+  the splice, six until the reader has read the parked frame's first slot,
+  and three until the retire pointer moves. A busy fabric stream, the wait
+  for the register edge (up to 20 ns) and a metastable stage only add to
+  it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 26 20 24
+
+   * - Core clock
+     - Frames
+     - Slot 257 needed by
+     - Shortest release
+     - Loss certain from
+   * - 8.695 ns
+     - full-size
+     - 9.72 + 0.08 = 9.80 us
+     - 0.12 us
+     - 9.68, so 9.7 us
+   * - 7.5 ns
+     - full-size
+     - 9.72 + 0.07 = 9.79 us
+     - 0.11 us
+     - 9.68, so 9.7 us
+   * - 8.695 ns
+     - header-only
+     - 16.86 + 0.08 = 16.94 us
+     - 0.12 us
+     - 16.82, so 16.9 us
+   * - 7.5 ns
+     - header-only
+     - 16.86 + 0.07 = 16.93 us
+     - 0.11 us
+     - 16.83, so 16.9 us
+
+The delay is rounded up to the next 0.1 us. Each grade therefore has three
+ranges for the acknowledge, counted from the first parked SOF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Grade
+     - Frames
+     - No loss up to
+     - Outcome free
+     - Loss certain from
+   * - 115 MHz
+     - full-size
+     - 7.3 us
+     - 7.3 to 9.7 us
+     - 9.7 us
+   * - 115 MHz
+     - header-only
+     - 16.7 us
+     - 16.7 to 16.9 us
+     - 16.9 us
+   * - 133 MHz
+     - full-size
+     - 7.6 us
+     - 7.6 to 9.7 us
+     - 9.7 us
+   * - 133 MHz
+     - header-only
+     - 16.7 us
+     - 16.7 to 16.9 us
+     - 16.9 us
+
+Between the deadline and the certain-loss delay the outcome depends on what
+the fabric stream is sending when the acknowledge arrives, and frames may be
+lost or not. Either way the delivered frames keep their order and the
+counters account for every frame (`Counters`_). The certain-loss delay
+assumes line-rate traffic on the parked port; slower traffic fills the ring
+later. Run r15 found the first loss inside these ranges at seeds 1 to 6:
+at 7.6 to 7.9 us at 115 MHz and at 9.7 us at 133 MHz with full-size frames,
+and at 16.8 us in both grades with header-only frames.
+
+A frame that finds the ring full after its admission is aborted and counted
+in ``EV_ABORT_RING``, and it gives back all but one of its slots. The ring
+then admits no frame until its retire pointer moves, and every SOF that
+arrives meanwhile is dropped whole and counted in ``EV_PARK_DROP``.
+Header-only frames fill the ring one slot at a time and are lost as park
+drops only.
 
 Resets
 ------

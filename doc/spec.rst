@@ -1422,10 +1422,16 @@ spacing follows the grade's free sites, which give 106 clusters.
 The drain acknowledge deadline of the interface document counts the fabric
 stream's two frames in core cycles. At 7.5 ns they take 2 x 134 cycles or
 2.0 us, so the deadline with full-size frames is 9.7 - 0.1 - 2.0 = 7.6 us.
-The bench's park run, which is locked, expects port 0 to lose frames when the
-acknowledge comes 9.0 us after the parked SOF, as it does at 8.695 ns. At
-7.5 ns the port loses none there, and loses 2 and 5 frames at 12.0 and
-20.0 us, so that run fails on the grade (see ``signoff/pending``).
+A loss becomes certain at 9.7 us with full-size frames and 16.9 us with
+header-only frames in both grades, since the ring's fill time is set by the
+MAC and the shortest release is only 14 core cycles. Between the deadline
+and that delay the outcome is free. The locked park run asserts a loss at
+every step past the 115 MHz deadline, and at 7.5 ns the port loses nothing at
+its 9.0 us step, so the grade's bench replaces that run with one that follows
+the interface (``eco/park_133/bench.patch``, after the interface patch). It
+asserts no loss up to 7.6 us and a loss from 9.7 us on, prints the outcome
+between, and adds steps at 7.5 and 9.7 us to the locked ones. The 115 MHz
+configurations keep the locked run.
 
 Protocol models
 ---------------
