@@ -17,6 +17,7 @@ include eco/interface.mk
 include eco/spare.mk
 include flow/fcrx_133.mk
 include eco/park_133.mk
+include eco/retire_wait.mk
 include tests/formal/formal.mk
 
 # FUNCTION CHECKS
@@ -28,11 +29,11 @@ function:
 # The flow through global placement, its floorplan and scan check, the early
 # constraint check on the placed database, and equivalence of its netlist, with the
 # bench and coverage of the retire ECO's patched RTL, with and without the allocating
-# cases, and the bench of the 133 MHz grade with the interface cases, its own park run
-# at seeds 1 to 6 with the two broken copies, and the retire claim bound.
+# cases, and the bench of the 133 MHz grade with the interface cases, its own park run and
+# its overload case at seeds 1 to 6 with their broken copies, and the retire claim bound.
 .PHONY: ci floorplan-check early
-ci: function function-retire function-alloc function-grade park-133 eco-iface-bound place floorplan-check early \
-    equivalence
+ci: function function-retire function-alloc function-grade park-133 retire-wait-133 eco-iface-bound place \
+    floorplan-check early equivalence
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl

@@ -63,14 +63,16 @@ park-window-negative: $(PARK_WINDOW_LOGS)
 	@tail -3 $(PARK_WINDOW_DIR)/negative.txt
 	@echo "park-window-negative: the table refused a certain-loss delay of 9.6 us"
 
-$(PARK_WINDOW_DIR)/src.stamp: $(GRADE_PATCHES) $(PARK_WINDOW_PATCH) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
+PARK_WINDOW_PATCHES := $(ECO_IFACE_PATCHES) eco/park_133/bench.patch $(PARK_WINDOW_PATCH)
+
+$(PARK_WINDOW_DIR)/src.stamp: $(PARK_WINDOW_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
 	$(content_stamp)
 
 $(PARK_WINDOW_SRC)/tb/fcrx_tb.sv: $(PARK_WINDOW_DIR)/src.stamp
 	rm -rf $(PARK_WINDOW_SRC)
 	mkdir -p $(PARK_WINDOW_SRC)
 	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(PARK_WINDOW_SRC)
-	for patch in $(GRADE_PATCHES) $(PARK_WINDOW_PATCH); do patch -s -p1 -d $(PARK_WINDOW_SRC) < $$patch || exit 1; done
+	for patch in $(PARK_WINDOW_PATCHES); do patch -s -p1 -d $(PARK_WINDOW_SRC) < $$patch || exit 1; done
 
 # Each log is named CLOCK_SIZE_SEED.
 park_field = $(word $(1),$(subst _, ,$(2)))

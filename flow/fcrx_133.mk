@@ -3,9 +3,9 @@ GRADE_CONFIG := signoff/fcrx_133.toml
 GRADE_FLOW_DIR := $(GRADE_DIR)/flow
 GRADE_SETTINGS := flow/fcrx_133/settings.tcl flow/fcrx_133/pins.tcl
 GRADE_CONSTRAINTS := $(sort $(wildcard constraints/fcrx_133/*.sdc constraints/fcrx_133/*.tcl)) $(CONSTRAINTS)
-GRADE_PATCHES := $(ECO_IFACE_PATCHES) eco/park_133/bench.patch
+GRADE_PATCHES := $(ECO_IFACE_PATCHES) eco/park_133/bench.patch eco/retire_wait/bench.patch
 GRADE_SOURCES := $(addprefix $(GRADE_DIR)/src/,$(DESIGN_FILES))
-GRADE_TEST := retire_alloc_interface
+GRADE_TEST := retire_alloc_interface_wait
 
 # PIN LIST
 # The committed list is written from the chip database's DEF. This target writes it
@@ -24,7 +24,7 @@ $(GRADE_DIR)/src.stamp: $(GRADE_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FOR
 
 # PATCHED SOURCES
 # The release 1.3 RTL, whose timing needed no patch of its own, with the bench cases
-# of every later patch and the grade's own park run.
+# of every later patch, the grade's own park run and its overload case.
 $(GRADE_SOURCES) &: $(GRADE_DIR)/src.stamp
 	rm -rf $(GRADE_DIR)/src
 	mkdir -p $(GRADE_DIR)/src
@@ -32,7 +32,8 @@ $(GRADE_SOURCES) &: $(GRADE_DIR)/src.stamp
 	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_DIR)/src < $$patch || exit 1; done
 
 # The grade's core clock and constraints replace the block's, so the bench runs every
-# case at 7.5 ns.
+# case at 7.5 ns. Its twelfth run adds an automatic retire waiting under overload, which
+# the 115 MHz configurations see through SOF drops in their errors run.
 $(GRADE_DIR)/design.json: design.json $(GRADE_DIR)/src.stamp
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); source = sys.argv[2]; bench = design["bench"]; \
