@@ -1433,6 +1433,13 @@ asserts no loss up to 7.6 us and a loss from 9.7 us on, prints the outcome
 between, and adds steps at 7.5 and 9.7 us to the locked ones. The 115 MHz
 configurations keep the locked run.
 
+A waiting automatic retire takes no lookup until a splice ends. At 8.695 ns
+the errors run sees a retire that retries anyway through SOF drops under
+line-rate traffic, but at 7.5 ns the lookup has room for the retries, so
+the grade's twelfth run adds a case with the retire waiting under overload,
+where the fabric must still see a frame every 2.0 cycles
+(``eco/retire_wait/bench.patch``).
+
 Protocol models
 ---------------
 
