@@ -164,3 +164,12 @@ it showed and what followed.
      - 5,169
      - 0
      - 1,489,514
+   * - r15
+     - 92abe9f, 7c7667a
+     - release 1.5: loss window of a parked ring measured at both core clocks, interface corrected (F7); the grade's own park run and an overload case with a waiting retire; grade sign-off open for the mutant row alone; databases rebuilt unchanged
+     - +0.128 (grade, unchanged)
+     - 0
+     - +0.277, +0.070
+     - 
+     - 0
+     - 1,489,514
