@@ -7,6 +7,50 @@ ones and rebuilds them unchanged, so the chip can compare any two. The run
 records in ``runs/`` hold the figures, and ``runs/signoff.csv`` the sign-off
 figures of the working build that each release recorded.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps the RTL, layouts and views of release 1.4, corrects the
+interface document's drain acknowledge deadline, and closes the 133 MHz
+grade's bench, gate-level, coverage and mutant checks (run r15,
+``runs/r15_park_window.rst``).
+
+- The locked park run failed on the grade because it asserts a loss at every
+  step past the 115 MHz deadline, and at 7.5 ns the port lost nothing at
+  9.0 us (F7). A measurement at every 0.1 us from each deadline, at both core
+  clocks and seeds 1 to 6, put the first loss at 7.6 to 7.9 us at 115 MHz and
+  at 9.7 us in the grade with full-size frames, and at 16.8 us with
+  header-only frames. The interface now gives each grade a deadline, a
+  certain-loss delay derived from the ring's fill time and the shortest
+  release (9.7 us and 16.9 us in both grades), and a free outcome between.
+- The grade's bench takes its own park run (``eco/park_133/bench.patch``),
+  which follows those ranges, passes at seeds 1 to 6 and fails on two broken
+  copies. The 115 MHz configurations keep the locked run, whose 9.0 us step
+  asserts an outcome that the interface leaves free (a listed weakness).
+- The grade's first draw missed a control mutant that the 115 MHz errors run
+  catches by its SOF drops: a waiting retire that retries in every cycle.
+  The grade's twelfth run now adds a retire waiting under overload, where the
+  fabric must still see a frame every 2.0 cycles
+  (``eco/retire_wait/bench.patch``). The mutant gives 4.0 cycles.
+- The grade is OPEN on its mutant row alone, like the four 115 MHz
+  configurations, with the same five survivors. Its bench and gate-level
+  runs pass, with 99.37% of lines and 96.79% of branches covered, and the
+  control draw caught 20 of 20.
+
+Its bench, coverage and mutant figures come from commit 6673d2e, and its
+layout figures stay those of ffaf39f. The release sign-off of the grade ran
+once, before the overload case was added, and failed on the mutant row alone
+(30 passed). A clean checkout of 6673d2e, with an empty home folder and
+``build/``, ran ``make -k signoff`` with every hand-off view, compare and
+picture in 108 minutes, and the grade's recording run. All five databases and
+their views came out equal to release 1.4's clean build, the GDS files but for
+the dates in their headers. The frozen database's sign-off refused its folder,
+into which a stopped first attempt had written, and ran again once the folder
+was removed: SIGNOFF OPEN for the mutant row alone. The other four gave
+SIGNOFF OPEN for the mutant row alone. The recording run left
+``runs/signoff.csv`` unchanged. ``make ci`` passed on a fresh clone of the
+same commit in 15 minutes.
+
 Release 1.4
 -----------
 
@@ -26,9 +70,14 @@ interface document, and adds a 133 MHz grade of the block (runs r14,
   own, its pins come from the chip database's DEF, and its hold is repaired
   after the tree and on the routed wires only. Setup +0.128 ns and hold
   +0.070 ns in sign-off, hold cells 1.09%, 106 spare clusters.
-- The grade is not signed off. The locked bench's park run expects a loss at
-  the 115 MHz deadline, and at 7.5 ns the block loses none there, so that run
-  fails and gate-level simulation, coverage and the mutant draw fail with it.
+- The grade passes every layout, timing and logic check at 7.5 ns (slack, DRC,
+  LVS, IR, antenna, equivalence, crossings, and ``frozen`` against the chip
+  database's ports, pins, pin order and outline), but it is not signed off.
+  The locked bench's park run expects a loss at the 115 MHz deadline, and at
+  7.5 ns the block drains faster and loses none there, so that run fails and
+  gate-level simulation, coverage and the mutant draw, which were not measured
+  on the grade, fail with it. Their five rows in ``signoff/pending`` give no
+  ``tool:`` reason. Every other run of the bench passes at 7.5 ns.
 
 Its figures come from commit ffaf39f, whose working build wrote the grade's row
 of ``runs/signoff.csv`` and gave SIGNOFF OPEN for the park run's five rows. A
@@ -40,9 +89,10 @@ files equal but for the dates in their headers. All four gave SIGNOFF OPEN for
 the mutant row alone. The grade came out equal to the working build's, with
 SIGNOFF OPEN for its five rows and its record passed, and its pins and
 abstract equal to the spare-cell database's but for the antenna areas. The
-release sign-off of the grade failed on its open checks alone, and the kit's
-extra DRC rules found no marker on its GDS. ``make ci`` passed on a fresh
-clone of the same commit in 17 minutes, beside the clean build.
+release sign-off of the grade failed on its four open checks alone (27
+passed), and the kit's extra DRC rules found no marker on its GDS. ``make ci``
+passed on a fresh clone of the same commit in 17 minutes, beside the clean
+build.
 
 Release 1.3
 -----------
@@ -57,9 +107,10 @@ that the chip takes (run r13, ``runs/r13_spare_cells.rst``).
   frozen RTL and on release 1.2's, so the retire logic is unchanged and there
   is no third functional ECO.
 - ``make eco-spare`` adds 101 clusters of spare cells, 2.59% of the cell area,
-  to the retire ECO database in sites that fill held. No start cell moves and
-  no logic changes. The spare-cell database replaces the retire ECO database
-  in the chip, and its hand-off views add the spare-cell list.
+  to the retire ECO database in sites that fill held, for later metal-only
+  fixes. No start cell moves and no logic changes. The spare-cell database
+  (``signoff/fcrx_eco_spare.toml``) replaces the retire ECO database in the
+  chip, and its hand-off views add the spare-cell list.
 
 Its figures come from commit 644b11c, whose working build wrote the spare-cell
 database's row of ``runs/signoff.csv``. A clean checkout of that commit, with
@@ -132,6 +183,9 @@ kit's via resistance, so the chip must take the new views.
 
 Release 1.0
 -----------
+
+Release 1.0 is the frozen layout and the late-kit ECO, which replaces the five
+banned cells and takes the slower lower metals (``eco/README.rst``).
 
 The release figures come from commit ff44306, built from a clean checkout with
 an empty home folder and an empty ``build/`` on a machine with 15 cores, with
