@@ -42,6 +42,10 @@ showed to be too strong, read from run ``r14_grade_133``. The interface was
 corrected, and the grade's bench takes a park run that follows it (run
 ``r15_park_window``).
 
+Row F8 is a rounding in the interface document's deadlines, found by
+recomputing run ``r15_park_window``'s terms exactly. It is corrected in the
+interface document alone (release 1.6).
+
 Bench runs are selected with ``+test=NAME``. All eleven runs pass on the
 frozen RTL (``workload``, ``overload``, ``overload_one``, ``latency``,
 ``migrate``, ``park``, ``reset``, ``errors``, ``registers``, ``model`` and
@@ -339,7 +343,34 @@ records.
        seeds 1 to 6, and fails on a copy that asserts a loss at 9.0 us and
        on one with the deadline at 9.7 us (``make park-133``)
 
-The reviewers also recomputed and found sound the line-rate loads (0.264,
+   * - F8
+     - The interface gave 7.3 us as the 115 MHz deadline with full-size
+       frames, from 9.7 - 2.4 us with both terms rounded. Run r15's own
+       terms (the earliest fill seen, 9.777 us, and the longest release
+       that its terms allow, 2.48 us) give 7.297 us. By reasoning, an
+       acknowledge at 7.3 us with the register edge, the crossing and the
+       stream at their longest releases the 257th slot about 3 ns late. Not
+       seen in a run, where the longest release measured was 2.39 us.
+     - minor
+     - No RTL change. The interface derives each deadline from bounds and
+       rounds it down, and the certain-loss delay up: the word that needs
+       slot 257 is taken 9,722.4 ns after the parked SOF, the ring decides
+       on it no sooner than 2 core cycles later, and the longest release is
+       20 ns plus 283 core cycles. That gives 7.2 us at 115 MHz. Checked
+       the same way, the grade's 7.6 us became 7.5 us (7,594.9 ns exact)
+       and the 115 MHz header-only 16.7 us became 16.6 us (16,698.1 ns);
+       the grade's header-only 16.7 us holds (16,718.4 ns). The
+       specification's grade section and the integration notes follow. The
+       locked bench keeps its constants of 7.3 and 16.7 us and the grade's
+       locked park run its 7.6 us, but every step at which they assert no
+       loss (2.0, 5.0 and 7.0 us, 16.0 us header-only, and the grade's
+       7.5 us) lies at or below the corrected deadlines
+     - By reasoning only, from the interface's table of exact terms. The
+       park runs were not changed or run again for it. Run r15's window,
+       which started at the old deadlines, lost no frame before 7.6 us at
+       8.695 ns, 9.7 us at 7.5 ns and 16.8 us header-only
+
+The review also recomputed and found sound the line-rate loads (0.264,
 3.64, 0.914, 0.53 and 0.69, 0.924), the uncertainties, the paired read and
 write schedule, the 512-cycle sweep, the outline (a 2,416 x 1,510 um core for
 0.62 mm2 of cells), the macro rows and columns against the keep-out, the pins

@@ -282,11 +282,14 @@ antennas again with the grade's abstract. What the chip sees differ:
   The MAC input setup in the slow view is up to 0.68 ns smaller than in the
   spare-cell views, and ``scan_in`` and ``scan_out`` arcs move by up to
   0.66 ns.
-* The grade's drain acknowledge deadline is 7.6 us after the first parked
-  SOF with full-size frames (interface document, Drain acknowledge
-  deadline), where the 115 MHz block has 7.3 us. In both, a loss is certain
-  from 9.7 us (16.9 us with header-only frames), and between the deadline
-  and that delay frames may be lost or not.
+* The grade's drain acknowledge deadline is 7.5 us after the first parked
+  SOF with full-size frames and 16.7 us with header-only frames (interface
+  document, Drain acknowledge deadline), where the 115 MHz block has 7.2 us
+  and 16.6 us. Release 1.5 gave 7.6, 7.3 and 16.7 us, which exact terms do
+  not support, so firmware written to those must move its acknowledge
+  earlier. In both grades a loss is certain from 9.7 us (16.9 us with
+  header-only frames), and between the deadline and that delay frames may
+  be lost or not.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -809,18 +809,72 @@ At line rate this gives:
   256 x 7 = 1,792 MAC cycles or 16.9 us, about 17 us.
 
 The parked frame's first slot is released when the reader has read it, so
-the acknowledge must come earlier by the time that takes. The register
-crossing and the splice take about 0.1 us. The one fabric stream may then
-first finish the frame it is sending and send one more that is waiting,
-but no more, because both ports together complete two full-size frames in
-293 core cycles and the output needs 268 of them. That is 2 x 134 cycles or
-2.3 us. The acknowledge deadline is therefore 9.7 - 2.4 = 7.3 us after the
-first parked SOF with full-size frames, and 16.9 - 0.2 = 16.7 us with
-header-only frames, which take two beats each.
+the acknowledge must come earlier by the longest time that takes. A
+deadline binds firmware, so it is derived from bounds and rounded down to
+the 0.1 us below. The terms are:
 
-In the 133 MHz grade the two frames take 2 x 134 cycles of 7.5 ns, or
-2.0 us, so its deadline with full-size frames is 7.6 us after the first
-parked SOF.
+* The word that needs slot 257 is taken 1,033 MAC cycles (9,722.4 ns)
+  after the parked SOF with full-size frames (see below), and 1,792 MAC
+  cycles (16,865.9 ns) with header-only frames.
+* The ring decides on that word at the fourth core edge after the MAC edge
+  that writes it into the port's FIFO at the earliest: two synchronizer
+  edges for the FIFO's write pointer, one for the parser's beat register
+  and one for the ring. A retire step at the third edge still counts, and
+  that edge comes more than 2 core cycles after the word is taken. Only
+  these 2 cycles are credited, although the runs saw the ring decide 52 to
+  64 ns after the word.
+* The longest release is up to 20 ns for the register clock edge that takes
+  the write request, then 15 core cycles of crossing, splice, read of the
+  first slot and retire (the 14 of the shortest release below and one
+  metastable synchronizer stage), and the fabric stream's two frames: the
+  one it is sending and one more that is waiting, but no more, because both
+  ports together complete two full-size frames in 293 core cycles and the
+  output needs 268 of them. That is 2 x 134 = 268 cycles with full-size
+  frames and 2 x 2 = 4 with header-only frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 26 12 10
+
+   * - Core clock
+     - Frames
+     - Slot 257 needed after
+     - Longest release
+     - Exact
+     - Deadline
+   * - 8.695 ns
+     - full-size
+     - 9,722.4 + 17.4 = 9,739.7 ns
+     - 20 + 283 x 8.695 = 2,480.7 ns
+     - 7,259.1 ns
+     - 7.2 us
+   * - 7.5 ns
+     - full-size
+     - 9,722.4 + 15.0 = 9,737.4 ns
+     - 20 + 283 x 7.5 = 2,142.5 ns
+     - 7,594.9 ns
+     - 7.5 us
+   * - 8.695 ns
+     - header-only
+     - 16,865.9 + 17.4 = 16,883.3 ns
+     - 20 + 19 x 8.695 = 185.2 ns
+     - 16,698.1 ns
+     - 16.6 us
+   * - 7.5 ns
+     - header-only
+     - 16,865.9 + 15.0 = 16,880.9 ns
+     - 20 + 19 x 7.5 = 162.5 ns
+     - 16,718.4 ns
+     - 16.7 us
+
+Releases 1.5 and earlier gave 7.3 us at 115 MHz (from 9.7 - 2.4 us, both
+rounded), 7.6 us in the 133 MHz grade and 16.7 us header-only in both
+grades. With the exact terms an acknowledge at 7.3 us can release the 257th
+slot up to 41 ns late, one at 7.6 us in the grade up to 5 ns late and one at
+16.7 us header-only at 115 MHz up to 2 ns late, so these three were rounded
+the wrong way. The grade's header-only deadline holds. No run lost a frame
+at any of them (run r15), because the crossing took longer than the 2
+cycles credited and the longest release is rare.
 
 A loss is certain once even the shortest release comes after the ring
 needs its 257th slot. The terms are:
@@ -870,8 +924,9 @@ needs its 257th slot. The terms are:
      - 0.11 us
      - 16.83, so 16.9 us
 
-The delay is rounded up to the next 0.1 us. Each grade therefore has three
-ranges for the acknowledge, counted from the first parked SOF:
+The certain-loss delay is rounded up to the next 0.1 us, the other way from
+the deadline. Each grade therefore has three ranges for the acknowledge,
+counted from the first parked SOF:
 
 .. list-table::
    :header-rows: 1
@@ -884,18 +939,18 @@ ranges for the acknowledge, counted from the first parked SOF:
      - Loss certain from
    * - 115 MHz
      - full-size
-     - 7.3 us
-     - 7.3 to 9.7 us
+     - 7.2 us
+     - 7.2 to 9.7 us
      - 9.7 us
    * - 115 MHz
      - header-only
-     - 16.7 us
-     - 16.7 to 16.9 us
+     - 16.6 us
+     - 16.6 to 16.9 us
      - 16.9 us
    * - 133 MHz
      - full-size
-     - 7.6 us
-     - 7.6 to 9.7 us
+     - 7.5 us
+     - 7.5 to 9.7 us
      - 9.7 us
    * - 133 MHz
      - header-only

@@ -1419,9 +1419,11 @@ Three things differ, each asked for by the grade's reports
 The spare cells take the mix and the rules of the chip's database. Their
 spacing follows the grade's free sites, which give 106 clusters.
 
-The drain acknowledge deadline of the interface document counts the fabric
-stream's two frames in core cycles. At 7.5 ns they take 2 x 134 cycles or
-2.0 us, so the deadline with full-size frames is 9.7 - 0.1 - 2.0 = 7.6 us.
+The drain acknowledge deadline of the interface document counts the
+crossing, the splice and the fabric stream's two frames in core cycles. At
+7.5 ns the longest release takes 20 ns + 283 cycles = 2.14 us, and the ring
+needs its 257th slot no sooner than 9.74 us after the parked SOF, so the
+deadline with full-size frames is 7.59 us, rounded down to 7.5 us.
 A loss becomes certain at 9.7 us with full-size frames and 16.9 us with
 header-only frames in both grades, since the ring's fill time is set by the
 MAC and the shortest release is only 14 core cycles. Between the deadline
@@ -1430,7 +1432,9 @@ every step past the 115 MHz deadline, and at 7.5 ns the port loses nothing at
 its 9.0 us step, so the grade's bench replaces that run with one that follows
 the interface (``eco/park_133/bench.patch``, after the interface patch). It
 asserts no loss up to 7.6 us and a loss from 9.7 us on, prints the outcome
-between, and adds steps at 7.5 and 9.7 us to the locked ones. The 115 MHz
+between, and adds steps at 7.5 and 9.7 us to the locked ones. The patch
+predates the exact terms and is locked, so it still expects no loss at
+7.6 us, where the interface now leaves the outcome free. The 115 MHz
 configurations keep the locked run.
 
 A waiting automatic retire takes no lookup until a splice ends. At 8.695 ns
