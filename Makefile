@@ -16,6 +16,8 @@ include eco/alloc.mk
 include eco/interface.mk
 include eco/spare.mk
 include flow/fcrx_133.mk
+include flow/fcrx_lp.mk
+include eco/lowpower/trace.mk
 include eco/park_133.mk
 include eco/retire_wait.mk
 include tests/formal/formal.mk
