@@ -33,9 +33,11 @@ function:
 # bench and coverage of the retire ECO's patched RTL, with and without the allocating
 # cases, and the bench of the 133 MHz grade with the interface cases, its own park run and
 # its overload case at seeds 1 to 6 with their broken copies, and the retire claim bound.
+# The low-power revision adds its bench, its port traces against release 1.3 at seed 1
+# with the delayed copy that must differ, and its flow through global placement.
 .PHONY: ci floorplan-check early
 ci: function function-retire function-alloc function-grade park-133 retire-wait-133 eco-iface-bound place \
-    floorplan-check early equivalence
+    floorplan-check early equivalence function-lp lp-trace-ci lp-trace-negative lp-place
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl
@@ -48,10 +50,11 @@ doc/fcrx_layout.png: $(FLOW_DIR)/6_final.def flow/lib/picture.tcl
 	DEF=$< PNG=$@ WIDTH=640 $(PICTURE) flow/lib/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, every ECO and the 133 MHz grade included,
-# then the command and the project's own checks. Run with -k to see every failure at once.
+# Every level from a clean checkout to GDS, every ECO, the 133 MHz grade and the
+# low-power revision included, then the command and the project's own checks. Run with
+# -k to see every failure at once.
 .PHONY: signoff signoff-frozen
-signoff: signoff-frozen eco-signoff eco-retire-signoff eco-spare-signoff grade-signoff
+signoff: signoff-frozen eco-signoff eco-retire-signoff eco-spare-signoff grade-signoff lp-signoff
 
 signoff-frozen: final gds
 	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx

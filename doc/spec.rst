@@ -1444,6 +1444,60 @@ the grade's twelfth run adds a case with the retire waiting under overload,
 where the fabric must still see a frame every 2.0 cycles
 (``eco/retire_wait/bench.patch``).
 
+Low-power revision
+------------------
+
+The low-power revision (configuration ``fcrx_lp``) is the chip's 115 MHz block
+for a later tape-out. It has the RTL of release 1.3 with clock gates added by
+``eco/lowpower/rtl.patch``, the ports, pins, pin order, outline, macros and
+keep-out of the chip's database, the block's constraints and limits, the late
+kit's views and spare cells by the same plan rule. The gates go where the
+power table of the chip's database (run r16) showed wide registers clocked in
+every cycle while they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Registers
+     - Flops
+     - Gate opens
+   * - Scheduler staging words, one gate per position
+     - 1,024
+     - for an inserted word or a frame-store read into the position
+   * - Released flags, one gate per 16 slots
+     - 512
+     - when a flag of the group is set or cleared
+   * - Held head words, one gate per port
+     - 256
+     - for a frame link of the port
+   * - Done queues, one gate per entry
+     - 224
+     - for a push into the entry
+   * - Retire queue
+     - 204
+     - for a push, a pop or a drop
+   * - Link queue, one gate per entry
+     - 160
+     - for the shift and for an arriving link
+   * - Owner-table and descriptor read registers
+     - 282
+     - at the edge after an access
+
+Each gated register loads, when its gate opens, the value that release 1.3
+loads in that cycle, and the gate is closed only in cycles where release 1.3
+holds the register, so every port behaves cycle for cycle as before. The
+frame-store read registers stay ungated, as do the marker keys, because their
+gates cost more hold cells than they saved. Every gate is an
+``fcrx_clock_gate`` with its test enable on ``test_mode``, and every flop stays
+a scan flop.
+
+The flow moves each clock gate to the centre of its registers before the tree
+is built, repairs hold after the tree and on the routed wires only, and gives
+the frame-store channel a clock advance of 0.9 ns, since its inputs have setup
+to spare and its write data needed hold cells at the fast corner. Its
+settings are in ``flow/fcrx_lp``.
+
 Protocol models
 ---------------
 

@@ -87,7 +87,7 @@ lp-power: $(LP_POWER_DIR)/fcrx_eco_spare.rst $(LP_POWER_DIR)/fcrx_lp.rst
 
 $(LP_POWER_DIR)/%.rst: scripts/power_table.py $(BUILD)/signoff/%/report.json
 	@mkdir -p $(@D)
-	python3 scripts/power_table.py $(BUILD)/signoff/$* --words-per-cycle $(LP_WORDS_PER_CYCLE) --label $* \
+	python3 scripts/power_table.py $(BUILD)/signoff/$* --words-per-cycle $(LP_WORDS_PER_CYCLE) --label $* --near 0.1 \
 	    --out $@ > /dev/null
 
 # HAND-OFF VIEWS

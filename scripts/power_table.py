@@ -188,6 +188,8 @@ def main():
     parser.add_argument("--label", required=True, help="name of the database in the titles")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
     parser.add_argument("--tsv", help="also write the flops' gating per unit as TSV")
+    parser.add_argument("--near", type=float,
+                        help="also count setup endpoints within this slack (ns) at the slow corner, per mode")
     args = parser.parse_args()
 
     report = json.load(open(f"{args.signoff}/report.json"))
@@ -355,6 +357,27 @@ def main():
     rows = [[net, f"{name} ({cell})", mw(s)] for s, net, name, cell in nets[:20]]
     table("The twenty nets that draw most (switching power of the driver's output)",
           ["net", "driver", "switching mW"], rows, out)
+
+    if args.near is not None:
+        rows = []
+        for mode in ("func", "shift"):
+            path = f"{args.signoff}/timing/{mode}/slow_1p08V_125C/sta.tsv"
+            try:
+                lines = open(path).read().split("\n")
+            except OSError:
+                fail(f"no timing table {path}")
+            setup = {}
+            for line in lines:
+                fields = line.split("\t")
+                if fields[0] == "slack" and fields[1] == "max" and fields[2] in ("setup", "output"):
+                    slack = float(fields[4])
+                    setup[fields[5]] = min(slack, setup.get(fields[5], slack))
+            if not setup:
+                fail(f"no setup slack in {path}")
+            near = sum(1 for slack in setup.values() if slack < args.near)
+            rows.append([mode, len(setup), f"{min(setup.values()):.3f}", near])
+        table(f"Setup endpoints within {args.near} ns at the slow corner",
+              ["mode", "endpoints", "worst slack ns", f"within {args.near} ns"], rows, out)
 
     open(args.out, "w").write("\n".join(out))
     print("\n".join(out))

@@ -8,15 +8,21 @@
        .enable     (owner_enable[way]),
        .write      (owner_write[way]),
        .address    (owner_address[way]),
-@@ -332,6 +333,7 @@
-     fcrx_sram_512x64 u_bank (
+@@ -329,9 +330,12 @@
+ 
+   // FRAME STORE BANKS
+   for (genvar bank = 0; bank < 4; bank++) begin : g_frame
+-    fcrx_sram_512x64 u_bank (
++    fcrx_sram_512x64 #(
++      .GATED (1'b0)
++    ) u_bank (
        .clk        (clk_core),
        .rst_n      (core_rst_n),
 +      .test_mode  (test_mode),
        .enable     (bank_enable[bank]),
        .write      (bank_write[bank]),
        .address    (bank_address[bank]),
-@@ -345,6 +347,7 @@
+@@ -345,6 +349,7 @@
    fcrx_sram_512x32 u_desc (
      .clk        (clk_core),
      .rst_n      (core_rst_n),
@@ -79,8 +85,8 @@
 -          released[release_slot_q[r]] <= 1'b1;
 -        end
 +        touch = touch || (release_valid_q[r] && release_slot_q[r][8:4] == 5'(group));
-+      end
-+    end
+       end
+     end
 +
 +    fcrx_clock_gate u_gate (
 +      .clk         (clk),
@@ -94,8 +100,8 @@
 +        flags <= '0;
 +      end else begin
 +        flags <= released_next[16 * group +: 16];
-       end
-     end
++      end
++    end
 +
 +    assign released[16 * group +: 16] = flags;
    end
@@ -166,16 +172,15 @@
        done_head <= '0;
        done_count <= '0;
        open_linked <= '0;
-@@ -1200,8 +1277,6 @@
+@@ -1200,7 +1277,6 @@
        pending_entry <= '0;
        held_valid <= '0;
        held_slot <= '0;
 -      held_words <= '0;
--      marker_key <= '0;
+       marker_key <= '0;
        marker_quiet <= '0;
      end else begin
-       for (int p = 0; p < 2; p++) begin
-@@ -1214,9 +1289,6 @@
+@@ -1214,9 +1290,6 @@
            pending_list[p] <= target;
          end
  
@@ -185,7 +190,7 @@
          if (done_pop[p]) begin
            done_head[p] <= done_head[p] + 3'd1;
          end
-@@ -1241,7 +1313,6 @@
+@@ -1241,7 +1314,6 @@
          if (link_valid && link.op == LINK_FRAME && link.port == 1'(p)) begin
            held_valid[p] <= 1'b1;
            held_slot[p] <= link.slot;
@@ -193,17 +198,11 @@
          end
  
          if (linked_frame[p]) begin
-@@ -1257,12 +1328,88 @@
-       end
- 
-       if (link_go && current.op == LINK_MARKER) begin
--        marker_key[current.mslot] <= current.key;
-         marker_quiet[current.mslot] <= current.internal;
-       end
+@@ -1263,6 +1335,58 @@
      end
    end
  
-+  // WIDE PER-PORT AND PER-MARKER REGISTERS
++  // HELD WORDS AND DONE QUEUES
 +  // Each behind a clock gate that opens only when it is written.
 +  for (genvar p = 0; p < 2; p++) begin : g_port_state
 +    logic         held_load;
@@ -255,35 +254,10 @@
 +    end
 +  end
 +
-+  for (genvar slot = 0; slot < MSLOTS; slot++) begin : g_marker
-+    logic        marker_load;
-+    logic [39:0] key;
-+    logic        marker_clk;
-+
-+    assign marker_load = link_go && current.op == LINK_MARKER && current.mslot == 2'(slot);
-+
-+    fcrx_clock_gate u_gate (
-+      .clk         (clk),
-+      .enable      (marker_load),
-+      .test_enable (test_mode),
-+      .gated_clk   (marker_clk)
-+    );
-+
-+    always_ff @(posedge marker_clk or negedge rst_n) begin
-+      if (!rst_n) begin
-+        key <= '0;
-+      end else begin
-+        key <= current.key;
-+      end
-+    end
-+
-+    assign marker_key[slot] = key;
-+  end
-+
    // RETIRE REQUESTS
    // A retire splice drops every queued retire of its key. A dropped retire is pointed at
    // the neighbouring set, which can never hold its key, so its lookup finds nothing.
-@@ -1290,21 +1437,46 @@
+@@ -1290,21 +1414,46 @@
      end
    end
  
@@ -341,7 +315,7 @@
        retire_count <= retire_count + 3'(retire_push) - 3'(retire_pop);
      end
    end
-@@ -1322,6 +1494,7 @@
+@@ -1322,6 +1471,7 @@
    ) u_sched (
      .clk             (clk),
      .rst_n           (rst_n),
@@ -479,42 +453,51 @@
        read_data <= macro_data;
 --- a/rtl/fcrx_sram_512x64.sv
 +++ b/rtl/fcrx_sram_512x64.sv
-@@ -2,6 +2,7 @@
- module fcrx_sram_512x64 (
+@@ -1,7 +1,10 @@
+ // Single-port 512x64 SRAM macro with its read data registered.
+-module fcrx_sram_512x64 (
++module fcrx_sram_512x64 #(
++  parameter bit GATED = 1'b1                   // capture clock gated to the edge after an access
++) (
    input  logic        clk,
    input  logic        rst_n,
 +  input  logic        test_mode,
    input  logic        enable,
    input  logic        write,
    input  logic [8:0]  address,
-@@ -33,9 +34,29 @@
+@@ -33,8 +36,33 @@
      .A_BIST_BM   (64'd0)
    );
  
 -  // Read data is captured at the edge after the read, with no logic in front.
+-  always_ff @(posedge clk or negedge rst_n) begin
 +  // Read data is captured at the edge after an access, with no logic in front. The
-+  // macro's output changes only at an enabled edge, so the capture is gated to the edge
-+  // that follows one.
-+  logic accessed;
++  // macro's output changes only at an enabled edge, so the capture may be gated to the
++  // edge that follows one.
 +  logic capture_clk;
 +
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-+      accessed <= 1'b0;
-+    end else begin
-+      accessed <= enable;
++  if (GATED) begin : g_gated
++    logic accessed;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        accessed <= 1'b0;
++      end else begin
++        accessed <= enable;
++      end
 +    end
++
++    fcrx_clock_gate u_gate (
++      .clk         (clk),
++      .enable      (accessed),
++      .test_enable (test_mode),
++      .gated_clk   (capture_clk)
++    );
++  end else begin : g_free
++    assign capture_clk = clk;
 +  end
 +
-+  fcrx_clock_gate u_gate (
-+    .clk         (clk),
-+    .enable      (accessed),
-+    .test_enable (test_mode),
-+    .gated_clk   (capture_clk)
-+  );
-+
 +  always_ff @(posedge capture_clk or negedge rst_n) begin
-+    if (!rst_n) begin
+     if (!rst_n) begin
        read_data <= '0;
      end else begin
-       read_data <= macro_data;

@@ -22,6 +22,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATES
+# A configuration may move each clock gate to the centre of the registers that it
+# drives, so that its branch reaches them evenly. Placement leaves a gate near the logic
+# of its enable, which can lie far from registers spread along a datapath.
+if {[info exists gates_to_registers] && $gates_to_registers} {
+    foreach inst [$block getInsts] {
+        set gated [$inst findITerm GCLK]
+        if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[$gated getNet] getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] > 0} {
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        }
+    }
+    detailed_placement
+}
+
 # CLOCK TREES
 # The kit's fanout limit of 8 binds every tree net, so leaf clusters hold 8 sinks at
 # most. The single-drive buffers are left out of the tree. Skew is bounded because the
