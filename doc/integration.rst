@@ -7,7 +7,7 @@ northeast corner, where the chip places its process and temperature monitor.
 The block has three asynchronous clocks, one supply pair on TopMetal1 and
 signal pins on three edges.
 
-We hand over five databases. The frozen database is the design as routed
+We hand over six databases. The frozen database is the design as routed
 and checked on the kit that was current at RTL freeze. The ECO database is
 the same design after the late kit update. Both are those of release 1.1
 (run r11), which has the RTL, constraints, outline, macros and pins of
@@ -20,7 +20,10 @@ release 1.3 (run ``r13_spare_cells``) is the retire ECO database with spare
 cells added and no logic changed. It replaces the retire ECO database, and the
 chip takes it. The 133 MHz grade of release 1.4 (run ``r14_grade_133``) has the
 same logic, pins and outline in a layout of its own for a 7.5 ns core clock (see
-`133 MHz grade`_). The hand-off views and the comparisons of the frozen and ECO
+`133 MHz grade`_). The low-power revision of release 1.6 (run
+``r16_low_power``) is the spare-cell database's block with clock gates added,
+in a layout of its own for the chip's next tape-out (see `Low-power
+revision`_). The hand-off views and the comparisons of the frozen and ECO
 sets come from the clean-checkout build of run r11. These notes describe how
 the ECO databases replace the frozen one in the chip floorplan.
 
@@ -290,6 +293,66 @@ antennas again with the grade's abstract. What the chip sees differ:
   earlier. In both grades a loss is certain from 9.7 us (16.9 us with
   header-only frames), and between the deadline and that delay frames may
   be lost or not.
+
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-lp`` writes the same twelve views of the revision's database
+(``build/fcrx_lp/spare/``) to ``build/handoff/fcrx_lp/``, with the updated kit
+views and the block's constraints, and adds its spare-cell list. The revision
+takes the place of the spare-cell database and behaves the same at every port
+in every cycle (run r16 compares the port traces of every bench run).
+
+``make handoff-compare-lp`` compares the abstract and pin order with the
+spare-cell set of the same build. The pin file is equal, and the abstract is
+equal in outline, pins, layers and obstructions. Its antenna areas differ on
+419 pins, so the chip checks its antennas again with the revision's abstract.
+What the chip sees differ, from the slow views (largest table entries):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Spare-cell database
+     - Low-power revision
+   * - power on the workload, typical corner
+     - 87.1 mW
+     - 72.4 mW
+   * - minimum period of ``clk_core``
+     - 8.59 ns
+     - 8.65 ns
+   * - ``clk_core`` tree path, shortest and longest
+     - 1.72 and 2.69 ns
+     - 1.37 and 3.02 ns
+   * - ``fab_ready`` setup
+     - 1.28 ns
+     - 1.77 ns
+   * - ``fab_*`` clock-to-output
+     - 5.16 ns
+     - 5.16 ns
+   * - MAC input setup
+     - 1.24 ns
+     - 1.41 ns
+   * - ``scan_out`` clock-to-output
+     - 6.41 ns
+     - 7.21 ns
+   * - spare cells
+     - 101 clusters, 2,323 spares, 915 tie cells
+     - 110 clusters, 2,530 spares, 998 tie cells
+   * - static IR drop of the block
+     - 0.76 mV
+     - 1.40 mV
+
+* The netlist, the parasitics and the GDS are new. The netlist has 147 clock
+  gates on ``clk_core`` where the spare-cell database has 73, and five more
+  flops (12,310), all on the scan chains. The cell names do not correspond,
+  so a metal-only fix made for one database does not apply to the other.
+* The spare-cell list (``fcrx_spare_cells.csv``) is the revision's own.
+* The port budgets and constraints are the block's, and every arc stays
+  within them, but table entries move by up to 0.8 ns, and those of
+  ``scan_out`` by up to 1.7 ns. Top-level timing is run again with the
+  revision's views.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -7,6 +7,33 @@ ones and rebuilds them unchanged, so the chip can compare any two. The run
 records in ``runs/`` hold the figures, and ``runs/signoff.csv`` the sign-off
 figures of the working build that each release recorded.
 
+Release 1.6
+-----------
+
+Release 1.6 adds a low-power revision of the chip's 115 MHz block for its
+next tape-out, and rounds the interface document's drain acknowledge
+deadlines down (run r16, ``runs/r16_low_power.rst``). The five databases of
+release 1.5 and their views rebuild unchanged.
+
+- A table of where the chip database's power goes (``scripts/power_table.py``)
+  showed 39.1 of its 87.1 mW in flops, most of them wide registers that hold
+  their value but are clocked in every cycle, and the SRAMs accessed only as
+  the traffic needs.
+- The revision ``fcrx_lp`` adds clock gates to 2,662 of those flops
+  (``eco/lowpower/rtl.patch`` on the release 1.3 RTL) and has a layout of its
+  own with the chip database's pins, pin order and outline. The port traces
+  of every bench run at seeds 1 to 6 equal those of release 1.3.
+- Its first layout took 6.42% of its cell area in hold cells. Hold repaired
+  on routed wires only, gates moved to their registers' centre before the
+  tree, two groups left ungated and an earlier frame-store clock brought
+  that to 1.72%.
+- The revision draws 72.45 mW on the workload (16.8% less than 87.08 mW,
+  target 78.4 mW), with setup +0.136 ns and hold +0.077 ns.
+- The deadlines are derived from bounds (F8): 7.2 us at 115 MHz and 7.5 us
+  in the 133 MHz grade with full-size frames, 16.6 and 16.7 us header-only.
+  The locked benches keep their constants, whose steps that assert no loss
+  lie at or below the corrected deadlines.
+
 Release 1.5
 -----------
 

@@ -173,3 +173,12 @@ it showed and what followed.
      - 
      - 0
      - 1,489,514
+   * - r16
+     - 5981a07, 26e900e
+     - release 1.6: power table of the chip database; low-power revision with clock gates (routed, spare cells, sign-off passing but for its record); deadlines rounded down (F8)
+     - +0.136 (revision)
+     - 0
+     - +0.245, +0.077
+     - 10,854
+     - 0
+     - 1,481,011
