@@ -58,7 +58,7 @@ lp-spare: $(LP_SOURCES) $(KIT_VIEWS)
 # CHECKS AND SIGN-OFF
 # Banned cells, hold area, the four-state reset run and the scan shift, with the chains
 # as placement stitched them.
-lp-checks: lp-spare eco-check-cases
+lp-checks: lp-spare eco-check-cases lp-equivalence
 	python3 scripts/check_banned_cells.py $(LP_FINAL).def
 	python3 scripts/check_hold_area.py --limit $(HOLD_AREA_LIMIT) $(LP_FINAL).def
 	$(LP_SPARE_MAKE) xcheck-netlist scan-check XCHECK_NETLIST=$(LP_FINAL).v SCAN_NETLIST=$(LP_FINAL).v \
@@ -112,3 +112,12 @@ $(HANDOFF_DIR)/fcrx_lp/fcrx_spare_cells.csv: $(LP_SPARE_DIR)/spare_cells.csv
 # abstract must be those of that database's views.
 handoff-compare-lp: $(addprefix $(HANDOFF_DIR)/eco_spare/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/fcrx_lp/fcrx,.lef .pins)
 	$(call compare_views,$(HANDOFF_DIR)/eco_spare,$(HANDOFF_DIR)/fcrx_lp,$(COMPARE_DIR)/fcrx_lp)
+
+# EQUIVALENCE
+# The delivered netlist, with its chains, clock gates and spare cells, against the
+# revision's RTL.
+.PHONY: lp-equivalence
+lp-equivalence: $(LP_DIR)/equivalence/pass
+
+$(LP_DIR)/equivalence/pass: $(LP_FINAL).v $(LP_SOURCES)
+	$(call prove_scan_netlist,$<,$(LP_FLOW_DIR)/1_synth_stages,$(@D),$(LP_SOURCES))

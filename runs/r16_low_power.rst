@@ -208,6 +208,10 @@ the compare fails on it::
 
    workload seed 1: FAIL, DIFFER at line 275, reference 'fab 2091 data 33d4d33b... first 0 last 0 queue 1 ...', revision 'fab 2092 ...'
 
+``make lp-equivalence`` proves the delivered netlist, with its chains, gates
+and spare cells, equal to the revision's RTL with scan held off, beside
+sign-off's ``equiv`` and ``rtl`` checks.
+
 Every flop stays a scan flop and every gate's test enable is on
 ``test_mode``. The scan shift run of ``make lp-checks`` shifts all eight
 chains (12,310 flops, five more than before for the registered SRAM
@@ -311,7 +315,5 @@ What failed or was not checked
 - The control draw's new survivor rests on the reasoning above.
 - The extra DRC rules: see the release section of ``doc/releases.rst``.
 - Density rules were not run.
-- The revision's netlist was not run through the project's own equivalence
-  check, only sign-off's ``equiv`` and ``rtl`` checks.
 - The locked bench keeps its 7.3 and 16.7 us deadline constants and the
   grade's locked park run its 7.6 us (F8).
