@@ -121,3 +121,19 @@ lp-equivalence: $(LP_DIR)/equivalence/pass
 
 $(LP_DIR)/equivalence/pass: $(LP_FINAL).v $(LP_SOURCES)
 	$(call prove_scan_netlist,$<,$(LP_FLOW_DIR)/1_synth_stages,$(@D),$(LP_SOURCES))
+
+# STAGE POWER
+# Power after the tree, with wires estimated from placement, of the revision and of the
+# release 1.3 RTL laid out with the revision's settings, each on the workload activity
+# that sign-off recorded for its logic. Run after the sign-off of both databases.
+LP_REFERENCE_DIR := $(LP_DIR)/reference
+stage_power = FLOW_SETTINGS=$(firstword $(LP_SETTINGS)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+    STAGE_DEF=$(1) ACTIVITY=$(2) $(PICTURE) scripts/stage_power.tcl > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+
+.PHONY: lp-stage-power
+lp-stage-power: $(LP_SOURCES) $(ECO_ALLOC_SOURCES) $(KIT_VIEWS) scripts/stage_power.tcl
+	$(LP_MAKE) cts
+	$(LP_MAKE) FLOW_DIR=$(LP_REFERENCE_DIR) DESIGN_FILES="$(ECO_ALLOC_SOURCES)" cts
+	$(call stage_power,$(LP_REFERENCE_DIR)/4_cts.def,$(BUILD)/signoff/fcrx_eco_spare/activity/activity.tcl,$(LP_DIR)/reference_power.txt)
+	$(call stage_power,$(LP_FLOW_DIR)/4_cts.def,$(BUILD)/signoff/fcrx_lp/activity/activity.tcl,$(LP_DIR)/stage_power.txt)
+	@grep -H "^Total" $(LP_DIR)/reference_power.txt $(LP_DIR)/stage_power.txt

@@ -134,7 +134,9 @@ written here afterwards.
 
 The power after the tree comes from ``scripts/stage_power.tcl``: the tree
 stage's DEF with wires estimated from placement, and the activity that a
-sign-off run recorded for the same netlist. It reads the clock trees lower
+sign-off run recorded for the same netlist. ``make lp-stage-power`` gives the
+first and last of these figures again; layouts 1 and 2 share one tree, and
+were measured on the activity of layout 2. It reads the clock trees lower
 than extraction does (8.9 against 12.3 mW on layout 4), so it compares
 layouts with each other only. At placement, without trees, the release 1.3
 RTL read 69.3 mW and the revision 59.2 mW. The routed figures of layouts 1
