@@ -775,22 +775,24 @@ Checks on the chip side
 Sign-off status
 ---------------
 
-No database is signed off. All five configurations pass every check except
-the general mutant draw of the testbench (25 of 30 mutants caught, 26
-needed, with the same five survivors), on the frozen RTL and bench for the
-first two and on the patched ones for the others. The 133 MHz grade runs
-its own park run, which follows the interface's drain acknowledge ranges,
-and a retire waiting under overload (``signoff/pending``, run
-``r15_park_window``)::
+The low-power revision is signed off: ``signoff`` gives SIGNOFF PASS on
+``fcrx_lp`` in a clean checkout of commit 26e900e, with its figures recorded
+(run ``r16_low_power``). The other five databases are not signed off. They
+pass every check except the general mutant draw of the testbench (25 of 30
+mutants caught, 26 needed, with the same five survivors), on the frozen RTL
+and bench for the first two and on the patched ones for the others. These
+lines are from the clean-checkout builds of run r16::
 
    SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_eco_spare (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
    SIGNOFF OPEN fcrx_133 (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS fcrx_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-These lines are from the clean-checkout build of run r15, where the ``lock``
-check had no locked copies to compare with. In the working build it passed.
+The ``lock`` check had no locked copies to compare with in the clean
+checkouts. In the working build it passed.
 
-The README keeps the current status. Until it reports sign-off, the
-views are for floorplan and integration work and not for tape-out.
+The README keeps the current status. Only the revision's views are signed
+off. The others are for floorplan and integration work and not for
+tape-out.

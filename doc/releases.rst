@@ -33,6 +33,12 @@ release 1.5 and their views rebuild unchanged.
   in the 133 MHz grade with full-size frames, 16.6 and 16.7 us header-only.
   The locked benches keep their constants, whose steps that assert no loss
   lie at or below the corrected deadlines.
+- ``fcrx_lp`` is signed off (SIGNOFF PASS in a clean checkout of 26e900e,
+  figures recorded, and its release sign-off passed once), and the kit's
+  extra DRC rules found no marker on its GDS. The other five configurations stay OPEN on the mutant row alone, and
+  their databases and views from that checkout equal those of release 1.5.
+
+The revision's figures come from commit 26e900e.
 
 Release 1.5
 -----------

@@ -11,7 +11,7 @@ draws 87.08 mW on the workload at ``typ_1p20V_25C``. This run made a revision
 of the same block for the chip's next tape-out, with the same function,
 ports, pins, pin order and outline, and with at least 10% less power on the
 same workload (78.4 mW at most). The revision draws 72.45 mW, 16.8% less,
-and its sign-off passes every check once its figures are recorded.
+and gives SIGNOFF PASS in a clean checkout of commit 26e900e.
 
 Where the power went
 --------------------
@@ -307,6 +307,52 @@ header-only 16.7 us were rounded the wrong way by 41, 5 and 2 ns. This is
 by reasoning. No run was made for it, and run r15's window lost no frame
 before 7.6 us at 8.695 ns.
 
+Clean builds and release
+------------------------
+
+Two clean checkouts with an empty home and build folder were built. That of
+commit 51e86d4 (release 1.5's documents) ran ``make -k signoff`` for the five
+earlier configurations with every view and compare, in 137 minutes, and all
+five gave SIGNOFF OPEN for the general mutant draw alone, with release 1.5's
+five survivors::
+
+   SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_eco_spare (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN fcrx_133 (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
+
+That of commit 26e900e, which adds the revision and the optional gate move in
+the tree stage, rebuilt every database and view of the five configurations
+and the revision's, with its own checks and the trace compare (72 of 72
+equal), in 39 minutes. Its 85 databases and views of the five (netlists,
+DEFs, spare lists and plans, every view, GDS but for header dates) equal
+those of the first build, so their sign-off stands for this commit too. The
+revision's databases and views equal the working build's, and
+``signoff run --record`` on it there gave::
+
+   PASS  mutants      2 of 2 items passed, 1401 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fcrx_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``lock`` had no locked copies to compare with in the clean checkouts. In the
+working build, whose revision databases equal the clean build's, with the
+record committed, ``signoff run signoff/fcrx_lp.toml --release`` ran once::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS fcrx_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+Extra DRC rules
+---------------
+
+``signoff run --only drc`` ran once on the revision's GDS from the working
+build of 26e900e, with a scratch copy of the configuration that differs only
+in ``extra_rules = true``, on six jobs. It found no marker::
+
+   PASS  drc          3 of 3 items passed, 2834 s
+           note: density was not checked
+
 What failed or was not checked
 ------------------------------
 
@@ -315,7 +361,6 @@ What failed or was not checked
 - The gates' branches still add clock wire (389 mm after the tree against
   305 mm), and the stage and routed estimates disagree on the tree's power.
 - The control draw's new survivor rests on the reasoning above.
-- The extra DRC rules: see the release section of ``doc/releases.rst``.
 - Density rules were not run.
 - The locked bench keeps its 7.3 and 16.7 us deadline constants and the
   grade's locked park run its 7.6 us (F8).

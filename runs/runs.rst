@@ -175,7 +175,7 @@ it showed and what followed.
      - 1,489,514
    * - r16
      - 5981a07, 26e900e
-     - release 1.6: power table of the chip database; low-power revision with clock gates (routed, spare cells, sign-off passing but for its record); deadlines rounded down (F8)
+     - release 1.6: power table of the chip database; low-power revision with clock gates, 72.45 mW against 87.08 (routed, spare cells, SIGNOFF PASS in a clean checkout); deadlines rounded down (F8); earlier databases rebuilt unchanged
      - +0.136 (revision)
      - 0
      - +0.245, +0.077

@@ -1,11 +1,10 @@
 # Fanlight-FCRX
 
 Fanlight-FCRX is the receive side of a storage array controller's Fibre
-Channel front end. It takes frames from two 8GFC MACs, classifies each one by
-its header, finds the processor core that owns the frame's exchange in a
-four-way owner table of 2,048 exchanges, and hands the frame to the on-chip
-fabric on one 128-bit stream, tagged for one of eight core queues or the
-exception queue. Frames of one exchange leave in arrival order, also while
+Channel front end. It takes frames from two 8GFC MACs, classifies each by
+its header, finds the core that owns the frame's exchange in a four-way
+owner table of 2,048 exchanges, and hands the frame to the on-chip fabric,
+tagged for one of eight core queues or the exception queue. Frames of one exchange leave in arrival order, also while
 firmware moves the exchange to another core. The block is one flat level,
 `fcrx`, in IHP SG13G2 at 115 MHz, with nine kit SRAMs. A 133 MHz grade of
 the same logic, pins and outline has a layout of its own, and so has a
@@ -50,25 +49,21 @@ Earlier databases met the same targets (doc/releases.rst).
 
 ## Status
 
-- **No database is signed off.** `signoff` gives SIGNOFF OPEN on all five
-  configurations for the general mutant draw alone, where the bench catches
-  25 of 30 mutants and 26 are needed (control draw 20 of 20). The five
-  survivors are the same in each, and their rows in `signoff/pending` give
-  `tool:` reasons, because the command's proof of them stops at its time
-  limit, also with `signoff` 1.6d. Our miter proofs (r10) show that two
-  survivors change no output, and three stay argued (doc/releases.rst).
-- **The 133 MHz grade** (`signoff/fcrx_133.toml`) runs its own park run,
-  which follows the drain acknowledge ranges of the interface document
-  (F7), and an overload case that its draw needed. Its bench, gate-level
-  runs and coverage pass at 7.5 ns (r15).
-- The release sign-off failed on the mutant row alone on the spare-cell
-  database (r13) and the grade (r15). The kit's extra DRC rules found no
-  marker on their GDS (r13, r14). The density rules were not run.
-- The locked park run asserts a loss at 9.0 us in the 115 MHz
-  configurations, where the interface leaves the outcome free. It passed at
-  seeds 1 to 6 (r15).
-- The design is about twice the size estimate because of register-heavy
-  state (r01).
+- **The low-power revision is signed off.** `signoff` gives SIGNOFF PASS on
+  `fcrx_lp` in a clean checkout of commit 26e900e, with its figures recorded
+  (r16). It draws 72.45 mW on the workload, 16.8% below the chip database and
+  under the 78.4 mW allowed, and drops into the chip database's place. Its
+  release sign-off passed, and the kit's extra DRC rules found no marker.
+- **The other five configurations are not signed off.** Each is OPEN on
+  the general mutant draw alone (25 of 30 caught, 26 needed), with the same
+  five survivors, which the command's proof leaves undecided (`tool:` rows
+  in `signoff/pending`, tried again in r16). Miter proofs (r10) show that two
+  change no output; three stay argued.
+- The drain acknowledge deadlines are now 7.2 us at 115 MHz and 7.5 us in
+  the grade (F8, by reasoning). The locked benches keep older constants, and
+  the 115 MHz park run asserts a loss at 9.0 us, where it is free (r15).
+- Density rules were not run. The design is about twice the size estimate
+  because of register-heavy state (r01).
 
 ## Releases
 
@@ -115,4 +110,3 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 | `make signoff` | every level, ECO, the grade and the revision from a clean checkout to GDS, with `signoff` and our own checks (outside CI) |
 | `make checks` | our own checks: four-state reset run, scan shift, hold-buffer area |
 | `make mutant-proofs` | miter proofs of the five mutant survivors, each harness seen to fail (outside CI, up to an hour a proof; r10) |
-| `make model` | the Murphi models of the migration protocol and the lookup pipeline (outside CI) |
