@@ -103,7 +103,7 @@ written here afterwards.
      - Routed (sign-off's power check)
    * - Chip's database (r13)
      - 1.77%
-     - +0.219
+     - +0.219 (sign-off)
      -
      - 87.08 mW
    * - Release 1.3 RTL in the revision's flow
@@ -192,9 +192,11 @@ nets of layout 1 took 442 mm against 351 mm in the chip's database.
      - 8,246 of 12,310
      -
 
-The flops that still draw most are the ungated ones that load often: the
-staging tags, the write queue, the frame-store read and write registers and
-the output beat. The SRAMs now draw 31% of the block and follow the traffic.
+The flops that still draw most are ungated: the write queue (4.08 mW), the
+frame-store read and write registers (1.61 and 1.51 mW), the output beat
+(1.12 mW), the staging tags (0.80 mW) and the migration and marker keys
+(0.77 mW each, both quiet). The SRAMs now draw 31% of the block and follow
+the traffic.
 
 Function
 --------
@@ -223,17 +225,26 @@ gate closed in test mode.
 Sign-off
 --------
 
-``signoff run signoff/fcrx_lp.toml`` on the working build of 26e900e::
+``signoff run signoff/fcrx_lp.toml`` on the working build of 26e900e (every
+other check passed as well)::
 
-   PASS  bench        17 of 17 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
-   PASS  gatesim, equiv, rtl, structure, crossings, frozen, placement, macros,
-         grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
-         slack, clocks, electrical, sdc, constrained, exceptions, goals
-   ERROR record       0 of 1 items passed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  frozen       4 of 4 items passed, 462 s
+   PASS  crossings    9 of 9 items passed, 563 s
+   PASS  bench        17 of 17 items passed, 1014 s
+   PASS  coverage     3 of 3 items passed, 1113 s
+   PASS  gatesim      24 of 24 items passed, 1197 s
+   PASS  power        5 of 5 items passed, 1198 s
+   PASS  slack        42 of 42 items passed, 1218 s
+   PASS  ir           2 of 2 items passed, 1308 s
+   PASS  lvs          11 of 11 items passed, 1381 s
+   PASS  drc          3 of 3 items passed, 1391 s
+   PASS  mutants      2 of 2 items passed, 1504 s
+   PASS  clocks       16 of 16 items passed, 1514 s
+   ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for fcrx_lp: run once with --record, and commit it
-   figures: power_mw=72.449 setup_slack_ns=0.1363 hold_slack_ns=0.077304 cell_area_um2=1.481e+06
+   figures: ... cell_area_um2=1.481e+06 wire_length_um=6.5065e+06 power_mw=72.449 period_ns=8.695 setup_slack_ns=0.1363 hold_slack_ns=0.077304 ...
    SIGNOFF FAIL fcrx_lp (not signed off): 30 passed; failed: record
 
 .. list-table:: Beside the chip's database
@@ -284,14 +295,14 @@ in outline, pins, layers and obstructions, and antenna areas different on
 The mutant draws differ from the chip's, since the RTL changed. The general
 draw caught 26 of 30 (5 others proved equivalent by the command, 1 set aside
 and 27 redrawn by its rule), where 26 are needed. Its four survivors are four
-of the chip's five, and this draw did not take ``fcrx_sram_512x32.sv:37``.
-The control draw caught 19 of 20. Its survivor is new, ``fcrx_rob.sv:504``, which inverts port 0's retire term
-in the gate enable of released-flag group 5. Group 5 holds port 0's slots
-only, so port 1's term never matches there, its inverted copy is always 1,
-and the gate stays open. The flags then load their next value in every
-cycle, which equals their value whenever the gate would have been closed.
-The mutant changes no output in any cycle, so no bench case can catch it. It
-was not proved by a tool.
+of the chip's five, and this draw did not take ``fcrx_sram_512x32.sv:37``. The
+control draw caught 19 of 20. Its survivor is new, ``fcrx_rob.sv:504``, which
+inverts port 0's retire term in the gate enable of released-flag group 5.
+Group 5 holds port 0's slots only, so port 1's term never matches there, its
+inverted copy is always 1, and the gate stays open. The flags then load their
+next value in every cycle, which equals their value whenever the gate would
+have been closed. The mutant changes no output in any cycle, so no bench case
+can catch it. It was not proved by a tool.
 
 F8
 --
@@ -356,8 +367,8 @@ in ``extra_rules = true``, on six jobs. It found no marker::
 What failed or was not checked
 ------------------------------
 
-- The first three layouts are not kept: each had fewer hold cells or less
-  power than the one before, and the flow folder was reused.
+- The first three layouts were not kept, since the flow folder was reused.
+  Their databases were copied only for the power check.
 - The gates' branches still add clock wire (389 mm after the tree against
   305 mm), and the stage and routed estimates disagree on the tree's power.
 - The control draw's new survivor rests on the reasoning above.
