@@ -35,7 +35,7 @@ r16) has release 1.3's logic with clock gates; its figures come from commit
 | port budgets (MAC, fabric, register) | 4.2, 4.35 (grade 3.75) and 8 ns | `sdc` and `slack` pass | the same | the same |
 | outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze | 2,803.20 x 1,765.26 um, `frozen` passes | the same, with the same pins and pin order | the same |
 | static IR drop | 3% per rail | 0.063% | 0.188% | 0.117% |
-| hold buffers | under 2% of cell area (own check) | 1.77% | 1.09% | 1.72% |
+| hold buffers (own check) | under 8% of cell area, 2% from release 1.1 | 1.77% | 1.09% | 1.72% |
 | banned cells of the late kit | none | none (own check) | none | none |
 | steering latency | at most 9 cycles | 8 cycles (bench) | 8 cycles (7.5 ns) | 8 cycles |
 | frame interval under overload | at most 2.0 cycles | 2.0 for data frames and allocating FCP_CMNDs | 2.0 and 2.0 | 2.0 and 2.0 |
