@@ -354,6 +354,10 @@ record committed, ``signoff run signoff/fcrx_lp.toml --release`` ran once::
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS fcrx_lp: 31 passed; not applicable: rebuilt, levels, faults
 
+CI (``make ci`` through ``.ci/run``) passed on a fresh clone of 9ee771d with
+an empty home in 19 minutes, with the revision's bench, its traces at seed 1,
+the delayed copy and its flow to global placement added.
+
 Extra DRC rules
 ---------------
 
