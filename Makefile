@@ -15,6 +15,7 @@ include eco/retire.mk
 include eco/alloc.mk
 include eco/interface.mk
 include eco/spare.mk
+include flow/fcrx_fix.mk
 include flow/fcrx_133.mk
 include flow/fcrx_lp.mk
 include eco/lowpower/trace.mk
@@ -28,16 +29,16 @@ function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
-# The flow through global placement, its floorplan and scan check, the early
-# constraint check on the placed database, and equivalence of its netlist, with the
-# bench and coverage of the retire ECO's patched RTL, with and without the allocating
-# cases, and the bench of the 133 MHz grade with the interface cases, its own park run and
-# its overload case at seeds 1 to 6 with their broken copies, and the retire claim bound.
-# The low-power revision adds its bench, its port traces against release 1.3 at seed 1
-# with the delayed copy that must differ, and its flow through global placement.
+# The function checks of the frozen RTL and of the chip database's RTL, with coverage, and
+# the chip database's flow through global placement, its floorplan and scan check, the
+# early constraint check on the placed database, and equivalence of its netlist. The
+# 133 MHz grade adds its bench with the interface cases, its own park run and its overload
+# case at seeds 1 to 6 with their broken copies, and the retire claim bound. The low-power
+# revision adds its bench, its port traces against the chip database at seed 1 with the
+# delayed copy that must differ, and its flow through global placement.
 .PHONY: ci floorplan-check early
-ci: function function-retire function-alloc function-grade park-133 retire-wait-133 eco-iface-bound place \
-    floorplan-check early equivalence function-lp lp-trace-ci lp-trace-negative lp-place
+ci: function function-fix function-grade park-133 retire-wait-133 eco-iface-bound fix-floorplan-check fix-early \
+    fix-place-equivalence function-lp lp-trace-ci lp-trace-negative lp-place
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl
@@ -50,11 +51,12 @@ doc/fcrx_layout.png: $(FLOW_DIR)/6_final.def flow/lib/picture.tcl
 	DEF=$< PNG=$@ WIDTH=640 $(PICTURE) flow/lib/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, every ECO, the 133 MHz grade and the
-# low-power revision included, then the command and the project's own checks. Run with
-# -k to see every failure at once.
+# The frozen level, the chip database, the 133 MHz grade and the low-power revision from
+# a clean checkout to GDS, then the command and the project's own checks. Run with -k to
+# see every failure at once. The ECOs of releases 1.0 to 1.3 stay callable by their own
+# targets.
 .PHONY: signoff signoff-frozen
-signoff: signoff-frozen eco-signoff eco-retire-signoff eco-spare-signoff grade-signoff lp-signoff
+signoff: signoff-frozen fix-signoff grade-signoff lp-signoff
 
 signoff-frozen: final gds
 	signoff run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/fcrx

@@ -14,15 +14,15 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mac]
 
 # REGISTER PORT TO CORE
-# The four-phase request crosses through a synchronizer, and the address and write data
-# it qualifies are held stable until the acknowledge returns.
+# The four-phase request crosses through a synchronizer, and the core reads the address
+# and write data it qualifies only at the start of an access.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Hold is decided by the synchronizer on the same crossing.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # CORE TO REGISTER PORT
-# The acknowledge crosses through a synchronizer, and the read data and error it
-# qualifies are held until the request drops.
+# The acknowledge crosses through a synchronizer, and the register side captures the read
+# data and error it qualifies only after that.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Hold is decided by the synchronizer on the same crossing.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

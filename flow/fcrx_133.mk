@@ -3,15 +3,16 @@ GRADE_CONFIG := signoff/fcrx_133.toml
 GRADE_FLOW_DIR := $(GRADE_DIR)/flow
 GRADE_SETTINGS := flow/fcrx_133/settings.tcl flow/fcrx_133/pins.tcl
 GRADE_CONSTRAINTS := $(sort $(wildcard constraints/fcrx_133/*.sdc constraints/fcrx_133/*.tcl)) $(CONSTRAINTS)
-GRADE_PATCHES := $(ECO_IFACE_PATCHES) eco/park_133/bench.patch eco/retire_wait/bench.patch
+GRADE_PATCHES := $(ECO_IFACE_PATCHES) eco/park_133/bench.patch eco/retire_wait/bench.patch $(FIX_RTL_PATCH) \
+    eco/fix/bench.patch eco/fix/hook_133.patch
 GRADE_SOURCES := $(addprefix $(GRADE_DIR)/src/,$(DESIGN_FILES))
-GRADE_TEST := retire_alloc_interface_wait
+GRADE_TEST := retire_alloc_interface_wait_fix
 
 # PIN LIST
 # The committed list is written from the chip database's DEF. This target writes it
 # again and fails if the two differ.
 .PHONY: grade-pins
-grade-pins: $(ECO_SPARE_DIR)/fcrx_eco_spare.def scripts/pin_placement.py
+grade-pins: $(FIX_FINAL).def scripts/pin_placement.py
 	python3 scripts/pin_placement.py $< --out $(GRADE_DIR)/pins.tcl
 	diff flow/fcrx_133/pins.tcl $(GRADE_DIR)/pins.tcl
 
@@ -23,7 +24,7 @@ $(GRADE_DIR)/src.stamp: $(GRADE_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FOR
 	$(content_stamp)
 
 # PATCHED SOURCES
-# The release 1.3 RTL, whose timing needed no patch of its own, with the bench cases
+# The chip database's RTL, whose timing needed no patch of its own, with the bench cases
 # of every later patch, the grade's own park run and its overload case.
 $(GRADE_SOURCES) &: $(GRADE_DIR)/src.stamp
 	rm -rf $(GRADE_DIR)/src
@@ -33,7 +34,8 @@ $(GRADE_SOURCES) &: $(GRADE_DIR)/src.stamp
 
 # The grade's core clock and constraints replace the block's, so the bench runs every
 # case at 7.5 ns. Its twelfth run adds an automatic retire waiting under overload, which
-# the 115 MHz configurations see through SOF drops in their errors run.
+# the 115 MHz configurations see through SOF drops in their errors run, and the cases of
+# the release 1.7 mends.
 $(GRADE_DIR)/design.json: design.json $(GRADE_DIR)/src.stamp
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); source = sys.argv[2]; bench = design["bench"]; \
@@ -79,7 +81,7 @@ grade-checks: grade-spare eco-check-cases
 	$(GRADE_SPARE_MAKE) xcheck-netlist scan-check XCHECK_NETLIST=$(GRADE_FINAL).v SCAN_NETLIST=$(GRADE_FINAL).v \
 	    SCAN_LOG=$(GRADE_FLOW_DIR)/3_place.log
 
-grade-signoff: grade-checks $(GRADE_DIR)/design.json
+grade-signoff: grade-checks $(GRADE_DIR)/design.json $(FLOW_DIR)/6_final.def
 	signoff run $(GRADE_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fcrx_133
 
 function-grade: $(GRADE_DIR)/design.json $(GRADE_SOURCES) $(KIT_VIEWS)
@@ -112,5 +114,5 @@ $(HANDOFF_DIR)/fcrx_133/fcrx_spare_cells.csv: $(GRADE_SPARE_DIR)/spare_cells.csv
 
 # The grade drops into the place of the chip's database, so its pins, pin order and
 # abstract must be those of that database's views.
-handoff-compare-133: $(addprefix $(HANDOFF_DIR)/eco_spare/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/fcrx_133/fcrx,.lef .pins)
-	$(call compare_views,$(HANDOFF_DIR)/eco_spare,$(HANDOFF_DIR)/fcrx_133,$(COMPARE_DIR)/fcrx_133)
+handoff-compare-133: $(addprefix $(HANDOFF_DIR)/fcrx_fix/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/fcrx_133/fcrx,.lef .pins)
+	$(call compare_views,$(HANDOFF_DIR)/fcrx_fix,$(HANDOFF_DIR)/fcrx_133,$(COMPARE_DIR)/fcrx_133)

@@ -2,7 +2,7 @@ LP_DIR := $(BUILD)/fcrx_lp
 LP_CONFIG := signoff/fcrx_lp.toml
 LP_FLOW_DIR := $(LP_DIR)/flow
 LP_SETTINGS := flow/fcrx_lp/settings.tcl flow/fcrx_133/pins.tcl
-LP_PATCHES := $(ECO_ALLOC_PATCHES) eco/lowpower/rtl.patch
+LP_PATCHES := $(ECO_ALLOC_PATCHES) $(FIX_RTL_PATCH) eco/lowpower/rtl.patch $(FIX_BENCH_PATCHES)
 LP_SOURCES := $(addprefix $(LP_DIR)/src/,$(DESIGN_FILES))
 
 .PHONY: lp-source lp-synth lp-floorplan lp-place lp-cts lp-route lp-final function-lp
@@ -13,22 +13,23 @@ $(LP_DIR)/src.stamp: $(LP_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
 	$(content_stamp)
 
 # PATCHED SOURCES
-# The release 1.3 RTL and bench, that is the retire patch with the allocating cases, and
-# the revision's clock gates on top.
+# The chip database's RTL and bench, that is the retire patch with the allocating cases
+# and the release 1.7 mends, with the revision's clock gates and the cases of the mends.
 $(LP_SOURCES) &: $(LP_DIR)/src.stamp
 	rm -rf $(LP_DIR)/src
 	mkdir -p $(LP_DIR)/src
 	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(LP_DIR)/src
 	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_DIR)/src < $$patch || exit 1; done
 
-# The bench runs of the chip's database, the twelfth with the retire and allocating cases.
+# The bench runs of the chip's database, the twelfth with the retire and allocating cases
+# and the cases of the release 1.7 mends.
 $(LP_DIR)/design.json: design.json $(LP_DIR)/src.stamp
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); source = sys.argv[2]; bench = design["bench"]; \
 	    design["files"] = [source + "/" + path for path in design["files"]]; \
 	    bench["files"] = [source + "/" + path for path in bench["files"]]; \
 	    bench["inc"] = [source + "/" + path for path in bench["inc"]]; \
-	    bench["plusargs"].append("+test=retire_alloc"); \
+	    bench["plusargs"].append("+test=$(FIX_TEST)"); \
 	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	    design.json $(LP_DIR)/src $@
 
@@ -64,7 +65,7 @@ lp-checks: lp-spare eco-check-cases lp-equivalence
 	$(LP_SPARE_MAKE) xcheck-netlist scan-check XCHECK_NETLIST=$(LP_FINAL).v SCAN_NETLIST=$(LP_FINAL).v \
 	    SCAN_LOG=$(LP_FLOW_DIR)/3_place.log
 
-lp-signoff: lp-checks $(LP_DIR)/design.json
+lp-signoff: lp-checks $(LP_DIR)/design.json $(FLOW_DIR)/6_final.def
 	signoff run $(LP_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fcrx_lp
 
 function-lp: $(LP_DIR)/design.json $(LP_SOURCES) $(KIT_VIEWS)
@@ -83,7 +84,7 @@ LP_POWER_DIR := $(LP_DIR)/power
 LP_WORDS_PER_CYCLE := 1.669
 
 .PHONY: lp-power
-lp-power: $(LP_POWER_DIR)/fcrx_eco_spare.rst $(LP_POWER_DIR)/fcrx_lp.rst
+lp-power: $(LP_POWER_DIR)/fcrx_fix.rst $(LP_POWER_DIR)/fcrx_lp.rst
 
 $(LP_POWER_DIR)/%.rst: scripts/power_table.py $(BUILD)/signoff/%/report.json
 	@mkdir -p $(@D)
@@ -110,8 +111,8 @@ $(HANDOFF_DIR)/fcrx_lp/fcrx_spare_cells.csv: $(LP_SPARE_DIR)/spare_cells.csv
 
 # The revision drops into the place of the chip's database, so its pins, pin order and
 # abstract must be those of that database's views.
-handoff-compare-lp: $(addprefix $(HANDOFF_DIR)/eco_spare/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/fcrx_lp/fcrx,.lef .pins)
-	$(call compare_views,$(HANDOFF_DIR)/eco_spare,$(HANDOFF_DIR)/fcrx_lp,$(COMPARE_DIR)/fcrx_lp)
+handoff-compare-lp: $(addprefix $(HANDOFF_DIR)/fcrx_fix/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/fcrx_lp/fcrx,.lef .pins)
+	$(call compare_views,$(HANDOFF_DIR)/fcrx_fix,$(HANDOFF_DIR)/fcrx_lp,$(COMPARE_DIR)/fcrx_lp)
 
 # EQUIVALENCE
 # The delivered netlist, with its chains, clock gates and spare cells, against the
@@ -124,16 +125,16 @@ $(LP_DIR)/equivalence/pass: $(LP_FINAL).v $(LP_SOURCES)
 
 # STAGE POWER
 # Power after the tree, with wires estimated from placement, of the revision and of the
-# release 1.3 RTL laid out with the revision's settings, each on the workload activity
+# chip database's RTL laid out with the revision's settings, each on the workload activity
 # that sign-off recorded for its logic. Run after the sign-off of both databases.
 LP_REFERENCE_DIR := $(LP_DIR)/reference
 stage_power = FLOW_SETTINGS=$(firstword $(LP_SETTINGS)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
     STAGE_DEF=$(1) ACTIVITY=$(2) $(PICTURE) scripts/stage_power.tcl > $(3) 2>&1 || { tail -5 $(3); exit 1; }
 
 .PHONY: lp-stage-power
-lp-stage-power: $(LP_SOURCES) $(ECO_ALLOC_SOURCES) $(KIT_VIEWS) scripts/stage_power.tcl
+lp-stage-power: $(LP_SOURCES) $(FIX_SOURCES) $(KIT_VIEWS) scripts/stage_power.tcl
 	$(LP_MAKE) cts
-	$(LP_MAKE) FLOW_DIR=$(LP_REFERENCE_DIR) DESIGN_FILES="$(ECO_ALLOC_SOURCES)" cts
-	$(call stage_power,$(LP_REFERENCE_DIR)/4_cts.def,$(BUILD)/signoff/fcrx_eco_spare/activity/activity.tcl,$(LP_DIR)/reference_power.txt)
+	$(LP_MAKE) FLOW_DIR=$(LP_REFERENCE_DIR) DESIGN_FILES="$(FIX_SOURCES)" cts
+	$(call stage_power,$(LP_REFERENCE_DIR)/4_cts.def,$(BUILD)/signoff/fcrx_fix/activity/activity.tcl,$(LP_DIR)/reference_power.txt)
 	$(call stage_power,$(LP_FLOW_DIR)/4_cts.def,$(BUILD)/signoff/fcrx_lp/activity/activity.tcl,$(LP_DIR)/stage_power.txt)
 	@grep -H "^Total" $(LP_DIR)/reference_power.txt $(LP_DIR)/stage_power.txt

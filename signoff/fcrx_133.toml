@@ -12,9 +12,10 @@ gds = "$final.gds"
 
 # DROP-IN
 # The grade takes the place of the 115 MHz block in the chip, so its ports, pin shapes,
-# pin order and outline must be those of the chip's database.
+# pin order and outline must be those that every chip database has kept since the frozen
+# layout.
 [frozen]
-start = "build/eco_spare/fcrx_eco_spare.def"
+start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -50,23 +51,23 @@ reason = "Gray-coded FIFO write pointers and the register handshake and status l
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stage2", "u_regs.settle[0]", "u_rx_port0.u_fifo.write_alive", "u_rx_port1.u_fifo.write_alive"]
-reason = "a reset carried across to another domain is released there through that domain's own reset synchronizer"
+from = ["u_core_reset_sync.stage2", "u_regs.settle[0]", "u_mac_reset_sync.stage2", "u_rx_port0.u_core_reset_sync.stage2", "u_rx_port1.u_core_reset_sync.stage2", "u_reg_reset_sync.stage2"]
+reason = "a reset carried across to another domain is asserted there at once and released through that domain's own reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_port0.u_fifo.g_entry[*].value", "u_rx_port1.u_fifo.g_entry[*].value"]
-reason = "each FIFO word is written one MAC edge before the Gray write pointer that announces it, and read only after that pointer is synchronized"
+reason = "the reader uses a word no earlier than two core edges after the first capture of the Gray write pointer that announces it, and the clk_mac to clk_core max delay (7.0 ns) keeps the data path inside that. A MAC reset leaves the words in place and stops the reader at once, and only the core reset clears them, while the reader is itself in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_write"]
-reason = "the request fields are held from the request until the acknowledge returns, and the core reads them only after the synchronized request"
+reason = "loaded only at the edge that raises the request and cleared only by the core reset, and the core reads them at the start of an access after the synchronized request, which the register reset clears in the core at once"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.result_data", "u_regs.result_error"]
-reason = "the core holds the result until the request drops, and the register side captures it only after the synchronized acknowledge"
+reason = "written only while the acknowledge is low or at the edge that raises it and cleared only by the register reset, and the register side captures it only after the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }

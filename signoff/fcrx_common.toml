@@ -29,26 +29,6 @@ scheme = "synchroniser"
 from = ["u_rx_port0.u_fifo.write_gray", "u_rx_port1.u_fifo.write_gray", "u_regs.request", "u_regs.core_ack", "u_regs.core_busy", "u_xlookup.sweep_busy"]
 reason = "Gray-coded FIFO write pointers and the register handshake and status levels, each through a two-stage synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2", "u_regs.settle[0]", "u_rx_port0.u_fifo.write_alive", "u_rx_port1.u_fifo.write_alive"]
-reason = "a reset carried across to another domain is released there through that domain's own reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rx_port0.u_fifo.g_entry[*].value", "u_rx_port1.u_fifo.g_entry[*].value"]
-reason = "each FIFO word is written one MAC edge before the Gray write pointer that announces it, and read only after that pointer is synchronized"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_write"]
-reason = "the request fields are held from the request until the acknowledge returns, and the core reads them only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.result_data", "u_regs.result_error"]
-reason = "the core holds the result until the request drops, and the register side captures it only after the synchronized acknowledge"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

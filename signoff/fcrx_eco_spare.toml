@@ -1,4 +1,4 @@
-include = ["signoff/fcrx.limits.toml", "signoff/fcrx_common.toml"]
+include = ["signoff/fcrx.limits.toml", "signoff/fcrx_common.toml", "signoff/fcrx_crossings_13.toml"]
 design = "build/eco_alloc/design.json"
 
 # ALLOCATING OVERLOAD

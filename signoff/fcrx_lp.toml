@@ -1,4 +1,4 @@
-include = ["signoff/fcrx.limits.toml", "signoff/fcrx_common.toml"]
+include = ["signoff/fcrx.limits.toml", "signoff/fcrx_common.toml", "signoff/fcrx_crossings.toml"]
 design = "build/fcrx_lp/design.json"
 
 [vars]
@@ -18,9 +18,10 @@ max = 2.0
 
 # DROP-IN
 # The revision takes the place of the chip's database, so its ports, pin shapes, pin
-# order and outline must be those of that database.
+# order and outline must be those that every chip database has kept since the frozen
+# layout.
 [frozen]
-start = "build/eco_spare/fcrx_eco_spare.def"
+start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # UPDATED KIT VIEWS

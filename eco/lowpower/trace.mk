@@ -1,14 +1,15 @@
 TRACE_DIR := $(BUILD)/lp_trace
-TRACE_REF_SRC ?= $(ECO_ALLOC_DIR)/src
+TRACE_REF_SRC ?= $(FIX_DIR)/src
 TRACE_REV_SRC ?= $(BUILD)/fcrx_lp/src
 TRACE_MONITOR := tests/trace/fcrx_trace.sv
 TRACE_DELAY_PATCH := eco/lowpower/delay_beat.patch
 TRACE_SEEDS := 1 2 3 4 5 6
 TRACE_CI_SEEDS := 1
 
-# The bench's runs, with the retire and allocating cases that release 1.3 adds as one run.
+# The bench's runs, with the retire and allocating cases that release 1.3 adds and the
+# cases of the release 1.7 mends as one run.
 TRACE_RUNS := $(shell python3 -c "import json; \
-    print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('design.json'))['bench']['plusargs']))") retire_alloc
+    print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('design.json'))['bench']['plusargs']))") $(FIX_TEST)
 
 # PORT TRACES
 # Every run of the bench is repeated on the reference and the revision with a monitor

@@ -1,0 +1,169 @@
+FIX_DIR := $(BUILD)/fcrx_fix
+FIX_CONFIG := signoff/fcrx_fix.toml
+FIX_FLOW_DIR := $(FIX_DIR)/flow
+FIX_SETTINGS := flow/fcrx_fix/settings.tcl flow/fcrx_133/pins.tcl
+FIX_RTL_PATCH := eco/fix/rtl.patch
+FIX_BENCH_PATCHES := eco/fix/bench.patch eco/fix/hook.patch
+FIX_PATCHES := $(ECO_ALLOC_PATCHES) $(FIX_RTL_PATCH) $(FIX_BENCH_PATCHES)
+FIX_SOURCES := $(addprefix $(FIX_DIR)/src/,$(DESIGN_FILES))
+FIX_TEST := retire_alloc_fix
+
+.PHONY: fix-source fix-synth fix-floorplan fix-place fix-cts fix-route fix-final function-fix
+fix-source: $(FIX_SOURCES) $(FIX_DIR)/design.json
+
+# CONTENT STAMPS
+$(FIX_DIR)/src.stamp: $(FIX_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
+	$(content_stamp)
+
+# PATCHED SOURCES
+# The release 1.3 RTL and bench, with the mends of release 1.7 and their cases on top.
+$(FIX_SOURCES) &: $(FIX_DIR)/src.stamp
+	rm -rf $(FIX_DIR)/src
+	mkdir -p $(FIX_DIR)/src
+	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(FIX_DIR)/src
+	for patch in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_DIR)/src < $$patch || exit 1; done
+
+# The twelfth run takes the retire and allocating cases and then the cases of the release
+# 1.7 mends, so that sign-off keeps twelve runs.
+$(FIX_DIR)/design.json: design.json $(FIX_DIR)/src.stamp
+	python3 -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); source = sys.argv[2]; bench = design["bench"]; \
+	    design["files"] = [source + "/" + path for path in design["files"]]; \
+	    bench["files"] = [source + "/" + path for path in bench["files"]]; \
+	    bench["inc"] = [source + "/" + path for path in bench["inc"]]; \
+	    bench["plusargs"].append("+test=$(FIX_TEST)"); \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    design.json $(FIX_DIR)/src $@
+
+# FLOW
+# The block's own flow and constraints in a folder of its own, on the updated kit views.
+FIX_MAKE = FLOW_SETTINGS=$(firstword $(FIX_SETTINGS)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+    SYNTH_LIBERTY_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+    $(MAKE) --no-print-directory FLOW_DIR=$(FIX_FLOW_DIR) DESIGN_FILES="$(FIX_SOURCES)" \
+    FLOW_INPUTS="$(FIX_SETTINGS) $(KIT_VIEWS)"
+
+fix-synth fix-floorplan fix-place fix-cts fix-route fix-final: fix-%: $(FIX_SOURCES) $(KIT_VIEWS)
+	$(FIX_MAKE) $*
+
+# SPARE CELLS
+# The spare stage of release 1.3, with the same cluster mix, spaced by the free sites of
+# this layout.
+FIX_SPARE_DIR := $(FIX_DIR)/spare
+FIX_FINAL := $(FIX_SPARE_DIR)/fcrx_eco_spare
+FIX_SPARE_MAKE = $(FIX_MAKE) ECO_SPARE_DIR=$(FIX_SPARE_DIR) ECO_SPARE_START=$(FIX_FLOW_DIR)/6_final.odb \
+    CHECKS_DIR=$(FIX_DIR)/checks
+
+.PHONY: fix-spare fix-checks fix-signoff fix-floorplan-check fix-early
+fix-spare: $(FIX_SOURCES) $(KIT_VIEWS)
+	$(FIX_MAKE) final gds
+	$(FIX_SPARE_MAKE) eco-spare eco-spare-list eco-spare-picture
+
+# CHECKS AND SIGN-OFF
+# Banned cells, hold area, the four-state reset run and the scan shift, with the chains
+# as placement stitched them.
+fix-checks: fix-spare eco-check-cases fix-equivalence
+	python3 scripts/check_banned_cells.py $(FIX_FINAL).def
+	python3 scripts/check_hold_area.py --limit $(HOLD_AREA_LIMIT) $(FIX_FINAL).def
+	$(FIX_SPARE_MAKE) xcheck-netlist scan-check XCHECK_NETLIST=$(FIX_FINAL).v SCAN_NETLIST=$(FIX_FINAL).v \
+	    SCAN_LOG=$(FIX_FLOW_DIR)/3_place.log
+
+fix-signoff: fix-checks $(FIX_DIR)/design.json $(FLOW_DIR)/6_final.def
+	signoff run $(FIX_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fcrx_fix
+
+function-fix: $(FIX_DIR)/design.json $(FIX_SOURCES) $(KIT_VIEWS)
+	signoff run $(FIX_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench,coverage --out $(BUILD)/signoff/function_fix
+
+# The placed database's floorplan and scan, and its constraints before routing.
+fix-floorplan-check: $(FIX_SOURCES) $(KIT_VIEWS)
+	$(FIX_MAKE) place
+	python3 scripts/check_floorplan.py --def $(FIX_FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl
+
+fix-early: $(FIX_SOURCES) $(KIT_VIEWS) $(FIX_DIR)/design.json
+	$(FIX_MAKE) place
+	signoff run $(FIX_CONFIG) -j $(JOBS) --early $(FIX_FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early_fix
+
+# The database is written by the make that the spare stage runs, where these files have
+# rules of their own.
+ifneq ($(ECO_SPARE_DIR),$(FIX_SPARE_DIR))
+$(addprefix $(FIX_FINAL),.odb .def .v .gds) $(FIX_SPARE_DIR)/spare_cells.csv: fix-spare ;
+endif
+
+# EQUIVALENCE
+# The placed netlist with its chains, and the delivered netlist with its chains, clock
+# gates and spare cells, against the patched RTL.
+.PHONY: fix-equivalence fix-place-equivalence
+fix-equivalence: $(FIX_DIR)/equivalence/pass
+fix-place-equivalence: $(FIX_DIR)/equivalence_place/pass
+
+$(FIX_DIR)/equivalence/pass: $(FIX_FINAL).v $(FIX_SOURCES)
+	$(call prove_scan_netlist,$<,$(FIX_FLOW_DIR)/1_synth_stages,$(@D),$(FIX_SOURCES))
+
+ifneq ($(FLOW_DIR),$(FIX_FLOW_DIR))
+$(FIX_FLOW_DIR)/3_place.v: $(FIX_SOURCES) $(KIT_VIEWS)
+	$(FIX_MAKE) place
+endif
+
+$(FIX_DIR)/equivalence_place/pass: $(FIX_FLOW_DIR)/3_place.v $(FIX_SOURCES)
+	$(call prove_scan_netlist,$<,$(FIX_FLOW_DIR)/1_synth_stages,$(@D),$(FIX_SOURCES))
+
+# HAND-OFF VIEWS
+FIX_VIEWS := $(call handoff_views,$(HANDOFF_DIR)/fcrx_fix)
+
+.PHONY: handoff-fix handoff-compare-fix
+handoff-fix: $(FIX_VIEWS) $(HANDOFF_DIR)/fcrx_fix/fcrx_spare_cells.csv
+
+$(HANDOFF_DIR)/fcrx_fix/views.stamp: $(addprefix $(FIX_FINAL),.odb .gds .v) $(KIT_VIEWS) $(HANDOFF_SCRIPTS) \
+    $(FIX_SETTINGS) $(CONSTRAINTS)
+
+$(FIX_VIEWS): export FLOW_SETTINGS := $(firstword $(FIX_SETTINGS))
+$(FIX_VIEWS): export KIT_UPDATE_DIR := $(abspath $(KIT_UPDATE_DIR))
+$(FIX_VIEWS) &: $(HANDOFF_DIR)/fcrx_fix/views.stamp
+	$(call write_views,$(FIX_FINAL),$(KIT_UPDATE_DIR)/IHP_rcx_patterns.rules,$(KIT_UPDATE_DIR))
+
+$(HANDOFF_DIR)/fcrx_fix/fcrx_spare_cells.csv: $(FIX_SPARE_DIR)/spare_cells.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The database takes the place of the frozen layout's in the chip, so its pins, pin order
+# and abstract must be those of the frozen views.
+handoff-compare-fix: $(addprefix $(HANDOFF_DIR)/frozen/fcrx,.lef .pins) $(addprefix $(HANDOFF_DIR)/fcrx_fix/fcrx,.lef .pins)
+	$(call compare_views,$(HANDOFF_DIR)/frozen,$(HANDOFF_DIR)/fcrx_fix,$(COMPARE_DIR)/fcrx_fix)
+
+# CASES OF THE MENDS ON RELEASE 1.3
+# The thirteenth run on the release 1.3 RTL must fail, with a miss for each fault that
+# zero-delay simulation can show. The register port's checker, bound into both RTLs,
+# must fire on release 1.3 and stay quiet on the mended RTL.
+FIX_BEFORE_DIR := $(FIX_DIR)/before
+FIX_BEFORE_SOURCES := $(addprefix $(FIX_BEFORE_DIR)/src/,$(DESIGN_FILES))
+FIX_HOLD_CHECK := tests/fix/fcrx_regs_hold_check.sv
+FIX_BEFORE_MISSES := $(FIX_DIR)/before_misses.txt
+
+$(FIX_BEFORE_DIR)/src.stamp: $(ECO_ALLOC_PATCHES) $(FIX_BENCH_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
+	$(content_stamp)
+
+$(FIX_BEFORE_SOURCES) &: $(FIX_BEFORE_DIR)/src.stamp
+	rm -rf $(FIX_BEFORE_DIR)/src
+	mkdir -p $(FIX_BEFORE_DIR)/src
+	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(FIX_BEFORE_DIR)/src
+	for patch in $(ECO_ALLOC_PATCHES) $(FIX_BENCH_PATCHES); do patch -s -p1 -d $(FIX_BEFORE_DIR)/src < $$patch || exit 1; done
+
+fix_sim = $(CHECK_SIM) -I$(1)/tb --top fcrx_tb $(addprefix $(1)/,$(DESIGN_FILES)) $(1)/tb/fcrx_tb.sv $(2) +test=$(3)
+
+# Each half runs alone on release 1.3, since a stopped queue can end the run early.
+.PHONY: fix-before
+fix-before: $(FIX_BEFORE_SOURCES) $(FIX_SOURCES) $(FIX_HOLD_CHECK) tests/fix/before_misses.txt
+	@mkdir -p $(FIX_BEFORE_DIR)
+	-$(call fix_sim,$(FIX_BEFORE_DIR)/src,$(FIX_HOLD_CHECK),fix_rob) > $(FIX_BEFORE_DIR)/before_rob.log 2>&1
+	-$(call fix_sim,$(FIX_BEFORE_DIR)/src,$(FIX_HOLD_CHECK),fix_reset) > $(FIX_BEFORE_DIR)/before_reset.log 2>&1
+	for half in fix_rob fix_reset; do \
+	    $(call fix_sim,$(FIX_DIR)/src,$(FIX_HOLD_CHECK),$$half) > $(FIX_BEFORE_DIR)/after_$$half.log 2>&1 \
+	        || { grep -E "^(ERROR|BENCH FAIL)" $(FIX_BEFORE_DIR)/after_$$half.log | head; exit 1; }; \
+	    grep -q "^BENCH PASS" $(FIX_BEFORE_DIR)/after_$$half.log || exit 1; \
+	done
+	@cat $(FIX_BEFORE_DIR)/before_rob.log $(FIX_BEFORE_DIR)/before_reset.log > $(FIX_BEFORE_DIR)/before.log
+	@status=0; while IFS='|' read -r fault pattern; do \
+	    count=$$(grep -cE "$$pattern" $(FIX_BEFORE_DIR)/before.log); \
+	    echo "fix-before: $$fault: $$count lines on release 1.3"; \
+	    [ "$$count" -gt 0 ] || status=1; \
+	done < tests/fix/before_misses.txt; exit $$status
+	@echo "fix-before: every fault shows on release 1.3, and the mended RTL passes with the checker bound in"
