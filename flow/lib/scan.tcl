@@ -85,7 +85,9 @@ proc remove_unloaded_drivers {net} {
 # Chains are stitched by location along a serpentine of horizontal strips, and each
 # clock's flops are cut into its chains of equal length. A synchronizer's first stage
 # is followed at once by the flop that it feeds, so no chain ends on it and its output
-# reaches only the next flop.
+# reaches only the next flop. No chain ends on an SRAM's read register either, because
+# it follows the macro's output in every cycle, so scan_out would carry the memory's
+# unknown contents in functional mode.
 proc stitch_scan_chains {chain_clocks strip} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -141,7 +143,8 @@ proc stitch_scan_chains {chain_clocks strip} {
             set stop [expr {round($done * $length)}]
             set flops [lrange $order $start [expr {$stop - 1}]]
             # a pair is never split between two chains
-            while {[dict exists $followers [[lindex $flops end] getName]]} {
+            while {[dict exists $followers [[lindex $flops end] getName]]
+                   || [string match {*.read_data*} [[lindex $flops end] getName]]} {
                 incr stop
                 set flops [lrange $order $start [expr {$stop - 1}]]
             }
