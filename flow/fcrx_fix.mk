@@ -61,7 +61,7 @@ fix-spare: $(FIX_SOURCES) $(KIT_VIEWS)
 # CHECKS AND SIGN-OFF
 # Banned cells, hold area, the four-state reset run and the scan shift, with the chains
 # as placement stitched them.
-fix-checks: fix-spare eco-check-cases fix-equivalence
+fix-checks: fix-spare eco-check-cases fix-equivalence fix-net-wires
 	python3 scripts/check_banned_cells.py $(FIX_FINAL).def
 	python3 scripts/check_hold_area.py --limit $(HOLD_AREA_LIMIT) $(FIX_FINAL).def
 	$(FIX_SPARE_MAKE) xcheck-netlist scan-check XCHECK_NETLIST=$(FIX_FINAL).v SCAN_NETLIST=$(FIX_FINAL).v \
@@ -167,3 +167,18 @@ fix-before: $(FIX_BEFORE_SOURCES) $(FIX_SOURCES) $(FIX_HOLD_CHECK) tests/fix/bef
 	    [ "$$count" -gt 0 ] || status=1; \
 	done < tests/fix/before_misses.txt; exit $$status
 	@echo "fix-before: every fault shows on release 1.3, and the mended RTL passes with the checker bound in"
+
+# NETS THAT SIGN-OFF EXTRACTS IN PIECES
+# Sign-off's extraction leaves a few spare tie nets in two pieces, while their routed
+# wires join and LVS passes. This check walks each such net's wires in the DEF and
+# fails unless they form one piece. A net cut in two must fail it.
+.PHONY: net-wires-negative
+net-wires-negative:
+	! python3 scripts/check_net_wires.py tests/cases/net_wires_cut.def tie_cut > /dev/null
+	@echo "net-wires-negative: the cut net failed as it must"
+
+FIX_SPLIT_NETS := spare_c093_low_8
+
+.PHONY: fix-net-wires
+fix-net-wires: $(FIX_FINAL).def net-wires-negative
+	python3 scripts/check_net_wires.py $(FIX_FINAL).def $(FIX_SPLIT_NETS)

@@ -91,6 +91,26 @@ fcrx_eco_spare,setup_slack_ns,0.218546
 fcrx_eco_spare,synth_cells,62960
 fcrx_eco_spare,timed_endpoints,75556
 fcrx_eco_spare,wire_length_um,6.3672e+06
+fcrx_fix,bench_alloc_frame_interval_cycles,2
+fcrx_fix,bench_alloc_line_sof_drops,0
+fcrx_fix,bench_alloc_sof_drops,285
+fcrx_fix,bench_frame_interval_cycles,2
+fcrx_fix,bench_steer_latency_cycles,8
+fcrx_fix,bench_workload_frames,1379
+fcrx_fix,bench_workload_words_per_cycle,1.669
+fcrx_fix,cell_area_um2,1.57537e+06
+fcrx_fix,core_area_um2,4.84967e+06
+fcrx_fix,die_area_um2,4.94838e+06
+fcrx_fix,excepted_endpoints,3276
+fcrx_fix,exceptions,14
+fcrx_fix,hold_slack_ns,0.045542
+fcrx_fix,max_delays_ns,8
+fcrx_fix,period_ns,8.695
+fcrx_fix,power_mw,92.0554
+fcrx_fix,setup_slack_ns,0.353806
+fcrx_fix,synth_cells,69104
+fcrx_fix,timed_endpoints,79937
+fcrx_fix,wire_length_um,6.88043e+06
 fcrx_lp,bench_alloc_frame_interval_cycles,2
 fcrx_lp,bench_alloc_line_sof_drops,0
 fcrx_lp,bench_alloc_sof_drops,285
