@@ -118,16 +118,16 @@ fcrx_lp,bench_frame_interval_cycles,2
 fcrx_lp,bench_steer_latency_cycles,8
 fcrx_lp,bench_workload_frames,1379
 fcrx_lp,bench_workload_words_per_cycle,1.669
-fcrx_lp,cell_area_um2,1.48101e+06
+fcrx_lp,cell_area_um2,1.5611e+06
 fcrx_lp,core_area_um2,4.84967e+06
 fcrx_lp,die_area_um2,4.94838e+06
-fcrx_lp,excepted_endpoints,3262
+fcrx_lp,excepted_endpoints,3276
 fcrx_lp,exceptions,14
-fcrx_lp,hold_slack_ns,0.077304
+fcrx_lp,hold_slack_ns,0.047692
 fcrx_lp,max_delays_ns,8
 fcrx_lp,period_ns,8.695
-fcrx_lp,power_mw,72.4493
-fcrx_lp,setup_slack_ns,0.136303
-fcrx_lp,synth_cells,61349
-fcrx_lp,timed_endpoints,75734
-fcrx_lp,wire_length_um,6.50647e+06
+fcrx_lp,power_mw,78.0484
+fcrx_lp,setup_slack_ns,0.206771
+fcrx_lp,synth_cells,65669
+fcrx_lp,timed_endpoints,80115
+fcrx_lp,wire_length_um,6.47634e+06
