@@ -7,25 +7,22 @@ northeast corner, where the chip places its process and temperature monitor.
 The block has three asynchronous clocks, one supply pair on TopMetal1 and
 signal pins on three edges.
 
-We hand over six databases. The frozen database is the design as routed
-and checked on the kit that was current at RTL freeze. The ECO database is
-the same design after the late kit update. Both are those of release 1.1
-(run r11), which has the RTL, constraints, outline, macros and pins of
-release 1.0 (run r09) and about a fifth of its hold cells, and both rebuild
-unchanged in releases 1.2 and 1.3. The retire ECO database of release 1.2 (run
-``r12_retire_eco``) is the ECO database with three faults of the automatic
-retire path fixed by a functional ECO. The frozen and ECO databases contain
-the three faults (see `Retire ECO database`_). The spare-cell database of
-release 1.3 (run ``r13_spare_cells``) is the retire ECO database with spare
-cells added and no logic changed. It replaces the retire ECO database, and the
-chip takes it. The 133 MHz grade of release 1.4 (run ``r14_grade_133``) has the
-same logic, pins and outline in a layout of its own for a 7.5 ns core clock (see
-`133 MHz grade`_). The low-power revision of release 1.6 (run
-``r16_low_power``) is the spare-cell database's block with clock gates added,
-in a layout of its own for the chip's next tape-out (see `Low-power
-revision`_). The hand-off views and the comparisons of the frozen and ECO
-sets come from the clean-checkout build of run r11. These notes describe how
-the ECO databases replace the frozen one in the chip floorplan.
+We hand over seven databases. The chip takes the release 1.7 database
+(run ``r17_mends``, configuration ``fcrx_fix``). It has the logic of release
+1.3 with five faults mended, in a layout of its own on the late kit with the
+pins, pin order and outline that every earlier database kept (see `Release
+1.7 database`_). The 133 MHz grade and the low-power revision carry the same
+logic in layouts of their own (see `133 MHz grade`_ and `Low-power
+revision`_). The earlier databases keep the faults. The frozen database is
+the design as routed and checked on the kit that was current at RTL freeze,
+and the ECO database is the same design after the late kit update. The
+retire ECO database of release 1.2 (run ``r12_retire_eco``) fixed three
+faults of the automatic retire path, and the spare-cell database of release
+1.3 (run ``r13_spare_cells``) added spare cells to it. ``make signoff``
+rebuilds the frozen database, the release 1.7 database, the grade and the
+revision. The ECO databases of releases 1.0 to 1.3 stay buildable by their
+own targets, and their views and compares come from the clean-checkout
+builds of runs r11 to r16.
 
 Hand-off views
 --------------
@@ -230,27 +227,52 @@ antenna areas included (r13). What the chip sees change:
 * The GDS, with the spares, the tie cells and their wires, and the fill
   around them.
 
+Release 1.7 database
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-fix`` writes the same twelve views of the release 1.7 database
+(``build/fcrx_fix/spare/``) to ``build/handoff/fcrx_fix/``, with the updated kit
+views and the block's constraints, and adds its spare-cell list. The database
+has the logic of release 1.3 with five faults mended (run r17) and takes the
+place of the spare-cell database.
+
+``make handoff-compare-fix`` compares the abstract and pin order with the
+frozen set of the same build. The pin file is equal (420 signal pins), and
+the abstract is equal in outline, pins, layers and obstructions. Its antenna
+areas differ on all 420 pins, because the wires behind them are new, so the
+chip checks its antennas again with this abstract (r17). What the chip sees
+differ:
+
+* The netlist, the parasitics, the GDS and the spare-cell list are new. The
+  netlist has 13,035 flops of the design, against 12,305 in the spare-cell
+  database, and 120 spare flops. The cell names do not correspond to the
+  spare-cell database's, so a metal-only fix made for one does not apply to
+  the other.
+* Both frame writers' queues hold eight words. Each FIFO's reader takes the
+  MAC reset through a reset synchronizer, and the register port takes the
+  register reset into the core clock through another (see `Crossings`_).
+* The block draws 92.1 mW on the workload at the typical corner, against
+  the spare-cell database's 87.1 mW, most of the difference in flops
+  (42.4 against 39.1 mW).
+* The timing views are new, and top-level timing is run again with them.
+  The port budgets and constraints are the block's.
+
 133 MHz grade
 ~~~~~~~~~~~~~
 
 ``make handoff-133`` writes the same twelve views of the grade's database
 (``build/fcrx_133/spare/``) to ``build/handoff/fcrx_133/``, with the updated
 kit views and the grade's constraints, and adds its spare-cell list. The grade
-has the logic of the spare-cell database and takes its place in a chip whose
-fabric runs at 133 MHz.
-
-``make handoff-compare-133`` compares the abstract and pin order with the
-spare-cell set of the same build. The pin file is equal, and the abstract is
-equal in outline, pins, layers and obstructions. Its antenna areas differ on
-416 pins, because the wires behind the pins are new, so the chip checks its
-antennas again with the grade's abstract. What the chip sees differ:
+has the logic of the release 1.7 database and takes its place in a chip whose
+fabric runs at 133 MHz. ``make handoff-compare-133`` compares its abstract and
+pin order with the release 1.7 set. What the chip sees differ:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - Spare-cell database
+     - Release 1.7 database
      - 133 MHz grade
    * - ``clk_core`` period
      - 8.695 ns
@@ -261,38 +283,15 @@ antennas again with the grade's abstract. What the chip sees differ:
    * - MAC, register port and shift budgets
      - 4.2 ns, 8.0 ns, 25%
      - unchanged
-   * - minimum period of ``clk_core``, slow view
-     - 8.59 ns
-     - 7.43 ns
-   * - ``fab_*`` clock-to-output, slow view, largest table entry
-     - 4.67 ns
-     - 4.75 ns
-   * - ``fab_ready`` setup, slow view, largest table entry
-     - 1.28 ns
-     - 1.54 ns
    * - power on the workload, typical corner
-     - 87.1 mW
-     - 93.9 mW
+     - 92.1 mW
+     - not measured
    * - spare cells
-     - 101 clusters, 2,323 spares, 915 tie cells
-     - 106 clusters, 2,438 spares, 956 tie cells
+     - 120 clusters, 2,760 spares, 1,087 tie cells
+     - 118 clusters, 2,714 spares, 1,069 tie cells
 
-* The netlist, the parasitics and the GDS are new. The cell names of the
-  two netlists do not correspond, so a metal-only fix made for one database
-  does not apply to the other.
-* The spare-cell list (``fcrx_spare_cells.csv``) is the grade's own.
-* The MAC and register timing arcs move by the grade's own placement only.
-  The MAC input setup in the slow view is up to 0.68 ns smaller than in the
-  spare-cell views, and ``scan_in`` and ``scan_out`` arcs move by up to
-  0.66 ns.
-* The grade's drain acknowledge deadline is 7.5 us after the first parked
-  SOF with full-size frames and 16.7 us with header-only frames (interface
-  document, Drain acknowledge deadline), where the 115 MHz block has 7.2 us
-  and 16.6 us. Release 1.5 gave 7.6, 7.3 and 16.7 us, which exact terms do
-  not support, so firmware written to those must move its acknowledge
-  earlier. In both grades a loss is certain from 9.7 us (16.9 us with
-  header-only frames), and between the deadline and that delay frames may
-  be lost or not.
+The netlist, the parasitics, the GDS and the spare-cell list are the grade's
+own, and a metal-only fix made for one database does not apply to the other.
 
 Low-power revision
 ~~~~~~~~~~~~~~~~~~
@@ -300,59 +299,13 @@ Low-power revision
 ``make handoff-lp`` writes the same twelve views of the revision's database
 (``build/fcrx_lp/spare/``) to ``build/handoff/fcrx_lp/``, with the updated kit
 views and the block's constraints, and adds its spare-cell list. The revision
-takes the place of the spare-cell database and behaves the same at every port
-in every cycle (run r16 compares the port traces of every bench run).
-
-``make handoff-compare-lp`` compares the abstract and pin order with the
-spare-cell set of the same build. The pin file is equal, and the abstract is
-equal in outline, pins, layers and obstructions. Its antenna areas differ on
-419 pins, so the chip checks its antennas again with the revision's abstract.
-What the chip sees differ, from the slow views (largest table entries):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Item
-     - Spare-cell database
-     - Low-power revision
-   * - power on the workload, typical corner
-     - 87.1 mW
-     - 72.4 mW
-   * - minimum period of ``clk_core``
-     - 8.59 ns
-     - 8.65 ns
-   * - ``clk_core`` tree path, shortest and longest
-     - 1.72 and 2.69 ns
-     - 1.37 and 3.02 ns
-   * - ``fab_ready`` setup
-     - 1.28 ns
-     - 1.77 ns
-   * - ``fab_*`` clock-to-output
-     - 5.16 ns
-     - 5.16 ns
-   * - MAC input setup
-     - 1.24 ns
-     - 1.41 ns
-   * - ``scan_out`` clock-to-output
-     - 6.41 ns
-     - 7.21 ns
-   * - spare cells
-     - 101 clusters, 2,323 spares, 915 tie cells
-     - 110 clusters, 2,530 spares, 998 tie cells
-   * - static IR drop of the block
-     - 0.76 mV
-     - 1.40 mV
-
-* The netlist, the parasitics and the GDS are new. The netlist has 147 clock
-  gates on ``clk_core`` where the spare-cell database has 73, and five more
-  flops (12,310), all on the scan chains. The cell names do not correspond,
-  so a metal-only fix made for one database does not apply to the other.
-* The spare-cell list (``fcrx_spare_cells.csv``) is the revision's own.
-* The port budgets and constraints are the block's, and every arc stays
-  within them, but table entries move by up to 0.8 ns, and those of
-  ``scan_out`` by up to 1.7 ns. Top-level timing is run again with the
-  revision's views.
+takes the place of the release 1.7 database and behaves the same at every
+port in every cycle (``make lp-trace`` compares the port traces of every bench
+run). ``make handoff-compare-lp`` compares its abstract and pin order with the
+release 1.7 set. It draws 78.05 mW on the workload against the
+database's 92.1 mW. The netlist has the revision's clock gates, and its
+netlist, parasitics, GDS and spare-cell list (114 clusters, 2,622 spares,
+1,021 tie cells) are its own. Top-level timing is run again with its views.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -696,7 +649,10 @@ Crossings
 ~~~~~~~~~
 
 Every crossing between the block's clocks lies inside the block. Sign-off
-checked each of them against the entries below (r07, and again in r11).
+checks each of them against the entries below, which are those of the
+release 1.7 RTL (``signoff/fcrx_crossings.toml``). The databases of
+releases 1.0 to 1.3 have the older entries of
+``signoff/fcrx_crossings_13.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -721,21 +677,30 @@ checked each of them against the entries below (r07, and again in r11).
        each through a two-stage synchronizer
    * - carried reset
      - ``u_core_reset_sync.stage2``, ``u_regs.settle[0]``,
-       ``u_rx_port0.u_fifo.write_alive``, ``u_rx_port1.u_fifo.write_alive``
-     - released in the other domain through that domain's own reset
-       synchronizer
+       ``u_mac_reset_sync.stage2``, ``u_rx_port0.u_core_reset_sync.stage2``,
+       ``u_rx_port1.u_core_reset_sync.stage2``, ``u_reg_reset_sync.stage2``
+     - asserted in the other domain at once and released there through
+       that domain's own reset synchronizer
    * - qualified
      - ``u_rx_port0.u_fifo.g_entry[*].value``,
        ``u_rx_port1.u_fifo.g_entry[*].value``
-     - each word is written one MAC edge before the Gray pointer that
-       announces it
+     - the reader uses a word no earlier than two core edges after the
+       first capture of the Gray pointer that announces it, and the
+       ``set_max_delay`` from ``clk_mac`` to ``clk_core`` (8.0 ns, 7.0 ns in
+       the grade) keeps the data path inside that. A MAC reset leaves the
+       words in place and stops the reader at once. Only the core reset
+       clears them, while the reader is itself in reset
    * - qualified
      - ``u_regs.hold_addr``, ``u_regs.hold_wdata``, ``u_regs.hold_write``
-     - held from the request until the acknowledge returns
+     - loaded only at the edge that raises the request and cleared only by
+       the core reset. The core reads them at the start of an access after
+       the synchronized request, which the register reset clears in the
+       core at once
    * - qualified
      - ``u_regs.result_data``, ``u_regs.result_error``
-     - held until the request drops, captured after the synchronized
-       acknowledge
+     - written only while the acknowledge is low or at the edge that raises
+       it, and cleared only by the register reset. The register side
+       captures them only after the synchronized acknowledge
 
 The chip must not retime any of these crossings. In a flat chip run these
 flops keep their places, with no retiming, merging or duplication and no
@@ -775,24 +740,18 @@ Checks on the chip side
 Sign-off status
 ---------------
 
-The low-power revision is signed off: ``signoff`` gives SIGNOFF PASS on
-``fcrx_lp`` in a clean checkout of commit 26e900e, with its figures recorded
-(run ``r16_low_power``). The other five databases are not signed off. They
-pass every check except the general mutant draw of the testbench (25 of 30
-mutants caught, 26 needed, with the same five survivors), on the frozen RTL
-and bench for the first two and on the patched ones for the others. These
-lines are from the clean-checkout builds of run r16::
+The low-power revision of release 1.7 is signed off (run ``r17_mends``). The
+release 1.7 database is not. It passes every check but two, which ``signoff/pending``
+lists as faults of the command: the general mutant draw of the testbench
+catches 25 of 30 mutants with release 1.3's five survivors, which the
+command's proof leaves undecided, and the command's extraction splits one
+spare tie net whose routed wires join and whose LVS passes. The grade's
+sign-off was not finished. The lines below are from the working build of
+commit 315917b::
 
-   SIGNOFF OPEN fcrx (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
-   SIGNOFF OPEN fcrx_eco (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF OPEN fcrx_eco_retire (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF OPEN fcrx_eco_spare (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF OPEN fcrx_133 (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, faults
-   SIGNOFF PASS fcrx_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF FAIL fcrx_fix (not signed off): 28 passed; failed: mutants, parasitics; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS fcrx_lp: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The ``lock`` check had no locked copies to compare with in the clean
-checkouts. In the working build it passed.
-
-The README keeps the current status. Only the revision's views are signed
-off. The others are for floorplan and integration work and not for
-tape-out.
+The earlier databases keep the sign-off of run r16, which is in their own
+run records. Only the revision's views are signed off. The others are for
+floorplan and integration work and not for tape-out.

@@ -401,9 +401,12 @@ the exception queue by a retire carry reason 5 unless a CRC error or an
 unknown type gives them 1 or 2.
 
 FCP_CMNDs that allocate are steered at the rate of other frames. With
-header-only frames on both ports and no gap, the fabric sees one frame every
-two cycles whether the frames allocate or not, and the excess is dropped at
-SOF. At line rate no FCP_CMND is dropped.
+header-only frames on both ports and no gap, the lookup takes one header
+every two cycles whether the frames allocate or not, and the excess is
+dropped at SOF. In some phases of the clocks the output stage then takes no
+head for a cycle now and then, so the fabric sees one frame every 2.0 cycles
+on average and at most every 2.02 cycles over a run, at both grades and with
+an automatic retire waiting. At line rate no FCP_CMND is dropped.
 
 Fabric stream
 -------------
@@ -526,8 +529,9 @@ The register port uses a four-phase handshake on ``clk_reg``.
    and holds them until it sees ``reg_req`` low.
 #. The host drops ``reg_req`` at the earliest in the cycle after it sees
    ``reg_ack``.
-#. The block drops ``reg_ack``, and ``reg_rdata`` and ``reg_error`` return
-   to zero with it. The host may raise the next request in the cycle after
+#. The block drops ``reg_ack`` at the first ``clk_reg`` edge that samples
+   ``reg_req`` low, and ``reg_rdata`` and ``reg_error`` return to zero with
+   it. The host may raise the next request in the cycle after
    it sees ``reg_ack`` low.
 
 .. list-table::
@@ -600,7 +604,8 @@ read as zero and ignore writes.
    * - 0x014
      - ``CMD_RESULT``
      - RO
-     - result of the last command
+     - result of the last ``CMD_OP`` command. A drain acknowledge leaves it
+       unchanged.
    * - 0x018
      - ``DRAIN_ACK``
      - WO
@@ -643,9 +648,9 @@ a drain acknowledge of slot *s* would be accepted.
    * - 11:8
      - owner
    * - 15:12
-     - target
+     - target, valid when the state is not active
    * - 25:16
-     - pending count
+     - pending count, valid when the state is not active
 
 ``CMD_RESULT`` shows the entry as it stands after the command. A refused
 command shows the entry as it was found, with the other fields 0 when the
@@ -734,7 +739,8 @@ counts at most one event per core cycle, from one source.
        the third word, MAC reset before the parser has read the EOF)
    * - 8, 9
      - ``EV_CRC_ERROR0``, ``1``
-     - admitted frames that ended with ``macN_crc_ok`` low
+     - admitted frames that ended with ``macN_crc_ok`` low and were not
+       aborted
    * - 10, 11
      - ``EV_PARK_DROP0``, ``1``
      - frames dropped at SOF for want of a ring slot or header entry while
@@ -745,11 +751,11 @@ counts at most one event per core cycle, from one source.
    * - 13
      - ``EV_MISS``
      - frame lookups without an entry that do not allocate, other than a
-       full set (also frames outside the steered list, and FCP_CMNDs with
-       a CRC error known at the lookup)
+       full set (also frames outside the steered list), and FCP_CMNDs with
+       a CRC error known at the lookup, whether or not their set is full
    * - 14
      - ``EV_SET_FULL``
-     - FCP_CMNDs that found their set full
+     - FCP_CMNDs that could allocate and found their set full
    * - 15
      - ``EV_ALLOCATE``
      - entries created by an FCP_CMND (installs are not counted)
@@ -1001,16 +1007,18 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_core_n``
      - ``fab_valid`` is low, MAC beats are discarded, frames held in the
        block are lost and counters are cleared. A register access waits
-       without ``reg_ack``
+       without ``reg_ack``. An access that has already been answered keeps
+       ``reg_ack`` until ``reg_req`` falls, and is not carried out again
      - a register access waits until the register side has seen the core
-       out of reset (a few ``clk_reg`` cycles) and is then answered, during
+       out of reset (at most 8 ``clk_reg`` cycles after ``rst_core_n``
+       rises) and is then answered, during
        the sweep with ``STATUS`` bit 0 set. A command waits for the end of
        the sweep (512 cycles). MAC beats are discarded
        until the first SOF sampled after ``sweep_busy`` has fallen and
        crossed to ``clk_mac``
    * - ``rst_reg_n``
      - ``reg_ack``, ``reg_rdata`` and ``reg_error`` are low. An access that
-       the core has not seen is dropped. One that the core has started is
+       the core has not started is dropped. One that the core has started is
        finished there (a command with its result in ``CMD_RESULT``) and its
        answer is dropped
      - a request raised in the first cycle stays high, as the handshake
@@ -1064,6 +1072,11 @@ Migrate command against frames of that exchange in flight
    goes before or after it is free, but the frame order on the stream is
    kept either way.
 
+Drain acknowledge against a grant of the new owner's queue
+   The splice links the park list behind the queue's tail in the cycle in
+   which the queue's head is granted. The granted frame leaves, and the
+   queue's other frames and the spliced frames follow in order.
+
 Drain acknowledge against a parked frame being linked
    If the frame's lookup comes first, it is linked to the park list, which
    the splice then moves whole. If the splice comes first, the frame sees
@@ -1085,6 +1098,11 @@ Statistics read against its increment
    The read takes the counter's value before the edge at which it is
    sampled. An increment at that edge is not in the value read and shows in
    the next read. No increment is lost.
+
+Install and an FCP_CMND of another key on the last free way of one set
+   The lookup pair orders them. The first takes the way, and the second
+   finds the set full: the install is refused with ``reg_error``, or the
+   FCP_CMND goes to the exception queue with reason 4. The order is free.
 
 Both frame writers on one bank
    Port 0 writes first, and port 1's word waits in its write queue for a

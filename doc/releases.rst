@@ -2,10 +2,43 @@ Fanlight-FCRX releases
 ======================
 
 Each release of the block is a set of databases with their hand-off views, built
-by ``make`` from one commit. A later release keeps the databases of the earlier
-ones and rebuilds them unchanged, so the chip can compare any two. The run
-records in ``runs/`` hold the figures, and ``runs/signoff.csv`` the sign-off
-figures of the working build that each release recorded.
+by ``make`` from one commit. Up to release 1.6 a release kept the databases of the
+earlier ones and rebuilt them unchanged, so the chip could compare any two. Release
+1.7 lays the chip database out again, and ``make signoff`` no longer rebuilds the
+ECO databases of releases 1.0 to 1.3, whose last clean-checkout build is that of
+commit 26e900e (run r16). The run records in ``runs/`` hold the figures, and
+``runs/signoff.csv`` the sign-off figures of the working build that each release
+recorded.
+
+Release 1.7
+-----------
+
+Release 1.7 mends five faults of the release 1.3 RTL, which the chip
+database, the 133 MHz grade and the low-power revision carried, and lays all
+three out again (run r17, ``runs/r17_mends.rst``).
+
+- A frame could leave with another frame's reason code or length, a park
+  list spliced onto a queue in the cycle of its head's grant stopped that
+  queue, port 1's write queue overflowed under short frames with no gap on
+  both ports, a MAC reset while a header crossed the FIFO could create an
+  entry for a key never received, and a reset of one side of the register
+  port cleared fields that the other side could still sample.
+- The mends are one patch (``eco/fix/rtl.patch``) with a bench case for
+  each fault. ``make fix-before`` sees every fault on release 1.3, the
+  result half of the register fault aside, which zero-delay simulation
+  cannot show.
+- The release 1.7 database ``fcrx_fix`` is a new layout of the mended RTL on
+  the late kit with the frozen pins, pin order and outline, and spare cells.
+  It replaces the spare-cell database in the chip.
+- The low-power revision is signed off with the release 1.7 RTL (SIGNOFF
+  PASS, 78.05 mW, 15.2% below the database's 92.06 mW). The release 1.7
+  database passes 28 checks and fails two that are listed as faults of the
+  command (the general mutant draw with release 1.3's five survivors, and one
+  spare tie net that the extraction splits). The grade was laid out again, and its sign-off was not finished.
+- The database's cells fill 55.61% of the frozen outline, against the 53%
+  that sized it (listed), and the write queue depth rests on measurement.
+
+The figures come from the working build of commit 315917b.
 
 Release 1.6
 -----------

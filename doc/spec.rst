@@ -97,7 +97,7 @@ the one-cycle holds described below. This bounds the occupancy:
 The MAC side has no full flag, since a full flag would take 7 to 8 MAC
 cycles to come back across the crossing. An assertion checks the occupancy
 bound in all simulations. The pop does not wait for a bank of the frame
-store, because each frame writer queues up to four words (see `Frame store
+store, because each frame writer queues up to eight words (see `Frame store
 and reorder buffer`_).
 
 Two cases need a beat of their own and hold a word in the FIFO for one
@@ -128,7 +128,10 @@ port.
 
 A frame that is cut before its third word still gets a header record,
 marked as outside the steered list, so that its ring slot is linked and
-released in order. Such a record does not allocate an entry. The lookup reads
+released in order. Such a record does not allocate an entry. It is looked
+up as a frame outside the steered list, with a key taken from the words it
+holds, and is counted in ``EV_UNKNOWN``, and in ``EV_MISS`` when that key
+finds no entry. The lookup reads
 the header entries directly, and a header can issue in the cycle after its
 last word is popped.
 
@@ -299,8 +302,10 @@ An FCP_CMND that misses takes the lowest-numbered invalid way and the
 least-loaded core queue. The queue loads are the frame counts of the core
 lists, reduced by a comparator tree registered after its groups of four
 and again at its root. Ties go to the
-lowest rank, and the ranks rotate with every allocation, so that an idle
-block spreads new exchanges over the queues. The chosen queue may be up to
+lowest rank. Queue *q* has rank *q* XOR *r*, where *r* counts the
+allocations since the core reset modulo 16. With all core lists empty and
+allocations at least three cycles apart, the *n*-th allocation therefore
+takes queue *n* mod 8. The chosen queue may be up to
 three cycles old, which only affects balance. An FCP_CMND whose CRC error is
 already known at its lookup (a header-only frame) does not allocate.
 
@@ -322,8 +327,8 @@ the head of the link queue, which never waits for the retire queue. The hold
 is a register, so a claim that ends is seen one cycle late. Operations are
 not held, because they drain the queue. Headers that wait fill their
 queues, and frames that arrive meanwhile are dropped at SOF and counted.
-Only the retire ECO database of release 1.2 and the spare-cell database of
-release 1.3 have this rule (see `RTL freeze`_).
+The frozen and late-kit databases do not have this rule (see `RTL
+freeze`_).
 
 A header-only FCP_CMND is complete before its link reaches the reorder
 buffer, so it is never open or pending, and its claim lasts four cycles, from
@@ -466,12 +471,21 @@ banks 0 to 2 only.
 
 The two frame writers have priority over the reader at the banks. When both
 writers need one bank in the same cycle, port 0 writes first and port 1
-keeps its word in its four-word write queue. With the bank rotated by slot
+keeps its word in its eight-word write queue. With the bank rotated by slot
 the two writers do not stay a bank apart, so a writer whose oldest word is
 blocked may write one of its next two words into a free bank instead. Its
 frame still ends only when its last word leaves the queue in order. A
 writer also has idle cycles to catch up, because a port delivers a word in
 at most 12 of about 13 core cycles.
+
+Port 0 can take the bank of port 1's oldest word in several cycles close
+together, and port 1 pops in order, so its queue grows meanwhile. With
+short frames and no gap on both ports, in 3,000 runs of 50 us at both core
+clocks, port 1's queue held five words at most and port 0's two (run r17).
+The depth of eight rests on that measurement, not on a proof. A bounded
+formal check of the two writers from reset found traffic that overflows a
+five-word queue with port 0 first at cycle 19, so random traffic does not
+reach the worst case, and eight words are not shown to be enough.
 
 The reader looks at a window of eight words ahead and reads any of them
 whose bank the writers leave free, into 16 staging words. At line rate the
@@ -495,7 +509,12 @@ mask in flops. Appending a frame writes the old tail's descriptor with its
 ``next`` pointer. Completing a frame that is no longer the tail writes its
 descriptor with the masks. Popping reads the next descriptor, except when the
 head is also the tail. A list of three or more frames reads the descriptor
-after its head ahead of time, in a cycle that the descriptor RAM has free. A header-only frame costs two descriptor accesses and
+after its head ahead of time, in a cycle that the descriptor RAM has free.
+A frame link onto a list of two items, and a splice onto a list of one or two
+items, load the new second item's fields from flops instead, so that a pop
+granted in the cycle of the link finds them. The head's and second item's
+fields, and the flags of a completion that arrives while their read is in
+flight, always describe their own item. A header-only frame costs two descriptor accesses and
 a longer frame at most three. At the descriptor RAM completions go first.
 Link requests wait in a two-entry queue, and while one waits, the scheduler
 grants no pop that needs a descriptor read, so that neither waits behind a
@@ -545,11 +564,15 @@ core cycles.
 
 Under overload (header-only frames on both ports with no gap) the ports offer
 2 x 1/3 x 106.25/115 = 0.616 headers per cycle. The excess over 0.5 is dropped
-at SOF and counted, and the fabric sees one frame every two cycles. The
+at SOF and counted, and the lookup takes one header every two cycles. The
 lookup, the output (two beats per frame) and the descriptor RAM (two accesses
 per frame) are then fully used, and the banks carry 3 of their 4 accesses
-per cycle. The overload run prints ``FIGURE frame_interval_cycles``, which
-must be 2.0 or less. The same holds when every header is an FCP_CMND of a new
+per cycle. In some phases of the clocks the output stage takes no head for a
+cycle now and then, so the fabric sees one frame every 2.0 cycles on average
+and at most every 2.02 cycles over a run, at both grades and with an
+automatic retire waiting. The overload run prints
+``FIGURE frame_interval_cycles``, which must be 2.0 or less at the bench's
+phase of the clocks. The same holds when every header is an FCP_CMND of a new
 key, which allocates. The case ``alloc_overload`` of the bench patch in
 ``eco/alloc`` prints ``FIGURE alloc_frame_interval_cycles`` for it, and
 ``alloc_line`` sends such FCP_CMNDs at line rate, where none may be dropped.
@@ -604,8 +627,8 @@ beats come from the frame-store reader. The second beat leaves at edge 13,
 five registers later (fetch state, bank address, macro, read register and
 output register), and the rest follow one per cycle, so the last beat leaves
 at edge 11 + *b*. This holds for a header-only frame (*b* = 2) and for a
-lone frame of five words or more. A frame of four words can finish its
-lookup after its EOF and leave at edge 7.
+lone frame of five words or more. A frame of four words leaves at edge 7
+or 8, depending on the phase of the clocks.
 
 When two frames are complete at about the same time, the one granted first
 keeps this timing. The other one's first beat leaves in the cycle after the
@@ -699,9 +722,12 @@ logic behind it is in reset.
 What each reset does alone:
 
 * ``rst_mac_n`` clears the MAC side of both ports at once, with the write
-  pointer and the entries of both FIFOs, and, carried into the core domain,
-  their read sides. Words that the parser has not read are lost with the
-  entries. These are at most the words taken in the last 4 core cycles
+  pointer of both FIFOs. Carried into the core domain through a reset
+  synchronizer, it stops their read sides at once, so the reader never
+  takes a word after the reset has cleared the write pointer. The entries
+  keep their words, since the reader may be taking one as the reset falls,
+  and only the core reset clears them. Words that the parser has not read
+  are lost. These are at most the words taken in the last 4 core cycles
   (34.8 ns), the bound of `CDC FIFO`_. A frame whose SOF the parser has
   read and whose EOF it has not is aborted and counted, and a frame whose
   SOF it has not read is lost without a count. Headers already in the
@@ -717,14 +743,20 @@ What each reset does alone:
   start again at the first SOF after that. Register reads and writes are
   answered during the sweep and firmware commands wait for its end.
 * ``rst_reg_n`` clears the register side of the handshake. Carried into the
-  core, it drops a register access that has not started there. A command
-  already running in the lookup finishes, and its result stays in
+  core through a reset synchronizer, it clears the core's copy of the
+  request at once, so a register access that has not started there is
+  dropped, and it clears the result of the last access. The request's
+  address, write flag and write data are loaded only as the request rises
+  and are cleared only by ``rst_core_n``, so the core never starts on
+  fields that a register reset is clearing. The core reset does not clear
+  the result, which the register side may be capturing as it falls. A
+  command already running in the lookup finishes, and its result stays in
   ``CMD_RESULT``. Frame traffic is not affected.
 
 We accept the loss at a MAC reset. A MAC reset is a link reset, and frames
-in flight on the link are lost anyway. Keeping the words would take the
-reset's asynchronous assertion out of the MAC input path, or need new
-synchronizer stages and an abort word in the crossing, which is signed off.
+in flight on the link are lost anyway. Delivering the unread words would
+take the reset's asynchronous assertion out of the MAC input path, or need
+new synchronizer stages and an abort word in the crossing.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -1322,6 +1354,14 @@ reasons given under `Resets`_ and `Install and retire`_, and the interface
 document and this one were corrected. The cases are in the bench patch of
 ``eco/interface`` (run ``r14_interface``).
 
+Release 1.7 mends five faults of the release 1.3 RTL with
+``eco/fix/rtl.patch`` (run ``r17_mends``): the list state of the reorder
+buffer and a splice in the cycle of its queue's grant (see `Frame store and
+reorder buffer`_), the depth of the frame writers' queues, and the MAC and
+register resets at the FIFO reader and the register port (see `Resets`_).
+The chip database, the grade and the low-power revision carry the mended RTL,
+each in a layout of its own.
+
 At freeze the testbench gave the coverage and mutant counts below in
 sign-off. The figures after the fix and the new bench cases are in
 ``r07_mutant_closure``.
@@ -1348,9 +1388,9 @@ of sign-off.
 -------------
 
 The 133 MHz grade is the same block for chips whose fabric runs at 133 MHz.
-It has the RTL of release 1.3, the pins, pin order, outline, macros and
-keep-out of the chip's database, and a layout of its own on the late kit's
-views. Its limits are in ``signoff/fcrx_133.limits.toml``, its constraints in
+It has the RTL of the chip's database (release 1.7), the pins, pin order,
+outline, macros and keep-out of every chip database, and a layout of its own
+on the late kit's views. Its limits are in ``signoff/fcrx_133.limits.toml``, its constraints in
 ``constraints/fcrx_133`` and its flow settings in ``flow/fcrx_133``. Only the
 core clock changes.
 
@@ -1441,16 +1481,16 @@ A waiting automatic retire takes no lookup until a splice ends. At 8.695 ns
 the errors run sees a retire that retries anyway through SOF drops under
 line-rate traffic, but at 7.5 ns the lookup has room for the retries, so
 the grade's twelfth run adds a case with the retire waiting under overload,
-where the fabric must still see a frame every 2.0 cycles
-(``eco/retire_wait/bench.patch``).
+where the fabric must still see a frame every 2.0 cycles at the bench's
+phase of the clocks (``eco/retire_wait/bench.patch``).
 
 Low-power revision
 ------------------
 
 The low-power revision (configuration ``fcrx_lp``) is the chip's 115 MHz block
-for a later tape-out. It has the RTL of release 1.3 with clock gates added by
-``eco/lowpower/rtl.patch``, the ports, pins, pin order, outline, macros and
-keep-out of the chip's database, the block's constraints and limits, the late
+for a later tape-out. It has the RTL of the chip's database (release 1.7)
+with clock gates added by ``eco/lowpower/rtl.patch``, the ports, pins, pin
+order, outline, macros and keep-out of every chip database, the block's constraints and limits, the late
 kit's views and spare cells by the same plan rule. The gates go where the
 power table of the chip's database (run r16) showed wide registers clocked in
 every cycle while they hold.
@@ -1484,9 +1524,9 @@ every cycle while they hold.
      - 282
      - at the edge after an access
 
-Each gated register loads, when its gate opens, the value that release 1.3
-loads in that cycle, and the gate is closed only in cycles where release 1.3
-holds the register, so every port behaves cycle for cycle as before. The
+Each gated register loads, when its gate opens, the value that the chip's
+database loads in that cycle, and the gate is closed only in cycles where the
+chip's database holds the register, so every port behaves cycle for cycle as before. The
 frame-store read registers stay ungated, as do the marker keys, because their
 gates cost more hold cells than they saved. Every gate is an
 ``fcrx_clock_gate`` with its test enable on ``test_mode``, and every flop stays

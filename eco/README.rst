@@ -440,3 +440,24 @@ Router markers, antenna violations             0, 0                    0, 0
   included. ``gatesim`` runs the twelve runs, ``retire_alloc`` with the allocating
   cases included, on the routed netlist. The kit's extra DRC rules found no marker
   on its GDS (run r13).
+
+Release 1.7 mends
+=================
+
+Release 1.7 mends five faults of the release 1.3 RTL. The mends reach a reset
+structure, the frame writers' queues and the list state in about 400 lines, so they
+are taken by a new layout of the chip database (``make fix-spare``, configuration
+``fcrx_fix``) and not by a patch of its netlist. The layout runs the block's own flow
+on the late kit's views with the frozen pins, and the spare stage above on its routed
+database. Three patches hold the change:
+
+- ``eco/fix/rtl.patch`` changes ``fcrx_rob.sv``, ``fcrx_cdc_fifo.sv``,
+  ``fcrx_rx_port.sv`` and ``fcrx_regs.sv``, on top of the retire patch.
+- ``eco/fix/bench.patch`` adds ``tb/bench_fix_rob.svh`` and ``tb/bench_fix_reset.svh``.
+- ``eco/fix/hook.patch`` adds the runs ``fix_rob``, ``fix_reset`` and the twelfth run
+  ``retire_alloc_fix`` to the bench of release 1.3, and ``eco/fix/hook_133.patch`` adds
+  them, with ``retire_alloc_interface_wait_fix``, to the grade's.
+
+``make fix-before`` runs the cases on release 1.3, where each fault must show, and on
+the mended RTL, where they must pass. The 133 MHz grade and the low-power revision take
+the same patches.
