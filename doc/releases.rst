@@ -34,7 +34,7 @@ three out again (run r17, ``runs/r17_mends.rst``).
   PASS, 78.05 mW, 15.2% below the database's 92.06 mW). The release 1.7
   database passes 28 checks and fails two that are listed as faults of the
   command (the general mutant draw with release 1.3's five survivors, and one
-  spare tie net that the extraction splits). The grade was laid out again, and its sign-off was not finished.
+  spare tie net that the extraction splits). The grade is OPEN on its mutant row alone (25 of 30).
 - The database's cells fill 55.61% of the frozen outline, against the 53%
   that sized it (listed), and the write queue depth rests on measurement.
 

@@ -278,7 +278,15 @@ while the flags reload their own value, so no port can see it. Its port
 traces equal the database's in all twelve runs at seed 1 (``make
 lp-trace-ci`` in CI), and a copy with one beat held back differs.
 
-The grade's sign-off was not finished in this run.
+The grade in the same working build::
+
+   OPEN  mutants      1 of 2 items passed, 2225 s
+   SIGNOFF OPEN fcrx_133 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Setup is +0.112 ns at 7.5 ns and hold +0.088 ns at the fast corner, the IR
+drop 0.084%, and the workload draws 101.73 mW. Coverage is 99.66% of lines
+and 97.39% of branches. The general draw keeps the same five survivors (25
+of 30, its ``tool:`` row), and the control draw catches 19 of 20.
 
 CI (``make ci`` through ``.ci/run``, on a fresh clone of 0b2588f with an
 empty home) passed in 42 minutes, beside the revision's sign-off and the

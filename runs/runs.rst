@@ -184,7 +184,7 @@ it showed and what followed.
      - 1,481,011
    * - r17
      - f7423ab, 315917b, ba51025, b8cc49f
-     - release 1.7: five RTL faults mended with a case for each, seen on release 1.3 (``make fix-before``); new layouts of the chip database (``fcrx_fix``), the grade and the revision with the mended RTL; revision SIGNOFF PASS, database 28 checks passed and two tool rows, grade sign-off not finished
+     - release 1.7: five RTL faults mended with a case for each, seen on release 1.3 (``make fix-before``); new layouts of the chip database (``fcrx_fix``), the grade and the revision with the mended RTL; revision SIGNOFF PASS, database 28 checks passed and two tool rows, grade SIGNOFF OPEN on the mutant row alone
      - +0.354 (database)
      - 0
      - +0.191, +0.046

@@ -24,19 +24,19 @@ fcrx_133,bench_reset_window_unread_ns,22.149
 fcrx_133,bench_steer_latency_cycles,8
 fcrx_133,bench_workload_frames,1252
 fcrx_133,bench_workload_words_per_cycle,1.435
-fcrx_133,cell_area_um2,1.48951e+06
+fcrx_133,cell_area_um2,1.58663e+06
 fcrx_133,core_area_um2,4.84967e+06
 fcrx_133,die_area_um2,4.94838e+06
-fcrx_133,excepted_endpoints,3262
+fcrx_133,excepted_endpoints,3276
 fcrx_133,exceptions,14
-fcrx_133,hold_slack_ns,0.069546
+fcrx_133,hold_slack_ns,0.087544
 fcrx_133,max_delays_ns,7
 fcrx_133,period_ns,7.5
-fcrx_133,power_mw,93.927
-fcrx_133,setup_slack_ns,0.127904
-fcrx_133,synth_cells,63670
-fcrx_133,timed_endpoints,75556
-fcrx_133,wire_length_um,6.66287e+06
+fcrx_133,power_mw,101.732
+fcrx_133,setup_slack_ns,0.111613
+fcrx_133,synth_cells,68956
+fcrx_133,timed_endpoints,79937
+fcrx_133,wire_length_um,6.84847e+06
 fcrx_eco,bench_frame_interval_cycles,2
 fcrx_eco,bench_steer_latency_cycles,8
 fcrx_eco,bench_workload_frames,1379

@@ -31,21 +31,21 @@ no input of the three databases).
 | target | specification | release 1.7 database | 133 MHz grade | low-power revision |
 |---|---|---|---|---|
 | core clock | 115 MHz (8.695 ns); the grade 133 MHz (7.5 ns) | met at 8.695 ns | met at 7.5 ns | met at 8.695 ns |
-| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.354 ns (func), +19.17 ns (shift) | +0.062 ns (flow) | +0.207 ns, +19.92 ns |
-| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.046 ns (func, fast), +0.069 ns (shift, fast) | +0.087 ns (flow, fast) | +0.048 ns, +0.048 ns |
+| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.354 ns (func), +19.17 ns (shift) | +0.112 ns, +21.27 ns | +0.207 ns, +19.92 ns |
+| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.046 ns (func, fast), +0.069 ns (shift, fast) | +0.088 ns, +0.088 ns | +0.048 ns, +0.048 ns |
 | port budgets (MAC, fabric, register) | 4.2, 4.35 (grade 3.75) and 8 ns | `sdc` and `slack` pass | the same | the same |
 | outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze | 2,803.20 x 1,765.26 um with the frozen pins and pin order, `frozen` passes | the same | the same |
 | starting utilization | 53% | 55.61% in the frozen outline, missed (own check) | | |
-| static IR drop | 3% per rail | 0.105% | not run | 0.124% |
+| static IR drop | 3% per rail | 0.105% | 0.084% | 0.124% |
 | hold buffers (own check) | under 8% of cell area, 2% from release 1.1 | 0.68% | 0.74% | 1.51% |
 | banned cells of the late kit | none | none (own check) | none | none |
 | steering latency | at most 9 cycles | 8 cycles (bench) | 8 cycles (7.5 ns) | 8 cycles |
 | frame interval under overload | at most 2.0 cycles | lookup one header every 2 cycles; the fabric 2.0 at the bench's phase, at most 2.02 over a run | the same | the same |
-| size | about 31,000 instances (estimate) | 69,104 cells at synthesis, about twice the estimate (r01) | 68,965 | 65,669 |
-| power on the workload, typical corner | revision: at least 10% below the chip database | 92.06 mW | not run | 78.05 mW (-15.2%) |
+| size | about 31,000 instances (estimate) | 69,104 cells at synthesis, about twice the estimate (r01) | 68,956 | 65,669 |
+| power on the workload, typical corner | revision: at least 10% below the chip database | 92.06 mW | 101.73 mW | 78.05 mW (-15.2%) |
 | spare cells | for metal-only fixes | 120 clusters, 2,760 spares, 1,087 ties, 2.89% of the cell area | 118, 2,714, 1,069, 2.82% | 114, 2,622, 1,021, 2.76% |
-| line and branch coverage | at least 90% each | 99.77% and 97.56% | not run | 99.78% and 97.65% |
-| mutants caught | at least 85% of the general draw | 25 of 30 (83.3%), open | not run | 26 of 30 (86.7%) |
+| line and branch coverage | at least 90% each | 99.77% and 97.56% | 99.66% and 97.39% | 99.78% and 97.65% |
+| mutants caught | at least 85% of the general draw | 25 of 30 (83.3%), open | 25 of 30, open | 26 of 30 (86.7%) |
 
 The figures of earlier databases are in [doc/releases.rst](doc/releases.rst) and their run records.
 
@@ -70,10 +70,9 @@ revision out again (r17).
   leaves undecided, and the command's extraction splits one spare tie net
   whose routed wires join and whose LVS passes (`make fix-net-wires` stands
   in). The run was not repeated with the rows listed.
-- **The 133 MHz grade is not signed off.** Its layout with the release 1.7
-  RTL closes in the flow (+0.062 ns setup, +0.087 ns hold at the fast
-  corner), and its sign-off was still running when these figures were
-  written. Its `tool:` row for the general mutant draw stays listed.
+- **The 133 MHz grade is not signed off.** With the release 1.7 RTL its
+  sign-off gives SIGNOFF OPEN on the general mutant draw alone (25 of 30,
+  the same five survivors, `tool:` row), with 29 checks passed.
 - Own checks: the release 1.7 database's cells fill 55.61% of the frozen
   outline, against the 53% that sized it at RTL freeze (listed in
   `signoff/pending`). The write queue depth of eight rests on measurement
