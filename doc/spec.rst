@@ -715,8 +715,9 @@ Each clock has its own active-low reset (``rst_core_n``, ``rst_mac_n``,
 ``rst_reg_n``). Each reset is asserted asynchronously and released through a
 two-flop synchronizer in its own domain. Each reset is also carried into the
 domains that share a FIFO or a handshake with it. Both pointers of a CDC FIFO
-are held at zero until both of its sides are out of reset, and both halves of
-the register handshake return to idle. No port accepts a transfer while the
+are held at zero until both of its sides are out of reset, and the register
+handshake returns to idle, except that an access already answered keeps
+``reg_ack`` until ``reg_req`` falls. No port accepts a transfer while the
 logic behind it is in reset.
 
 What each reset does alone:

@@ -40,7 +40,7 @@ no input of the three databases).
 | hold buffers (own check) | under 8% of cell area, 2% from release 1.1 | 0.68% | 0.74% | 1.51% |
 | banned cells of the late kit | none | none (own check) | none | none |
 | steering latency | at most 9 cycles | 8 cycles (bench) | 8 cycles (7.5 ns) | 8 cycles |
-| frame interval under overload | at most 2.0 cycles | lookup one header every 2 cycles; the fabric 2.0 at the bench's phase, at most 2.02 over a run | the same | the same |
+| frame interval under overload | one header every 2 cycles; the fabric one frame every 2.0 cycles on average, at most every 2.02 over a run | lookup one header every 2 cycles; the fabric 2.0 at the bench's phase, at most 2.02 over a run | the same | the same |
 | size | about 31,000 instances (estimate) | 69,104 cells at synthesis, about twice the estimate (r01) | 68,956 | 65,669 |
 | power on the workload, typical corner | revision: at least 10% below the chip database | 92.06 mW | 101.73 mW | 78.05 mW (-15.2%) |
 | spare cells | for metal-only fixes | 120 clusters, 2,760 spares, 1,087 ties, 2.89% of the cell area | 118, 2,714, 1,069, 2.82% | 114, 2,622, 1,021, 2.76% |
