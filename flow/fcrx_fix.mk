@@ -2,11 +2,12 @@ FIX_DIR := $(BUILD)/fcrx_fix
 FIX_CONFIG := signoff/fcrx_fix.toml
 FIX_FLOW_DIR := $(FIX_DIR)/flow
 FIX_SETTINGS := flow/fcrx_fix/settings.tcl flow/fcrx_133/pins.tcl
-FIX_RTL_PATCH := eco/fix/rtl.patch
+FIX_RTL_PATCH := eco/fix/rtl.patch eco/rate/rtl.patch
 FIX_BENCH_PATCHES := eco/fix/bench.patch eco/fix/hook.patch
-FIX_PATCHES := $(ECO_ALLOC_PATCHES) $(FIX_RTL_PATCH) $(FIX_BENCH_PATCHES)
+RATE_BENCH_PATCHES := eco/rate/bench.patch eco/rate/hook.patch
+FIX_PATCHES := $(ECO_ALLOC_PATCHES) $(FIX_RTL_PATCH) $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES)
 FIX_SOURCES := $(addprefix $(FIX_DIR)/src/,$(DESIGN_FILES))
-FIX_TEST := retire_alloc_fix
+FIX_TEST := retire_alloc_rate
 
 .PHONY: fix-source fix-synth fix-floorplan fix-place fix-cts fix-route fix-final function-fix
 fix-source: $(FIX_SOURCES) $(FIX_DIR)/design.json
@@ -16,7 +17,8 @@ $(FIX_DIR)/src.stamp: $(FIX_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
 	$(content_stamp)
 
 # PATCHED SOURCES
-# The release 1.3 RTL and bench, with the mends of release 1.7 and their cases on top.
+# The release 1.3 RTL and bench, with the mends of releases 1.7 and 1.8 and their cases on
+# top.
 $(FIX_SOURCES) &: $(FIX_DIR)/src.stamp
 	rm -rf $(FIX_DIR)/src
 	mkdir -p $(FIX_DIR)/src
@@ -24,7 +26,7 @@ $(FIX_SOURCES) &: $(FIX_DIR)/src.stamp
 	for patch in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_DIR)/src < $$patch || exit 1; done
 
 # The twelfth run takes the retire and allocating cases and then the cases of the release
-# 1.7 mends, so that sign-off keeps twelve runs.
+# 1.7 and 1.8 mends, so that sign-off keeps twelve runs.
 $(FIX_DIR)/design.json: design.json $(FIX_DIR)/src.stamp
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); source = sys.argv[2]; bench = design["bench"]; \
@@ -61,7 +63,7 @@ fix-spare: $(FIX_SOURCES) $(KIT_VIEWS)
 # CHECKS AND SIGN-OFF
 # Banned cells, hold area, the four-state reset run and the scan shift, with the chains
 # as placement stitched them.
-fix-checks: fix-spare eco-check-cases fix-equivalence fix-net-wires
+fix-checks: fix-spare eco-check-cases fix-equivalence
 	python3 scripts/check_banned_cells.py $(FIX_FINAL).def
 	python3 scripts/check_hold_area.py --limit $(HOLD_AREA_LIMIT) $(FIX_FINAL).def
 	$(FIX_SPARE_MAKE) xcheck-netlist scan-check XCHECK_NETLIST=$(FIX_FINAL).v SCAN_NETLIST=$(FIX_FINAL).v \
@@ -169,9 +171,10 @@ fix-before: $(FIX_BEFORE_SOURCES) $(FIX_SOURCES) $(FIX_HOLD_CHECK) tests/fix/bef
 	@echo "fix-before: every fault shows on release 1.3, and the mended RTL passes with the checker bound in"
 
 # NETS THAT SIGN-OFF EXTRACTS IN PIECES
-# Sign-off's extraction leaves a few spare tie nets in two pieces, while their routed
-# wires join and LVS passes. This check walks each such net's wires in the DEF and
-# fails unless they form one piece. A net cut in two must fail it.
+# Sign-off's extraction left a spare tie net of the release 1.7 layout in two pieces,
+# while its routed wires joined and LVS passed. This check walks each such net's wires in
+# the DEF and fails unless they form one piece. A net cut in two must fail it. The
+# release 1.8 layout has no such net, so the check is outside the sign-off chain.
 .PHONY: net-wires-negative
 net-wires-negative:
 	! python3 scripts/check_net_wires.py tests/cases/net_wires_cut.def tie_cut > /dev/null
@@ -182,3 +185,64 @@ FIX_SPLIT_NETS := spare_c093_low_8
 .PHONY: fix-net-wires
 fix-net-wires: $(FIX_FINAL).def net-wires-negative
 	python3 scripts/check_net_wires.py $(FIX_FINAL).def $(FIX_SPLIT_NETS)
+
+# WRITE QUEUE BOUND
+# An exhaustive search of the frame writers' bank choice and pops under every beat that
+# the parsers can send, in every cycle. With the fuller queue first no word may reach a
+# full queue. With port 0 always first the search must find one.
+RATE_DIR := $(BUILD)/rate
+
+.PHONY: rate-bound
+rate-bound: tests/rate/write_bound.cpp
+	@mkdir -p $(RATE_DIR)
+	g++ -O2 -std=c++17 -o $(RATE_DIR)/write_bound $<
+	$(RATE_DIR)/write_bound > $(RATE_DIR)/write_bound.log || { cat $(RATE_DIR)/write_bound.log; exit 1; }
+	@cat $(RATE_DIR)/write_bound.log
+	! $(RATE_DIR)/write_bound port0 > $(RATE_DIR)/write_bound_port0.log
+	@cat $(RATE_DIR)/write_bound_port0.log
+	@echo "rate-bound: the fuller queue first holds every word, and port 0 first fails as it must"
+
+# The search's rules against the RTL: traces of bench runs on the mended RTL, with the
+# writers' beats and the reader's banks of every cycle, must give the RTL's queue counts
+# in every cycle. A trace with one count changed must fail.
+RATE_TRACE := tests/rate/fcrx_write_trace.sv
+RATE_TRACE_RUNS := overload workload rate
+
+.PHONY: rate-replay
+rate-replay: rate-bound $(FIX_SOURCES) $(RATE_TRACE)
+	for run in $(RATE_TRACE_RUNS); do \
+	    $(call fix_sim,$(FIX_DIR)/src,$(RATE_TRACE),$$run) +write_trace=$(RATE_DIR)/$$run.trace \
+	        > $(RATE_DIR)/$$run.log 2>&1 || { grep -E "^(ERROR|BENCH FAIL)" $(RATE_DIR)/$$run.log | head; exit 1; }; \
+	    $(RATE_DIR)/write_bound replay $(RATE_DIR)/$$run.trace || exit 1; \
+	done
+	$(RATE_DIR)/write_bound replay tests/cases/write_trace_changed.txt; test $$? -eq 1
+	@echo "rate-replay: the RTL's queue counts follow the search's rules, and a changed trace fails"
+
+# CASES OF THE RELEASE 1.8 MENDS ON RELEASE 1.7
+# The cases run on the release 1.7 RTL must show every fault, and on the mended RTL they
+# must pass.
+RATE_BEFORE_DIR := $(FIX_DIR)/rate_before
+RATE_BEFORE_PATCHES := $(ECO_ALLOC_PATCHES) eco/fix/rtl.patch $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES)
+RATE_BEFORE_SOURCES := $(addprefix $(RATE_BEFORE_DIR)/src/,$(DESIGN_FILES))
+
+$(RATE_BEFORE_DIR)/src.stamp: $(RATE_BEFORE_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
+	$(content_stamp)
+
+$(RATE_BEFORE_SOURCES) &: $(RATE_BEFORE_DIR)/src.stamp
+	rm -rf $(RATE_BEFORE_DIR)/src
+	mkdir -p $(RATE_BEFORE_DIR)/src
+	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(RATE_BEFORE_DIR)/src
+	for patch in $(RATE_BEFORE_PATCHES); do patch -s -p1 -d $(RATE_BEFORE_DIR)/src < $$patch || exit 1; done
+
+.PHONY: rate-before
+rate-before: $(RATE_BEFORE_SOURCES) $(FIX_SOURCES) tests/rate/before_misses.txt
+	-$(call fix_sim,$(RATE_BEFORE_DIR)/src,,rate) > $(RATE_BEFORE_DIR)/before.log 2>&1
+	$(call fix_sim,$(FIX_DIR)/src,,rate) > $(RATE_BEFORE_DIR)/after.log 2>&1 \
+	    || { grep -E "^(ERROR|BENCH FAIL)" $(RATE_BEFORE_DIR)/after.log | head; exit 1; }
+	grep -q "^BENCH PASS" $(RATE_BEFORE_DIR)/after.log
+	@status=0; while IFS='|' read -r fault pattern; do \
+	    count=$$(grep -cE "$$pattern" $(RATE_BEFORE_DIR)/before.log); \
+	    echo "rate-before: $$fault: $$count lines on release 1.7"; \
+	    [ "$$count" -gt 0 ] || status=1; \
+	done < tests/rate/before_misses.txt; exit $$status
+	@echo "rate-before: every fault shows on release 1.7, and the mended RTL passes"
