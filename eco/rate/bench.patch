@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/bench_rate.svh
-@@ -0,0 +1,332 @@
+@@ -0,0 +1,340 @@
 +  // THROUGHPUT CASES
 +  // Each case starts from all three resets and from a random state of its own, as the list
 +  // cases do, and uses their frame record and checks.
@@ -178,6 +178,8 @@
 +    return 1'b1;
 +  endfunction
 +
++  localparam real RATE_PLANNED_PERIOD = 8.696;    // core period of the planned gaps, in ns
++
 +  // Finds the MAC edge among the next 85 whose stream has the given gaps, and returns the edge
 +  // whose lead on the core clock is the given number of phase steps away from it.
 +  task automatic rate_start_edge(input int wanted [$], input int offset, output realtime start);
@@ -199,10 +201,16 @@
 +      rate_gap_words(candidate[index], mac_step, wanted.size(), gaps);
 +      if (chosen < 0 && rate_same(gaps, wanted)) chosen = index;
 +    end
-+    if (chosen < 0) begin
++    // The gaps were planned for the chip's clocks. At another core period, such as the
++    // grade's 7.5 ns, the cycles without a word fall elsewhere, and the streams start at
++    // the first edge with the frames still checked.
++    if (chosen < 0 && core_edge_step > RATE_PLANNED_PERIOD * 0.99 && core_edge_step < RATE_PLANNED_PERIOD * 1.01) begin
 +      fail("no MAC edge in a whole phase cycle gives the planned gaps");
-+      chosen = 0;
++    end else if (chosen < 0) begin
++      note($sformatf("the planned gaps exist only at a %0.3f ns core period, not at %0.3f ns", RATE_PLANNED_PERIOD,
++                     core_edge_step));
 +    end
++    if (chosen < 0) chosen = 0;
 +
 +    target = lead[chosen] + real'(offset) * core_edge_step / real'(RATE_PHASES);
 +    target -= core_edge_step * $floor(target / core_edge_step);
