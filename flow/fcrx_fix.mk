@@ -246,3 +246,23 @@ rate-before: $(RATE_BEFORE_SOURCES) $(FIX_SOURCES) tests/rate/before_misses.txt
 	    [ "$$count" -gt 0 ] || status=1; \
 	done < tests/rate/before_misses.txt; exit $$status
 	@echo "rate-before: every fault shows on release 1.7, and the mended RTL passes"
+
+# OVERLOAD ON A DEEP LIST
+# The fabric holds off for 3,000 cycles under overload on one core queue, and the frame
+# interval is measured once the list has drained to its steady depth. At 8.695 ns it
+# must stay within 2.02 cycles. At 7.5 ns it misses, as the specification's budgets
+# record, so the target fails there.
+RATE_DEEP_DIR := $(RATE_DIR)/deep
+
+.PHONY: rate-deep
+rate-deep: $(FIX_SOURCES) eco/rate/deep.patch
+	rm -rf $(RATE_DEEP_DIR)/src
+	mkdir -p $(RATE_DEEP_DIR)
+	cp -r $(FIX_DIR)/src $(RATE_DEEP_DIR)/src
+	patch -s -p1 -d $(RATE_DEEP_DIR)/src < eco/rate/deep.patch
+	for period in 8.695 7.5; do \
+	    $(call fix_sim,$(RATE_DEEP_DIR)/src,,rate_deep) +period_ns=$$period > $(RATE_DEEP_DIR)/deep_$$period.log 2>&1 || true; \
+	    echo "rate-deep: $$period ns: $$(grep -h '^FIGURE rate_deep' $(RATE_DEEP_DIR)/deep_$$period.log)"; \
+	done
+	grep -q "^BENCH PASS" $(RATE_DEEP_DIR)/deep_8.695.log
+	grep -q "^BENCH PASS" $(RATE_DEEP_DIR)/deep_7.5.log
