@@ -266,3 +266,22 @@ rate-deep: $(FIX_SOURCES) eco/rate/deep.patch
 	done
 	grep -q "^BENCH PASS" $(RATE_DEEP_DIR)/deep_8.695.log
 	grep -q "^BENCH PASS" $(RATE_DEEP_DIR)/deep_7.5.log
+
+# WRITE QUEUE PROOF
+# k-induction on the reorder buffer's RTL with a free reader and free port beats: no
+# write queue holds more than five words. On release 1.7 the search for a trace must
+# find an overflow. Outside CI, since the proof takes several minutes.
+RATE_PROOF_DIR := $(RATE_DIR)/proof
+
+.PHONY: rate-proof
+rate-proof: $(FIX_SOURCES) $(RATE_BEFORE_SOURCES) tests/rate/fcrx_write_bound.sby tests/rate/fcrx_write_bound.sv \
+    tests/rate/fcrx_sched_free.sv tests/formal/icg_model.sv
+	rm -rf $(RATE_PROOF_DIR)
+	mkdir -p $(RATE_PROOF_DIR)
+	FCRX_RTL=$(abspath $(FIX_DIR)/src/rtl) TMPDIR=/tmp sby -f -d $(RATE_PROOF_DIR)/mended \
+	    tests/rate/fcrx_write_bound.sby unlimited > $(RATE_PROOF_DIR)/mended.log 2>&1 || true
+	grep -q "DONE (PASS" $(RATE_PROOF_DIR)/mended.log || { tail -5 $(RATE_PROOF_DIR)/mended.log; exit 1; }
+	FCRX_RTL=$(abspath $(RATE_BEFORE_DIR)/src/rtl) TMPDIR=/tmp sby -f -d $(RATE_PROOF_DIR)/release_1_7 \
+	    tests/rate/fcrx_write_bound.sby unlimited_trace > $(RATE_PROOF_DIR)/release_1_7.log 2>&1 || true
+	grep -q "DONE (FAIL" $(RATE_PROOF_DIR)/release_1_7.log || { tail -5 $(RATE_PROOF_DIR)/release_1_7.log; exit 1; }
+	@echo "rate-proof: no write queue of the mended RTL holds more than five words, and release 1.7 overflows"
