@@ -46,6 +46,12 @@ Row F8 is a rounding in the interface document's deadlines, found by
 recomputing run ``r15_park_window``'s terms exactly. It is corrected in the
 interface document alone (release 1.6).
 
+Rows F9 and F10 are faults of release 1.7 that bench cases showed, and rows
+T1 to T3 come from a review of their mends by a reviewer who had no part in
+them and saw only the requirements and the changed plan. The mends change
+the bank arbitration and the descriptor RAM's timing, and are in the RTL and
+bench patches of ``eco/rate`` (run ``r18_rate``).
+
 Bench runs are selected with ``+test=NAME``. All eleven runs pass on the
 frozen RTL (``workload``, ``overload``, ``overload_one``, ``latency``,
 ``migrate``, ``park``, ``reset``, ``errors``, ``registers``, ``model`` and
@@ -369,6 +375,62 @@ records.
        park runs were not changed or run again for it. Run r15's window,
        which started at the old deadlines, lost no frame before 7.6 us at
        8.695 ns, 9.7 us at 7.5 ns and 16.8 us header-only
+
+   * - F9
+     - Port 0 writes first at a shared bank, and a second pop takes only a
+       word written earlier that ends no frame. With port 0's 6- and 7-word
+       frames taking the bank of port 1's oldest word again and again and
+       port 1's 3- and 6-word frames, port 1's eight-word write queue fills
+       and a ninth word is lost (release 1.7).
+     - major
+     - The writer with more words queued chooses first, and a second pop
+       takes a word written in the same cycle or a frame's last word. An
+       exhaustive search of the writers bounds the queues at four and five
+       words for every stream the parsers can send
+     - ``writers on one bank`` in the run ``rate``, which fails on release
+       1.7 (``make rate-before``). ``make rate-bound`` (port 0 first
+       overflows after 25 cycles) and ``make rate-replay``
+   * - F10
+     - A list of three or more frames is popped every four cycles: its
+       read-ahead starts with its grant, the pop reads the same descriptor
+       again, and a three-cycle read cannot feed a pop every two cycles.
+       At line rate after a stall the backlog grows until the rings drop
+       frames, and under overload the fabric sees one frame every 4 cycles
+       at some phases (release 1.7).
+     - major
+     - The descriptor RAM takes each access in the cycle that chooses it,
+       so a read returns in two cycles, a returned next pointer addresses
+       the following read at once, and a pop decides its read at the pop
+     - ``line rate after a stall`` and ``overload on one list`` (four
+       phases, three kinds of list) in the run ``rate``, which fail on
+       release 1.7 (``make rate-before``)
+   * - T1
+     - At 7.5 ns, with header-only frames and no gap after the fabric held
+       ``fab_ready`` low for 1,500 to 3,000 cycles, the lookup issues in
+       pairs, one link of a pair meets a pop's read and waits a cycle, and
+       the lookup issues nothing while a link waits. The fabric sees one
+       frame every 2.0445 cycles, over the 2.02 of the interface.
+     - major
+     - Not mended in release 1.8. Letting the lookup issue past one waiting
+       link needs a deeper link queue and a new bound on its claims. The
+       interface and the specification give the grade's figure
+     - ``make rate-deep`` fails at 7.5 ns (2.0445) and passes at 8.695 ns
+       (2.0004), as a listed miss
+   * - T2
+     - The plan said that no pop needing a descriptor read is granted while
+       a link or a completion waits. Read so, a deep list is popped every
+       four cycles under overload.
+     - minor
+     - Only pops of a list without a read-ahead wait, as the RTL does. The
+       specification says so
+     - The run ``rate``'s overload case, 2.000 cycles a frame at every phase
+   * - T3
+     - The plan argued that the other writer can only come level with the
+       fuller one. It can pass it by a word when its own oldest word is
+       blocked and it writes ahead.
+     - minor
+     - The specification takes the bound from the search alone
+     - ``make rate-bound``
 
 The review also recomputed and found sound the line-rate loads (0.264,
 3.64, 0.914, 0.53 and 0.69, 0.924), the uncertainties, the paired read and

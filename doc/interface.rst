@@ -406,7 +406,9 @@ every two cycles whether the frames allocate or not, and the excess is
 dropped at SOF. In some phases of the clocks the output stage then takes no
 head for a cycle now and then, so the fabric sees one frame every 2.0 cycles
 on average and at most every 2.02 cycles over a run, at both grades and with
-an automatic retire waiting. At line rate no FCP_CMND is dropped.
+an automatic retire waiting. In the 133 MHz grade a core queue that
+``fab_ready`` has let grow deep before the overload gets one frame every
+2.045 cycles instead. At line rate no FCP_CMND is dropped.
 
 Fabric stream
 -------------
@@ -1105,8 +1107,9 @@ Install and an FCP_CMND of another key on the last free way of one set
    FCP_CMND goes to the exception queue with reason 4. The order is free.
 
 Both frame writers on one bank
-   Port 0 writes first, and port 1's word waits in its write queue for a
-   later cycle. Nothing is lost, and the ports see no difference.
+   The writer with more words queued writes first, port 0 on a tie, and the
+   other's word waits in its write queue for a later cycle. Nothing is lost,
+   and the ports see no difference.
 
 Frames of one exchange on both ports
    They are ordered by lookup, and which port's header is looked up first

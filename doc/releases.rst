@@ -6,9 +6,42 @@ by ``make`` from one commit. Up to release 1.6 a release kept the databases of t
 earlier ones and rebuilt them unchanged, so the chip could compare any two. Release
 1.7 lays the chip database out again, and ``make signoff`` no longer rebuilds the
 ECO databases of releases 1.0 to 1.3, whose last clean-checkout build is that of
-commit 26e900e (run r16). The run records in ``runs/`` hold the figures, and
+commit 26e900e (run r16). Release 1.8 lays the three databases out again
+with its own RTL, and those of release 1.7 build at commit 4f8660c (run r17).
+The run records in ``runs/`` hold the figures, and
 ``runs/signoff.csv`` the sign-off figures of the working build that each release
 recorded.
+
+Release 1.8
+-----------
+
+Release 1.8 mends two throughput faults of the release 1.7 RTL in the reorder
+buffer, which the chip database, the 133 MHz grade and the low-power
+revision carried, and lays all three out again (run r18,
+``runs/r18_rate.rst``).
+
+- Port 1's write queue overflowed at eight words when port 0 kept taking the
+  bank of its oldest word. The writer with more words queued now chooses its
+  bank first, and a second pop may take a frame's last word. An exhaustive
+  search of the writers holds the queues to four and five words for every
+  stream that the parsers can send (``make rate-bound``), and bench traces of
+  the RTL follow the search's rules cycle for cycle (``make rate-replay``).
+- One busy list was popped every four cycles once its items needed
+  descriptor reads. The descriptor RAM now returns a read in two cycles and a
+  returned pointer addresses the next read at once, so one busy list of any
+  depth is popped every two cycles.
+- The cases are one bench patch (``eco/rate/bench.patch``), and
+  ``make rate-before`` sees both faults on release 1.7.
+- The revision is signed off again (SIGNOFF PASS, 78.76 mW, 14.9% below the
+  database's 92.58 mW). The database and the grade are OPEN on the general
+  mutant draw alone, which keeps release 1.3's five survivors (25 of 30); the
+  database's spare tie net that the extraction split is gone.
+- At 7.5 ns a list that a held fabric let grow deep gets one frame every
+  2.0445 cycles under overload, over the interface's 2.02 (``make
+  rate-deep``, listed). The database's cells fill 55.90% of the frozen
+  outline (listed).
+
+The figures come from the working build of commit e05199a.
 
 Release 1.7
 -----------

@@ -469,23 +469,35 @@ descriptor of that slot. Word *k* (0 to 3) of slot *s* is stored in bank
 header-only frames over all four banks, where a fixed mapping would load
 banks 0 to 2 only.
 
-The two frame writers have priority over the reader at the banks. When both
-writers need one bank in the same cycle, port 0 writes first and port 1
-keeps its word in its eight-word write queue. With the bank rotated by slot
-the two writers do not stay a bank apart, so a writer whose oldest word is
-blocked may write one of its next two words into a free bank instead. Its
-frame still ends only when its last word leaves the queue in order. A
-writer also has idle cycles to catch up, because a port delivers a word in
-at most 12 of about 13 core cycles.
+The two frame writers have priority over the reader at the banks. Each
+writer keeps its words in an eight-word write queue and writes at most one
+word a cycle. The writer with more words queued chooses its bank first, and
+port 0 does on a tie. With the bank rotated by slot the two writers do not
+stay a bank apart, so a writer whose oldest word is blocked may write one of
+its next two words into a free bank instead. A queue pops its oldest word
+once it is written, and the word behind it in the same cycle if that one is
+written too, unless both end a frame. A frame still ends only when its last
+word leaves the queue in order.
 
-Port 0 can take the bank of port 1's oldest word in several cycles close
-together, and port 1 pops in order, so its queue grows meanwhile. With
-short frames and no gap on both ports, in 3,000 runs of 50 us at both core
-clocks, port 1's queue held five words at most and port 0's two (run r17).
-The depth of eight rests on that measurement, not on a proof. A bounded
-formal check of the two writers from reset found traffic that overflows a
-five-word queue with port 0 first at cycle 19, so random traffic does not
-reach the worst case, and eight words are not shown to be enough.
+The first writer always writes its oldest word when it holds two or more, so
+the fuller queue never grows. The other can still pass it by a word when its
+own oldest word is blocked, so the bound comes from a search and not from
+this argument. An exhaustive search of the two writers (``make rate-bound``)
+bounds both queues for every stream that the parsers can send, with or
+without a word on each port in every cycle, so the bound holds whatever the
+frame lengths, gaps and clock phases. It follows each queued word's bank, frame end and written flag, the
+slot rotation, the frame states of both ports and every reader request of
+two banks or fewer, from reset until no new state appears. The parsers never
+send an SOF with its EOF, end a frame normally only on its third word or
+later, and may cut a frame with an abort beat at any time, so no two frame
+ends follow each other in a queue. Port 0's queue then holds at most four
+words and port 1's at most five. With port 0 always first, the same search
+overflows eight words 25 cycles after reset, as port 0 can take the bank of
+port 1's oldest word again and again. ``make rate-proof`` proves the bound
+on the RTL itself: by k-induction on the reorder buffer with a free reader
+and free beats on both ports, in any cycle, no write queue holds more than
+five words, and on release 1.7 it finds port 1's queue overflowing 22 cycles
+after reset.
 
 The reader looks at a window of eight words ahead and reads any of them
 whose bank the writers leave free, into 16 staging words. At line rate the
@@ -507,20 +519,28 @@ for which the descriptor RAM has neither the width nor the bandwidth.
 Each list keeps its head, its tail, the tail's descriptor and a head marker
 mask in flops. Appending a frame writes the old tail's descriptor with its
 ``next`` pointer. Completing a frame that is no longer the tail writes its
-descriptor with the masks. Popping reads the next descriptor, except when the
-head is also the tail. A list of three or more frames reads the descriptor
-after its head ahead of time, in a cycle that the descriptor RAM has free.
-A frame link onto a list of two items, and a splice onto a list of one or two
-items, load the new second item's fields from flops instead, so that a pop
-granted in the cycle of the link finds them. The head's and second item's
-fields, and the flags of a completion that arrives while their read is in
-flight, always describe their own item. A header-only frame costs two descriptor accesses and
-a longer frame at most three. At the descriptor RAM completions go first.
-Link requests wait in a two-entry queue, and while one waits, the scheduler
-grants no pop that needs a descriptor read, so that neither waits behind a
-run of the other. One busy list can still be popped every two cycles. A
-granted list is popped at the next edge and is not offered again in
-between.
+descriptor with the masks. The descriptor RAM takes an access in the cycle
+that chooses it, and a read returns two cycles later, where the returned word
+is used at once. Popping reads the next descriptor, except when the head is
+also the tail. A list of three or more frames keeps the descriptor after its
+head read ahead. A pop that uses it reads the item after the new head in the
+same cycle, from the next pointer just read, and that read returns in time
+for a pop two cycles later. A head whose descriptor arrives starts its
+read-ahead in the same cycle. A pop decides whether it must read from the
+list as it stands at the pop, so a read-ahead issued after the grant is not
+repeated. A frame link onto a list of two items, and a splice onto a list of
+one or two items, load the new second item's fields from flops instead, so
+that a pop granted in the cycle of the link finds them. The head's and
+second item's fields, and the flags of a completion that arrives while their
+read is in flight, always describe their own item. A header-only frame costs
+two descriptor accesses and a longer frame at most three. At the descriptor
+RAM a pop's read goes first, then a completion, a link and a read-ahead. Link
+requests wait in a two-entry queue, and the lookup issues no header while one
+waits. While a link or a completion waits, the scheduler grants no pop of a
+list without a read-ahead, whose pop must read the new head itself, so that
+neither waits behind a run of such pops. A granted list is popped at the next edge and is
+not offered again in between, so one busy list of any depth is popped every
+two cycles.
 
 Budgets at line rate
 --------------------
@@ -570,7 +590,13 @@ per frame) are then fully used, and the banks carry 3 of their 4 accesses
 per cycle. In some phases of the clocks the output stage takes no head for a
 cycle now and then, so the fabric sees one frame every 2.0 cycles on average
 and at most every 2.02 cycles over a run, at both grades and with an
-automatic retire waiting. The overload run prints
+automatic retire waiting. At 115 MHz this holds whatever the lists, also on
+one list that a stalled fabric has let grow deep (``make rate-deep``, 2.0004
+cycles after a 3,000-cycle stall). At 7.5 ns it does not hold on such a list:
+the lookup then issues headers in pairs, one link of a pair meets a pop's
+read at the descriptor RAM and waits a cycle, and the lookup issues no header
+while a link waits, so a lookup slot is lost now and then and the fabric sees
+one frame every 2.0445 cycles (run r18). The overload run prints
 ``FIGURE frame_interval_cycles``, which must be 2.0 or less at the bench's
 phase of the clocks. The same holds when every header is an FCP_CMND of a new
 key, which allocates. The case ``alloc_overload`` of the bench patch in
@@ -1445,7 +1471,9 @@ Three things differ, each asked for by the grade's reports
   to spare at their inputs, while their read paths had 0.30 ns, and the SRAM write
   data took 1,153 hold buffers at the fast corner, up to eight in a row on
   banks 0 and 2. The owner channel keeps 0.6 ns, since its inputs have
-  0.32 ns of setup.
+  0.32 ns of setup. Since release 1.8 the descriptor RAM's inputs come from
+  the list logic and not from registers, and after the advance they keep
+  0.11 ns of setup at 7.5 ns in the flow (run r18).
 * Every signal pin is placed where the chip's database has it, from a list
   written from that database's DEF (``flow/fcrx_133/pins.tcl``, by
   ``scripts/pin_placement.py``). The pin placer spreads pins within their

@@ -461,3 +461,27 @@ database. Three patches hold the change:
 ``make fix-before`` runs the cases on release 1.3, where each fault must show, and on
 the mended RTL, where they must pass. The 133 MHz grade and the low-power revision take
 the same patches.
+
+Release 1.8 mends
+=================
+
+Release 1.8 mends two throughput faults of the release 1.7 RTL in the reorder buffer,
+and takes them by new layouts of the chip database, the grade and the revision with
+the flows of release 1.7. Three patches hold the change, on top of those of release 1.7:
+
+- ``eco/rate/rtl.patch`` changes ``fcrx_rob.sv`` and ``fcrx_sched.sv``. The writer
+  with more words queued chooses its bank first, and a second pop may take a frame's
+  last word. The descriptor RAM takes each access in the cycle that chooses it, a
+  returned descriptor addresses the next read at once, and a pop decides its read from
+  the list at the pop. The scheduler's read block and its round robin's upper mask
+  are registered from their next values, which keeps two compares off the grant's
+  path and changes no cycle.
+- ``eco/rate/bench.patch`` adds ``tb/bench_rate.svh``.
+- ``eco/rate/hook.patch`` adds the run ``rate`` and the twelfth run
+  ``retire_alloc_rate`` to the bench of release 1.7, and ``eco/rate/hook_133.patch``
+  adds them, with ``retire_alloc_interface_wait_rate``, to the grade's.
+
+``make rate-before`` runs the cases on release 1.7, where each fault must show, and on
+the mended RTL, where they must pass. ``make rate-bound`` searches every state of the
+frame writers for the write queues' bound, and ``make rate-replay`` holds the RTL's
+queue counts in bench runs to the search's rules.

@@ -11,7 +11,7 @@ another core. The block is one flat level, `fcrx`, in IHP SG13G2 at
 outline has a layout of its own, and so has a low-power revision of the
 115 MHz block with added clock gates.
 
-![Release 1.7 database (run r17)](runs/r17_layout.png)
+![Release 1.8 database (run r18)](runs/r18_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -21,64 +21,72 @@ are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The chip takes the release 1.7 database (run r17), a new layout of release
-1.3's logic with five faults mended. The 133 MHz grade and the low-power
-revision carry the same logic in layouts of their own. All three use the late
-kit's updated views (`eco/README.rst`), and their figures come from the
-sign-off runs in the working build of commit 315917b (later commits change
-no input of the three databases).
+The chip takes the release 1.8 database (run r18), a new layout of release
+1.3's logic with the mends of releases 1.7 and 1.8. The 133 MHz grade and
+the low-power revision carry the same logic in layouts of their own. All
+three use the late kit's updated views (`eco/README.rst`), and their figures
+come from the sign-off runs in the working build of commit e05199a (later
+commits change no input of the three databases).
 
-| target | specification | release 1.7 database | 133 MHz grade | low-power revision |
+| target | specification | release 1.8 database | 133 MHz grade | low-power revision |
 |---|---|---|---|---|
 | core clock | 115 MHz (8.695 ns); the grade 133 MHz (7.5 ns) | met at 8.695 ns | met at 7.5 ns | met at 8.695 ns |
-| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.354 ns (func), +19.17 ns (shift) | +0.112 ns, +21.27 ns | +0.207 ns, +19.92 ns |
-| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.046 ns (func, fast), +0.069 ns (shift, fast) | +0.088 ns, +0.088 ns | +0.048 ns, +0.048 ns |
+| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.359 ns (func), +19.62 ns (shift) | +0.083 ns, +20.04 ns | +0.438 ns, +20.12 ns |
+| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.076 ns (func, fast), +0.082 ns (shift, fast) | +0.071 ns, +0.082 ns | +0.068 ns, +0.081 ns |
 | port budgets (MAC, fabric, register) | 4.2, 4.35 (grade 3.75) and 8 ns | `sdc` and `slack` pass | the same | the same |
 | outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze | 2,803.20 x 1,765.26 um with the frozen pins and pin order, `frozen` passes | the same | the same |
-| starting utilization | 53% | 55.61% in the frozen outline, missed (own check) | | |
-| static IR drop | 3% per rail | 0.105% | 0.084% | 0.124% |
-| hold buffers (own check) | under 8% of cell area, 2% from release 1.1 | 0.68% | 0.74% | 1.51% |
+| starting utilization | 53% | 55.90% in the frozen outline, missed (own check) | | |
+| static IR drop | 3% per rail | 0.165% | 0.079% | 0.080% |
+| hold buffers (own check) | under 8% of cell area, 2% from release 1.1 | 1.22% | 0.52% | 1.09% |
 | banned cells of the late kit | none | none (own check) | none | none |
 | steering latency | at most 9 cycles | 8 cycles (bench) | 8 cycles (7.5 ns) | 8 cycles |
-| frame interval under overload | one header every 2 cycles; the fabric one frame every 2.0 cycles on average, at most every 2.02 over a run | lookup one header every 2 cycles; the fabric 2.0 at the bench's phase, at most 2.02 over a run | the same | the same |
-| size | about 31,000 instances (estimate) | 69,104 cells at synthesis, about twice the estimate (r01) | 68,956 | 65,669 |
-| power on the workload, typical corner | revision: at least 10% below the chip database | 92.06 mW | 101.73 mW | 78.05 mW (-15.2%) |
-| spare cells | for metal-only fixes | 120 clusters, 2,760 spares, 1,087 ties, 2.89% of the cell area | 118, 2,714, 1,069, 2.82% | 114, 2,622, 1,021, 2.76% |
-| line and branch coverage | at least 90% each | 99.77% and 97.56% | 99.66% and 97.39% | 99.78% and 97.65% |
+| frame interval under overload | one header every 2 cycles; the fabric one frame every 2.0 cycles on average, at most every 2.02 over a run | 2.000 at every phase and list of the bench's cases, 2.0004 on a deep list (`make rate-deep`) | 2.000 in the bench's cases, 2.0445 on a deep list, missed | the same as the database |
+| write queues | nothing lost, whatever the traffic | at most 4 and 5 of 8 words for every stream the parsers can send (`make rate-bound`), at most 5 proved on the RTL (`make rate-proof`) | the same logic | the same logic |
+| size | about 31,000 instances (estimate) | 70,677 cells at synthesis, about twice the estimate (r01) | 70,564 | 68,669 |
+| power on the workload, typical corner | revision: at least 10% below the chip database | 92.58 mW | 100.51 mW | 78.76 mW (-14.9%) |
+| spare cells | for metal-only fixes | 124 clusters, 2,852 spares, 1,123 ties, 2.94% of the cell area | 120, 2,760, 1,077, 2.83% | 118, 2,714, 1,062, 2.82% |
+| line and branch coverage | at least 90% each | 99.39% and 96.90% | 99.67% and 97.25% | 99.41% and 97.02% |
 | mutants caught | at least 85% of the general draw | 25 of 30 (83.3%), open | 25 of 30, open | 26 of 30 (86.7%) |
 
 The figures of earlier databases are in [doc/releases.rst](doc/releases.rst) and their run records.
 
 ## Status
 
-Release 1.7 mends five faults of release 1.3 (a frame with another frame's
-reason code or length, a queue stopped by a splice, a write queue overflow,
-a MAC reset creating an entry, and the register port's fields cleared by the
-other side's reset), each with a bench case that sees the fault on release
-1.3 (`make fix-before`), and lays the chip database, the grade and the
-revision out again (r17).
+Release 1.8 mends two throughput faults of release 1.7: port 1's write queue
+could overflow when port 0 kept taking the bank of its oldest word, and one
+busy list was popped only every four cycles once its items needed
+descriptor reads. Each has bench cases that see the fault on release 1.7
+(`make rate-before`), and the chip database, the grade and the revision were
+laid out again (r18).
 
-- **The low-power revision is signed off.** `signoff` gives SIGNOFF PASS
-  on `fcrx_lp` with the release 1.7 RTL (30 checks passed, figures
-  recorded). It draws 78.05 mW on the workload, 15.2% below the release 1.7
-  database, and its port traces equal the database's in every bench run at
-  seed 1.
-- **The release 1.7 database is not signed off.** It passes 28 checks of
-  `signoff`, and its whole run gave SIGNOFF FAIL on two items, now `tool:`
-  rows in `signoff/pending`: the general mutant draw keeps release 1.3's
-  five survivors (25 of 30 caught, 26 needed), which the command's proof
-  leaves undecided, and the command's extraction splits one spare tie net
-  whose routed wires join and whose LVS passes (`make fix-net-wires` stands
-  in). The run was not repeated with the rows listed.
-- **The 133 MHz grade is not signed off.** With the release 1.7 RTL its
+- **The release 1.8 database is not signed off.** `signoff` gives SIGNOFF
+  OPEN on `fcrx_fix` with 29 checks passed, on the general mutant draw
+  alone: it keeps release 1.3's five survivors (25 of 30 caught, 26 needed),
+  which the command's proof leaves undecided (`tool:` row in
+  `signoff/pending`).
+- **The 133 MHz grade is not signed off.** With the release 1.8 RTL its
   sign-off gives SIGNOFF OPEN on the general mutant draw alone (25 of 30,
-  the same five survivors, `tool:` row), with 29 checks passed.
-- Own checks: the release 1.7 database's cells fill 55.61% of the frozen
-  outline, against the 53% that sized it at RTL freeze (listed in
-  `signoff/pending`). The write queue depth of eight rests on measurement
-  (port 1 held five words at most in 3,000 runs), not on a proof, and a
-  bounded formal check found traffic that overflows five words. The
-  result half of the register fault shows in no simulation.
+  the same five survivors, `tool:` row), with 29 checks passed and setup
+  +0.083 ns at 7.5 ns.
+- **The low-power revision is signed off.** `signoff` gives SIGNOFF PASS
+  on `fcrx_lp` with the release 1.8 RTL (30 checks passed, figures
+  recorded). It draws 78.76 mW on the workload, 14.9% below the release 1.8
+  database, and its port traces equal the database's in every bench run at
+  seeds 1 to 6.
+- Own checks: the write queues hold at most four and five of their eight
+  words for every stream that the parsers can send, by an exhaustive search
+  of the writers' rules (`make rate-bound`), and bench traces of the RTL
+  follow those rules in every cycle (`make rate-replay`). On the RTL itself,
+  k-induction proves that no write queue holds more than five words with
+  free beats on both ports (`make rate-proof`, outside CI). The database's cells fill
+  55.90% of the frozen outline, against the 53% that sized it at RTL freeze
+  (listed in `signoff/pending`).
+- At 7.5 ns a core queue that a held fabric let grow deep gets one frame
+  every 2.0445 cycles under overload, over the interface's 2.02 (`make
+  rate-deep` fails there, listed). At 115 MHz it gets one every 2.0004.
+- The control mutant draw has a new survivor in the read-ahead's return
+  (`fcrx_rob.sv:693`) that no bench case catches yet. The result half of
+  release 1.7's register fault shows in no simulation.
 - The drain acknowledge deadlines are 7.2 us at 115 MHz and 7.5 us in the
   grade (F8, by reasoning). The locked benches keep older constants, and
   the 115 MHz park run asserts a loss at 9.0 us, where it is free (r15).
@@ -89,6 +97,7 @@ revision out again (r17).
 
 | release | change |
 |---|---|
+| 1.8 | write queues bounded for every stream, one busy list popped every two cycles, the three databases laid out again |
 | 1.7 | five RTL faults mended, the chip database, the grade and the revision laid out again |
 | 1.6 | low-power revision of the 115 MHz block, drain acknowledge deadlines rounded down (F8) |
 | 1.5 | loss window of a parked ring measured, interface corrected, the grade's own park run and overload case |
@@ -110,10 +119,13 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff`'s function checks of the frozen RTL and of the chip database's RTL with coverage, the benches of the grade and the revision, the grade's park and overload cases, the claim bound, the revision's port traces at seed 1, the chip database's flow to global placement with its floorplan, scan and early checks and equivalence of the placed netlist, and the revision's flow to global placement |
+| `make ci` | the test command: `signoff`'s function checks of the frozen RTL and of the chip database's RTL with coverage, the benches of the grade and the revision, the grade's park and overload cases, the claim bound, the revision's port traces at seed 1, the chip database's flow to global placement with its floorplan, scan and early checks and equivalence of the placed netlist, the revision's flow to global placement, and the write queue bound, its trace replay and the release 1.8 cases on release 1.7 |
 | `make final gds handoff` | the frozen layout to a routed database and GDS, and its views (GDS, netlist, abstract LEF, pin order, SDC, SPEF and Liberty) |
-| `make fix-spare handoff-fix handoff-compare-fix` | the release 1.7 database to a routed database with spare cells, its views with the spare-cell list, and their compare with the frozen views |
-| `make function-fix fix-before` | design, bench and coverage of the chip database's RTL, and the mends' cases on release 1.3, which must show every fault |
+| `make fix-spare handoff-fix handoff-compare-fix` | the release 1.8 database to a routed database with spare cells, its views with the spare-cell list, and their compare with the frozen views |
+| `make function-fix fix-before rate-before` | design, bench and coverage of the chip database's RTL, and the cases of the release 1.7 and 1.8 mends on releases 1.3 and 1.7, which must show every fault |
+| `make rate-bound rate-replay` | the exhaustive search of the frame writers for the write queues' bound (port 0 always first must overflow), and bench traces of the RTL's queue counts held to the search's rules (a changed trace must fail) |
+| `make rate-proof` | k-induction on the reorder buffer's RTL: no write queue holds more than five words, and release 1.7 overflows (outside CI, about 8 minutes) |
+| `make rate-deep` | overload on a list that a held fabric let grow deep, at 8.695 ns (passes) and 7.5 ns (fails, listed) |
 | `make grade-final grade-spare handoff-133` | the 133 MHz grade to a routed database, its spare cells and its views |
 | `make handoff-compare-133 grade-pins` | the grade's abstract, pin order and pin list against the chip database |
 | `make function-grade eco-iface-bound` | design and bench of the grade at 7.5 ns, and the retire claim bound |
@@ -122,11 +134,14 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 | `make lp-spare handoff-lp handoff-compare-lp` | the low-power revision to a routed database with spare cells, its views, and their compare with the chip database's |
 | `make lp-trace lp-trace-negative` | the revision's port traces against the chip database in every bench run at seeds 1 to 6, and a delayed copy that must differ |
 | `make lp-power` | the power tables of the chip database and the revision, after their sign-off |
-| `make signoff` | the frozen level, the release 1.7 database, the grade and the revision from a clean checkout to GDS, with `signoff` and our own checks (outside CI) |
+| `make signoff` | the frozen level, the release 1.8 database, the grade and the revision from a clean checkout to GDS, with `signoff` and our own checks (outside CI) |
 | `make checks` | our own checks: four-state reset run, scan shift, hold-buffer area |
 | `make mutant-proofs` | miter proofs of the five mutant survivors, each harness seen to fail (outside CI, up to an hour a proof; r10) |
 
 The ECOs of releases 1.0 to 1.3 stay in the tree with their own targets
 (`make eco`, `eco-retire`, `eco-spare`, their views, compares and pictures,
 `function-retire` and `function-alloc`), outside `make signoff` and CI. They
-last ran in the clean checkout of commit 26e900e (run r16).
+last ran in the clean checkout of commit 26e900e (run r16). The release 1.7
+database's own check of one spare tie net that sign-off's extraction split
+(`make fix-net-wires`) is outside the sign-off chain since the release 1.8
+layout has no such net, and last ran at commit 4f8660c (run r17).
