@@ -191,3 +191,12 @@ it showed and what followed.
      - 5,100
      - 0
      - 1,575,367
+   * - r18
+     - 138773b, e05199a, dd723a3
+     - release 1.8: write queues bounded for every stream (exhaustive search, ``make rate-bound``), one busy list popped every two cycles; cases seen on release 1.7 (``make rate-before``); new layouts of the chip database, the grade and the revision; revision SIGNOFF PASS, database and grade SIGNOFF OPEN on the mutant row alone
+     - +0.359 (database)
+     - 0
+     - +0.271, +0.076
+     - 7,754
+     - 0
+     - 1,600,317

@@ -24,19 +24,19 @@ fcrx_133,bench_reset_window_unread_ns,22.149
 fcrx_133,bench_steer_latency_cycles,8
 fcrx_133,bench_workload_frames,1252
 fcrx_133,bench_workload_words_per_cycle,1.435
-fcrx_133,cell_area_um2,1.58663e+06
+fcrx_133,cell_area_um2,1.60259e+06
 fcrx_133,core_area_um2,4.84967e+06
 fcrx_133,die_area_um2,4.94838e+06
 fcrx_133,excepted_endpoints,3276
 fcrx_133,exceptions,14
-fcrx_133,hold_slack_ns,0.087544
+fcrx_133,hold_slack_ns,0.071463
 fcrx_133,max_delays_ns,7
 fcrx_133,period_ns,7.5
-fcrx_133,power_mw,101.732
-fcrx_133,setup_slack_ns,0.111613
-fcrx_133,synth_cells,68956
-fcrx_133,timed_endpoints,79937
-fcrx_133,wire_length_um,6.84847e+06
+fcrx_133,power_mw,100.514
+fcrx_133,setup_slack_ns,0.083086
+fcrx_133,synth_cells,70564
+fcrx_133,timed_endpoints,79433
+fcrx_133,wire_length_um,7.26443e+06
 fcrx_eco,bench_frame_interval_cycles,2
 fcrx_eco,bench_steer_latency_cycles,8
 fcrx_eco,bench_workload_frames,1379
@@ -98,19 +98,19 @@ fcrx_fix,bench_frame_interval_cycles,2
 fcrx_fix,bench_steer_latency_cycles,8
 fcrx_fix,bench_workload_frames,1379
 fcrx_fix,bench_workload_words_per_cycle,1.669
-fcrx_fix,cell_area_um2,1.57537e+06
+fcrx_fix,cell_area_um2,1.60032e+06
 fcrx_fix,core_area_um2,4.84967e+06
 fcrx_fix,die_area_um2,4.94838e+06
 fcrx_fix,excepted_endpoints,3276
 fcrx_fix,exceptions,14
-fcrx_fix,hold_slack_ns,0.045542
+fcrx_fix,hold_slack_ns,0.075744
 fcrx_fix,max_delays_ns,8
 fcrx_fix,period_ns,8.695
-fcrx_fix,power_mw,92.0554
-fcrx_fix,setup_slack_ns,0.353806
-fcrx_fix,synth_cells,69104
-fcrx_fix,timed_endpoints,79937
-fcrx_fix,wire_length_um,6.88043e+06
+fcrx_fix,power_mw,92.5844
+fcrx_fix,setup_slack_ns,0.359314
+fcrx_fix,synth_cells,70677
+fcrx_fix,timed_endpoints,79433
+fcrx_fix,wire_length_um,7.08587e+06
 fcrx_lp,bench_alloc_frame_interval_cycles,2
 fcrx_lp,bench_alloc_line_sof_drops,0
 fcrx_lp,bench_alloc_sof_drops,285
@@ -118,16 +118,16 @@ fcrx_lp,bench_frame_interval_cycles,2
 fcrx_lp,bench_steer_latency_cycles,8
 fcrx_lp,bench_workload_frames,1379
 fcrx_lp,bench_workload_words_per_cycle,1.669
-fcrx_lp,cell_area_um2,1.5611e+06
+fcrx_lp,cell_area_um2,1.58253e+06
 fcrx_lp,core_area_um2,4.84967e+06
 fcrx_lp,die_area_um2,4.94838e+06
 fcrx_lp,excepted_endpoints,3276
 fcrx_lp,exceptions,14
-fcrx_lp,hold_slack_ns,0.047692
+fcrx_lp,hold_slack_ns,0.06763
 fcrx_lp,max_delays_ns,8
 fcrx_lp,period_ns,8.695
-fcrx_lp,power_mw,78.0484
-fcrx_lp,setup_slack_ns,0.206771
-fcrx_lp,synth_cells,65669
-fcrx_lp,timed_endpoints,80115
-fcrx_lp,wire_length_um,6.47634e+06
+fcrx_lp,power_mw,78.7579
+fcrx_lp,setup_slack_ns,0.438088
+fcrx_lp,synth_cells,68669
+fcrx_lp,timed_endpoints,79611
+fcrx_lp,wire_length_um,6.81695e+06
