@@ -37,10 +37,13 @@ function:
 # 133 MHz grade adds its bench with the interface cases, its own park run and its overload
 # case at seeds 1 to 6 with their broken copies, and the retire claim bound. The low-power
 # revision adds its bench, its port traces against the chip database at seed 1 with the
-# delayed copy that must differ, and its flow through global placement.
+# delayed copy that must differ, and its flow through global placement. The release 1.8
+# checks add the write queue search and its trace replay, the cases on release 1.7 and
+# the overload at 24 start phases with the two link queue trials that must miss.
 .PHONY: ci floorplan-check early
 ci: function function-fix function-grade park-133 retire-wait-133 eco-iface-bound place floorplan-check fix-early \
-    fix-place-equivalence function-lp lp-trace-ci lp-trace-negative lp-place rate-bound rate-replay rate-before
+    fix-place-equivalence function-lp lp-trace-ci lp-trace-negative lp-place rate-bound rate-replay rate-before \
+    rate-phases
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl

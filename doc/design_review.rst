@@ -411,11 +411,15 @@ records.
        the lookup issues nothing while a link waits. The fabric sees one
        frame every 2.0445 cycles, over the 2.02 of the interface.
      - major
-     - Not mended in release 1.8. Letting the lookup issue past one waiting
-       link needs a deeper link queue and a new bound on its claims. The
-       interface and the specification give the grade's figure
+     - Not mended. A link queue of three that the lookup may issue past
+       gives 2.0008 cycles at 7.5 ns, but at 8.695 ns the overload on one
+       list then misses 2.02 at 4 of 24 start phases (up to 2.163), because
+       the frame-store reader falls behind the writers on the banks. Issuing
+       past a link only in the cycle that it first waits misses at one phase
+       (2.020). The interface and the specification give the grade's figure
      - ``make rate-deep`` fails at 7.5 ns (2.0445) and passes at 8.695 ns
-       (2.0004), as a listed miss
+       (2.0004), as a listed miss. ``make rate-phases`` holds release 1.8 to
+       2.000 at 24 start phases at both clocks and sees both trials miss
    * - T2
      - The plan said that no pop needing a descriptor read is granted while
        a link or a completion waits. Read so, a deep list is popped every

@@ -596,7 +596,9 @@ cycles after a 3,000-cycle stall). At 7.5 ns it does not hold on such a list:
 the lookup then issues headers in pairs, one link of a pair meets a pop's
 read at the descriptor RAM and waits a cycle, and the lookup issues no header
 while a link waits, so a lookup slot is lost now and then and the fabric sees
-one frame every 2.0445 cycles (run r18). The overload run prints
+one frame every 2.0445 cycles (run r18). With all frames on one list from an
+idle start, the fabric sees 2.000 at each of 24 start phases at both clocks
+(``make rate-phases``, run r19). The overload run prints
 ``FIGURE frame_interval_cycles``, which must be 2.0 or less at the bench's
 phase of the clocks. The same holds when every header is an FCP_CMND of a new
 key, which allocates. The case ``alloc_overload`` of the bench patch in

@@ -267,6 +267,44 @@ rate-deep: $(FIX_SOURCES) eco/rate/deep.patch
 	grep -q "^BENCH PASS" $(RATE_DEEP_DIR)/deep_8.695.log
 	grep -q "^BENCH PASS" $(RATE_DEEP_DIR)/deep_7.5.log
 
+# OVERLOAD AT 24 START PHASES
+# The run rate with its overload on one list at 24 start phases in place of four, at both
+# core clocks. Two trials of a link queue of three, which the lookup may issue past, mend
+# the deep list at 7.5 ns but lose frames at some phases at 8.695 ns, so on them the
+# target must see a miss. RATE_TRIAL_DEEP=1 prints their deep-list figures as well.
+RATE_PHASES_DIR := $(RATE_DIR)/phases
+RATE_TRIALS := tests/rate/link_three.patch tests/rate/link_first_wait.patch
+
+.PHONY: rate-phases
+rate-phases: $(FIX_SOURCES) tests/rate/phases.patch $(RATE_TRIALS) eco/rate/deep.patch
+	rm -rf $(RATE_PHASES_DIR)
+	mkdir -p $(RATE_PHASES_DIR)
+	cp -r $(FIX_DIR)/src $(RATE_PHASES_DIR)/src
+	patch -s -p1 -d $(RATE_PHASES_DIR)/src < tests/rate/phases.patch
+	for period in 8.695 7.5; do \
+	    $(call fix_sim,$(RATE_PHASES_DIR)/src,,rate) +period_ns=$$period > $(RATE_PHASES_DIR)/rate_$$period.log 2>&1; \
+	    grep -h "overload on one list, .*: a frame every" $(RATE_PHASES_DIR)/rate_$$period.log | sed "s/^BENCH [0-9.]* ns: /rate-phases: $$period ns: /"; \
+	    grep -q "^BENCH PASS" $(RATE_PHASES_DIR)/rate_$$period.log || exit 1; \
+	done
+	for trial in $(RATE_TRIALS); do \
+	    name=$$(basename $$trial .patch); \
+	    cp -r $(RATE_PHASES_DIR)/src $(RATE_PHASES_DIR)/$$name; \
+	    patch -s -p1 -d $(RATE_PHASES_DIR)/$$name < $$trial || exit 1; \
+	    $(call fix_sim,$(RATE_PHASES_DIR)/$$name,,rate) > $(RATE_PHASES_DIR)/$$name.log 2>&1; \
+	    grep -h "overload on one list, one exchange: a frame every" $(RATE_PHASES_DIR)/$$name.log \
+	        | sed "s/^BENCH [0-9.]* ns: /rate-phases: $$name, 8.695 ns: /"; \
+	    if grep -q "^BENCH PASS" $(RATE_PHASES_DIR)/$$name.log; then echo "rate-phases: $$name passes"; exit 1; fi; \
+	    if [ "$(RATE_TRIAL_DEEP)" = 1 ]; then \
+	        patch -s -p1 -d $(RATE_PHASES_DIR)/$$name < eco/rate/deep.patch || exit 1; \
+	        for period in 8.695 7.5; do \
+	            $(call fix_sim,$(RATE_PHASES_DIR)/$$name,,rate_deep) +period_ns=$$period \
+	                > $(RATE_PHASES_DIR)/$$name.deep_$$period.log 2>&1 || true; \
+	            echo "rate-phases: $$name, $$period ns: $$(grep -h '^FIGURE rate_deep' $(RATE_PHASES_DIR)/$$name.deep_$$period.log)"; \
+	        done; \
+	    fi; \
+	done
+	@echo "rate-phases: release 1.8 holds 2.02 cycles at every start phase, and both trials miss it"
+
 # WRITE QUEUE PROOF
 # k-induction on the reorder buffer's RTL with a free reader and free port beats: no
 # write queue holds more than five words. On release 1.7 the search for a trace must
