@@ -476,7 +476,8 @@ the flows of release 1.7. Three patches hold the change, on top of those of rele
   the list at the pop. The scheduler's read block and its round robin's upper mask
   are registered from their next values, which keeps two compares off the grant's
   path and changes no cycle.
-- ``eco/rate/bench.patch`` adds ``tb/bench_rate.svh``.
+- ``eco/rate/bench.patch`` adds ``tb/bench_rate.svh``, with the cases of both faults and
+  a head read after a splice onto each core queue.
 - ``eco/rate/hook.patch`` adds the run ``rate`` and the twelfth run
   ``retire_alloc_rate`` to the bench of release 1.7, and ``eco/rate/hook_133.patch``
   adds them, with ``retire_alloc_interface_wait_rate``, to the grade's.
@@ -484,4 +485,6 @@ the flows of release 1.7. Three patches hold the change, on top of those of rele
 ``make rate-before`` runs the cases on release 1.7, where each fault must show, and on
 the mended RTL, where they must pass. ``make rate-bound`` searches every state of the
 frame writers for the write queues' bound, and ``make rate-replay`` holds the RTL's
-queue counts in bench runs to the search's rules.
+queue counts in bench runs to the search's rules. ``make rate-phases`` runs the overload
+on one list at 24 start phases at both core clocks, and sees both link queue trials in
+``tests/rate`` miss at 8.695 ns.

@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/bench_rate.svh
-@@ -0,0 +1,340 @@
+@@ -0,0 +1,400 @@
 +  // THROUGHPUT CASES
 +  // Each case starts from all three resets and from a random state of its own, as the list
 +  // cases do, and uses their frame record and checks.
@@ -333,11 +333,71 @@
 +    rob_case_end(name, $sformatf("%0d of %0d phases run", steps, $size(RATE_STEPS)));
 +  endtask
 +
++  // HEAD READ AFTER A SPLICE
++  // An exchange moves to an empty core queue and three or more of its frames park. The splice
++  // leaves the queue with its head loaded and no read-ahead. With the fabric ready and no
++  // other list busy, the queue is granted in the cycle that issues its read-ahead, so its pop
++  // finds that read in flight and keeps it as the read of the new head. Frames sent after the
++  // acknowledge link behind the spliced ones, and all must leave on the new queue. Each core
++  // queue is the target once, because each list matches its own returning reads.
++  localparam int HEAD_PARKED [3] = '{3, 4, 6};
++  localparam int HEAD_BEHIND = 4;
++  localparam int HEAD_QUEUES = 8;
++
++  task automatic rate_head_case();
++    string name = "head read after a splice";
++    int    first = frame_count;
++    int    steps = 0;
++    int    wrong = 0;
++
++    rob_case_start(name, 64'h5EA5_0A11_0000_0204, 2.0e5);
++    for (int target = 0; target < HEAD_QUEUES && wrong == 0; target++) begin
++      int        parked = HEAD_PARKED[target % $size(HEAD_PARKED)];
++      string     step_name = $sformatf("%s, queue %0d, %0d frames parked", name, target, parked);
++      bit [39:0] moving = fresh_key();
++      int        slot;
++      int        id [$];
++      bit        good = 1'b1;
++
++      install(moving, (target + 1) % HEAD_QUEUES);
++      wait_quiet(30);
++
++      // Frames parked behind the drain marker
++      migrate(moving, target, slot);
++      wait_marker(slot);
++      for (int index = 0; index < parked; index++) begin
++        id.push_back(send_data(bit'(index % 2), moving, 3 + 2 * index, 4));
++      end
++      wait_ports_idle();
++      core_cycles(20);
++
++      // Splice onto the empty queue, then frames behind it
++      drain_acknowledge(slot);
++      for (int index = 0; index < HEAD_BEHIND; index++) id.push_back(send_data(bit'(index % 2), moving, 3, 4));
++      foreach (id[index]) rob_expect(id[index], target, REASON_NONE);
++      wait_ports_idle();
++      rob_wait_frames(id, 400);
++      migration_done(slot);
++      foreach (id[index]) good &= rob_check(step_name, id[index]);
++      steps++;
++      if (!good) begin
++        wrong++;
++        rob_forget_stuck(step_name);
++      end
++    end
++
++    // A queue that stopped is cleared by a reset, so that the run ends clean
++    if (wrong > 0) power_up();
++    rob_case_end(name, $sformatf("%0d of %0d queues run, %0d frames sent", steps, HEAD_QUEUES,
++                                 frame_count - first));
++  endtask
++
 +  // ALL CASES
-+  // The writers case goes last, because a simulator that stops at the RTL's own assertion on
-+  // the write queue ends the run there.
++  // The writers case follows the line and overload cases, because a simulator that stops at
++  // the RTL's own assertion on the write queue ends the run there.
 +  task automatic run_rate();
 +    rate_line_case();
 +    rate_overload_case();
 +    rate_queue_case();
++    rate_head_case();
 +  endtask
