@@ -739,12 +739,13 @@ Checks on the chip side
 Sign-off status
 ---------------
 
-The low-power revision of release 1.8 is signed off (run ``r18_rate``). The
-release 1.8 database and the grade are not: each passes every check but the
-general mutant draw of the testbench, which ``signoff/pending`` lists as a
-fault of the command. The draw catches 25 of 30 mutants with release 1.3's
-five survivors, which the command's proof leaves undecided. The lines below
-are from the working build of commit e05199a::
+The low-power revision of release 1.8 is signed off (runs ``r18_rate`` and
+``r19_rebuild``). The release 1.8 database and the grade are not: each passes
+every check but the general mutant draw of the testbench, which
+``signoff/pending`` lists as a fault of the command. The draw catches 25 of
+30 mutants with release 1.3's five survivors, which the command's proof
+leaves undecided. The lines below are from run r19, in the working build of
+commit 0fbc313, whose layouts equal those of run r18::
 
    SIGNOFF OPEN fcrx_fix (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
    SIGNOFF OPEN fcrx_133 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record

@@ -38,10 +38,14 @@ revision carried, and lays all three out again (run r18,
   database's spare tie net that the extraction split is gone.
 - At 7.5 ns a list that a held fabric let grow deep gets one frame every
   2.0445 cycles under overload, over the interface's 2.02 (``make
-  rate-deep``, listed). The database's cells fill 55.90% of the frozen
-  outline (listed).
+  rate-deep``, listed). Two trials of a link queue of three mend it but miss
+  2.02 at some start phases at 115 MHz (``make rate-phases``), so neither is
+  taken. The database's cells fill 55.90% of the frozen outline (listed).
+- The run ``rate`` ends with a head read after a splice onto each core
+  queue, which catches the control draw's survivor of run r18.
 
-The figures come from the working build of commit e05199a.
+The figures come from run r19, in a build folder begun empty, whose layouts
+equal those of run r18 (commit e05199a).
 
 Release 1.7
 -----------

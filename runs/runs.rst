@@ -200,3 +200,12 @@ it showed and what followed.
      - 7,754
      - 0
      - 1,600,317
+   * - r19
+     - 0fbc313
+     - release 1.8 built again in an empty build folder, with layouts equal to r18's; a head read case for the control draw's survivor (19 of 20); two link queue trials for the grade's deep-list miss, not taken (``make rate-phases``); ``tool:`` rows tried again; database and grade SIGNOFF OPEN on the mutant row alone, revision SIGNOFF PASS
+     - +0.359 (database)
+     - 0
+     - +0.271, +0.076
+     - 7,754
+     - 0
+     - 1,600,317

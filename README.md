@@ -11,7 +11,7 @@ another core. The block is one flat level, `fcrx`, in IHP SG13G2 at
 outline has a layout of its own, and so has a low-power revision of the
 115 MHz block with added clock gates.
 
-![Release 1.8 database (run r18)](runs/r18_layout.png)
+![Release 1.8 database (run r19)](runs/r19_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -21,12 +21,13 @@ are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The chip takes the release 1.8 database (run r18), a new layout of release
-1.3's logic with the mends of releases 1.7 and 1.8. The 133 MHz grade and
-the low-power revision carry the same logic in layouts of their own. All
-three use the late kit's updated views (`eco/README.rst`), and their figures
-come from the sign-off runs in the working build of commit e05199a (later
-commits change no input of the three databases).
+The chip takes the release 1.8 database (runs r18 and r19), a new layout of
+release 1.3's logic with the mends of releases 1.7 and 1.8. The 133 MHz grade
+and the low-power revision carry the same logic in layouts of their own. All
+three use the late kit's updated views (`eco/README.rst`). Their figures come
+from the sign-off runs of run r19, in a build folder begun empty at commit
+0fbc313, whose layouts equal those of run r18 (later commits change no input
+of the three databases).
 
 | target | specification | release 1.8 database | 133 MHz grade | low-power revision |
 |---|---|---|---|---|
@@ -40,12 +41,12 @@ commits change no input of the three databases).
 | hold buffers (own check) | under 8% of cell area, 2% from release 1.1 | 1.22% | 0.52% | 1.09% |
 | banned cells of the late kit | none | none (own check) | none | none |
 | steering latency | at most 9 cycles | 8 cycles (bench) | 8 cycles (7.5 ns) | 8 cycles |
-| frame interval under overload | one header every 2 cycles; the fabric one frame every 2.0 cycles on average, at most every 2.02 over a run | 2.000 at every phase and list of the bench's cases, 2.0004 on a deep list (`make rate-deep`) | 2.000 in the bench's cases, 2.0445 on a deep list, missed | the same as the database |
+| frame interval under overload | one header every 2 cycles; the fabric one frame every 2.0 cycles on average, at most every 2.02 over a run | 2.000 at every phase and list of the bench's cases and at 24 start phases (`make rate-phases`), 2.0004 on a deep list (`make rate-deep`) | 2.000 in the bench's cases and at 24 start phases, 2.0445 on a deep list, missed | the same as the database |
 | write queues | nothing lost, whatever the traffic | at most 4 and 5 of 8 words for every stream the parsers can send (`make rate-bound`), at most 5 proved on the RTL (`make rate-proof`) | the same logic | the same logic |
 | size | about 31,000 instances (estimate) | 70,677 cells at synthesis, about twice the estimate (r01) | 70,564 | 68,669 |
 | power on the workload, typical corner | revision: at least 10% below the chip database | 92.58 mW | 100.51 mW | 78.76 mW (-14.9%) |
 | spare cells | for metal-only fixes | 124 clusters, 2,852 spares, 1,123 ties, 2.94% of the cell area | 120, 2,760, 1,077, 2.83% | 118, 2,714, 1,062, 2.82% |
-| line and branch coverage | at least 90% each | 99.39% and 96.90% | 99.67% and 97.25% | 99.41% and 97.02% |
+| line and branch coverage | at least 90% each | 99.39% and 96.90% | 99.67% and 97.25% | 99.41% and 97.01% |
 | mutants caught | at least 85% of the general draw | 25 of 30 (83.3%), open | 25 of 30, open | 26 of 30 (86.7%) |
 
 The figures of earlier databases are in [doc/releases.rst](doc/releases.rst) and their run records.
@@ -57,20 +58,22 @@ could overflow when port 0 kept taking the bank of its oldest word, and one
 busy list was popped only every four cycles once its items needed
 descriptor reads. Each has bench cases that see the fault on release 1.7
 (`make rate-before`), and the chip database, the grade and the revision were
-laid out again (r18).
+laid out again (r18). Run r19 built all three again in an empty build
+folder, with the same layouts and sign-off figures.
 
 - **The release 1.8 database is not signed off.** `signoff` gives SIGNOFF
   OPEN on `fcrx_fix` with 29 checks passed, on the general mutant draw
   alone: it keeps release 1.3's five survivors (25 of 30 caught, 26 needed),
   which the command's proof leaves undecided (`tool:` row in
-  `signoff/pending`).
+  `signoff/pending`, tried again in r19 for every configuration). The
+  kit's extra DRC rules find no marker in its GDS (r19).
 - **The 133 MHz grade is not signed off.** With the release 1.8 RTL its
   sign-off gives SIGNOFF OPEN on the general mutant draw alone (25 of 30,
   the same five survivors, `tool:` row), with 29 checks passed and setup
   +0.083 ns at 7.5 ns.
 - **The low-power revision is signed off.** `signoff` gives SIGNOFF PASS
   on `fcrx_lp` with the release 1.8 RTL (30 checks passed, figures
-  recorded). It draws 78.76 mW on the workload, 14.9% below the release 1.8
+  recorded, r18 and again r19). It draws 78.76 mW on the workload, 14.9% below the release 1.8
   database, and its port traces equal the database's in every bench run at
   seeds 1 to 6.
 - Own checks: the write queues hold at most four and five of their eight
@@ -83,14 +86,20 @@ laid out again (r18).
   (listed in `signoff/pending`).
 - At 7.5 ns a core queue that a held fabric let grow deep gets one frame
   every 2.0445 cycles under overload, over the interface's 2.02 (`make
-  rate-deep` fails there, listed). At 115 MHz it gets one every 2.0004.
-- The control mutant draw has a new survivor in the read-ahead's return
-  (`fcrx_rob.sv:693`) that no bench case catches yet. The result half of
-  release 1.7's register fault shows in no simulation.
+  rate-deep` fails there, listed). At 115 MHz it gets one every 2.0004. A
+  link queue of three mends it, but at 115 MHz the overload on one list then
+  misses 2.02 at some start phases, so it is not taken (`make rate-phases`
+  sees both trials miss, r19).
+- The control mutant draw's survivor of run r18 (`fcrx_rob.sv:693`, queue 4
+  never reading its head) is caught by a case added in r19, a head read
+  after a splice onto each core queue. The exception queue's head read has
+  no such case. The result half of release 1.7's register fault shows in no
+  simulation.
 - The drain acknowledge deadlines are 7.2 us at 115 MHz and 7.5 us in the
   grade (F8, by reasoning). The locked benches keep older constants, and
   the 115 MHz park run asserts a loss at 9.0 us, where it is free (r15).
-- Density rules were not run. The design is about twice the size estimate
+- Density rules were not run, since the block's GDS carries no metal fill,
+  which is left to the chip. The design is about twice the size estimate
   because of register-heavy state (r01).
 
 ## Releases
@@ -119,13 +128,14 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff`'s function checks of the frozen RTL and of the chip database's RTL with coverage, the benches of the grade and the revision, the grade's park and overload cases, the claim bound, the revision's port traces at seed 1, the chip database's flow to global placement with its floorplan, scan and early checks and equivalence of the placed netlist, the revision's flow to global placement, and the write queue bound, its trace replay and the release 1.8 cases on release 1.7 |
+| `make ci` | the test command: `signoff`'s function checks of the frozen RTL and of the chip database's RTL with coverage, the benches of the grade and the revision, the grade's park and overload cases, the claim bound, the revision's port traces at seed 1, the chip database's flow to global placement with its floorplan, scan and early checks and equivalence of the placed netlist, the revision's flow to global placement, and the write queue bound, its trace replay, the release 1.8 cases on release 1.7 and the overload at 24 start phases |
 | `make final gds handoff` | the frozen layout to a routed database and GDS, and its views (GDS, netlist, abstract LEF, pin order, SDC, SPEF and Liberty) |
 | `make fix-spare handoff-fix handoff-compare-fix` | the release 1.8 database to a routed database with spare cells, its views with the spare-cell list, and their compare with the frozen views |
 | `make function-fix fix-before rate-before` | design, bench and coverage of the chip database's RTL, and the cases of the release 1.7 and 1.8 mends on releases 1.3 and 1.7, which must show every fault |
 | `make rate-bound rate-replay` | the exhaustive search of the frame writers for the write queues' bound (port 0 always first must overflow), and bench traces of the RTL's queue counts held to the search's rules (a changed trace must fail) |
 | `make rate-proof` | k-induction on the reorder buffer's RTL: no write queue holds more than five words, and release 1.7 overflows (outside CI, about 8 minutes) |
 | `make rate-deep` | overload on a list that a held fabric let grow deep, at 8.695 ns (passes) and 7.5 ns (fails, listed) |
+| `make rate-phases` | the overload on one list at 24 start phases at both core clocks, and two link queue trials that must miss at 8.695 ns (`RATE_TRIAL_DEEP=1` prints their deep-list figures) |
 | `make grade-final grade-spare handoff-133` | the 133 MHz grade to a routed database, its spare cells and its views |
 | `make handoff-compare-133 grade-pins` | the grade's abstract, pin order and pin list against the chip database |
 | `make function-grade eco-iface-bound` | design and bench of the grade at 7.5 ns, and the retire claim bound |
