@@ -203,7 +203,7 @@ following the register port's handshake can see.
 The revision's port traces equal the database's in all 12 bench runs at
 seeds 1 to 6 (``make lp-trace``, 72 compares), with the new case. CI passed
 on a clean clone of commit 0fbc313 in 82 min, on four jobs beside the
-sign-offs.
+sign-offs, and on a clean clone of commit 81ae66d in 65 min.
 
 The revision draws 78.76 mW on the workload, 14.9% below the database's
 92.58 mW. ``make lp-power`` wrote the power tables of both from their
