@@ -4,7 +4,7 @@ GRADE_FLOW_DIR := $(GRADE_DIR)/flow
 GRADE_SETTINGS := flow/fcrx_133/settings.tcl flow/fcrx_133/pins.tcl
 GRADE_CONSTRAINTS := $(sort $(wildcard constraints/fcrx_133/*.sdc constraints/fcrx_133/*.tcl)) $(CONSTRAINTS)
 GRADE_PATCHES := $(ECO_IFACE_PATCHES) eco/park_133/bench.patch eco/retire_wait/bench.patch $(FIX_RTL_PATCH) \
-    eco/fix/bench.patch eco/fix/hook_133.patch eco/rate/bench.patch eco/rate/hook_133.patch
+    eco/fix/bench.patch eco/fix/hook_133.patch eco/rate/bench.patch eco/rate/hook_133.patch $(LINK_BENCH_PATCHES)
 GRADE_SOURCES := $(addprefix $(GRADE_DIR)/src/,$(DESIGN_FILES))
 GRADE_TEST := retire_alloc_interface_wait_rate
 
@@ -50,14 +50,35 @@ $(GRADE_DIR)/design.json: design.json $(GRADE_DIR)/src.stamp
 
 # FLOW
 # The grade runs the block's own flow in a folder of its own, with its constraints and
-# the updated kit views named by its settings file.
-GRADE_MAKE = FLOW_SETTINGS=$(firstword $(GRADE_SETTINGS)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
-    SYNTH_SDC=constraints/fcrx_133/fcrx_func.sdc SYNTH_LIBERTY_DIR=$(abspath $(KIT_UPDATE_DIR)) \
-    $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_FLOW_DIR) DESIGN_FILES="$(GRADE_SOURCES)" \
+# the updated kit views named by its settings file. As in the chip's database, the
+# placement starts from the release 1.8 layout's.
+grade_make = FLOW_SETTINGS=$(firstword $(GRADE_SETTINGS)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+    SYNTH_SDC=constraints/fcrx_133/fcrx_func.sdc SYNTH_LIBERTY_DIR=$(abspath $(KIT_UPDATE_DIR)) PLACE_SEED=$(3) \
+    $(MAKE) --no-print-directory FLOW_DIR=$(1) DESIGN_FILES="$(2)" \
     CONSTRAINTS="$(GRADE_CONSTRAINTS)" FLOW_INPUTS="$(GRADE_SETTINGS) $(KIT_VIEWS)"
+GRADE_MAKE = $(call grade_make,$(GRADE_FLOW_DIR),$(GRADE_SOURCES),$(GRADE_SEED))
 
-grade-synth grade-place grade-cts grade-route grade-final: grade-%: $(GRADE_SOURCES) $(KIT_VIEWS)
+grade-synth grade-place grade-cts grade-route grade-final: grade-%: $(GRADE_SOURCES) $(KIT_VIEWS) grade-seed
 	$(GRADE_MAKE) $*
+
+# PLACEMENT SEED
+GRADE_SEED_DIR := $(GRADE_DIR)/seed
+GRADE_SEED_PATCHES := $(ECO_IFACE_PATCHES) $(RELEASE_1_8_RTL_PATCH)
+GRADE_SEED_SOURCES := $(addprefix $(GRADE_SEED_DIR)/src/,$(DESIGN_FILES))
+GRADE_SEED := $(GRADE_SEED_DIR)/flow/3_place.def
+
+$(GRADE_SEED_DIR)/src.stamp: $(GRADE_SEED_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
+	$(content_stamp)
+
+$(GRADE_SEED_SOURCES) &: $(GRADE_SEED_DIR)/src.stamp
+	rm -rf $(GRADE_SEED_DIR)/src
+	mkdir -p $(GRADE_SEED_DIR)/src
+	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(GRADE_SEED_DIR)/src
+	for patch in $(GRADE_SEED_PATCHES); do patch -s -p1 -d $(GRADE_SEED_DIR)/src < $$patch || exit 1; done
+
+.PHONY: grade-seed
+grade-seed: $(GRADE_SEED_SOURCES) $(KIT_VIEWS)
+	$(call grade_make,$(GRADE_SEED_DIR)/flow,$(GRADE_SEED_SOURCES),) place
 
 # SPARE CELLS
 # The spare stage of the chip's database, on the grade's routed database, with the same
@@ -68,7 +89,7 @@ GRADE_SPARE_MAKE = $(GRADE_MAKE) ECO_SPARE_DIR=$(GRADE_SPARE_DIR) ECO_SPARE_STAR
     CHECKS_DIR=$(GRADE_DIR)/checks
 
 .PHONY: grade-spare grade-checks grade-signoff
-grade-spare: $(GRADE_SOURCES) $(KIT_VIEWS)
+grade-spare: $(GRADE_SOURCES) $(KIT_VIEWS) grade-seed
 	$(GRADE_MAKE) final gds
 	$(GRADE_SPARE_MAKE) eco-spare eco-spare-list eco-spare-picture
 

@@ -2,10 +2,12 @@ FIX_DIR := $(BUILD)/fcrx_fix
 FIX_CONFIG := signoff/fcrx_fix.toml
 FIX_FLOW_DIR := $(FIX_DIR)/flow
 FIX_SETTINGS := flow/fcrx_fix/settings.tcl flow/fcrx_133/pins.tcl
-FIX_RTL_PATCH := eco/fix/rtl.patch eco/rate/rtl.patch
+RELEASE_1_8_RTL_PATCH := eco/fix/rtl.patch eco/rate/rtl.patch
+FIX_RTL_PATCH := $(RELEASE_1_8_RTL_PATCH) eco/link/rtl.patch
 FIX_BENCH_PATCHES := eco/fix/bench.patch eco/fix/hook.patch
 RATE_BENCH_PATCHES := eco/rate/bench.patch eco/rate/hook.patch
-FIX_PATCHES := $(ECO_ALLOC_PATCHES) $(FIX_RTL_PATCH) $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES)
+LINK_BENCH_PATCHES := eco/link/bench.patch
+FIX_PATCHES := $(ECO_ALLOC_PATCHES) $(FIX_RTL_PATCH) $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES) $(LINK_BENCH_PATCHES)
 FIX_SOURCES := $(addprefix $(FIX_DIR)/src/,$(DESIGN_FILES))
 FIX_TEST := retire_alloc_rate
 
@@ -39,13 +41,33 @@ $(FIX_DIR)/design.json: design.json $(FIX_DIR)/src.stamp
 
 # FLOW
 # The block's own flow and constraints in a folder of its own, on the updated kit views.
-FIX_MAKE = FLOW_SETTINGS=$(firstword $(FIX_SETTINGS)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
-    SYNTH_LIBERTY_DIR=$(abspath $(KIT_UPDATE_DIR)) \
-    $(MAKE) --no-print-directory FLOW_DIR=$(FIX_FLOW_DIR) DESIGN_FILES="$(FIX_SOURCES)" \
-    FLOW_INPUTS="$(FIX_SETTINGS) $(KIT_VIEWS)"
+# The placement starts from the release 1.8 layout's, which is laid out again from the
+# release 1.8 RTL with the same flow and settings.
+fix_make = FLOW_SETTINGS=$(firstword $(FIX_SETTINGS)) KIT_UPDATE_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+    SYNTH_LIBERTY_DIR=$(abspath $(KIT_UPDATE_DIR)) PLACE_SEED=$(3) \
+    $(MAKE) --no-print-directory FLOW_DIR=$(1) DESIGN_FILES="$(2)" FLOW_INPUTS="$(FIX_SETTINGS) $(KIT_VIEWS)"
+FIX_MAKE = $(call fix_make,$(FIX_FLOW_DIR),$(FIX_SOURCES),$(FIX_SEED))
 
-fix-synth fix-floorplan fix-place fix-cts fix-route fix-final: fix-%: $(FIX_SOURCES) $(KIT_VIEWS)
+fix-synth fix-floorplan fix-place fix-cts fix-route fix-final: fix-%: $(FIX_SOURCES) $(KIT_VIEWS) fix-seed
 	$(FIX_MAKE) $*
+
+# PLACEMENT SEED
+FIX_SEED_DIR := $(FIX_DIR)/seed
+FIX_SEED_SOURCES := $(addprefix $(FIX_SEED_DIR)/src/,$(DESIGN_FILES))
+FIX_SEED := $(FIX_SEED_DIR)/flow/3_place.def
+
+$(FIX_SEED_DIR)/src.stamp: $(ECO_ALLOC_PATCHES) $(RELEASE_1_8_RTL_PATCH) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
+	$(content_stamp)
+
+$(FIX_SEED_SOURCES) &: $(FIX_SEED_DIR)/src.stamp
+	rm -rf $(FIX_SEED_DIR)/src
+	mkdir -p $(FIX_SEED_DIR)/src
+	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(FIX_SEED_DIR)/src
+	for patch in $(ECO_ALLOC_PATCHES) $(RELEASE_1_8_RTL_PATCH); do patch -s -p1 -d $(FIX_SEED_DIR)/src < $$patch || exit 1; done
+
+.PHONY: fix-seed
+fix-seed: $(FIX_SEED_SOURCES) $(KIT_VIEWS)
+	$(call fix_make,$(FIX_SEED_DIR)/flow,$(FIX_SEED_SOURCES),) place
 
 # SPARE CELLS
 # The spare stage of release 1.3, with the same cluster mix, spaced by the free sites of
@@ -56,7 +78,7 @@ FIX_SPARE_MAKE = $(FIX_MAKE) ECO_SPARE_DIR=$(FIX_SPARE_DIR) ECO_SPARE_START=$(FI
     CHECKS_DIR=$(FIX_DIR)/checks
 
 .PHONY: fix-spare fix-checks fix-signoff fix-floorplan-check fix-early
-fix-spare: $(FIX_SOURCES) $(KIT_VIEWS)
+fix-spare: $(FIX_SOURCES) $(KIT_VIEWS) fix-seed
 	$(FIX_MAKE) final gds
 	$(FIX_SPARE_MAKE) eco-spare eco-spare-list eco-spare-picture
 
@@ -76,11 +98,11 @@ function-fix: $(FIX_DIR)/design.json $(FIX_SOURCES) $(KIT_VIEWS)
 	signoff run $(FIX_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench,coverage --out $(BUILD)/signoff/function_fix
 
 # The placed database's floorplan and scan, and its constraints before routing.
-fix-floorplan-check: $(FIX_SOURCES) $(KIT_VIEWS)
+fix-floorplan-check: $(FIX_SOURCES) $(KIT_VIEWS) fix-seed
 	$(FIX_MAKE) place
 	python3 scripts/check_floorplan.py --def $(FIX_FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl
 
-fix-early: $(FIX_SOURCES) $(KIT_VIEWS) $(FIX_DIR)/design.json
+fix-early: $(FIX_SOURCES) $(KIT_VIEWS) $(FIX_DIR)/design.json fix-seed
 	$(FIX_MAKE) place
 	signoff run $(FIX_CONFIG) -j $(JOBS) --early $(FIX_FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early_fix
 
@@ -101,7 +123,7 @@ $(FIX_DIR)/equivalence/pass: $(FIX_FINAL).v $(FIX_SOURCES)
 	$(call prove_scan_netlist,$<,$(FIX_FLOW_DIR)/1_synth_stages,$(@D),$(FIX_SOURCES))
 
 ifneq ($(FLOW_DIR),$(FIX_FLOW_DIR))
-$(FIX_FLOW_DIR)/3_place.v: $(FIX_SOURCES) $(KIT_VIEWS)
+$(FIX_FLOW_DIR)/3_place.v: $(FIX_SOURCES) $(KIT_VIEWS) fix-seed
 	$(FIX_MAKE) place
 endif
 
@@ -247,11 +269,42 @@ rate-before: $(RATE_BEFORE_SOURCES) $(FIX_SOURCES) tests/rate/before_misses.txt
 	done < tests/rate/before_misses.txt; exit $$status
 	@echo "rate-before: every fault shows on release 1.7, and the mended RTL passes"
 
-# OVERLOAD ON A DEEP LIST
+# CASE OF THE RELEASE 1.9 MEND ON RELEASE 1.8
+# The overload on a deep list, run on the release 1.8 RTL at 7.5 ns, must miss 2.02 cycles
+# at every kind of list and phase, and the mended RTL must pass the throughput run at both
+# core clocks.
+LINK_BEFORE_DIR := $(FIX_DIR)/link_before
+LINK_BEFORE_PATCHES := $(ECO_ALLOC_PATCHES) $(RELEASE_1_8_RTL_PATCH) $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES) \
+    $(LINK_BENCH_PATCHES)
+LINK_BEFORE_SOURCES := $(addprefix $(LINK_BEFORE_DIR)/src/,$(DESIGN_FILES))
+
+$(LINK_BEFORE_DIR)/src.stamp: $(LINK_BEFORE_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
+	$(content_stamp)
+
+$(LINK_BEFORE_SOURCES) &: $(LINK_BEFORE_DIR)/src.stamp
+	rm -rf $(LINK_BEFORE_DIR)/src
+	mkdir -p $(LINK_BEFORE_DIR)/src
+	cp --parents $(DESIGN_FILES) $(ECO_RETIRE_BENCH) $(LINK_BEFORE_DIR)/src
+	for patch in $(LINK_BEFORE_PATCHES); do patch -s -p1 -d $(LINK_BEFORE_DIR)/src < $$patch || exit 1; done
+
+.PHONY: link-before
+link-before: $(LINK_BEFORE_SOURCES) $(FIX_SOURCES)
+	-$(call fix_sim,$(LINK_BEFORE_DIR)/src,,rate) +period_ns=7.5 > $(LINK_BEFORE_DIR)/before.log 2>&1
+	grep -h "overload on a deep list, cycles a frame" $(LINK_BEFORE_DIR)/before.log | sed "s/^BENCH [0-9.]* ns: /link-before: release 1.8, 7.5 ns: /"
+	test "$$(grep -c '^ERROR.*overload on a deep list, .*, phase' $(LINK_BEFORE_DIR)/before.log)" -eq 6
+	for period in 8.695 7.5; do \
+	    $(call fix_sim,$(FIX_DIR)/src,,rate) +period_ns=$$period > $(LINK_BEFORE_DIR)/after_$$period.log 2>&1 \
+	        || { grep -E "^(ERROR|BENCH FAIL)" $(LINK_BEFORE_DIR)/after_$$period.log | head; exit 1; }; \
+	    grep -q "^BENCH PASS" $(LINK_BEFORE_DIR)/after_$$period.log || exit 1; \
+	    grep -h "overload on a deep list, cycles a frame" $(LINK_BEFORE_DIR)/after_$$period.log \
+	        | sed "s/^BENCH [0-9.]* ns: /link-before: mended, $$period ns: /"; \
+	done
+	@echo "link-before: every deep-list run misses on release 1.8 at 7.5 ns, and the mended RTL passes"
+
+# OVERLOAD ON A DEEP LIST, LONG
 # The fabric holds off for 3,000 cycles under overload on one core queue, and the frame
-# interval is measured once the list has drained to its steady depth. At 8.695 ns it
-# must stay within 2.02 cycles. At 7.5 ns it misses, as the specification's budgets
-# record, so the target fails there.
+# interval is measured from 2,000 cycles after the release to the end of a 54,000-cycle
+# run. It must stay within 2.02 cycles at both core clocks.
 RATE_DEEP_DIR := $(RATE_DIR)/deep
 
 .PHONY: rate-deep
@@ -269,14 +322,15 @@ rate-deep: $(FIX_SOURCES) eco/rate/deep.patch
 
 # OVERLOAD AT 24 START PHASES
 # The run rate with its overload on one list at 24 start phases in place of four, at both
-# core clocks. Two trials of a link queue of three, which the lookup may issue past, mend
-# the deep list at 7.5 ns but lose frames at some phases at 8.695 ns, so on them the
-# target must see a miss. RATE_TRIAL_DEEP=1 prints their deep-list figures as well.
+# core clocks, must hold 2.02 cycles everywhere. Two trials on the release 1.8 RTL with a
+# link queue of three alone, which the lookup may issue past, lose frames at some phases
+# at 8.695 ns, since the list that the lookup no longer drains then starves the reader of
+# banks. They must see a miss. RATE_TRIAL_DEEP=1 prints their deep-list figures as well.
 RATE_PHASES_DIR := $(RATE_DIR)/phases
 RATE_TRIALS := tests/rate/link_three.patch tests/rate/link_first_wait.patch
 
 .PHONY: rate-phases
-rate-phases: $(FIX_SOURCES) tests/rate/phases.patch $(RATE_TRIALS) eco/rate/deep.patch
+rate-phases: $(FIX_SOURCES) $(LINK_BEFORE_SOURCES) tests/rate/phases.patch $(RATE_TRIALS) eco/rate/deep.patch
 	rm -rf $(RATE_PHASES_DIR)
 	mkdir -p $(RATE_PHASES_DIR)
 	cp -r $(FIX_DIR)/src $(RATE_PHASES_DIR)/src
@@ -288,12 +342,14 @@ rate-phases: $(FIX_SOURCES) tests/rate/phases.patch $(RATE_TRIALS) eco/rate/deep
 	done
 	for trial in $(RATE_TRIALS); do \
 	    name=$$(basename $$trial .patch); \
-	    cp -r $(RATE_PHASES_DIR)/src $(RATE_PHASES_DIR)/$$name; \
+	    cp -r $(LINK_BEFORE_DIR)/src $(RATE_PHASES_DIR)/$$name; \
+	    patch -s -p1 -d $(RATE_PHASES_DIR)/$$name < tests/rate/phases.patch || exit 1; \
 	    patch -s -p1 -d $(RATE_PHASES_DIR)/$$name < $$trial || exit 1; \
 	    $(call fix_sim,$(RATE_PHASES_DIR)/$$name,,rate) > $(RATE_PHASES_DIR)/$$name.log 2>&1; \
 	    grep -h "overload on one list, one exchange: a frame every" $(RATE_PHASES_DIR)/$$name.log \
 	        | sed "s/^BENCH [0-9.]* ns: /rate-phases: $$name, 8.695 ns: /"; \
-	    if grep -q "^BENCH PASS" $(RATE_PHASES_DIR)/$$name.log; then echo "rate-phases: $$name passes"; exit 1; fi; \
+	    if ! grep -q "^ERROR.*overload on one list, .*phase" $(RATE_PHASES_DIR)/$$name.log; then \
+	        echo "rate-phases: $$name holds 2.02 at every phase"; exit 1; fi; \
 	    if [ "$(RATE_TRIAL_DEEP)" = 1 ]; then \
 	        patch -s -p1 -d $(RATE_PHASES_DIR)/$$name < eco/rate/deep.patch || exit 1; \
 	        for period in 8.695 7.5; do \
@@ -303,7 +359,7 @@ rate-phases: $(FIX_SOURCES) tests/rate/phases.patch $(RATE_TRIALS) eco/rate/deep
 	        done; \
 	    fi; \
 	done
-	@echo "rate-phases: release 1.8 holds 2.02 cycles at every start phase, and both trials miss it"
+	@echo "rate-phases: the mended RTL holds 2.02 cycles at every start phase, and both trials miss it"
 
 # WRITE QUEUE PROOF
 # k-induction on the reorder buffer's RTL with a free reader and free port beats: no

@@ -6,6 +6,9 @@ DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 # A speed grade adds its settings file and timing views here.
 FLOW_INPUTS ?=
+# A layout seeded from an earlier one names that layout's placement DEF here.
+PLACE_SEED ?=
+export PLACE_SEED
 FLOW_COMMON := flow/fcrx/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(CONSTRAINTS) $(FLOW_INPUTS)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
@@ -27,7 +30,7 @@ $(FLOW_DIR)/%.stamp: FORCE
 
 $(FLOW_DIR)/1_synth.stamp: design.json $(DESIGN_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk $(FLOW_INPUTS)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v flow/fcrx/floorplan.tcl flow/fcrx/pdn.tcl $(FLOW_COMMON)
-$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb flow/fcrx/place.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb flow/fcrx/place.tcl $(FLOW_COMMON) $(PLACE_SEED)
 
 # STAGES
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp

@@ -1,14 +1,25 @@
 source flow/fcrx/setup.tcl
 source flow/lib/scan.tcl
+source flow/lib/seed.tcl
 set_thread_count 8
 
 read_libraries
 read_db $flow_dir/2_floorplan.odb
 read_constraints
 
+# SEED
+# A layout of a small RTL change may start from the placement of the layout before it, which
+# keeps the arrangement that met timing. The first placement then goes on from the seeded
+# registers and places the rest among them.
+set first_options {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+    seed_placement $::env(PLACE_SEED)
+    set first_options -incremental
+}
+
 # FIRST PLACEMENT
 # A quick placement gives the flops the places by which the chains are stitched.
-global_placement -density $place_density -skip_routability
+global_placement -density $place_density -skip_routability {*}$first_options
 
 # SCAN CHAINS
 source constraints/scan_chains.tcl

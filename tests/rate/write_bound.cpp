@@ -218,7 +218,7 @@ bool arbitrate(State &state, const bool push[2], const Entry arriving[2], int wa
   for (int step = 0; step < 2; step++) {
     int p = step ^ lead;
     Writer &w = state.port[p];
-    int open = w.count <= 1 ? free_banks & ~wanted : free_banks;
+    int open = w.count <= 2 ? free_banks & ~wanted : free_banks;
     bool need[3];
     for (int e = 0; e < 3; e++) {
       need[e] = w.count > e && w.queue[e].write && !w.queue[e].done;
@@ -323,7 +323,7 @@ int replay(const char *name) {
 
 // SEARCH
 // Every beat on each port in every cycle, and every reader request of at most two banks
-// while a queue holds one word or none, from reset until no new state appears.
+// while a queue holds two words or fewer, from reset until no new state appears.
 int main(int argc, char **argv) {
   if (argc == 3 && strcmp(argv[1], "replay") == 0) {
     return replay(argv[2]);
@@ -352,7 +352,7 @@ int main(int argc, char **argv) {
               || !take_beat(taken.port[1], beat1, push[1], arriving[1])) {
             continue;
           }
-          bool reader_matters = taken.port[0].count <= 1 || taken.port[1].count <= 1;
+          bool reader_matters = taken.port[0].count <= 2 || taken.port[1].count <= 2;
           for (int wanted = 0; wanted < (reader_matters ? 16 : 1); wanted++) {
             if (__builtin_popcount(wanted) > 2) {
               continue;
