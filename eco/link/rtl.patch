@@ -71,3 +71,16 @@
  
    // OWNER TABLE
    output logic [3:0]             owner_enable,
+@@ -762,7 +762,11 @@
+       forward_select <= '0;
+       link_valid <= 1'b0;
+     end else begin
+-      forward_entry <= new_entry;
++      // Only a lookup's entry is kept, so that the register never takes the owner table's
++      // unwritten contents after reset.
++      if (s2_valid) begin
++        forward_entry <= new_entry;
++      end
+       forward_select <= write_way & {WAYS{same_set}};
+       link_valid <= link_fire;
+     end

@@ -274,6 +274,10 @@ module fcrx_write_bound
               newest_ended : assert (u_rob.in_frame[p] || !write || u_rob.alloc[p][1:0] == slot + 2'd1);
               newest_aborted : assert (u_rob.in_frame[p] || write
                                        || u_rob.alloc[p][1:0] == u_rob.first_position[p][1:0] + 2'd1);
+              // A writer may now wait on the reader's banks for any number of cycles, so the
+              // aborted frame's first slot is tied to its last queued word directly.
+              newest_aborted_slot : assert ((u_rob.in_frame[p] && !u_rob.dropping[p]) || write || e == 0
+                                            || u_rob.first_position[p][1:0] == g_entry[BEFORE].first_slot);
             end
           end
         end
