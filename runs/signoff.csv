@@ -98,19 +98,19 @@ fcrx_fix,bench_frame_interval_cycles,2
 fcrx_fix,bench_steer_latency_cycles,8
 fcrx_fix,bench_workload_frames,1379
 fcrx_fix,bench_workload_words_per_cycle,1.669
-fcrx_fix,cell_area_um2,1.60032e+06
+fcrx_fix,cell_area_um2,1.59728e+06
 fcrx_fix,core_area_um2,4.84967e+06
 fcrx_fix,die_area_um2,4.94838e+06
 fcrx_fix,excepted_endpoints,3276
 fcrx_fix,exceptions,14
-fcrx_fix,hold_slack_ns,0.075744
+fcrx_fix,hold_slack_ns,0.076033
 fcrx_fix,max_delays_ns,8
 fcrx_fix,period_ns,8.695
-fcrx_fix,power_mw,92.5844
-fcrx_fix,setup_slack_ns,0.359314
-fcrx_fix,synth_cells,70677
-fcrx_fix,timed_endpoints,79433
-fcrx_fix,wire_length_um,7.08587e+06
+fcrx_fix,power_mw,94.007
+fcrx_fix,setup_slack_ns,0.346875
+fcrx_fix,synth_cells,70851
+fcrx_fix,timed_endpoints,79913
+fcrx_fix,wire_length_um,7.14581e+06
 fcrx_lp,bench_alloc_frame_interval_cycles,2
 fcrx_lp,bench_alloc_line_sof_drops,0
 fcrx_lp,bench_alloc_sof_drops,285
