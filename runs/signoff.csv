@@ -24,19 +24,19 @@ fcrx_133,bench_reset_window_unread_ns,22.149
 fcrx_133,bench_steer_latency_cycles,8
 fcrx_133,bench_workload_frames,1252
 fcrx_133,bench_workload_words_per_cycle,1.435
-fcrx_133,cell_area_um2,1.60259e+06
+fcrx_133,cell_area_um2,1.62282e+06
 fcrx_133,core_area_um2,4.84967e+06
 fcrx_133,die_area_um2,4.94838e+06
 fcrx_133,excepted_endpoints,3276
 fcrx_133,exceptions,14
-fcrx_133,hold_slack_ns,0.071463
+fcrx_133,hold_slack_ns,0.081725
 fcrx_133,max_delays_ns,7
 fcrx_133,period_ns,7.5
-fcrx_133,power_mw,100.514
-fcrx_133,setup_slack_ns,0.083086
-fcrx_133,synth_cells,70564
-fcrx_133,timed_endpoints,79433
-fcrx_133,wire_length_um,7.26443e+06
+fcrx_133,power_mw,103.911
+fcrx_133,setup_slack_ns,0.118611
+fcrx_133,synth_cells,71360
+fcrx_133,timed_endpoints,79913
+fcrx_133,wire_length_um,7.50872e+06
 fcrx_eco,bench_frame_interval_cycles,2
 fcrx_eco,bench_steer_latency_cycles,8
 fcrx_eco,bench_workload_frames,1379
