@@ -50,7 +50,8 @@ Rows F9 and F10 are faults of release 1.7 that bench cases showed, and rows
 T1 to T3 come from a review of their mends by a reviewer who had no part in
 them and saw only the requirements and the changed plan. The mends change
 the bank arbitration and the descriptor RAM's timing, and are in the RTL and
-bench patches of ``eco/rate`` (run ``r18_rate``).
+bench patches of ``eco/rate`` (run ``r18_rate``). Row T1 was mended in release 1.9 by the RTL and bench patches of
+``eco/link`` (run ``r20_link``).
 
 Bench runs are selected with ``+test=NAME``. All eleven runs pass on the
 frozen RTL (``workload``, ``overload``, ``overload_one``, ``latency``,
@@ -411,15 +412,17 @@ records.
        the lookup issues nothing while a link waits. The fabric sees one
        frame every 2.0445 cycles, over the 2.02 of the interface.
      - major
-     - Not mended. A link queue of three that the lookup may issue past
-       gives 2.0008 cycles at 7.5 ns, but at 8.695 ns the overload on one
-       list then misses 2.02 at 4 of 24 start phases (up to 2.163), because
-       the frame-store reader falls behind the writers on the banks. Issuing
-       past a link only in the cycle that it first waits misses at one phase
-       (2.020). The interface and the specification give the grade's figure
-     - ``make rate-deep`` fails at 7.5 ns (2.0445) and passes at 8.695 ns
-       (2.0004), as a listed miss. ``make rate-phases`` holds release 1.8 to
-       2.000 at 24 start phases at both clocks and sees both trials miss
+     - The link queue has three entries and the lookup issues while it
+       holds at most one, so a link that waits a cycle costs no lookup slot.
+       A list that has grown deep then stays deep, and at 115 MHz the reader
+       fell behind the writers on the banks at some phases, so a writer with
+       two words or fewer queued now keeps off the reader's next two banks
+       (release 1.9, ``eco/link``)
+     - ``overload on a deep list`` in the run ``rate``, two phases and three
+       kinds of list, fails on release 1.8 at 7.5 ns (``make link-before``).
+       ``make rate-deep`` holds 2.02 at both clocks, and ``make
+       rate-phases`` holds 24 start phases at both clocks and sees a link
+       queue of three alone miss at 8.695 ns
    * - T2
      - The plan said that no pop needing a descriptor read is granted while
        a link or a completion waits. Read so, a deep list is popped every

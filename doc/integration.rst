@@ -7,11 +7,11 @@ northeast corner, where the chip places its process and temperature monitor.
 The block has three asynchronous clocks, one supply pair on TopMetal1 and
 signal pins on three edges.
 
-We hand over seven databases. The chip takes the release 1.8 database
-(run ``r18_rate``, configuration ``fcrx_fix``). It has the logic of release
-1.3 with the mends of releases 1.7 and 1.8, in a layout of its own on the
+We hand over seven databases. The chip takes the release 1.9 database
+(run ``r20_link``, configuration ``fcrx_fix``). It has the logic of release
+1.3 with the mends of releases 1.7, 1.8 and 1.9, in a layout of its own on the
 late kit with the pins, pin order and outline that every earlier database
-kept (see `Release 1.8 database`_). The 133 MHz grade and the low-power revision carry the same
+kept (see `Release 1.9 database`_). The 133 MHz grade and the low-power revision carry the same
 logic in layouts of their own (see `133 MHz grade`_ and `Low-power
 revision`_). The earlier databases keep the faults. The frozen database is
 the design as routed and checked on the kit that was current at RTL freeze,
@@ -19,8 +19,9 @@ and the ECO database is the same design after the late kit update. The
 retire ECO database of release 1.2 (run ``r12_retire_eco``) fixed three
 faults of the automatic retire path, and the spare-cell database of release
 1.3 (run ``r13_spare_cells``) added spare cells to it. ``make signoff``
-rebuilds the frozen database, the release 1.8 database, the grade and the
-revision. The release 1.7 databases build at commit 4f8660c. The ECO databases of releases 1.0 to 1.3 stay buildable by their
+rebuilds the frozen database, the release 1.9 database, the grade and the
+revision. The release 1.7 databases build at commit 4f8660c and those of
+release 1.8 at commit 3efaaf7. The ECO databases of releases 1.0 to 1.3 stay buildable by their
 own targets, and their views and compares come from the clean-checkout
 builds of runs r11 to r16.
 
@@ -227,30 +228,33 @@ antenna areas included (r13). What the chip sees change:
 * The GDS, with the spares, the tie cells and their wires, and the fill
   around them.
 
-Release 1.8 database
+Release 1.9 database
 ~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-fix`` writes the same twelve views of the release 1.8 database
+``make handoff-fix`` writes the same twelve views of the release 1.9 database
 (``build/fcrx_fix/spare/``) to ``build/handoff/fcrx_fix/``, with the updated kit
 views and the block's constraints, and adds its spare-cell list. The database
-has the logic of release 1.3 with the mends of releases 1.7 and 1.8 (runs r17
-and r18) and takes the place of the release 1.7 database.
+has the logic of release 1.3 with the mends of releases 1.7, 1.8 and 1.9 (runs
+r17, r18 and r20) and takes the place of the release 1.8 database.
 
 ``make handoff-compare-fix`` compares the abstract and pin order with the
 frozen set of the same build. The pin file is equal (420 signal pins), and
 the abstract is equal in outline, pins, layers and obstructions. Its antenna
 areas differ on all 420 pins, because the wires behind them are new, so the
-chip checks its antennas again with this abstract (r18). What the chip sees
-differ from the release 1.7 database:
+chip checks its antennas again with this abstract (r20). What the chip sees
+differ from the release 1.8 database:
 
 * The netlist, the parasitics, the GDS and the spare-cell list are new, and
   the cell names do not correspond, so a metal-only fix made for one does
   not apply to the other.
-* The frame writers share the banks by queue fill, and one busy core queue
-  is popped every two cycles. Under overload on a deep queue the fabric sees
-  one frame every 2.0 cycles at 115 MHz.
-* The block draws 92.6 mW on the workload at the typical corner, against
-  the release 1.7 database's 92.1 mW.
+* Under overload the fabric sees one frame every 2.0 cycles at both grades,
+  also on a core queue that ``fab_ready`` let grow deep.
+* The scan chains keep their number and clocks, and their lengths change
+  with the netlist (1,934 to 1,941 flops in the six ``clk_core`` chains, 1,316
+  in ``clk_mac``'s and 90 in ``clk_reg``'s), so the tester's patterns are
+  made again.
+* The block draws 94.0 mW on the workload at the typical corner, against
+  the release 1.8 database's 92.6 mW.
 * The timing views are new, and top-level timing is run again with them.
   The port budgets and constraints are the block's.
 
@@ -260,17 +264,17 @@ differ from the release 1.7 database:
 ``make handoff-133`` writes the same twelve views of the grade's database
 (``build/fcrx_133/spare/``) to ``build/handoff/fcrx_133/``, with the updated
 kit views and the grade's constraints, and adds its spare-cell list. The grade
-has the logic of the release 1.8 database and takes its place in a chip whose
+has the logic of the release 1.9 database and takes its place in a chip whose
 fabric runs at 133 MHz. ``make handoff-compare-133`` compares its abstract and
-pin order with the release 1.8 set: the pin file is equal, and the abstract
-but for the antenna areas of 378 pins (r18). What the chip sees differ:
+pin order with the release 1.9 set: the pin file is equal, and the abstract
+but for the antenna areas of 391 pins (r20). What the chip sees differ:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - Release 1.8 database
+     - Release 1.9 database
      - 133 MHz grade
    * - ``clk_core`` period
      - 8.695 ns
@@ -282,11 +286,11 @@ but for the antenna areas of 378 pins (r18). What the chip sees differ:
      - 4.2 ns, 8.0 ns, 25%
      - unchanged
    * - power on the workload, typical corner
-     - 92.6 mW
-     - 100.5 mW
+     - 94.0 mW
+     - 103.9 mW
    * - spare cells
-     - 124 clusters, 2,852 spares, 1,123 tie cells
-     - 120 clusters, 2,760 spares, 1,077 tie cells
+     - 119 clusters, 2,737 spares, 1,079 tie cells
+     - 122 clusters, 2,806 spares, 1,102 tie cells
 
 The netlist, the parasitics, the GDS and the spare-cell list are the grade's
 own, and a metal-only fix made for one database does not apply to the other.
@@ -297,13 +301,13 @@ Low-power revision
 ``make handoff-lp`` writes the same twelve views of the revision's database
 (``build/fcrx_lp/spare/``) to ``build/handoff/fcrx_lp/``, with the updated kit
 views and the block's constraints, and adds its spare-cell list. The revision
-takes the place of the release 1.8 database and behaves the same at every
+takes the place of the release 1.9 database and behaves the same at every
 port in every cycle (``make lp-trace`` compares the port traces of every bench
 run). ``make handoff-compare-lp`` compares its abstract and pin order with the
-release 1.8 set: the pin file is equal, and the abstract but for the antenna
-areas of 398 pins (r18). It draws 78.76 mW on the workload against the
-database's 92.6 mW. The netlist has the revision's clock gates, and its
-netlist, parasitics, GDS and spare-cell list (118 clusters, 2,714 spares, 1,062 tie cells) are its own. Top-level timing is run again with its views.
+release 1.9 set: the pin file is equal, and the abstract but for the antenna
+areas of 411 pins (r20). It draws 80.6 mW on the workload against the
+database's 94.0 mW. The netlist has the revision's clock gates, and its
+netlist, parasitics, GDS and spare-cell list (122 clusters, 2,806 spares, 1,095 tie cells) are its own. Top-level timing is run again with its views.
 
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -648,8 +652,8 @@ Crossings
 
 Every crossing between the block's clocks lies inside the block. Sign-off
 checks each of them against the entries below, which are those of the
-release 1.7 and 1.8 RTLs (``signoff/fcrx_crossings.toml``), since release
-1.8 adds no crossing. The databases of
+release 1.7 to 1.9 RTLs (``signoff/fcrx_crossings.toml``), since releases
+1.8 and 1.9 add no crossing. The databases of
 releases 1.0 to 1.3 have the older entries of
 ``signoff/fcrx_crossings_13.toml``.
 
@@ -739,18 +743,17 @@ Checks on the chip side
 Sign-off status
 ---------------
 
-The low-power revision of release 1.8 is signed off (runs ``r18_rate`` and
-``r19_rebuild``). The release 1.8 database and the grade are not: each passes
-every check but the general mutant draw of the testbench, which
-``signoff/pending`` lists as a fault of the command. The draw catches 25 of
-30 mutants with release 1.3's five survivors, which the command's proof
-leaves undecided. The lines below are from run r19, in the working build of
-commit 0fbc313, whose layouts equal those of run r18::
+The release 1.9 database is signed off (run ``r20_link``). So is the low-power revision, whose hold cells are over the 2% of release 1.1 (2.24%, listed). The 133 MHz
+grade is not: it passes every check but the general mutant draw of the
+testbench, which ``signoff/pending`` lists as a fault of the command. Its draw
+catches 25 of 30 mutants with release 1.3's five survivors, which the
+command's proof leaves undecided. The lines below are from run r20, in the
+working build whose inputs are those of commit 5440eea::
 
-   SIGNOFF OPEN fcrx_fix (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS fcrx_fix: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF OPEN fcrx_133 (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS fcrx_lp: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The earlier databases keep the sign-off of run r16, which is in their own
-run records. Only the revision's views are signed off. The others are for
-floorplan and integration work and not for tape-out.
+run records. Only the views of the signed-off databases are for tape-out.
+The others are for floorplan and integration work.

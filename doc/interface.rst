@@ -405,10 +405,10 @@ header-only frames on both ports and no gap, the lookup takes one header
 every two cycles whether the frames allocate or not, and the excess is
 dropped at SOF. In some phases of the clocks the output stage then takes no
 head for a cycle now and then, so the fabric sees one frame every 2.0 cycles
-on average and at most every 2.02 cycles over a run, at both grades and with
-an automatic retire waiting. In the 133 MHz grade a core queue that
-``fab_ready`` has let grow deep before the overload gets one frame every
-2.045 cycles instead. At line rate no FCP_CMND is dropped.
+on average and at most every 2.02 cycles over a run, at both grades,
+whatever the lists (also a core queue that ``fab_ready`` has let grow deep
+before the overload) and with an automatic retire waiting. At line rate no
+FCP_CMND is dropped.
 
 Fabric stream
 -------------

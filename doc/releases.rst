@@ -8,9 +8,44 @@ earlier ones and rebuilt them unchanged, so the chip could compare any two. Rele
 ECO databases of releases 1.0 to 1.3, whose last clean-checkout build is that of
 commit 26e900e (run r16). Release 1.8 lays the three databases out again
 with its own RTL, and those of release 1.7 build at commit 4f8660c (run r17).
+Release 1.9 does the same, and those of release 1.8 build at commit 3efaaf7
+(run r19).
 The run records in ``runs/`` hold the figures, and
 ``runs/signoff.csv`` the sign-off figures of the working build that each release
 recorded.
+
+Release 1.9
+-----------
+
+Release 1.9 mends one throughput fault of the release 1.8 RTL, which the
+chip database, the 133 MHz grade and the low-power revision carried, and
+lays all three out again (run r20, ``runs/r20_link.rst``).
+
+- At 7.5 ns, under overload on a list that a held fabric let grow deep, a
+  link that waited a cycle behind a pop's descriptor read cost the lookup an
+  issue slot, and the fabric saw one frame every 2.041 cycles. The link
+  queue now has three entries and the lookup issues while it holds one link
+  or none. A writer with two words or fewer queued keeps off the reader's
+  next two banks, which the deep list needs at 115 MHz.
+- The lookup's forwarding register loads only with a lookup in its last
+  stage, so no scan output shows the owner table's unwritten contents after
+  reset.
+- The case ``overload on a deep list`` joins the run ``rate``
+  (``eco/link/bench.patch``), and ``make link-before`` sees it miss on
+  release 1.8 at 7.5 ns. The interface and the specification give one
+  overload figure for both grades again.
+- The database and the grade place their cells from the release 1.8
+  placements, which keeps the scheduler's staging words beside the grant
+  logic. Placed from scratch, both missed setup.
+- The database is signed off (SIGNOFF PASS, 30 checks, 94.01 mW), its
+  general mutant draw catching 26 of 30, so its ``tool:`` row is gone. The
+  revision is signed off again (SIGNOFF PASS, 80.57 mW, 14.3% below the
+  database), with hold cells over the 2% of release 1.1 (2.24%, listed). The
+  grade is OPEN on the general mutant draw alone (25 of 30, the same five
+  survivors), with setup +0.119 ns at 7.5 ns.
+
+The figures come from run r20, in a working build whose inputs are those of
+commit 5440eea.
 
 Release 1.8
 -----------

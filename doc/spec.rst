@@ -292,7 +292,10 @@ second one's registered copy of that way, and compare, free-way choice,
 migration check and pending count all use it. Two FCP_CMNDs of one set can
 therefore not take the same free way, and two parked frames of one
 exchange raise the pending count by two. The next pair reads after both
-writes and needs no forwarding.
+writes and needs no forwarding. The forwarding register loads only in
+cycles with a lookup in its last stage, so after reset it never holds the
+owner table's unwritten contents, which the scan chain would show on a scan
+output.
 
 The set is an XOR fold of the 40-bit key ``{S_ID, OX_ID}``::
 
@@ -492,7 +495,7 @@ send an SOF with its EOF, end a frame normally only on its third word or
 later, and may cut a frame with an abort beat at any time, so no two frame
 ends follow each other in a queue. Port 0's queue then holds at most four
 words and port 1's at most five. With port 0 always first, the same search
-overflows eight words 25 cycles after reset, as port 0 can take the bank of
+overflows eight words 16 cycles after reset, as port 0 can take the bank of
 port 1's oldest word again and again. ``make rate-proof`` proves the bound
 on the RTL itself: by k-induction on the reorder buffer with a free reader
 and free beats on both ports, in any cycle, no write queue holds more than
@@ -500,9 +503,11 @@ five words, and on release 1.7 it finds port 1's queue overflowing 22 cycles
 after reset.
 
 The reader looks at a window of eight words ahead and reads any of them
-whose bank the writers leave free, into 16 staging words. At line rate the
-writers leave too few free banks for that, so a writer with a single word
-queued also keeps off the banks of the reader's next two words.
+whose bank the writers leave free, into 16 staging words. At line rate, and
+under overload on a list that has grown deep, the writers, whose queues then
+hold two words most of the time, leave too few free banks for that. A writer
+with two words or fewer queued therefore also keeps off the banks of the
+reader's next two words.
 
 The ring's retire pointer advances over slots that the reader has released.
 A frame that fills its ring after admission is aborted. It keeps only its
@@ -535,11 +540,15 @@ second item's fields, and the flags of a completion that arrives while their
 read is in flight, always describe their own item. A header-only frame costs
 two descriptor accesses and a longer frame at most three. At the descriptor
 RAM a pop's read goes first, then a completion, a link and a read-ahead. Link
-requests wait in a two-entry queue, and the lookup issues no header while one
-waits. While a link or a completion waits, the scheduler grants no pop of a
-list without a read-ahead, whose pop must read the new head itself, so that
-neither waits behind a run of such pops. A granted list is popped at the next edge and is
-not offered again in between, so one busy list of any depth is popped every
+requests wait in a three-entry queue, and the lookup issues a header only
+while it holds one link or none. A lookup's link arrives three cycles after
+its issue and no read issues two cycles after another, so at most two links
+follow the one that the lookup saw, and a link that waits a cycle behind a
+pop's read costs the lookup no slot. While a link or a completion waits,
+the scheduler grants no pop of a list without a read-ahead, whose pop must
+read the new head itself, so that neither waits behind a run of such pops. A
+granted list is popped at the next edge and is not offered again in
+between, so one busy list of any depth is popped every
 two cycles.
 
 Budgets at line rate
@@ -589,16 +598,16 @@ lookup, the output (two beats per frame) and the descriptor RAM (two accesses
 per frame) are then fully used, and the banks carry 3 of their 4 accesses
 per cycle. In some phases of the clocks the output stage takes no head for a
 cycle now and then, so the fabric sees one frame every 2.0 cycles on average
-and at most every 2.02 cycles over a run, at both grades and with an
-automatic retire waiting. At 115 MHz this holds whatever the lists, also on
-one list that a stalled fabric has let grow deep (``make rate-deep``, 2.0004
-cycles after a 3,000-cycle stall). At 7.5 ns it does not hold on such a list:
-the lookup then issues headers in pairs, one link of a pair meets a pop's
-read at the descriptor RAM and waits a cycle, and the lookup issues no header
-while a link waits, so a lookup slot is lost now and then and the fabric sees
-one frame every 2.0445 cycles (run r18). With all frames on one list from an
-idle start, the fabric sees 2.000 at each of 24 start phases at both clocks
-(``make rate-phases``, run r19). The overload run prints
+and at most every 2.02 cycles over a run, at both grades, whatever the
+lists and with an automatic retire waiting. The lookup issues its headers in
+pairs, and a list that a stalled fabric has let grow deep stays deep under
+overload, so every pop then reads the descriptor RAM and the second link of a
+pair often waits a cycle behind it, which the link queue absorbs. The
+throughput run's case ``overload on a deep list`` holds the fabric for 100
+cycles at two start phases on three kinds of list, and ``make rate-deep``
+measures 49,000 cycles after a 3,000-cycle stall. With all frames on one list
+from an idle start the fabric sees 2.000 at each of 24 start phases at both
+clocks (``make rate-phases``). The overload run prints
 ``FIGURE frame_interval_cycles``, which must be 2.0 or less at the bench's
 phase of the clocks. The same holds when every header is an FCP_CMND of a new
 key, which allocates. The case ``alloc_overload`` of the bench patch in
@@ -1417,9 +1426,10 @@ of sign-off.
 -------------
 
 The 133 MHz grade is the same block for chips whose fabric runs at 133 MHz.
-It has the RTL of the chip's database (release 1.7), the pins, pin order,
+It has the RTL of the chip's database (release 1.9), the pins, pin order,
 outline, macros and keep-out of every chip database, and a layout of its own
-on the late kit's views. Its limits are in ``signoff/fcrx_133.limits.toml``, its constraints in
+on the late kit's views, placed from the release 1.8 grade's placement. Its
+limits are in ``signoff/fcrx_133.limits.toml``, its constraints in
 ``constraints/fcrx_133`` and its flow settings in ``flow/fcrx_133``. Only the
 core clock changes.
 
@@ -1519,9 +1529,11 @@ Low-power revision
 ------------------
 
 The low-power revision (configuration ``fcrx_lp``) is the chip's 115 MHz block
-for a later tape-out. It has the RTL of the chip's database (release 1.7)
-with clock gates added by ``eco/lowpower/rtl.patch``, the ports, pins, pin
-order, outline, macros and keep-out of every chip database, the block's constraints and limits, the late
+for a later tape-out. It has the RTL of the chip's database (release 1.9)
+with clock gates added by ``eco/lowpower/rtl.patch`` (and
+``eco/link/lowpower.patch`` for release 1.9's link queue), the ports, pins,
+pin order, outline, macros and keep-out of every chip database, the block's
+constraints and limits, the late
 kit's views and spare cells by the same plan rule. The gates go where the
 power table of the chip's database (run r16) showed wide registers clocked in
 every cycle while they hold.
@@ -1549,7 +1561,7 @@ every cycle while they hold.
      - 204
      - for a push, a pop or a drop
    * - Link queue, one gate per entry
-     - 160
+     - 240
      - for the shift and for an arriving link
    * - Owner-table and descriptor read registers
      - 282

@@ -488,3 +488,37 @@ frame writers for the write queues' bound, and ``make rate-replay`` holds the RT
 queue counts in bench runs to the search's rules. ``make rate-phases`` runs the overload
 on one list at 24 start phases at both core clocks, and sees both link queue trials in
 ``tests/rate`` miss at 8.695 ns.
+
+Release 1.9 mend
+================
+
+Release 1.9 mends one throughput fault of the release 1.8 RTL: at 7.5 ns, under overload
+on a list that a held fabric let grow deep, a link that waited a cycle behind a pop's
+descriptor read cost the lookup an issue slot. The chip database, the grade and the
+revision are laid out again with the flows of release 1.8. Three patches hold the change,
+on top of those of release 1.8:
+
+- ``eco/link/rtl.patch`` changes ``fcrx_rob.sv`` and ``fcrx_xlookup.sv``. The link
+  queue has three entries and the lookup issues while it holds one link or none. A
+  writer with two words or fewer queued keeps off the reader's next two banks, where
+  release 1.8 had one word. The lookup's forwarding register loads only with a lookup
+  in its last stage, so that no scan output shows the owner table's unwritten contents
+  after reset.
+- ``eco/link/lowpower.patch`` is the same change on the low-power revision's RTL, whose
+  link queue entries have clock gates of their own.
+- ``eco/link/bench.patch`` adds the case ``overload on a deep list`` to the run ``rate``,
+  so that both twelfth runs take it.
+
+``make link-before`` runs the throughput cases on release 1.8 at 7.5 ns, where every
+deep-list run must miss 2.02 cycles, and on the mended RTL at both core clocks, where
+they must pass. ``make rate-deep`` measures 49,000 cycles on a deep list at both clocks,
+and ``make rate-phases`` now takes the two link queue trials of ``tests/rate`` on the
+release 1.8 RTL, where they must still miss at 8.695 ns.
+
+The database and the grade place their cells from the release 1.8 layouts' placements
+(``fix-seed`` and ``grade-seed``, laid out again from the release 1.8 RTL). Placed from
+scratch, half of the scheduler's staging words landed below the bottom SRAM row, away
+from the grant logic above it, and the grade missed setup by 0.92 ns after routing (run
+r20). The revision met timing without a seed and is placed as before, but its hold
+cells take 2.24% of its cell area, over the 2% of release 1.1 (listed in
+``signoff/pending``).

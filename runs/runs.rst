@@ -209,3 +209,12 @@ it showed and what followed.
      - 7,754
      - 0
      - 1,600,317
+   * - r20
+     - 6dbd47b, 940d93f, 5440eea
+     - release 1.9: a link queue of three, reader banks up to two queued words and the forwarding register loaded only with a lookup; deep-list case seen on release 1.8 (``make link-before``); database and grade placed from the release 1.8 placements; database SIGNOFF PASS, grade SIGNOFF OPEN on the mutant row alone, revision SIGNOFF PASS with hold cells at 2.24% (listed)
+     - +0.347 (database)
+     - 0
+     - +0.292, +0.076
+     - 7,259
+     - 0
+     - 1,597,278

@@ -118,16 +118,16 @@ fcrx_lp,bench_frame_interval_cycles,2
 fcrx_lp,bench_steer_latency_cycles,8
 fcrx_lp,bench_workload_frames,1379
 fcrx_lp,bench_workload_words_per_cycle,1.669
-fcrx_lp,cell_area_um2,1.58253e+06
+fcrx_lp,cell_area_um2,1.62421e+06
 fcrx_lp,core_area_um2,4.84967e+06
 fcrx_lp,die_area_um2,4.94838e+06
 fcrx_lp,excepted_endpoints,3276
 fcrx_lp,exceptions,14
-fcrx_lp,hold_slack_ns,0.06763
+fcrx_lp,hold_slack_ns,0.061328
 fcrx_lp,max_delays_ns,8
 fcrx_lp,period_ns,8.695
-fcrx_lp,power_mw,78.7579
-fcrx_lp,setup_slack_ns,0.438088
-fcrx_lp,synth_cells,68669
-fcrx_lp,timed_endpoints,79611
-fcrx_lp,wire_length_um,6.81695e+06
+fcrx_lp,power_mw,80.5739
+fcrx_lp,setup_slack_ns,0.104055
+fcrx_lp,synth_cells,69492
+fcrx_lp,timed_endpoints,80093
+fcrx_lp,wire_length_um,7.24945e+06

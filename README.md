@@ -11,7 +11,7 @@ another core. The block is one flat level, `fcrx`, in IHP SG13G2 at
 outline has a layout of its own, and so has a low-power revision of the
 115 MHz block with added clock gates.
 
-![Release 1.8 database (run r19)](runs/r19_layout.png)
+![Release 1.9 database (run r20)](runs/r20_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -21,80 +21,81 @@ are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The chip takes the release 1.8 database (runs r18 and r19), a new layout of
-release 1.3's logic with the mends of releases 1.7 and 1.8. The 133 MHz grade
+The chip takes the release 1.9 database (run r20), a new layout of release
+1.3's logic with the mends of releases 1.7, 1.8 and 1.9. The 133 MHz grade
 and the low-power revision carry the same logic in layouts of their own. All
 three use the late kit's updated views (`eco/README.rst`). Their figures come
-from the sign-off runs of run r19, in a build folder begun empty at commit
-0fbc313, whose layouts equal those of run r18 (later commits change no input
-of the three databases).
+from the sign-off runs of run r20, in a working build whose inputs are those of
+commit 5440eea (later commits change documents, pending-row text and run
+records only).
 
-| target | specification | release 1.8 database | 133 MHz grade | low-power revision |
+| target | specification | release 1.9 database | 133 MHz grade | low-power revision |
 |---|---|---|---|---|
 | core clock | 115 MHz (8.695 ns); the grade 133 MHz (7.5 ns) | met at 8.695 ns | met at 7.5 ns | met at 8.695 ns |
-| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.359 ns (func), +19.62 ns (shift) | +0.083 ns, +20.04 ns | +0.438 ns, +20.12 ns |
-| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.076 ns (func, fast), +0.082 ns (shift, fast) | +0.071 ns, +0.082 ns | +0.068 ns, +0.081 ns |
+| setup at `slow_1p08V_125C`, 5% OCV, 3% uncertainty | slack at least 0 | +0.347 ns (func), +20.16 ns (shift) | +0.119 ns, +20.37 ns | +0.104 ns, +19.25 ns |
+| hold at slow and fast, 50 ps uncertainty | slack at least 0 | +0.076 ns (func, fast), +0.089 ns (shift, fast) | +0.082 ns, +0.094 ns | +0.061 ns, +0.083 ns |
 | port budgets (MAC, fabric, register) | 4.2, 4.35 (grade 3.75) and 8 ns | `sdc` and `slack` pass | the same | the same |
 | outline | about 1.6:1, 250 x 250 um keep-out at the northeast corner, fixed at RTL freeze | 2,803.20 x 1,765.26 um with the frozen pins and pin order, `frozen` passes | the same | the same |
-| starting utilization | 53% | 55.90% in the frozen outline, missed (own check) | | |
-| static IR drop | 3% per rail | 0.165% | 0.079% | 0.080% |
-| hold buffers (own check) | under 8% of cell area, 2% from release 1.1 | 1.22% | 0.52% | 1.09% |
+| starting utilization | 53% | 55.98% in the frozen outline, missed (own check) | | |
+| static IR drop | 3% per rail | 0.079% | 0.094% | 0.101% |
+| hold buffers (own check) | under 8% of cell area, 2% from release 1.1 | 0.86% | 1.01% | 2.24%, over the 2% of release 1.1 (listed) |
 | banned cells of the late kit | none | none (own check) | none | none |
 | steering latency | at most 9 cycles | 8 cycles (bench) | 8 cycles (7.5 ns) | 8 cycles |
-| frame interval under overload | one header every 2 cycles; the fabric one frame every 2.0 cycles on average, at most every 2.02 over a run | 2.000 at every phase and list of the bench's cases and at 24 start phases (`make rate-phases`), 2.0004 on a deep list (`make rate-deep`) | 2.000 in the bench's cases and at 24 start phases, 2.0445 on a deep list, missed | the same as the database |
+| frame interval under overload | one header every 2 cycles; the fabric one frame every 2.0 cycles on average, at most every 2.02 over a run | 2.000 at every phase and list of the bench's cases, also on a deep list, at 24 start phases (`make rate-phases`) and 2.0000 on a deep list after a 3,000-cycle stall (`make rate-deep`) | the same at 7.5 ns | the same as the database |
 | write queues | nothing lost, whatever the traffic | at most 4 and 5 of 8 words for every stream the parsers can send (`make rate-bound`), at most 5 proved on the RTL (`make rate-proof`) | the same logic | the same logic |
-| size | about 31,000 instances (estimate) | 70,677 cells at synthesis, about twice the estimate (r01) | 70,564 | 68,669 |
-| power on the workload, typical corner | revision: at least 10% below the chip database | 92.58 mW | 100.51 mW | 78.76 mW (-14.9%) |
-| spare cells | for metal-only fixes | 124 clusters, 2,852 spares, 1,123 ties, 2.94% of the cell area | 120, 2,760, 1,077, 2.83% | 118, 2,714, 1,062, 2.82% |
-| line and branch coverage | at least 90% each | 99.39% and 96.90% | 99.67% and 97.25% | 99.41% and 97.01% |
-| mutants caught | at least 85% of the general draw | 25 of 30 (83.3%), open | 25 of 30, open | 26 of 30 (86.7%) |
+| size | about 31,000 instances (estimate) | 70,851 cells at synthesis, about twice the estimate (r01) | 71,360 | 69,492 |
+| power on the workload, typical corner | revision: at least 10% below the chip database | 94.01 mW | 103.91 mW | 80.57 mW (-14.3%) |
+| spare cells | for metal-only fixes | 119 clusters, 2,737 spares, 1,079 ties, 2.83% of the cell area | 122, 2,806, 1,102, 2.85% | 122, 2,806, 1,095, 2.84% |
+| line and branch coverage | at least 90% each | 99.67% and 97.26% | 99.67% and 97.26% | 99.68% and 97.36% |
+| mutants caught | at least 85% of the general draw | 26 of 30 (86.7%) | 25 of 30, open | 27 of 30 (90.0%) |
 
 The figures of earlier databases are in [doc/releases.rst](doc/releases.rst) and their run records.
 
 ## Status
 
-Release 1.8 mends two throughput faults of release 1.7: port 1's write queue
-could overflow when port 0 kept taking the bank of its oldest word, and one
-busy list was popped only every four cycles once its items needed
-descriptor reads. Each has bench cases that see the fault on release 1.7
-(`make rate-before`), and the chip database, the grade and the revision were
-laid out again (r18). Run r19 built all three again in an empty build
-folder, with the same layouts and sign-off figures.
+Release 1.9 mends a throughput fault of release 1.8: at 7.5 ns, under
+overload on a list that a held fabric had let grow deep, a link that waited
+a cycle behind a pop's descriptor read cost the lookup an issue slot, and
+the fabric saw one frame every 2.041 cycles. The link queue now has three
+entries, and a writer with two words or fewer queued keeps off the reader's
+next two banks. The bench's new case sees the fault on release 1.8 (`make
+link-before`). The chip database, the grade and the revision were laid out
+again (r20), the database and the grade from the release 1.8 placements.
 
-- **The release 1.8 database is not signed off.** `signoff` gives SIGNOFF
-  OPEN on `fcrx_fix` with 29 checks passed, on the general mutant draw
-  alone: it keeps release 1.3's five survivors (25 of 30 caught, 26 needed),
-  which the command's proof leaves undecided (`tool:` row in
-  `signoff/pending`, tried again in r19 for every configuration). The
-  kit's extra DRC rules find no marker in its GDS (r19).
-- **The 133 MHz grade is not signed off.** With the release 1.8 RTL its
-  sign-off gives SIGNOFF OPEN on the general mutant draw alone (25 of 30,
-  the same five survivors, `tool:` row), with 29 checks passed and setup
-  +0.083 ns at 7.5 ns.
+- **The release 1.9 database is signed off.** `signoff` gives SIGNOFF PASS
+  on `fcrx_fix` (30 checks passed, figures recorded, r20). Its general
+  mutant draw catches 26 of 30: of the five survivors that releases 1.3 to
+  1.8 kept, `fcrx_rob.sv:400` (a write queue entry's aborted flag) is now
+  caught in the twelfth run, so the database's `tool:` row is gone. The
+  control draw catches 19 of 20. The kit's extra DRC rules find no marker in its GDS (r20).
+- **The 133 MHz grade is not signed off.** Its sign-off gives SIGNOFF OPEN
+  on the general mutant draw alone (25 of 30 with the same five survivors,
+  which the command's proof leaves undecided, `tool:` row in
+  `signoff/pending`), with 29 checks passed and setup +0.119 ns at 7.5 ns.
 - **The low-power revision is signed off.** `signoff` gives SIGNOFF PASS
-  on `fcrx_lp` with the release 1.8 RTL (30 checks passed, figures
-  recorded, r18 and again r19). It draws 78.76 mW on the workload, 14.9% below the release 1.8
-  database, and its port traces equal the database's in every bench run at
-  seeds 1 to 6.
+  on `fcrx_lp` (30 checks passed, figures recorded, r20). It draws 80.57 mW
+  on the workload, 14.3% below the release 1.9 database, and its port traces
+  equal the database's in every bench run at seeds 1 to 6. Its hold cells
+  take 2.24% of the cell area, over the 2% of release 1.1 (the
+  specification's 8% is met), so `make lp-checks` stops there and its sign-off
+  was started by hand (listed in `signoff/pending`).
+- CI passed on a clean clone of 5440eea (96 min, four jobs, beside the
+  sign-offs, r20).
 - Own checks: the write queues hold at most four and five of their eight
   words for every stream that the parsers can send, by an exhaustive search
   of the writers' rules (`make rate-bound`), and bench traces of the RTL
   follow those rules in every cycle (`make rate-replay`). On the RTL itself,
   k-induction proves that no write queue holds more than five words with
-  free beats on both ports (`make rate-proof`, outside CI). The database's cells fill
-  55.90% of the frozen outline, against the 53% that sized it at RTL freeze
-  (listed in `signoff/pending`).
-- At 7.5 ns a core queue that a held fabric let grow deep gets one frame
-  every 2.0445 cycles under overload, over the interface's 2.02 (`make
-  rate-deep` fails there, listed). At 115 MHz it gets one every 2.0004. A
-  link queue of three mends it, but at 115 MHz the overload on one list then
-  misses 2.02 at some start phases, so it is not taken (`make rate-phases`
-  sees both trials miss, r19).
-- The control mutant draw's survivor of run r18 (`fcrx_rob.sv:693`, queue 4
-  never reading its head) is caught by a case added in r19, a head read
-  after a splice onto each core queue. The exception queue's head read has
-  no such case. The result half of release 1.7's register fault shows in no
-  simulation.
+  free beats on both ports (`make rate-proof`, outside CI, r20). The
+  database's cells fill 55.98% of the frozen outline, against the 53% that
+  sized it at RTL freeze (listed in `signoff/pending`).
+- After a fabric stall of 50 to 75 cycles under overload, the mended RTL's
+  list can grow by some six frames once, up to 1,150 cycles after the
+  release, and the fabric then loses about ten cycles (r20, 0.001 cycles a
+  frame over a long run). The bench's case holds the fabric for 100 cycles,
+  where this was not seen.
+- The exception queue's head read has no case like the core queues'. The
+  result half of release 1.7's register fault shows in no simulation.
 - The drain acknowledge deadlines are 7.2 us at 115 MHz and 7.5 us in the
   grade (F8, by reasoning). The locked benches keep older constants, and
   the 115 MHz park run asserts a loss at 9.0 us, where it is free (r15).
@@ -106,6 +107,7 @@ folder, with the same layouts and sign-off figures.
 
 | release | change |
 |---|---|
+| 1.9 | a link that waits behind a pop's read costs no lookup slot, the reader keeps its banks under overload, the three databases laid out again |
 | 1.8 | write queues bounded for every stream, one busy list popped every two cycles, the three databases laid out again |
 | 1.7 | five RTL faults mended, the chip database, the grade and the revision laid out again |
 | 1.6 | low-power revision of the 115 MHz block, drain acknowledge deadlines rounded down (F8) |
@@ -128,15 +130,16 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff`'s function checks of the frozen RTL and of the chip database's RTL with coverage, the benches of the grade and the revision, the grade's park and overload cases, the claim bound, the revision's port traces at seed 1, the chip database's flow to global placement with its floorplan, scan and early checks and equivalence of the placed netlist, the revision's flow to global placement, and the write queue bound, its trace replay, the release 1.8 cases on release 1.7 and the overload at 24 start phases |
+| `make ci` | the test command: `signoff`'s function checks of the frozen RTL and of the chip database's RTL with coverage, the benches of the grade and the revision, the grade's park and overload cases, the claim bound, the revision's port traces at seed 1, the chip database's flow to global placement (with its release 1.8 seed) with its floorplan, scan and early checks and equivalence of the placed netlist, the revision's flow to global placement, and the write queue bound, its trace replay, the release 1.8 cases on release 1.7, the overload at 24 start phases, the deep list at both clocks and the release 1.9 case on release 1.8 |
 | `make final gds handoff` | the frozen layout to a routed database and GDS, and its views (GDS, netlist, abstract LEF, pin order, SDC, SPEF and Liberty) |
-| `make fix-spare handoff-fix handoff-compare-fix` | the release 1.8 database to a routed database with spare cells, its views with the spare-cell list, and their compare with the frozen views |
+| `make fix-spare handoff-fix handoff-compare-fix` | the release 1.9 database to a routed database with spare cells, placed from the release 1.8 placement (`make fix-seed`), its views with the spare-cell list, and their compare with the frozen views |
 | `make function-fix fix-before rate-before` | design, bench and coverage of the chip database's RTL, and the cases of the release 1.7 and 1.8 mends on releases 1.3 and 1.7, which must show every fault |
 | `make rate-bound rate-replay` | the exhaustive search of the frame writers for the write queues' bound (port 0 always first must overflow), and bench traces of the RTL's queue counts held to the search's rules (a changed trace must fail) |
-| `make rate-proof` | k-induction on the reorder buffer's RTL: no write queue holds more than five words, and release 1.7 overflows (outside CI, about 8 minutes) |
-| `make rate-deep` | overload on a list that a held fabric let grow deep, at 8.695 ns (passes) and 7.5 ns (fails, listed) |
-| `make rate-phases` | the overload on one list at 24 start phases at both core clocks, and two link queue trials that must miss at 8.695 ns (`RATE_TRIAL_DEEP=1` prints their deep-list figures) |
-| `make grade-final grade-spare handoff-133` | the 133 MHz grade to a routed database, its spare cells and its views |
+| `make rate-proof` | k-induction on the reorder buffer's RTL: no write queue holds more than five words, and release 1.7 overflows (outside CI, about 11 minutes) |
+| `make rate-deep` | overload on a list that a held fabric let grow deep, 49,000 cycles at 8.695 and 7.5 ns |
+| `make link-before` | the deep-list case of the run `rate` on release 1.8 at 7.5 ns, where every kind and phase must miss, and the throughput run of the mended RTL at both clocks |
+| `make rate-phases` | the overload on one list at 24 start phases at both core clocks, and two link queue trials on the release 1.8 RTL that must miss at 8.695 ns (`RATE_TRIAL_DEEP=1` prints their deep-list figures) |
+| `make grade-final grade-spare handoff-133` | the 133 MHz grade to a routed database, placed from the release 1.8 grade's placement (`make grade-seed`), its spare cells and its views |
 | `make handoff-compare-133 grade-pins` | the grade's abstract, pin order and pin list against the chip database |
 | `make function-grade eco-iface-bound` | design and bench of the grade at 7.5 ns, and the retire claim bound |
 | `make park-133 retire-wait-133` | the grade's park and overload cases at seeds 1 to 6, and broken copies that must fail |
@@ -144,7 +147,7 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 | `make lp-spare handoff-lp handoff-compare-lp` | the low-power revision to a routed database with spare cells, its views, and their compare with the chip database's |
 | `make lp-trace lp-trace-negative` | the revision's port traces against the chip database in every bench run at seeds 1 to 6, and a delayed copy that must differ |
 | `make lp-power` | the power tables of the chip database and the revision, after their sign-off |
-| `make signoff` | the frozen level, the release 1.8 database, the grade and the revision from a clean checkout to GDS, with `signoff` and our own checks (outside CI) |
+| `make signoff` | the frozen level, the release 1.9 database, the grade and the revision from a clean checkout to GDS, with `signoff` and our own checks (outside CI) |
 | `make checks` | our own checks: four-state reset run, scan shift, hold-buffer area |
 | `make mutant-proofs` | miter proofs of the five mutant survivors, each harness seen to fail (outside CI, up to an hour a proof; r10) |
 
@@ -154,4 +157,5 @@ The ECOs of releases 1.0 to 1.3 stay in the tree with their own targets
 last ran in the clean checkout of commit 26e900e (run r16). The release 1.7
 database's own check of one spare tie net that sign-off's extraction split
 (`make fix-net-wires`) is outside the sign-off chain since the release 1.8
-layout has no such net, and last ran at commit 4f8660c (run r17).
+layout has no such net, and last ran at commit 4f8660c (run r17). The release 1.8
+databases build at commit 3efaaf7 (run r19).
