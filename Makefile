@@ -22,6 +22,7 @@ include eco/lowpower/trace.mk
 include eco/park_133.mk
 include eco/retire_wait.mk
 include tests/formal/formal.mk
+include tests/regs_reset/regs_reset.mk
 
 # FUNCTION CHECKS
 .PHONY: function
@@ -43,7 +44,7 @@ function:
 .PHONY: ci floorplan-check early
 ci: function function-fix function-grade park-133 retire-wait-133 eco-iface-bound place floorplan-check fix-early \
     fix-place-equivalence function-lp lp-trace-ci lp-trace-negative lp-place rate-bound rate-replay rate-before \
-    rate-phases rate-deep link-before
+    rate-phases rate-deep link-before regs-reset-mutant
 
 floorplan-check: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --settings flow/fcrx/setup.tcl

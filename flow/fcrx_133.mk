@@ -4,7 +4,7 @@ GRADE_FLOW_DIR := $(GRADE_DIR)/flow
 GRADE_SETTINGS := flow/fcrx_133/settings.tcl flow/fcrx_133/pins.tcl
 GRADE_CONSTRAINTS := $(sort $(wildcard constraints/fcrx_133/*.sdc constraints/fcrx_133/*.tcl)) $(CONSTRAINTS)
 GRADE_PATCHES := $(ECO_IFACE_PATCHES) eco/park_133/bench.patch eco/retire_wait/bench.patch $(FIX_RTL_PATCH) \
-    eco/fix/bench.patch eco/fix/hook_133.patch eco/rate/bench.patch eco/rate/hook_133.patch $(LINK_BENCH_PATCHES)
+    eco/fix/bench.patch eco/fix/hook_133.patch eco/rate/bench.patch eco/rate/hook_133.patch $(LINK_BENCH_PATCHES) $(REGS_BENCH_PATCHES)
 GRADE_SOURCES := $(addprefix $(GRADE_DIR)/src/,$(DESIGN_FILES))
 GRADE_TEST := retire_alloc_interface_wait_rate
 

@@ -7,7 +7,9 @@ FIX_RTL_PATCH := $(RELEASE_1_8_RTL_PATCH) eco/link/rtl.patch
 FIX_BENCH_PATCHES := eco/fix/bench.patch eco/fix/hook.patch
 RATE_BENCH_PATCHES := eco/rate/bench.patch eco/rate/hook.patch
 LINK_BENCH_PATCHES := eco/link/bench.patch
-FIX_PATCHES := $(ECO_ALLOC_PATCHES) $(FIX_RTL_PATCH) $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES) $(LINK_BENCH_PATCHES)
+REGS_BENCH_PATCHES := tests/regs_reset/bench.patch
+FIX_PATCHES := $(ECO_ALLOC_PATCHES) $(FIX_RTL_PATCH) $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES) $(LINK_BENCH_PATCHES) \
+    $(REGS_BENCH_PATCHES)
 FIX_SOURCES := $(addprefix $(FIX_DIR)/src/,$(DESIGN_FILES))
 FIX_TEST := retire_alloc_rate
 
@@ -19,8 +21,8 @@ $(FIX_DIR)/src.stamp: $(FIX_PATCHES) $(DESIGN_FILES) $(ECO_RETIRE_BENCH) FORCE
 	$(content_stamp)
 
 # PATCHED SOURCES
-# The release 1.3 RTL and bench, with the mends of releases 1.7 and 1.8 and their cases on
-# top.
+# The release 1.3 RTL and bench, with the mends of releases 1.7 to 1.9 and their cases on
+# top, and the bench's reads of the registers after reset.
 $(FIX_SOURCES) &: $(FIX_DIR)/src.stamp
 	rm -rf $(FIX_DIR)/src
 	mkdir -p $(FIX_DIR)/src

@@ -3,7 +3,7 @@ LP_CONFIG := signoff/fcrx_lp.toml
 LP_FLOW_DIR := $(LP_DIR)/flow
 LP_SETTINGS := flow/fcrx_lp/settings.tcl flow/fcrx_133/pins.tcl
 LP_PATCHES := $(ECO_ALLOC_PATCHES) $(RELEASE_1_8_RTL_PATCH) eco/lowpower/rtl.patch eco/link/lowpower.patch \
-    $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES) $(LINK_BENCH_PATCHES)
+    $(FIX_BENCH_PATCHES) $(RATE_BENCH_PATCHES) $(LINK_BENCH_PATCHES) $(REGS_BENCH_PATCHES)
 LP_SOURCES := $(addprefix $(LP_DIR)/src/,$(DESIGN_FILES))
 
 .PHONY: lp-source lp-synth lp-floorplan lp-place lp-cts lp-route lp-final function-lp
