@@ -218,3 +218,12 @@ it showed and what followed.
      - 7,259
      - 0
      - 1,597,278
+   * - r21
+     - 864c608, d7fe14a
+     - the runs ``registers`` and ``reset`` read the registers that firmware writes and ``CMD_RESULT`` after reset (``tests/regs_reset/bench.patch``), a ``CMD_SID`` reset mutant caught in four sources (``make regs-reset-mutant``); the three databases laid out again in an empty build folder, equal to r20's; database SIGNOFF PASS, grade SIGNOFF OPEN on the mutant row alone, revision SIGNOFF PASS with hold cells at 2.24% (listed)
+     - +0.347 (database)
+     - 0
+     - +0.292, +0.076
+     - 7,259
+     - 0
+     - 1,597,278

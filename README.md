@@ -11,7 +11,7 @@ another core. The block is one flat level, `fcrx`, in IHP SG13G2 at
 outline has a layout of its own, and so has a low-power revision of the
 115 MHz block with added clock gates.
 
-![Release 1.9 database (run r20)](runs/r20_layout.png)
+![Release 1.9 database (run r21)](runs/r21_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is in
@@ -25,9 +25,10 @@ The chip takes the release 1.9 database (run r20), a new layout of release
 1.3's logic with the mends of releases 1.7, 1.8 and 1.9. The 133 MHz grade
 and the low-power revision carry the same logic in layouts of their own. All
 three use the late kit's updated views (`eco/README.rst`). Their figures come
-from the sign-off runs of run r20, in a working build whose inputs are those of
-commit 5440eea (later commits change documents, pending-row text and run
-records only).
+from the sign-off runs of run r21, in a working build begun empty whose inputs
+are those of commit 864c608 (later commits change the register reset mutant's
+target, documents, pending-row text and run records only). They equal run
+r20's, whose layouts r21 reproduced.
 
 | target | specification | release 1.9 database | 133 MHz grade | low-power revision |
 |---|---|---|---|---|
@@ -53,6 +54,16 @@ The figures of earlier databases are in [doc/releases.rst](doc/releases.rst) and
 
 ## Status
 
+The runs `registers` and `reset` of the database, the grade and the
+revision now read `SCRATCH`, `CMD_SID`, `CMD_OXID`, `CMD_ARG` and
+`CMD_RESULT` after power-up and after a core reset that follows commands,
+and expect 0 (`tests/regs_reset/bench.patch`). A mutant that resets
+`CMD_SID` to all ones fails both runs in all three, and in the frozen RTL
+with the patched bench (`make regs-reset-mutant`, in CI). The frozen level's own
+function check keeps its locked bench, where the mutant still passes
+(listed). No RTL changed; the three databases were laid out again in an
+empty build folder and signed off again (r21).
+
 Release 1.9 mends a throughput fault of release 1.8: at 7.5 ns, under
 overload on a list that a held fabric had let grow deep, a link that waited
 a cycle behind a pop's descriptor read cost the lookup an issue slot, and
@@ -63,7 +74,8 @@ link-before`). The chip database, the grade and the revision were laid out
 again (r20), the database and the grade from the release 1.8 placements.
 
 - **The release 1.9 database is signed off.** `signoff` gives SIGNOFF PASS
-  on `fcrx_fix` (30 checks passed, figures recorded, r20). Its general
+  on `fcrx_fix` (31 checks passed, r21, every figure within the record
+  that r20 wrote). Its general
   mutant draw catches 26 of 30: of the five survivors that releases 1.3 to
   1.8 kept, `fcrx_rob.sv:400` (a write queue entry's aborted flag) is now
   caught in the twelfth run, so the database's `tool:` row is gone. The
@@ -71,16 +83,18 @@ again (r20), the database and the grade from the release 1.8 placements.
 - **The 133 MHz grade is not signed off.** Its sign-off gives SIGNOFF OPEN
   on the general mutant draw alone (25 of 30 with the same five survivors,
   which the command's proof leaves undecided, `tool:` row in
-  `signoff/pending`), with 29 checks passed and setup +0.119 ns at 7.5 ns.
+  `signoff/pending`), with 30 checks passed and setup +0.119 ns at 7.5 ns
+  (r21).
 - **The low-power revision is signed off.** `signoff` gives SIGNOFF PASS
-  on `fcrx_lp` (30 checks passed, figures recorded, r20). It draws 80.57 mW
+  on `fcrx_lp` (31 checks passed, r21, every figure within the record
+  that r20 wrote). It draws 80.57 mW
   on the workload, 14.3% below the release 1.9 database, and its port traces
   equal the database's in every bench run at seeds 1 to 6. Its hold cells
   take 2.24% of the cell area, over the 2% of release 1.1 (the
   specification's 8% is met), so `make lp-checks` stops there and its sign-off
   was started by hand (listed in `signoff/pending`).
-- CI passed on a clean clone of 5440eea (96 min, four jobs, beside the
-  sign-offs, r20).
+- CI passed on a clean clone of 7c7e654 (98 min, four jobs, beside the
+  sign-offs, r21).
 - Own checks: the write queues hold at most four and five of their eight
   words for every stream that the parsers can send, by an exhaustive search
   of the writers' rules (`make rate-bound`), and bench traces of the RTL
@@ -95,7 +109,12 @@ again (r20), the database and the grade from the release 1.8 placements.
   frame over a long run). The bench's case holds the fabric for 100 cycles,
   where this was not seen.
 - The exception queue's head read has no case like the core queues'. The
-  result half of release 1.7's register fault shows in no simulation.
+  result half of release 1.7's register fault shows in no simulation. The
+  frozen level's locked bench does not read the registers after reset, so a
+  fault in their reset values passes its function check (r21). The
+  registers that firmware writes are read after a core reset but not after
+  `rst_mac_n` or `rst_reg_n` alone, which must leave them; only `SCRATCH`
+  is read after those.
 - The drain acknowledge deadlines are 7.2 us at 115 MHz and 7.5 us in the
   grade (F8, by reasoning). The locked benches keep older constants, and
   the 115 MHz park run asserts a loss at 9.0 us, where it is free (r15).
@@ -130,7 +149,7 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff`'s function checks of the frozen RTL and of the chip database's RTL with coverage, the benches of the grade and the revision, the grade's park and overload cases, the claim bound, the revision's port traces at seed 1, the chip database's flow to global placement (with its release 1.8 seed) with its floorplan, scan and early checks and equivalence of the placed netlist, the revision's flow to global placement, and the write queue bound, its trace replay, the release 1.8 cases on release 1.7, the overload at 24 start phases, the deep list at both clocks and the release 1.9 case on release 1.8 |
+| `make ci` | the test command: `signoff`'s function checks of the frozen RTL and of the chip database's RTL with coverage, the benches of the grade and the revision, the grade's park and overload cases, the claim bound, the revision's port traces at seed 1, the chip database's flow to global placement (with its release 1.8 seed) with its floorplan, scan and early checks and equivalence of the placed netlist, the revision's flow to global placement, and the write queue bound, its trace replay, the release 1.8 cases on release 1.7, the overload at 24 start phases, the deep list at both clocks, the release 1.9 case on release 1.8, and a register reset mutant that the runs `registers` and `reset` must catch in the database, the grade, the revision and the frozen RTL with the patched bench |
 | `make final gds handoff` | the frozen layout to a routed database and GDS, and its views (GDS, netlist, abstract LEF, pin order, SDC, SPEF and Liberty) |
 | `make fix-spare handoff-fix handoff-compare-fix` | the release 1.9 database to a routed database with spare cells, placed from the release 1.8 placement (`make fix-seed`), its views with the spare-cell list, and their compare with the frozen views |
 | `make function-fix fix-before rate-before` | design, bench and coverage of the chip database's RTL, and the cases of the release 1.7 and 1.8 mends on releases 1.3 and 1.7, which must show every fault |
@@ -138,6 +157,7 @@ Magic (and SymbiYosys with Yices for `make mutant-proofs`), and four tools for s
 | `make rate-proof` | k-induction on the reorder buffer's RTL: no write queue holds more than five words, and release 1.7 overflows (outside CI, about 11 minutes) |
 | `make rate-deep` | overload on a list that a held fabric let grow deep, 49,000 cycles at 8.695 and 7.5 ns |
 | `make link-before` | the deep-list case of the run `rate` on release 1.8 at 7.5 ns, where every kind and phase must miss, and the throughput run of the mended RTL at both clocks |
+| `make regs-reset-mutant` | the runs `registers` and `reset` of the frozen RTL with the bench patch that reads the registers after reset, which must pass, then copies of that and of the database's, the grade's and the revision's sources with `CMD_SID` reset to all ones, where both runs must fail at `CMD_SID` |
 | `make rate-phases` | the overload on one list at 24 start phases at both core clocks, and two link queue trials on the release 1.8 RTL that must miss at 8.695 ns (`RATE_TRIAL_DEEP=1` prints their deep-list figures) |
 | `make grade-final grade-spare handoff-133` | the 133 MHz grade to a routed database, placed from the release 1.8 grade's placement (`make grade-seed`), its spare cells and its views |
 | `make handoff-compare-133 grade-pins` | the grade's abstract, pin order and pin list against the chip database |
